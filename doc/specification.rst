@@ -1,0 +1,499 @@
+Specification
+=============
+
+Orpharion-PSE is the path selector of an 800 Gb/s SmartNIC for AI clusters.
+It spreads the packets of up to 512 connections over up to 16 fabric paths
+each.  For every packet request it returns a decision that names the cheapest
+eligible path, and for every acknowledgment it updates the state of the
+acknowledged path and the rate of the connection.  The block is built in ASAP7
+for a core clock of 1.05 GHz, as four identical slices placed around a top
+level.
+
+Function
+--------
+
+Requests and acknowledgments arrive on two lanes each, and decisions leave on
+two lanes.  A hash of the 9-bit connection ID selects one of the four slices
+and a 7-bit local index within it.  For each of its 128 connections a slice
+keeps one 64-bit entry per path, each path in a column macro of its own, and
+one rate entry in a further macro.
+
+For a request the slice reads all path entries of the connection in one
+cycle, scores every eligible path from its smoothed RTT, outstanding bytes,
+mark history and congestion level, and picks the path of least cost.  The
+packet length is added to the outstanding bytes of the winner, which are
+written back.  For an acknowledgment the slice updates the smoothed RTT,
+outstanding bytes and mark history of one path and the rate entry of the
+connection.  The top converts the echoed timestamp into an RTT sample before
+the acknowledgment is queued, keeps a congestion average for each path over
+all acknowledgments, and merges the decisions of the four slices onto the two
+lanes.  Firmware reaches the tables and the global registers over AXI4-Lite.
+The chapter Interface gives the exact rules, and the chapter Slice partition
+gives the boundary and pipeline of the slice.
+
+Each slice applies one operation per cycle.  When the two requests and the two
+acknowledgments of every cycle go to four different slices, the block sustains
+two decisions and two acknowledgments per cycle, which is 2.1008 per ns each
+at the 952 ps period.  Against the target of 2.1 per ns this leaves almost no
+headroom, because the block may lose at most one issue slot in about 2,500 in
+steady state.
+
+Levels and units
+----------------
+
+=====  =============  ============================  =================  ===============================
+Level  Module         Instances                     Cells (estimate)   Macros
+=====  =============  ============================  =================  ===============================
+Slice  ``pse_slice``  ``u_slice0`` to ``u_slice3``  65,000 each        17 ``fakeregfile_128x64`` each
+Top    ``pse_top``    one                           25,000 of its own  8 ``fakeregfile_64x64``
+=====  =============  ============================  =================  ===============================
+
+The block therefore has about 285,000 cells and 76 macros as placed.  The
+slice is hardened once, and its abstract is placed four times in the top.  The
+parameter ``PATHS`` sets the number of path columns per slice.  It is 16 in
+this revision and may be set from 8 to 16.  A slice has ``PATHS`` + 1 macros,
+so at 8 it keeps 9 macros and loses about 40% of its cells.
+
+.. table:: Units of the top
+
+   ==================  ===========================================================
+   Unit                Function
+   ==================  ===========================================================
+   ``pse_clock_div``   clock gate that passes every second ``clk`` pulse as
+                       ``axi_clk``, enabled by ``axi_phase`` after one register,
+                       and open while ``scan_en`` is high
+   ``pse_reset``       reset pipelines of both domains, with a local copy at each
+                       unit
+   ``pse_ingress``     lane registers, hash, and a four-entry staging buffer per
+                       queue, which takes both lanes in one cycle and writes its
+                       queue once per cycle
+   ``pse_rtt``         RTT sample on both acknowledgment lanes, which shrinks the
+                       word from 96 to 64 bits
+   ``pse_queue``       64-entry FIFO on ``fakeregfile_64x64`` behind the wrapper
+                       ``pse_regfile_64x64``, one per slice for requests and one
+                       for acknowledgments
+   ``pse_congestion``  congestion average of each path over both acknowledgment
+                       lanes, and its copy for the slices
+   ``pse_merge``       decision buffer for each slice, timestamp, and the merge
+                       that gives each free lane a waiting decision of any slice
+   ``pse_regs``        AXI4-Lite slave, global registers and counters, and the
+                       configuration bridge into the slices
+   ==================  ===========================================================
+
+.. table:: Units of the slice
+
+   =================  =======  ====================================================
+   Unit               Stage    Function
+   =================  =======  ====================================================
+   ``pse_issue``      I        input buffers, scoreboard, credit checks and
+                               arbitration
+   ``pse_table``      R        the 17 macros behind the wrapper
+                               ``pse_regfile_128x64``, with the read registers
+                               beside them
+   ``pse_cost``       C        one per column, with bypass, eligibility, cost and
+                               byte sum
+   ``pse_tree``       T and W  leaf nodes in T, root node and winner selection in W
+   ``pse_update``     W        decision word, acknowledgment update, masked
+                               configuration write, write-back and write pipeline
+   ``pse_slice_cfg``  W        slice status register and its counters
+   =================  =======  ====================================================
+
+Slice pipeline
+--------------
+
+An operation passes five stages (I, R, C, T and W), whose work is listed in
+the chapter Slice partition.  Three choices let the decision fit the clock.
+
+The cost uses adders and shifters only.  The outstanding bytes are shifted
+right by the rate exponent of the connection instead of being scaled by a
+multiplier, and the mark and congestion terms are small shifted counts.
+
+The compare tree is built from 4-input nodes.  A serial tree of four 2-input
+compare-select levels on a 16-bit cost takes about 1.1 to 1.5 ns at SS.  That
+is more than one stage, and it cannot be split because the same-connection
+loop has no spare cycle.  A 4-input node compares all six pairs of its inputs
+at once and selects with a one-hot multiplexer, so it costs about one compare
+level and the select.  The four leaf nodes fill stage T, and the root node
+with the winner selection fills stage W.
+
+The new byte count of each column (its bytes plus the packet length,
+saturated) is computed in stage C beside its cost.  After the root node the
+update is therefore a selection among 16 precomputed values and not an
+addition.
+
+Same-connection loop
+~~~~~~~~~~~~~~~~~~~~
+
+Decisions of one connection may issue every third cycle, and each must see
+the outstanding bytes left by the earlier ones.  The scoreboard in stage I
+holds a head whose connection issued in either of the two previous cycles,
+and stage I issues another allowed head instead, so a held head costs no slot
+while other work waits.  The loop from the leaf nodes (T) through the root
+and update (W) into the cost of the next operation (C) is three cycles.
+
+.. table:: Operation k and a same-connection operation k+3
+
+   =====  ==================================  ============================================
+   Cycle  Operation k                         Operation k+3
+   =====  ==================================  ============================================
+   t      I
+   t+1    R
+   t+2    C
+   t+3    T                                   I, read address taken by the macros at the
+                                              end of the cycle
+   t+4    W, write taken by the macros at     R, old word
+          the end of the cycle
+   t+5                                        C, entry taken from the write pipeline
+   =====  ==================================  ============================================
+
+An operation that issues four cycles after operation k presents its read
+address at the same edge at which the write lands, and the macro then returns
+the old word as well.  The write pipeline therefore keeps the entries written
+in the last two cycles, and stage C takes an entry from it whenever the local
+index and column match.  The column macros share one write bus, because one
+column is written per cycle.  The rate macro has a write bus and a bypass
+entry of its own, because an acknowledgment writes a column and the rate
+entry in the same cycle.
+
+Latency
+-------
+
+A request must reach its decision lane within 17 cycles without contention,
+which is the budget of the transmit pipeline.  The planned path has 14 cycles.
+
+=========  ==============================================================
+Cycle      Place
+=========  ==============================================================
+1          lane input register
+2          hash and staging buffer
+3          queue write
+4 and 5    queue read address and read data, registered toward the slice
+6          slice input buffer
+7 to 11    stages I, R, C, T and W
+12         slice output register
+13         merge buffer
+14         lane output register
+=========  ==============================================================
+
+The three spare cycles are kept for repeater registers on the longest spine
+wires and for any boundary register that the layout adds.  A staging buffer
+may pass a request straight to the slice when its queue is empty, to gain
+margin.
+
+Clocks
+------
+
+===========  ==================================  ================  =================
+Clock        Source                              Period in func    Period in shift
+===========  ==================================  ================  =================
+``clk``      port ``clk``                        952 ps            10 ns
+``axi_clk``  clock gate in ``pse_clock_div``     1,904 ps          equal to ``clk``
+===========  ==================================  ================  =================
+
+Both clocks have an uncertainty of 30 ps for setup and 8 ps for hold, and
+every path is timed with 5% OCV.  Timing is signed off in both modes at the
+SS corner (0.63 V, 100 C) and at the FF corner.  At SS the period leaves about
+760 ps of logic and wire per stage:
+
+.. table:: Stage budget at SS
+
+   ==================================================  ==========
+   Item                                                ps
+   ==================================================  ==========
+   Period                                              952
+   Setup uncertainty                                   30
+   Scan flop clock-to-output, worst of 77 to 94        94
+   Scan flop setup                                     about 25
+   OCV on the data path and the unshared clock path    about 40
+   Left for logic and wire                             about 760
+   ==================================================  ==========
+
+``axi_clk`` is a generated clock on the output of the clock gate, with edges
+1, 2 and 5 of ``clk``.  The gate is enabled by ``axi_phase`` after one
+register, which has no reset, so that ``rst_n`` never stops ``axi_clk``.  The
+phase of ``axi_phase`` is defined in the chapter Interface, section Clocks,
+and makes the inside ``axi_clk`` rise together with the outside AXI clock.
+The AXI port budgets then hold against the full 1,904 ps period.
+
+The divided clock is built on the core tree, so transfers between the two
+domains are synchronous paths, timed as such, and need no synchronizer.  A
+core-side result that lasts one ``clk`` cycle (for example ``cfg_rvalid`` from
+a slice) may fall between two ``axi_clk`` edges.  The configuration bridge
+uses the registered divider phase to hold such a result until the next
+``axi_clk`` edge.
+
+Every clock gate is an ASAP7 ICG behind the wrapper ``pse_clock_gate``, with
+its SE pin on ``scan_en``.  The top tree drives the clock pins of the four
+slices and balances each against the insertion delay of the slice abstract,
+so that the registers on both sides of the slice boundary see nearly the same
+clock.  The trees of both levels are frozen with the base revision.
+
+Resets
+------
+
+Both resets are synchronous, because ASAP7 scan flops have no asynchronous
+reset.  Each is retimed through a register pipeline in ``pse_reset`` and
+reaches every unit through a local copy.  The effect of each reset, its
+minimum length and the behaviour of every port are given in the chapter
+Interface, section Resets.  The minimum lengths follow from the planned
+pipeline depths.
+
+The core reset reaches the units of the top through two pipeline stages and a
+local copy, and a slice through the same path, the two boundary registers and
+a local copy of its own, so a slice enters reset three cycles after the top.
+A credit pulse that a slice sends just before then crosses two boundary
+registers and reaches its counter in the top up to six cycles after the top
+entered reset.  The counter must still be held then, or it would count a
+credit for a buffer that the reset has cleared, so the reset must last at
+least seven cycles.  The AXI side sees the core reset at its next ``axi_clk``
+edge, within two cycles.  The minimum length is about twice the seven cycles,
+which leaves room for repeater registers on the reset wires.
+
+The AXI reset must outlast a configuration round trip to a slice, so that the
+response to an access that it abandons arrives while the slave is still in
+reset and is dropped.  The round trip has about 12 ``clk`` cycles (the bridge
+register, two boundary registers, the configuration buffer, stages I to W, the
+slice output register, the top boundary register and the wait for the next
+``axi_clk`` edge), and at most 16 with repeater registers and a scoreboard
+hold.  The minimum length of the AXI reset is counted in ``axi_clk`` cycles,
+which makes 32 ``clk`` cycles.
+
+Scan
+----
+
+Every flop is a scan flop, and the shift clock is 100 MHz.  A slice has 8
+chains, and the top has 36 chains at its ports.  Top chain 8s+k runs through
+chain k of slice s, and chains 32 to 35 hold only flops of the top.  The
+chains are stitched by placement after the first global placement and are
+balanced to within 10% of their length.  Because the flop count of the top is
+known only after synthesis, the top may place some of its own flops on chains
+0 to 31, before or after the slice, to reach that balance.  Every clock gate
+is open while ``scan_en`` is high, so ``axi_clk`` equals ``clk`` in shift.
+
+Memories
+--------
+
+=================================  ==========================  ============  =========================================
+Use                                Macro                       Count         Ports
+=================================  ==========================  ============  =========================================
+Path columns                       ``fakeregfile_128x64``      16 per slice  read address from stage I, write from
+                                                                             stage W
+Rate and window                    ``fakeregfile_128x64``      1 per slice   read with the columns, written by
+                                                                             acknowledgments and configuration writes
+Request and acknowledgment queues  ``fakeregfile_64x64``       8 in the top  written from the staging buffer, read
+                                                                             toward the slice
+=================================  ==========================  ============  =========================================
+
+Both clock pins of every macro are on ``clk``.  The macros have a typical
+timing view only, so they are timed with a 10% derate, and every margin below
+that involves a macro is an estimate.  The project writes its own simulation
+model of each macro with the pin names of its abstract.  A read at the edge of
+a write to the same address returns the old word, and the design never relies
+on that case.
+
+.. table:: Macro timing with the 10% derate
+
+   ===============================  ========  ========
+   Arc                              Typical   Derated
+   ===============================  ========  ========
+   ``rclk`` to ``rdata_out``        218 ps    240 ps
+   Setup of every input             50 ps     55 ps
+   Hold of every input              50 ps     55 ps
+   ===============================  ========  ========
+
+The read data is registered beside each macro in stage R.  Of the 922 ps
+left after the setup uncertainty, the read takes 240 ps and the register setup
+and OCV about 65 ps, so about 600 ps remain for the wire to the register.  The
+read address leaves stage I and must reach all 17 macros along the row, up to
+about 300 um from the issue logic, and meet the 55 ps setup.  The local index
+of every head is known at the start of the cycle, so only the selection among
+the heads depends on the arbitration.  The write data leaves the winner
+selection in stage W and travels along the row to the farthest write port,
+about 100 um from the middle, where the 55 ps setup replaces the 25 ps of a
+flop.  Stage W is therefore the tightest stage of the slice.  Each input needs
+55 ps of hold plus the 8 ps of uncertainty.  At FF this calls for up to about
+five hold buffers per input, and the pin channels leave room for them.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is a rectangle with an aspect of 1.5 to 1, with all pins on the long
+edge that faces the spine.  Its size follows from the estimated cell area at
+58% utilization, macros included.
+
+=====================  ===========================  ======================
+Figure                 Derivation                   Value
+=====================  ===========================  ======================
+Macro area             17 x 8.36 um x 33.6 um       4,775 um2
+Cell area (estimate)   65,000 cells x 0.16 um2      10,400 um2
+Core area              (4,775 + 10,400) / 0.58      about 26,200 um2
+Core outline           1.5 h x h = 26,200 um2       about 198 um x 132 um
+=====================  ===========================  ======================
+
+The outline is fixed from the first placed cell area at RTL freeze.
+
+The 17 macros form one row along the back edge, opposite the pins.  They stand
+in back-to-back pairs (R0, then MY), so that the pin edges of neighbouring
+pairs face one shared channel, and the rate macro stands alone in the middle
+of the row.  The row takes 17 x 8.36 um = 142.1 um of the 198 um edge.  The
+remaining 55.9 um form ten pin channels, seven shared by two pin edges, one
+beside the rate macro and one at each end of the row.  Sized by the pin edges
+that they serve, the shared channels are about 6.6 um wide and the others
+about 3.3 um.  A shared channel has about 320 vertical tracks on M3 and M5
+against about 300 signals of two macros that must run along it (the write
+masks are tied at the pins), which is close to full.  The macros block only
+M1 to M4, so M5 can also carry these signals over the macro edges and M6 runs
+over the row.  The channel widths are confirmed by the first routing.
+
+Each cost unit is placed in front of its macro, the tree folds toward the
+middle of the row, and the issue logic sits near the input pins.  The index
+and bytes of the winner return along the row to the 16 write ports and the
+bypass.  Along the pin edge the request and acknowledgment pins are at the
+west end, the configuration and congestion pins in the middle, and the
+decision pins at the east end, so data flows from west to east in every
+slice.  All slice pins are on M5.  Placement near the tree is held below 70%
+local density to leave room for the tie-break change.
+
+Top
+~~~
+
+The slices sit 2x2 around a horizontal spine.  Slices 0 and 2 are south of it
+in orientation R0, and slices 1 and 3 north of it in MX, with slices 0 and 1
+on the west side.  The channels between slices 0 and 2 and between slices 1
+and 3 are plain and 8 um wide, which is the widest that the specification
+allows.
+
+==============  ==============================================  ======================
+Figure          Derivation                                      Value
+==============  ==============================================  ======================
+Spine height    28 um queue macros and about 17 um of cell      45 um
+                rows
+Core width      2 x 198 um + 8 um                               404 um
+Core height     2 x 132 um + 45 um                              309 um
+Die             core with about 5 um at the west and east       about 415 um x 330 um
+                edges and 10 um at the north and south edges    (estimate)
+==============  ==============================================  ======================
+
+The spine holds, from west to east, the lane registers, the RTT conversion and
+the steering, the queues of slices 0 and 1, the register file and congestion
+average at the centre, the queues of slices 2 and 3, and the merge with the
+decision registers at the east end.  Its height stacks the queue macros and
+the rows that the estimated 4,000 um2 of top cells need at 58% over the
+404 um length.  Because cells also fill the band beside the macros, the spine
+is about 32% used, and the free area serves the repeaters of the long buses
+and the pin access of the four slices.
+
+Requests, acknowledgments, ``clk``, ``axi_phase`` and ``rst_n`` enter at the
+west end of the spine.  Their 331 pins fit within its 45 um height on M4 alone
+(about 940 tracks).  Decisions leave at the east end.  The AXI4-Lite pins are
+at the north end of the northern channel and the scan pins at the south end of
+the southern channel, and both sets fit within the 8 um width on M5 (about 166
+tracks).  The top routes signals on M1 to M7.
+
+Power grid
+----------
+
+Slices route signals on M1 to M6 and carry their supply up to M7 straps,
+which are their supply pins.  The top has its mesh on M8 and M9, and its M8
+straps land on the M7 straps of every slice.  The supply comes from flip-chip
+bumps on a 40 um square grid for each rail, with the VDD and VSS grids offset
+by half a pitch.  Each bump feeds the M9 straps under its 16 um pad.  On the
+estimated die this gives 80 bumps of each rail, 10 along the width and 8 along
+the height.
+
+The static drop may reach 3% of the supply on each rail, and the drops of the
+two levels add.  The budget is shared as 0.5% in the slice and 2.5% at the
+top, and a script of the project adds the worst drops of the two levels.  The
+macros carry 1.5 mW (``fakeregfile_128x64``) and 1.0 mW
+(``fakeregfile_64x64``) in the drop analysis.
+
+.. table:: Power estimate
+
+   ==================================  =========================================
+   Item                                Value
+   ==================================  =========================================
+   Slice, of which 25.5 mW in macros   65 mW each
+   Top, of which 8 mW in macros        35 mW
+   Block                               295 mW, about 2.2 W/mm2 over 0.137 mm2
+   Current per bump at 0.63 V          about 5.9 mA
+   ==================================  =========================================
+
+With one bump per 3,200 um2 of each rail, the drop of the top scales from the
+density above to about 4.6%.  The 40 um grid gives one bump per 1,600 um2,
+which roughly halves the drop to about 2.3%, and the 16 um pads spread each
+feed over several straps.  The share of 2.5% at the top therefore holds by
+this estimate.  In the slice the current flows only from the M7 straps to the
+rails, over short distances, and is expected to stay within the share of
+0.5%.  Both figures are estimates until the drop analysis runs on the routed
+levels.
+
+Threshold voltages
+------------------
+
+LVT is the base flavour of every cell.  SLVT is used only on paths that miss
+timing with LVT, and is limited to 32% of the cells of each level.  A script of
+the project counts it at each level.
+
+Port budgets
+------------
+
+The budgets are measured from the clock edge at the port.  Every port is driven
+by ``BUFx4_ASAP7_75t_L`` and loaded with 10 fF in both modes.
+
+==================================  ===========  ================  ===========  =====
+Ports                               Clock        Input and output  Left inside  Edge
+                                                 delay
+==================================  ===========  ================  ===========  =====
+``req*`` and ``ack*``               ``clk``      430 ps            522 ps       west
+``dec*``                            ``clk``      380 ps            572 ps       east
+``s_axi_*``                         ``axi_clk``  950 ps            954 ps       north
+``axi_phase`` and ``rst_n``         ``clk``      476 ps (50%)      476 ps       west
+``scan_*`` in shift                 ``clk``      4 ns (40%)        6 ns         south
+==================================  ===========  ================  ===========  =====
+
+The budgets of the request and acknowledgment inputs and of the decision
+outputs are the figures of the neighbouring blocks.  Each figure is used for
+both directions of its interface, so the ready outputs of the request and
+acknowledgment lanes get 430 ps and the ready inputs of the decision lanes get
+380 ps.  The lane registers therefore sit at the pins.  At the outputs the
+clock insertion delay, the clock-to-output of the register and the wire to the
+pin share the time left inside, so the insertion delay of the top tree at SS
+must stay below about 400 ps (estimate).
+
+Every slice port is registered beside its pin on both sides of the boundary.
+The slice constraints give each slice data port an external delay of 60% of
+the period (571 ps).  The top keeps that time for the leg between its register
+and the slice pin, and the slice keeps the remaining 381 ps for the short leg
+between the pin and its own register.  Flat timing across the hierarchy
+checks the split.
+
+Later changes
+-------------
+
+Two functional changes are planned after netlist freeze.  Both are applied to
+the routed databases as ECOs, and both revisions are delivered.  An ECO adds
+or moves at most 2% of the cells of a level (about 1,300 in a slice), leaves
+the clock tree as it is, and puts its new flops on existing clock leaves and
+scan chains.  Each is proved equivalent to its changed RTL and signed off
+against the same limits.
+
+The tie-break change sends a decision between paths of equal cost to the one
+whose newest loss mark is clear, and then to the lowest index.  The mark
+history holds loss and ECN marks together, so the change takes its newest bit
+as the newest loss mark.  It adds that bit as a low-order bit of every
+comparison in the tree, which is about 100 to 150 gates per slice and about
+one gate level in each of the two tree levels.  Stages T and W therefore keep
+at least 60 ps of setup slack at SS in the base revision, and the patched tree
+is synthesized and timed before RTL freeze to confirm that reserve.  The 16
+new flops carry the mark bit from stage C into the tree and sit beside the
+cost units, on the clock leaves and chains of the stage C registers.
+
+The mark flag change adds one sticky flag per slice, set by an acknowledgment
+that leaves all eight marks of its path set.  It occupies the reserved bit of
+the slice status register, which the base revision already decodes, and is
+cleared by writing one to it at the same address.  Both changes therefore
+stay inside the slice, and the ECO revision of the top differs from the base
+only in the slice views.
