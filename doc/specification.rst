@@ -109,7 +109,7 @@ right by the rate exponent of the connection instead of being scaled by a
 multiplier, and the mark and congestion terms are small shifted counts.
 
 The compare tree is built from 4-input nodes.  A serial tree of four 2-input
-compare-select levels on a 16-bit cost takes about 1.1 to 1.5 ns at SS.  That
+compare-select levels on a 16-bit cost takes about 1.1 to 1.6 ns at SS.  That
 is more than one stage, and it cannot be split because the same-connection
 loop has no spare cycle.  A 4-input node compares all six pairs of its inputs
 at once and selects with a one-hot multiplexer, so it costs about one compare

@@ -1,0 +1,228 @@
+Design review
+=============
+
+The architecture was worked through concrete cases before design work began:
+area and pin counts against the floorplan, timing budgets across boundaries
+and corners, the clock and power plans, and the hazards of the design itself.
+Each row below gives a case that failed on the plan as first drawn, its
+severity, the change that fixed it or the reason for none, and the test or run
+that covers it.  The chapters Specification and Interface already carry every
+fix.  No covering test or run has been made yet, so the status of every row is
+planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 20 7
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - A 2-input compare-select on a 16-bit cost takes 270 to 390 ps at SS, so a
+       serial tree of four levels needs 1.1 to 1.6 ns against about 760 ps per
+       stage, and the three-cycle loop has no stage to spare.
+     - critical
+     - Tree of 4-input nodes that compare all pairs at once, leaves in stage T
+       and root with winner selection in W.  Byte sums are precomputed in C, and
+       the cost needs adders and shifters only.
+     - placed timing of stages C, T and W at SS, runs/ record of the slice
+       placement, and testbench run hazard
+     - planned
+   * - R2
+     - 295 mW over 0.137 mm2, fed by one bump per 3,200 um2 of each rail at a
+       single point, gives about 4.6% static drop at the top alone, above its
+       share.
+     - critical
+     - VDD and VSS bumps each on a 40 um grid, offset by half a pitch, each
+       feeding M9 over its 16 um pad.  The 3% is shared as 0.5% in the slice
+       and 2.5% at the top.
+     - static drop at both levels in sign-off and the summed-drop script
+     - planned
+   * - R3
+     - On a serial tree the tie-break adds one AOI21 (37 to 64 ps at SS) to each
+       of four nodes, 150 to 250 ps in all, and mark flops at the middle of the
+       row add about 50 ps of wire to the leaves.
+     - serious
+     - The two-level tree takes about one gate level per level.  Stages T and W
+       keep 60 ps of setup slack at SS, and the 16 mark flops sit beside the
+       cost units on stage C clock leaves.
+     - trial synthesis and placement of the tie-break patch, runs/ record
+     - planned
+   * - R4
+     - A divide-by-two toggle reset by ``rst_n`` starts ``axi_clk`` in either
+       phase.  In the wrong one a master launch at 952 ps arrives at 1,902 ps
+       against a capture at 1,905 ps.  Held in reset it stops ``axi_clk``, and
+       left without reset it is unknown in four-state simulation.
+     - high
+     - ``axi_phase`` from the clock source, registered once without reset,
+       enables the divider gate, and ``rst_n`` never stops ``axi_clk``.
+     - testbench runs reset_core, reset_axi and reset_both from a random start
+       state, the four-state check after reset, and AXI port timing in sign-off
+     - planned
+   * - R5
+     - With random IDs both request lanes hit one queue in a quarter of the
+       cycles, giving 1.84 decisions/ns.  IDs i and i+256 always shared a slice
+       because bit 8 was not hashed, giving 1.05/ns.
+     - high
+     - A four-entry staging buffer per queue takes both lanes in one cycle.  Bit
+       8 joins the slice hash, and even hashing is defined per cycle.
+     - testbench run workload (throughput figures) and testbench run random
+     - planned
+   * - R6
+     - Firmware reads an entry with 8,000 bytes outstanding, two 4,096-byte
+       decisions go to the path, and the write-back restores 8,000.  The two
+       acknowledgments then wrap the 20-bit count to 1,048,384, and the path
+       looks full.
+     - high
+     - Configuration writes carry a field mask and are merged in stage W with
+       the bypassed entry, in scoreboard order.  The byte count saturates at
+       zero.
+     - testbench run axi (enable and label writes during same-connection
+       traffic)
+     - planned
+   * - R7
+     - An acknowledgment for connection 37 on path 5 writes column 5 and the
+       rate entry in the same cycle over one write bus, so one write is lost or
+       the slice falls to 0.67 operations per cycle.
+     - high
+     - The rate macro has its own write bus and bypass entry.
+     - testbench run hazard
+     - planned
+   * - R8
+     - Two-packet messages (c, c, d, d) under round-robin arbitration issue four
+       operations in five cycles (1.68/ns), because the held second c blocks
+       every input.
+     - medium
+     - Scoreboard and credit checks run on the heads of all inputs before
+       arbitration, and stage I issues an allowed head.
+     - testbench run hazard (throughput measured)
+     - planned
+   * - R9
+     - An 18-bit stamp in core cycles wraps after 249.7 us, so an acknowledgment
+       delayed by 262,144 + 1,000 cycles reports 1,000 cycles and the stalled
+       path looks best.
+     - medium
+     - The time counter counts in units of 16 cycles (wrap after 4.0 ms), and
+       the sample saturates below the wrap.
+     - testbench run rtt
+     - planned
+   * - R10
+     - With ``axi_phase`` high in the cycle before each outside AXI edge, the
+       gate passes odd ``clk`` edges and the inside ``axi_clk`` runs in
+       antiphase.  The slave can accept a write address and drop its ready
+       before the master samples it, and a 950 ps input has 952 ps instead of
+       1,904 ps.  Sign-off and a testbench clocked from the divider both pass.
+     - high
+     - ``axi_phase`` is high in the ``clk`` cycle that starts at each outside
+       rising edge (chapter Interface, section Clocks).
+     - testbench runs axi and reset_both with the AXI master on its own outside
+       clock and a check of the alignment, and AXI port timing in sign-off
+     - planned
+   * - R11
+     - A connection with 16 enabled paths, nothing outstanding and a window of
+       128 units has a share of 2,048 bytes per path.  A 4,096-byte packet is
+       eligible nowhere, every retry gets the same answer, and with nothing
+       outstanding no acknowledgment comes to change the window.
+     - high
+     - When every path of the connection has zero outstanding bytes, each
+       enabled path is eligible for a packet that fits the whole window
+       (chapter Interface, section Decision).
+     - testbench run rules (the all-zero-bytes rule)
+     - planned
+   * - R12
+     - Requests go to slices 0 and 1 and acknowledgments to slices 2 and 3 for
+       1,000 cycles, then the roles swap.  With slices 0 and 1 fixed to lane 0,
+       lane 1 idles, the merge buffers and request queues fill within about
+       200 cycles, and throughput falls to about 1.05 decisions/ns.
+     - high
+     - The merge gives each free lane a waiting decision of any slice, lane 0
+       first (chapter Interface, section Ordering).
+     - testbench run merge (throughput measured)
+     - planned
+   * - N1
+     - Two decisions per 952 ps are 2.1008/ns, so losing one slot in about 2,500
+       misses the throughput target.
+     - low
+     - None in the design, because the clock is fixed.  The workload must lose
+       no slot and is measured over a steady-state window.
+     - testbench run workload
+     - planned
+   * - N2
+     - A core-side result that lasts one cycle (``cfg_rvalid``) can fall
+       between two ``axi_clk`` edges and be missed.
+     - low
+     - The bridge uses the divider phase to hold it for the next edge.
+     - testbench runs axi and reset_both
+     - planned
+   * - N3
+     - Valid and ready registered on both sides of the slice boundary allow one
+       transfer per round trip.
+     - low
+     - Every slice interface runs on credits, with buffers of 8 entries that
+       cover the round trip.
+     - testbench runs workload and backpressure
+     - planned
+   * - N4
+     - Counting the boundary registers gives 14 cycles of latency, leaving 3,
+       not more, of the 17.
+     - low
+     - The latency table counts them, and the 3 cycles are kept for repeater
+       registers.
+     - testbench run latency
+     - planned
+   * - N5
+     - The stage budget is about 760 ps, not 780, with the scan flop
+       clock-to-output of 77 to 94 ps.
+     - low
+     - The budget is corrected in the chapter Specification.
+     - placed timing at SS, runs/ record of the slice placement
+     - planned
+   * - N6
+     - Macro inputs need 55 ps of hold with the typical-view derate, plus 8 ps
+       of uncertainty.
+     - low
+     - Room for about five hold buffers per input is left near the pins.
+     - hold timing at FF in sign-off, runs/ record of the slice routing
+     - planned
+   * - N7
+     - An 18-bit AXI address was filled by the slice tables alone.
+     - low
+     - The address has 20 bits, with bit 19 for the global registers.
+     - testbench run axi (tables of all slices, global registers and error
+       responses)
+     - planned
+   * - N8
+     - A core reset during an AXI access to a slice left the access without an
+       answer, and a short AXI reset could meet the late response of a slice.
+     - low
+     - The access completes with ``SLVERR``, and the AXI reset outlasts a slice
+       round trip.
+     - testbench runs reset_core, reset_axi and reset_both
+     - planned
+   * - N9
+     - A core reset restarts the time counter, and neither the treatment of
+       acknowledgments of earlier decisions nor the table state after it was
+       stated.
+     - low
+     - The tables are cleared, and a stamp from before the reset gives a
+       meaningless sample, usually saturated, that is still applied.
+     - testbench run reset_core
+     - planned
+   * - N10
+     - With ``PATHS`` = 8 an acknowledgment for path 8 to 15 would alias onto a
+       column.
+     - low
+     - Such an acknowledgment is dropped and counted.
+     - testbench run rules, which reaches the case only with ``PATHS`` below 16
+     - planned
+   * - N11
+     - Outstanding bytes have 20 bits, while the window is wider.
+     - low
+     - For ``PATHS`` from 9 to 16 the share of a path stays below the range of
+       the count, which also saturates.  For ``PATHS`` = 8 the share can exceed
+       it, and that case is still open.
+     - testbench run rules (byte saturation)
+     - planned
