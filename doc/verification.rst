@@ -1,0 +1,168 @@
+Verification plan
+=================
+
+Orpharion-PSE is verified at the top level, where every rule of the chapter
+Interface can be observed.  A self-checking testbench drives the ports of
+``pse_top`` and compares every decision, register read and AXI response with
+a reference model.  The same testbench runs on the RTL and on the netlists of
+both levels.  Scripts of the project add the checks that the sign-off command
+does not make.  None of the items below has been run yet, so every one of
+them is planned.
+
+Reference model
+---------------
+
+The reference model is a transaction-level model of the whole block, written
+from the chapter Interface before the RTL.  It holds the tables of all four
+slices, the congestion averages and their copy, the time counter, the global
+registers and the counters.  For every accepted request it predicts the
+decision word, and for every accepted acknowledgment and AXI access it
+applies the update and predicts the response.
+
+Where the chapter Interface leaves an outcome free, the model accepts every
+allowed outcome and no other.  The free outcomes are these:
+
+* the lane that carries a decision, and the order between decisions of
+  different slices, while decisions of one slice keep their order
+* the order between a request and an acknowledgment of one connection, for
+  which the model keeps both candidate states until a later decision tells
+  them apart
+* the order between a table write and traffic on the same entry, which
+  matters only for the bits that the write selects
+* the congestion copy that a decision used, which may be any copy current
+  between the acceptance of its request and its appearance on a lane
+* whether a table write that an AXI reset abandoned took effect
+
+Testbench
+---------
+
+The testbench ``pse_tb`` is written from the specification independently of
+the RTL.  It uses the project's own models of the macros, runs in Verilator,
+and has a watchdog that fails a run that stops making progress.  The AXI
+master runs on its own 525 MHz clock, made apart from the divider of the
+block, and the testbench checks that every rising edge of the inside
+``axi_clk`` falls on an edge of that clock.  Besides the model comparison it
+checks the valid and ready rules of every lane, that nothing is lost or
+repeated, and the state of every port during and after each reset.
+
+Each run is selected by ``+test=NAME``.
+
+================  ===========================================================================
+Run               What it covers
+================  ===========================================================================
+workload          two requests and two acknowledgments per cycle at even hashing over all 512
+                  connections, with ``FIGURE decisions_per_ns`` and ``FIGURE acks_per_ns``
+                  over a steady-state window, and the activity for the power analysis
+latency           traffic without contention, with ``FIGURE idle_latency_cycles``, the longest
+                  time from a request to its decision
+hazard            decisions of one connection every third and fourth cycle with
+                  acknowledgments and configuration writes between them, and back-to-back
+                  requests of one connection interleaved with acknowledgments, with the
+                  throughput measured
+backpressure      both decision lanes held not ready, full queues and exhausted credits
+axi               table and register accesses during traffic, enable and label writes during
+                  traffic of the same connection, reads and writes to one address, and
+                  error responses
+reset_core        core reset alone in mid-traffic at its minimum length, and an access in the
+                  first cycle after it ends
+reset_axi         AXI reset alone in mid-traffic at its minimum length, and an access in the
+                  first cycle after it ends
+reset_both        both resets together at their minimum lengths from a random start state,
+                  and a core reset in each cycle of an AXI-to-core transfer
+random            random traffic with uneven hashing and lane collisions
+rtt               RTT samples at the saturation and wrap edges
+rules             eligibility edges (the rule for a connection with no outstanding bytes,
+                  no eligible path, byte and cost saturation, and dropped acknowledgments)
+merge             requests to slices 0 and 1 only for 1,000 cycles, then to slices 2 and 3,
+                  with acknowledgments to the others, with the throughput measured
+================  ===========================================================================
+
+The three figures are held to the goals of the specification: at least 2.1
+decisions and 2.1 acknowledgments per ns, and at most 17 cycles of idle
+latency.  An acknowledgment with a path index of ``PATHS`` or more exists only
+when ``PATHS`` is below 16, so the rules run reaches the drop case only in
+such a build.  The chapter Design review names the run that covers each of
+its cases.
+
+Four-state check
+----------------
+
+A short four-state simulation of ``pse_top`` starts with every flop unknown.
+``axi_phase`` runs from the first cycle, and both resets are held low for
+their minimum lengths.  After the resets end, no control output may be unknown
+(``req*_ready``, ``ack*_ready``, ``dec*_valid``, ``s_axi_awready``,
+``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready`` and ``s_axi_rvalid``).
+The check runs on the RTL and on the final netlist with the simulator.
+
+Scan shift simulation
+---------------------
+
+A scan shift simulation runs on the final netlist of each level, with
+``scan_en`` high and the clock at 100 MHz.  It shifts a known pattern through
+every chain (8 in the slice, 36 at the top) and checks that each chain has
+the length and the inversion that the delivered chain list gives.
+
+Equivalence
+-----------
+
+The equivalence checker proves the synthesized netlist of each level equal to
+its RTL, and the final netlist equal to the synthesized one.  CI proves the
+last netlist of the flow equal to the RTL on every landing.  For the ECO
+revision the changed netlist is proved equal to the patched RTL, and the
+sign-off configuration of that revision checks that everything outside the
+change is unchanged.
+
+Sign-off
+--------
+
+The sign-off command runs on ``pse_slice`` and on ``pse_top``, and on each of
+them again for the ECO revision, with the locked limits of the specification.
+Its checks fall into these groups:
+
+=========  ===================================================================
+Group      What it checks
+=========  ===================================================================
+function   the testbench on the RTL and on both netlists, coverage (90% of
+           lines and branches) and mutants
+logic      size, equivalence, netlist structure, clock-domain crossings, and
+           the frozen parts of the ECO revision
+timing     setup, hold and gating in both modes at SS and FF with extracted
+           parasitics and 5% OCV, port budgets, clock quality, slew,
+           capacitance and fanout, and the constraints themselves
+layout     placement, macros, supply grid, routing, antennas, power on the
+           workload activity, and static drop
+decks      DRC and LVS on the GDS
+project    the locked limits, the measured goals, and the record of each run
+=========  ===================================================================
+
+The crossing between ``clk`` and ``axi_clk`` is listed as synchronous, because
+both come from one tree.  CI runs the lock, design and bench checks on every
+landing, with mutants from the first landing whose testbench passes and
+coverage from RTL freeze on.
+
+Checks of the project
+---------------------
+
+These targets are not measured by the sign-off command, so short scripts of
+the project measure them on the final layout, and the full sign-off run fails
+when one misses.
+
+==================================  ====================================================
+Check                               Target
+==================================  ====================================================
+Slice utilization                   58%
+Channel width between slices        at most 8 um
+SLVT share at each level            at most 32% of the cells
+Summed static drop of both levels   at most 3% on each rail
+Flat timing across the hierarchy    no negative slack in both modes at SS and FF, with
+                                    the difference from each level's own timing written
+                                    down
+Clock tree of both levels           skew and insertion delay measured and written down
+Scan shift simulation               every chain passes
+Four-state check                    no control output unknown after reset
+==================================  ====================================================
+
+A further script in CI holds the placed design and the settings of the flow
+to the floorplan and scan targets (utilization, keep-outs, pin sides, macro
+orientation, chains and routing layers).  Every result is recorded in runs/
+with the run that produced it.
