@@ -1,0 +1,16 @@
+Orpharion-PSE
+=============
+
+Orpharion-PSE selects a fabric path for every packet of up to 512
+connections in an 800 Gb/s SmartNIC.  It is built in ASAP7 at 1.05 GHz as
+four identical slices around a top level.
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   slice
+   integration
+   verification
+   design_review
