@@ -1,0 +1,14 @@
+SYNTHESIS := gatesyn
+LAYOUT := laypnr
+SIMULATOR := poppy
+EQUIVALENCE := eqcheck
+
+# a new version of a tool redoes every stage that it runs
+SYNTHESIS_VERSION := $(shell $(SYNTHESIS) --version 2>&1 | head -1)
+LAYOUT_VERSION := $(shell $(LAYOUT) --version 2>&1 | head -1)
+
+# $(call synthesize,OUTPUT FOLDER,LOG)
+synthesize = OUT_DIR=$1 $(SYNTHESIS) tools/synth.tcl > $2 2>&1
+
+# $(call layout,SCRIPT,LOG)
+layout = $(LAYOUT) -exit -no_splash -threads $(THREADS) $1 > $2 2>&1
