@@ -1,0 +1,65 @@
+set design pse_slice
+set build build/pse_slice
+if {[info exists ::env(BUILD_DIR)]} { set build $::env(BUILD_DIR) }
+set macros {fakeregfile_128x64}
+set flow_sdc constraints/pse_slice_flow.sdc
+set corners {slow fast}
+
+source flow/common/platform.tcl
+source flow/common/flow.tcl
+source flow/common/scan.tcl
+
+# floorplan
+# the core is 1.5 times as wide as high, and standard cells, taps and macros
+# fill 58% of it once placed. The placed standard-cell area is the synthesized
+# area times the growth from scan flops, taps, buffers and repair.
+set utilization 0.58
+set aspect_ratio 1.5
+set placed_area_growth 1.22
+set core_margin 0.54
+
+# column macros
+# 17 macros stand in one row on the back (south) edge, alternately mirrored, so
+# that every second gap is a pin channel shared by two macros and the others
+# are back-to-back joins. The rate macro is the ninth, in the middle.
+set column_macro fakeregfile_128x64
+set macro_count 17
+set rate_position 8
+set rate_macro_pattern *u_rate.*
+set least_channel 4.0
+set macro_halo 1.0
+
+# pins
+# every port is on the north edge, on M5; inputs of a group spread over its
+# share of the edge, from west to east
+set pin_layer M5
+set pin_groups {
+    requests  0.00 0.16 {req_valid req_data* req_credit}
+    acks      0.16 0.32 {ack_valid ack_data* ack_credit}
+    config    0.32 0.56 {cfg_valid cfg_ready cfg_write cfg_addr* cfg_mask* cfg_wdata* cfg_rvalid cfg_rdata*}
+    control   0.56 0.60 {clk rst_n scan_en scan_in* scan_out*}
+    congest   0.60 0.80 {cong_level*}
+    decisions 0.80 1.00 {dec_valid dec_data* dec_credit}
+}
+
+# supply
+# M1 rails and M2 over them, M5 and M6 straps, and M7 straps that are the
+# block's supply pins. Signals stay on M2 to M6, with M1 for pin access.
+set signal_layers M2-M6
+set clock_layers M4-M6
+set supply_top_layer M7
+set tap_distance 25
+
+# placement
+# below 70% local density, which leaves room for repair and late changes
+set place_density 0.62
+set max_fanout 32
+set setup_margin 10
+
+# scan
+set scan_chains 8
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_out_buffer BUFx2_ASAP7_75t_L
+set scan_band 10.0
