@@ -18,7 +18,7 @@ planned.
      - Failing case
      - Severity
      - Fix or reason for none
-     - Covered by
+     - Test or run
      - Status
    * - R1
      - A 2-input compare-select on a 16-bit cost takes 270 to 390 ps at SS, so a

@@ -1,10 +1,10 @@
 Verification plan
 =================
 
-Orpharion-PSE is verified at the top level, where every rule of the chapter
-Interface can be observed.  A self-checking testbench drives the ports of
-``pse_top`` and compares every decision, register read and AXI response with
-a reference model.  The same testbench runs on the RTL and on the netlists of
+The verification of Orpharion-PSE centres on the top level, where every rule
+of the chapter Interface can be observed.  A self-checking testbench drives
+the ports of ``pse_top`` and compares every decision, register read and AXI
+response with a reference model.  The same testbench runs on the RTL and on the netlists of
 both levels.  Scripts of the project add the checks that the sign-off command
 does not make.  None of the items below has been run yet, so every one of
 them is planned.
