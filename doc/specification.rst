@@ -464,10 +464,11 @@ pin share the time left inside, so the insertion delay of the top tree at SS
 must stay below about 400 ps (estimate).
 
 Every slice port is registered beside its pin on both sides of the boundary.
-The slice constraints give each slice data port an external delay of 60% of
-the period (571 ps).  The top keeps that time for the leg between its register
-and the slice pin, and the slice keeps the remaining 381 ps for the short leg
-between the pin and its own register.  Flat timing across the hierarchy
+The slice constraints give each slice data port an input or output delay of
+half the period (476 ps), so each side of the boundary keeps half.  The
+register of the top and about 150 um of buffered spine wire take some 200 ps
+(estimate), and the path between the slice pin and its register less than
+100 ps, so both sides keep a wide margin.  Flat timing across the hierarchy
 checks the split.
 
 Later changes
