@@ -238,9 +238,10 @@ minimum length and the behaviour of every port are given in the chapter
 Interface, section Resets.  The minimum lengths follow from the planned
 pipeline depths.
 
-The core reset reaches the units of the top through two pipeline stages and a
-local copy, and a slice through the same path, the two boundary registers and
-a local copy of its own, so a slice enters reset three cycles after the top.
+The core reset reaches each unit of the top through a short retiming pipeline
+and a local copy, and a slice through the same pipeline, the two boundary
+registers and a local copy of its own, so a slice enters reset about three
+cycles after the top.
 A credit pulse that a slice sends just before then crosses two boundary
 registers and reaches its counter in the top up to six cycles after the top
 entered reset.  The counter must still be held then, or it would count a
