@@ -1,0 +1,49 @@
+source flow/pse_top/setup.tcl
+
+open_top_stage floorplan
+
+set block [ord::get_db_block]
+proc microns {dbu} { ord::dbu_to_microns $dbu }
+proc port_names {patterns} { lsort -dictionary [lmap port [get_ports $patterns] { get_full_name $port }] }
+proc box {name} { [$::block findInst $name] getBBox }
+
+# edges of the spine and the channels
+set spine_bottom [microns [[box u_slice0] yMax]]
+set spine_top [microns [[box u_slice1] yMin]]
+set channel_west [microns [[box u_slice0] xMax]]
+set channel_east [microns [[box u_slice2] xMin]]
+
+# lanes and clock to the west, decisions to the east
+# every lane enters the spine directly, beside its lane registers; requests
+# lie above the clock and acknowledgments below
+set west_groups [list \
+    [port_names {ack1_*}] [port_names {ack0_*}] \
+    [port_names {rst_n axi_phase clk}] \
+    [port_names {req1_*}] [port_names {req0_*}]]
+set east_groups [list [port_names {dec1_*}] [port_names {dec0_*}]]
+
+proc share_edge {edge low high groups} {
+    set total 0
+    foreach group $groups { incr total [llength $group] }
+    set start $low
+    foreach group $groups {
+        set end [expr {$start + ($high - $low) * [llength $group] / $total}]
+        set_io_pin_constraint -pin_names $group -region [format "%s:%.3f-%.3f" $edge $start $end]
+        set_io_pin_constraint -pin_names $group -group -order
+        set start $end
+    }
+}
+share_edge left $spine_bottom $spine_top $west_groups
+share_edge right $spine_bottom $spine_top $east_groups
+
+# axi4-lite to the north and scan to the south
+# both run to the spine through the channel between the slices, so their pins
+# gather at the channel's mouth; the die edge strip takes the few that do not
+# fit across the channel itself
+set mouth_region [format "%.3f-%.3f" [expr {$channel_west - $channel_mouth}] [expr {$channel_east + $channel_mouth}]]
+set_io_pin_constraint -pin_names [port_names {s_axi_*}] -region top:$mouth_region
+set_io_pin_constraint -pin_names [port_names {scan_*}] -region bottom:$mouth_region
+
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance $edge_strip_x
+
+save_stage pins

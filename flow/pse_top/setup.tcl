@@ -1,0 +1,83 @@
+set design pse_top
+set build build/pse_top
+if {[info exists ::env(BUILD_DIR)]} { set build $::env(BUILD_DIR) }
+set macros {fakeregfile_64x64}
+set flow_sdc constraints/pse_top_flow.sdc
+set corners {slow fast}
+
+source flow/common/platform.tcl
+source flow/common/flow.tcl
+source flow/common/scan.tcl
+
+# slice views
+# the abstract and the timing views that the slice flow writes, one file per
+# corner
+set slice_master pse_slice
+set slice_views build/pse_slice/views
+if {[info exists ::env(SLICE_VIEWS)]} { set slice_views $::env(SLICE_VIEWS) }
+set slices {u_slice0 u_slice1 u_slice2 u_slice3}
+
+# floorplan
+# slices 2x2 around the spine, with plain channels between them and a strip
+# along the die edge for the pins
+set channel_limit 8.0
+set spine_height 45.0
+set edge_strip_x 5.4
+set edge_strip_y 10.8
+set slice_step_x 0.432
+set slice_step_y 0.54
+set row_halo 1.08
+
+# queue macros
+# all eight in the spine with their pin edges to the west; each has a channel
+# of cells in front of its pins
+set queue_macro fakeregfile_64x64
+set queue_offset 24.0
+set queue_channel 10.8
+set macro_halo 1.08
+set tap_distance 25
+
+# pins
+# lanes and clock west, decisions east, AXI4-Lite north and scan south
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set channel_mouth 12.0
+
+# supply
+# the spine's own grid reaches M7; the M8 and M9 mesh spans the die and is fed
+# from the bumps
+set supply_top_layer M9
+
+# placement
+# signals on M2 to M7, with M1 for pin access; the spine is lightly filled, so
+# the density follows the timing rather than the area
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.55
+set max_fanout 32
+set setup_margin 10
+
+# scan
+# the top's own flops fill chains 32 to 35; chain 8s+k passes through chain k
+# of slice s
+set slice_chains 8
+set own_chains {32 33 34 35}
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_out_buffer BUFx2_ASAP7_75t_L
+set scan_band 10.0
+
+proc read_slice_views {} {
+    foreach corner $::corners {
+        read_liberty -corner $corner $::slice_views/${::slice_master}_$corner.lib
+    }
+}
+
+proc open_top_stage {stage} {
+    read_kit $::corners
+    read_lef $::slice_views/$::slice_master.lef
+    read_slice_views
+    read_db $::build/$stage.odb
+    read_constraints
+}
