@@ -139,24 +139,46 @@ Pipeline
    * - Stage
      - Work
    * - I
-     - scoreboard and credit check on the heads of the configuration, acknowledgment and request buffers; arbitration among the allowed heads (configuration first, then requests and acknowledgments in turn); read address to all 17 macros
+     - scoreboard check on the heads of the configuration, acknowledgment and request buffers, and for a request a free place in the decision queue; arbitration among the allowed heads (configuration first, then requests and acknowledgments in turn); read address to all ``PATHS`` + 1 macros
    * - R
      - macro read, registered beside each macro
    * - C
-     - bypass of entries whose write has not reached the macro, eligibility, cost, and each column's byte sum
+     - bypass of writes that have not reached the macros, eligibility, cost, and each column's byte sum; selection of the entry that an acknowledgment or configuration access addresses
    * - T
-     - four 4-input compare nodes
+     - four 4-input compare nodes; for an acknowledgment the new RTT, bytes, marks and rate
    * - W
-     - root node, winner selection, decision out; for an acknowledgment the new RTT, bytes, marks and rate; for a configuration write the masked merge; write to the macros
+     - root node, winner selection, decision into the decision queue, configuration response, and the write of the operation into the write register
 
-Two operations on one local index issue at least three cycles apart; the
+An operation writes its macros through a write register, which is loaded at
+the end of W and drives the macro write ports in the next cycle.  Every write
+carries a bit mask.  A decision writes only the outstanding bytes of the
+winner, an acknowledgment the RTT, bytes and marks of its column and the rate
+fields of its rate entry, and a configuration write exactly the bits of
+``cfg_mask``.  The column macros share one write bus, since one column is
+written per cycle, and the rate macro has its own, since an acknowledgment
+writes a column and the rate entry together.
+
+Two operations on one local index issue at least three cycles apart.  The
 scoreboard holds the later one and stage I issues another allowed head.  The
-write from W of operation ``k`` reaches its macro at the edge that ends W, so
-an operation that issued three or four cycles later reads the old word and
-stage C takes the entry from the write pipeline instead.  The column macros
-share one write bus, since one column is written per cycle, and the rate macro
-has its own, since an acknowledgment writes a column and the rate entry
-together.
+write of operation ``k`` reaches its macro at the edge that ends the cycle
+after its W, so an operation on the same index that issued three, four or five
+cycles after ``k`` reads the macro before that write has taken effect.  With
+five cycles the read and the write fall on the same edge.  Because of the
+spacing, at most one of the writes still in flight matches the index of an
+operation.  A bypass register, loaded at the end of R from W, the write
+register and its delayed copy, holds that write with its mask and columns, and
+stage C takes the masked bits from it and every other bit from the macro.  The
+bits that a write leaves unchanged are the same whether the macro returns the
+old or the new word.
+
+Stage I issues a request only while the slice has room for its decision.  The
+decision queue holds six decisions and sends one per cycle while the slice
+holds a merge credit.  An empty queue passes a decision from W straight to the
+output register.  The room counter is decremented at issue and incremented one
+cycle after each decision leaves, so six places cover the six-cycle loop at one
+request per cycle, and the merge's credit loop does not contain the pipeline.
+A request reaches ``dec_valid`` seven cycles after it is presented on
+``req_valid`` when it meets no contention.
 
 After core reset the slice writes zero to every entry of every macro, one
 index per cycle, and only then raises ``cfg_ready`` and returns its credits.
