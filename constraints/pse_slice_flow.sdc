@@ -14,7 +14,7 @@ set_timing_derate -late 1.05 -net_delay
 # the column macros have a typical view only, so they get twice the cell derate
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -early 0.90 -cell_check [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
 
 # spine side of every port
@@ -24,13 +24,14 @@ set_load 10 [all_outputs]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 
 # port budgets
-# every port is registered on both sides of the slice edge. The top's register
-# and about 150 um of buffered spine wire take some 200 ps, and the slice's own
-# pin-to-register path under 100 ps, so each side gets half of the period.
+# every port is registered beside its pin on both sides of the slice edge. The
+# top keeps 60% of the period for its register, about 150 um of buffered spine
+# wire and its clock skew to the slice (some 250 ps), and the slice keeps the
+# remaining 381 ps for the short leg between the pin and its own register.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set inputs [all_inputs -no_clocks]
-set_input_delay {*}$outside -max 476 $inputs
+set_input_delay {*}$outside -max 571 $inputs
 set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 476 [all_outputs]
+set_output_delay {*}$outside -max 571 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

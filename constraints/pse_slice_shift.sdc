@@ -17,7 +17,7 @@ set_timing_derate -late 1.05 -net_delay
 # the column macros have a typical view only, so they get twice the cell derate
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -early 0.90 -cell_check [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
 
 # spine side of every port

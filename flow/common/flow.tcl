@@ -39,8 +39,10 @@ proc save_stage {stage} {
     file rename -force $::build/$stage.odb.new $::build/$stage.odb
 }
 
+# the fast flavor is kept for the setup repair of paths that LVT leaves failing
 proc dont_use_cells {} {
     set_dont_use $::dont_use_cells
+    set_dont_use $::fast_cells
 }
 
 # figures of a stage, one per line, for the run records and the stamps of later checks
@@ -100,4 +102,14 @@ proc read_file {name} {
     set text [read $file]
     close $file
     return $text
+}
+
+# setup repair in LVT first; SLVT only for the ends that LVT leaves failing
+proc repair_setup {margin} {
+    repair_timing -setup -setup_margin $margin -skip_vt_swap
+    if {[worst_slack -max] < 0} {
+        unset_dont_use $::fast_cells
+        repair_timing -setup -setup_margin $margin
+        set_dont_use $::fast_cells
+    }
 }

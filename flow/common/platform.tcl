@@ -71,6 +71,8 @@ set dont_use_cells {
     DLLx*
 }
 
+set fast_cells *_ASAP7_75t_$fast_flavor
+
 # synthesis also leaves scan flops and clock gates to the layout
 set synth_dont_use_cells [concat $dont_use_cells SDFH* ICG*]
 

@@ -27,8 +27,10 @@ set core_area [expr {($cell_area * $placed_area_growth + $macro_area) / $utiliza
 set macro_master [[ord::get_db] findMaster $column_macro]
 set macro_width [expr {double([$macro_master getWidth]) / $dbu}]
 set macro_height [expr {double([$macro_master getHeight]) / $dbu}]
-set channels [expr {($macro_count - 1) / 2}]
-set least_width [expr {$macro_count * $macro_width + ($channels + 1) * $least_channel}]
+set step 0.054
+set macro_pitch [expr {ceil($macro_width / $step) * $step}]
+set least_edge [expr {ceil($least_channel / 2 / $step) * $step}]
+set least_width [expr {$macro_count * ($macro_pitch + $least_edge)}]
 
 # height in pairs of rows, width on a common step of the site and of the M5 and M7 tracks
 set row_pair 0.54
@@ -50,11 +52,9 @@ initialize_floorplan -die_area "0 0 $die_width $die_height" -core_area "$core_ma
 source $tracks_file
 
 # macro row
-# the gaps are shared: eight pin channels between facing macros and one more
-# east of the last macro, whose pins face east
-set step 0.054
-set macro_pitch [expr {ceil($macro_width / $step) * $step}]
-set channel [expr {floor(($width - $macro_count * $macro_pitch) / ($channels + 1) / $step) * $step}]
+# back-to-back pairs (R0 pins west, MY pins east) with the rate macro alone in
+# the middle; each gap is as wide as the pin edges that face it need, so a
+# channel between two pairs is twice as wide as one at an end or beside the rate macro
 set row {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $column_macro} { lappend row [$inst getName] }
@@ -63,27 +63,48 @@ if {[llength $row] != $macro_count} { error "found [llength $row] $column_macro 
 set rate [lsearch -all -inline $row $rate_macro_pattern]
 if {[llength $rate] != 1} { error "no single rate macro matches $rate_macro_pattern: $rate" }
 set columns [lsort -dictionary [lsearch -all -inline -not $row $rate_macro_pattern]]
-set row [linsert $columns $rate_position [lindex $rate 0]]
+set half [expr {[llength $columns] / 2}]
+set row [concat [lrange $columns 0 [expr {$half - 1}]] $rate [lrange $columns $half end]]
+set orientations {}
+for {set i 0} {$i < $half} {incr i} { lappend orientations [expr {$i % 2 ? "MY" : "R0"}] }
+lappend orientations R0
+for {set i 0} {$i < $half} {incr i} { lappend orientations [expr {$i % 2 ? "MY" : "R0"}] }
 
+# pin edges facing each gap, the west end first
+set edges [lrepeat [expr {$macro_count + 1}] 0]
+for {set i 0} {$i < $macro_count} {incr i} {
+    set gap [expr {[lindex $orientations $i] eq "R0" ? $i : $i + 1}]
+    lset edges $gap [expr {[lindex $edges $gap] + 1}]
+}
+set edge_width [expr {floor(($width - $macro_count * $macro_pitch) / $macro_count / $step) * $step}]
+if {$edge_width < $least_edge} { error "pin channels of $edge_width um per macro edge are too narrow" }
+
+# macros flush with the south edge of the core, channels closed to the placer
 set x $core_margin
 set macro_places {}
+set channel_places {}
+proc channel {from to} {
+    global core_margin macro_height macro_halo channel_places
+    if {$to <= $from} return
+    create_blockage -soft -region [list $from $core_margin $to [expr {$core_margin + $macro_height + $macro_halo}]]
+    lappend channel_places [list $from $to]
+}
 for {set i 0} {$i < $macro_count} {incr i} {
+    set gap [expr {[lindex $edges $i] * $edge_width}]
+    channel $x [expr {$x + $gap}]
+    set x [expr {$x + $gap}]
     set name [lindex $row $i]
-    set orientation [expr {$i % 2 ? "R0" : "MY"}]
+    set orientation [lindex $orientations $i]
     place_macro -macro_name $name -location [list $x $core_margin] -orientation $orientation -exact
     [$block findInst $name] setPlacementStatus LOCKED
     lappend macro_places [list $name $orientation $x]
-    set x [expr {ceil(($x + $macro_width) / $step) * $step}]
-    if {$i % 2 == 0} {
-        # pin channel, closed to cells
-        set x_end [expr {$x + $channel}]
-        create_blockage -soft -region [list $x $core_margin $x_end [expr {$core_margin + $macro_height + $macro_halo}]]
-        set x $x_end
-    }
+    set x [expr {$x + $macro_pitch}]
 }
+channel $x [expr {$core_margin + $width}]
 
 set places [open $build/macro_places.txt w]
-foreach place $macro_places { puts $places [join $place " "] }
+foreach place $macro_places { puts $places "macro [join $place { }]" }
+foreach place $channel_places { puts $places "channel [join $place { }]" }
 close $places
 
 # taps

@@ -26,7 +26,7 @@ set column_macro fakeregfile_128x64
 set macro_count 17
 set rate_position 8
 set rate_macro_pattern *u_rate.*
-set least_channel 4.0
+set least_channel 4.4
 set macro_halo 1.0
 
 # pins
@@ -55,6 +55,17 @@ set tap_distance 25
 set place_density 0.62
 set max_fanout 32
 set setup_margin 10
+
+# clock tree
+# LVT buffers on M5 wires; the skew bound keeps the tree from spending skew on
+# timing, and the sink slew holds the clock pins under 60 ps at every corner
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_skew 25
+set clock_sink_slew 60
+set macro_clock_pins {rclk wclk}
+set macro_clock_levels 1
+set hold_margin 5
 
 # scan
 set scan_chains 8
