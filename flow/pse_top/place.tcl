@@ -1,0 +1,26 @@
+source flow/pse_top/setup.tcl
+
+open_top_stage power
+dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# first placement, which orders the scan chains
+global_placement -timing_driven -density $place_density
+source flow/pse_top/scan.tcl
+
+# port buffers, then buffer trees for the scan enable and other wide nets
+buffer_ports -inputs -outputs
+set_max_fanout $max_fanout [current_design]
+estimate_parasitics -placement
+repair_design
+global_placement -timing_driven -incremental -density $place_density
+detailed_placement
+
+# setup at the slow corner, ideal clocks
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement
+
+save_stage place
+report_stage place

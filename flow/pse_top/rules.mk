@@ -1,0 +1,40 @@
+LEVELS += pse_top
+pse_top_SHORT := top
+# the slice is a hardened block: its RTL gives the ports of a black box, and
+# its own units stay out of the top's synthesis
+pse_top_RTL = $(filter-out $(filter-out rtl/pse_slice.sv rtl/pse_clock_gate.sv,$(pse_slice_RTL)),$(sort $(wildcard rtl/*.sv)))
+pse_top_BLACKBOXES := pse_slice
+pse_top_MACROS := fakeregfile_64x64
+pse_top_PARAMETERS := PATHS=16
+pse_top_SYNTH_FLAVORS := L
+pse_top_SYNTH_SDC := constraints/pse_top_flow.sdc
+pse_top_SDC := constraints/pse_top_flow.sdc constraints/pse_top_func.sdc constraints/pse_top_shift.sdc
+pse_top_STAGES := floorplan pins power place cts groute route final
+
+# the slice enters as its abstract and its timing view at each corner
+SLICE_VIEWS ?= $(BUILD)/pse_slice/views
+pse_top_SLICE_VIEWS := $(SLICE_VIEWS)/pse_slice.lef $(foreach corner,slow fast,$(SLICE_VIEWS)/pse_slice_$(corner).lib)
+$(BUILD)/pse_top/%.odb: export SLICE_VIEWS := $(SLICE_VIEWS)
+$(foreach stage,$(pse_top_STAGES),$(eval pse_top_$(stage)_INPUTS := $(pse_top_SLICE_VIEWS)))
+pse_top_power_INPUTS += flow/pse_top/bumps.tcl
+pse_top_place_INPUTS += flow/pse_top/scan.tcl
+
+# placed layout: sign-off's early checks, the floorplan and scan targets, and the picture
+top-early: $(BUILD)/pse_top/place.odb
+	$(SIGNOFF) run signoff/pse_top.toml --early $(BUILD)/pse_top/place.def
+
+top-check: $(BUILD)/pse_top/place.odb
+	@mkdir -p $(BUILD)/pse_top/logs
+	CHECK_DEF=$(BUILD)/pse_top/place.def SLICE_VIEWS=$(SLICE_VIEWS) \
+	openroad -no_init -exit flow/checks/top_floorplan.tcl > $(BUILD)/pse_top/logs/top_floorplan.log 2>&1 \
+	|| { tail -20 $(BUILD)/pse_top/logs/top_floorplan.log; exit 1; }
+	CHECK_DEF=$(BUILD)/pse_top/place.def SLICE_VIEWS=$(SLICE_VIEWS) \
+	openroad -no_init -exit flow/checks/top_layers.tcl > $(BUILD)/pse_top/logs/top_layers.log 2>&1 \
+	|| { tail -20 $(BUILD)/pse_top/logs/top_layers.log; exit 1; }
+
+doc/images/pse_top_place.png: $(BUILD)/pse_top/place.odb flow/pse_top/picture.tcl
+	@mkdir -p $(BUILD)/pse_top/logs
+	PICTURE_DEF=$(BUILD)/pse_top/place.def SLICE_VIEWS=$(SLICE_VIEWS) IMAGE=$(abspath $@) \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/pse_top/picture.tcl > $(BUILD)/pse_top/logs/picture.log 2>&1
+
+.PHONY: top-early top-check
