@@ -23,25 +23,52 @@ module pse_merge (
   logic [3:0]       pop;
   logic [1:0]       turn;
 
-  logic [7:0]       waiting_twice;
-  logic [7:0]       first_twice;
-  logic [7:0]       second_twice;
-  logic [3:0]       rotated;
-  logic [3:0]       first_rotated;
-  logic [3:0]       rest_rotated;
-  logic [3:0]       second_rotated;
-  logic [3:0]       first_pick;
-  logic [3:0]       second_pick;
-  logic [3:0]       last_pick;
-  logic [1:0]       last_slice;
-  logic [45:0]      first_word;
-  logic [45:0]      second_word;
-  logic             have_first;
-  logic             have_second;
+  logic [1:0]       lane0_slice;
+  logic [1:0]       lane1_slice;
+  logic [3:0]       held0;
+  logic [3:0]       held1;
+  logic [3:0]       first_all;
+  logic [3:0]       second_all;
+  logic [3:0]       first_past0;
+  logic [3:0]       first_past1;
   logic             free0;
   logic             free1;
-  logic             take0;
-  logic             take1;
+  logic [3:0]       lane0_pick;
+  logic [3:0]       lane1_pick;
+  logic [45:0]      lane0_word;
+  logic [45:0]      lane1_word;
+
+  function automatic logic [3:0] first_in_turn(input logic [3:0] candidates, input logic [1:0] start);
+    logic [7:0] candidates_twice;
+    logic [3:0] rotated;
+    logic [3:0] lowest;
+    logic [7:0] lowest_twice;
+    candidates_twice = {candidates, candidates};
+    rotated          = candidates_twice[3'(start) +: 4];
+    lowest           = rotated & (~rotated + 4'd1);
+    lowest_twice     = {lowest, lowest};
+    return lowest_twice[3'd4 - 3'(start) +: 4];
+  endfunction
+
+  function automatic logic [45:0] word_of(input logic [3:0] pick, input logic [3:0][45:0] words);
+    logic [45:0] word;
+    word = '0;
+    for (int s = 0; s < 4; s++) begin
+      word = word | (words[s] & {46{pick[s]}});
+    end
+    return word;
+  endfunction
+
+  function automatic logic [1:0] index_of(input logic [3:0] pick);
+    logic [1:0] index;
+    index = 2'd0;
+    for (int s = 0; s < 4; s++) begin
+      if (pick[s]) begin
+        index = 2'(s);
+      end
+    end
+    return index;
+  endfunction
 
   // per-slice input registers and buffers
   for (genvar s = 0; s < 4; s++) begin : gen_slice
@@ -50,17 +77,17 @@ module pse_merge (
     logic [3:0]       buffer_count;
     logic [2:0]       tail;
     logic             buffered;
-    logic             push;
     logic             leave;
+    logic [3:0]       count_kept;
     logic [3:0]       owed;
     logic             credit_next;
 
     assign buffered       = buffer_count != 4'd0;
     assign waiting[s]     = buffered || in_valid[s];
     assign head_word[s]   = buffered ? buffer_word[buffer_head] : in_word[s];
-    assign push           = in_valid[s] && !(pop[s] && !buffered);
     assign leave          = pop[s] && buffered;
     assign tail           = buffer_head + buffer_count[2:0];
+    assign count_kept     = buffer_count + {3'd0, in_valid[s]};
 
     // a credit for every entry that leaves, after the whole depth owed from reset
     assign credit_next = !hold && (pop[s] || owed != 4'd0);
@@ -75,9 +102,16 @@ module pse_merge (
       end else begin
         in_valid[s]         <= slice_dec_valid[s];
         buffer_head         <= buffer_head + {2'd0, leave};
-        buffer_count        <= buffer_count + {3'd0, push} - {3'd0, leave};
-        owed                <= owed + {3'd0, pop[s]} - {3'd0, credit_next};
+        buffer_count        <= pop[s] ? count_kept - 4'd1 : count_kept;
+        owed                <= hold || owed == 4'd0 ? owed : owed - {3'd0, !pop[s]};
         slice_dec_credit[s] <= credit_next;
+      end
+    end
+
+    // a slice sends only against a credit, so a full buffer never takes a decision
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (!(in_valid[s] && buffer_count == 4'd8));
       end
     end
 
@@ -85,71 +119,58 @@ module pse_merge (
       if (slice_dec_valid[s]) begin
         in_word[s] <= slice_dec_word[s];
       end
-      if (push) begin
+      // written whenever a decision arrives, so the enable does not wait for dec*_ready;
+      // a decision that goes straight to a lane leaves the free tail entry unused
+      if (in_valid[s]) begin
         buffer_word[tail] <= in_word[s];
       end
     end
   end
 
-  // two waiting slices in turn order
-  assign waiting_twice  = {waiting, waiting};
-  assign rotated        = waiting_twice[3'(turn) +: 4];
-  assign first_rotated  = rotated & (~rotated + 4'd1);
-  assign rest_rotated   = rotated & ~first_rotated;
-  assign second_rotated = rest_rotated & (~rest_rotated + 4'd1);
-  assign first_twice    = {first_rotated, first_rotated};
-  assign second_twice   = {second_rotated, second_rotated};
-  assign first_pick     = first_twice[3'd4 - 3'(turn) +: 4];
-  assign second_pick    = second_twice[3'd4 - 3'(turn) +: 4];
-  assign have_first     = first_pick != 4'd0;
-  assign have_second    = second_pick != 4'd0;
+  // candidates in turn order, prepared before dec*_ready is known; a slice whose
+  // decision waits in a lane that is not ready is held back, to keep its order
+  assign held0       = dec0_valid ? 4'd1 << lane0_slice : 4'd0;
+  assign held1       = dec1_valid ? 4'd1 << lane1_slice : 4'd0;
+  assign first_all   = first_in_turn(waiting, turn);
+  assign second_all  = first_in_turn(waiting & ~first_all, turn);
+  assign first_past0 = first_in_turn(waiting & ~held0, turn);
+  assign first_past1 = first_in_turn(waiting & ~held1, turn);
 
-  always_comb begin
-    first_word  = '0;
-    second_word = '0;
-    for (int s = 0; s < 4; s++) begin
-      first_word  = first_word | (head_word[s] & {46{first_pick[s]}});
-      second_word = second_word | (head_word[s] & {46{second_pick[s]}});
-    end
-  end
+  // a lane is free when it is ready; an empty lane that is not ready is filled only
+  // when neither lane is ready or full, so that a sink that waits for valid still sees one
+  assign free0 = dec0_ready || (!dec0_valid && !dec1_valid && !dec1_ready);
+  assign free1 = dec1_ready;
 
   // lane 0 is filled first
-  assign free0     = !dec0_valid || dec0_ready;
-  assign free1     = !dec1_valid || dec1_ready;
-  assign take0     = free0 && have_first;
-  assign take1     = free1 && (free0 ? have_second : have_first);
-  assign pop       = (free0 || free1 ? first_pick : 4'd0) | (free0 && free1 ? second_pick : 4'd0);
-  assign last_pick = free0 && free1 && have_second ? second_pick : first_pick;
+  assign lane0_pick = free1 ? first_all : first_past1;
+  assign lane1_pick = free0 ? second_all : first_past0;
+  assign lane0_word = free1 ? word_of(first_all, head_word) : word_of(first_past1, head_word);
+  assign lane1_word = free0 ? word_of(second_all, head_word) : word_of(first_past0, head_word);
+  assign pop        = (free0 ? lane0_pick : 4'd0) | (free1 ? lane1_pick : 4'd0);
 
   always_ff @(posedge clk) begin
-    dec0_valid <= rst_n_raw && rst_n && (take0 || !free0);
-    dec1_valid <= rst_n_raw && rst_n && (take1 || !free1);
+    dec0_valid <= rst_n_raw && rst_n && (free0 ? lane0_pick != 4'd0 : dec0_valid);
+    dec1_valid <= rst_n_raw && rst_n && (free1 ? lane1_pick != 4'd0 : dec1_valid);
   end
 
+  // a free lane loads even with nothing to send, which keeps dec*_ready off the enables
   always_ff @(posedge clk) begin
-    if (take0) begin
-      dec0_data <= {time_next, first_word};
+    if (free0) begin
+      dec0_data   <= {time_next, lane0_word};
+      lane0_slice <= index_of(lane0_pick);
     end
-    if (take1) begin
-      dec1_data <= {time_next, free0 ? second_word : first_word};
-    end
-  end
-
-  // round robin from the slice after the last one sent
-  always_comb begin
-    last_slice = 2'd0;
-    for (int s = 0; s < 4; s++) begin
-      if (last_pick[s]) begin
-        last_slice = 2'(s);
-      end
+    if (free1) begin
+      dec1_data   <= {time_next, lane1_word};
+      lane1_slice <= index_of(lane1_pick);
     end
   end
 
+  // the turn moves on every cycle, so every slice comes first once in four cycles
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       turn <= '0;
-    end else if (pop != 4'd0) begin
-      turn <= last_slice + 2'd1;
+    end else begin
+      turn <= turn + 2'd1;
     end
   end
 
