@@ -54,7 +54,7 @@ module pse_queue #(
   // room for the words that can still arrive before ready falls
   assign push_count = {2'd0, push_valid[0]} + {2'd0, push_valid[1]};
   assign occupancy  = {5'd0, staging_count} + {1'b0, unread_count} + {7'd0, read_enable} + {5'd0, push_count};
-  assign space_ok   = staging_count + push_count <= 3'd2 && occupancy <= 8'd64;
+  assign space_ok   = staging_count + push_count - {2'd0, staging_valid && macro_room} <= 3'd2 && occupancy <= 8'd64;
 
   // staging buffer
   assign tail0 = staging_head + staging_count[1:0];
@@ -104,6 +104,14 @@ module pse_queue #(
       credit_q      <= credit;
       credit_count  <= credit_count + {3'd0, credit_q} - {3'd0, bypass || macro_read};
       out_valid     <= read_valid || bypass;
+    end
+  end
+
+  // the ready rule leaves room for every word in flight
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (staging_count + push_count - {2'd0, pop} <= 3'd4);
+      assert (credit_count <= 4'd8);
     end
   end
 
