@@ -11,24 +11,41 @@ module pse_congestion #(
   output logic [127:0]    level
 );
 
+  // a + ((255 - a) >> k) for a mark, else a - (a >> k), with one shifter and one adder
+  function automatic logic [7:0] step(input logic [7:0] average, input logic mark, input logic [2:0] amount);
+    logic [7:0] term;
+    term = (~average >> amount) | (mark ? 8'd0 : ~(8'hff >> amount));
+    return average + term + {7'd0, !mark};
+  endfunction
+
   for (genvar p = 0; p < 16; p++) begin : gen_path
     if (p < PATHS) begin : gen_used
+      logic [2:0] shift_q;
+      logic [1:0] hit;
+      logic [1:0] mark;
       logic [7:0] average;
-      logic [7:0] copy;
       logic [7:0] after_first;
       logic [7:0] after_second;
-      logic [7:0] first_rise;
-      logic [7:0] first_fall;
-      logic [7:0] second_rise;
-      logic [7:0] second_fall;
+      logic [7:0] copy;
+
+      // events of this path one cycle after the lane registers, with a copy of the shift,
+      // so that only the two chained steps remain in the cycle of the average
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          hit <= '0;
+        end else begin
+          hit <= {event_valid[1] && event_path[1] == 4'(p), event_valid[0] && event_path[0] == 4'(p)};
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        mark    <= event_mark;
+        shift_q <= shift;
+      end
 
       // lane 0 first, then lane 1 on its result
-      assign first_rise   = average + (~average >> shift);
-      assign first_fall   = average - (average >> shift);
-      assign after_first  = event_valid[0] && event_path[0] == 4'(p) ? (event_mark[0] ? first_rise : first_fall) : average;
-      assign second_rise  = after_first + (~after_first >> shift);
-      assign second_fall  = after_first - (after_first >> shift);
-      assign after_second = event_valid[1] && event_path[1] == 4'(p) ? (event_mark[1] ? second_rise : second_fall) : after_first;
+      assign after_first  = hit[0] ? step(average, mark[0], shift_q) : average;
+      assign after_second = hit[1] ? step(after_first, mark[1], shift_q) : after_first;
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -38,10 +55,12 @@ module pse_congestion #(
         end
       end
 
-      // the copy needs no reset, since the first one is taken long before the tables are cleared
+      // the copy takes the average with the updates of this edge, which are those of
+      // acknowledgments accepted three cycles before; it needs no reset, since the first
+      // copy is taken long before the tables are cleared
       always_ff @(posedge clk) begin
         if (refresh) begin
-          copy <= average;
+          copy <= after_second;
         end
       end
 
