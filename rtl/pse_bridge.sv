@@ -1,6 +1,5 @@
 module pse_bridge (
   input  logic             clk,
-  input  logic             rst_n_raw,
   input  logic             hold,
   input  logic             axi_phase_q,
   input  logic [3:0]       slice_ready,
@@ -23,7 +22,6 @@ module pse_bridge (
 );
 
   logic [1:0]  request_slice;
-  logic        abort;
   logic        start_now;
   logic        launch;
   logic        refuse;
@@ -39,15 +37,15 @@ module pse_bridge (
   assign start_now     = start && !axi_phase_q;
   assign request_slice = address[16:15];
 
-  // a core reset or a slice that is not ready ends the access with an error
-  assign abort  = !rst_n_raw || hold;
-  assign launch = start_now && !abort && slice_ready[request_slice];
+  // hold rises at the first edge that samples rst_n low and falls when the tables are
+  // cleared, so a core reset or a slice that is not ready ends the access with an error
+  assign launch = start_now && !hold && slice_ready[request_slice];
   assign refuse = start_now && !launch;
-  assign lost   = busy && (abort || !slice_ready[target]);
+  assign lost   = busy && (hold || !slice_ready[target]);
   assign finish = busy && !lost && returned[target];
 
   always_ff @(posedge clk) begin
-    if (abort) begin
+    if (hold) begin
       busy <= 1'b0;
     end else begin
       busy <= launch || (busy && !lost && !finish);
@@ -83,7 +81,7 @@ module pse_bridge (
 
   // answer from the slice
   always_ff @(posedge clk) begin
-    if (abort) begin
+    if (hold) begin
       returned <= '0;
     end else begin
       returned <= cfg_rvalid;

@@ -5,7 +5,6 @@ module pse_regs #(
   input  logic             axi_clk,
   input  logic             axi_phase_q,
   input  logic             rst_n,
-  input  logic             rst_n_raw,
   input  logic             hold,
   input  logic             axi_rst_n,
   input  logic             s_axi_aresetn,
@@ -87,6 +86,7 @@ module pse_regs #(
   logic        bridge_error;
   logic [31:0] bridge_data;
 
+  logic [1:0]  decisions_sent_q;
   logic [31:0] decision_count;
   logic [31:0] ack_count;
   logic [31:0] drop_count;
@@ -217,7 +217,6 @@ module pse_regs #(
 
   pse_bridge u_bridge (
     .clk          (clk),
-    .rst_n_raw    (rst_n_raw),
     .hold         (hold),
     .axi_phase_q  (axi_phase_q),
     .slice_ready  (slice_ready),
@@ -242,13 +241,15 @@ module pse_regs #(
   // counters, cleared once for each write on the core side
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      decision_count <= '0;
-      ack_count      <= '0;
-      drop_count     <= '0;
+      decisions_sent_q <= '0;
+      decision_count   <= '0;
+      ack_count        <= '0;
+      drop_count       <= '0;
     end else begin
-      decision_count <= clear[0] && !axi_phase_q ? 32'd0 : decision_count + 32'(decisions_sent[0]) + 32'(decisions_sent[1]);
-      ack_count      <= clear[1] && !axi_phase_q ? 32'd0 : ack_count + 32'(acks_accepted[0]) + 32'(acks_accepted[1]);
-      drop_count     <= clear[2] && !axi_phase_q ? 32'd0 : drop_count + 32'(acks_dropped[0]) + 32'(acks_dropped[1]);
+      decisions_sent_q <= decisions_sent;
+      decision_count   <= clear[0] && !axi_phase_q ? 32'd0 : decision_count + 32'(decisions_sent_q[0]) + 32'(decisions_sent_q[1]);
+      ack_count        <= clear[1] && !axi_phase_q ? 32'd0 : ack_count + 32'(acks_accepted[0]) + 32'(acks_accepted[1]);
+      drop_count       <= clear[2] && !axi_phase_q ? 32'd0 : drop_count + 32'(acks_dropped[0]) + 32'(acks_dropped[1]);
     end
   end
 

@@ -221,7 +221,6 @@ module pse_top #(
     .axi_clk        (axi_clk),
     .axi_phase_q    (axi_phase_q),
     .rst_n          (regs_rst_n),
-    .rst_n_raw      (rst_n),
     .hold           (hold),
     .axi_rst_n      (axi_rst_n),
     .s_axi_aresetn  (s_axi_aresetn),
