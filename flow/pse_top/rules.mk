@@ -17,7 +17,7 @@ pse_top_SLICE_VIEWS := $(SLICE_VIEWS)/pse_slice.lef $(foreach corner,slow fast,$
 $(BUILD)/pse_top/%.odb: export SLICE_VIEWS := $(SLICE_VIEWS)
 $(foreach stage,$(pse_top_STAGES),$(eval pse_top_$(stage)_INPUTS := $(pse_top_SLICE_VIEWS)))
 pse_top_power_INPUTS += flow/pse_top/bumps.tcl
-pse_top_place_INPUTS += flow/pse_top/scan.tcl
+pse_top_place_INPUTS += flow/pse_top/scan.tcl $(SLICE_VIEWS)/pse_slice_scan.txt
 
 # placed layout: sign-off's early checks, the floorplan and scan targets, and the picture
 top-early: $(BUILD)/pse_top/place.odb
@@ -25,12 +25,12 @@ top-early: $(BUILD)/pse_top/place.odb
 
 top-check: $(BUILD)/pse_top/place.odb
 	@mkdir -p $(BUILD)/pse_top/logs
-	CHECK_DEF=$(BUILD)/pse_top/place.def SLICE_VIEWS=$(SLICE_VIEWS) \
-	openroad -no_init -exit flow/checks/top_floorplan.tcl > $(BUILD)/pse_top/logs/top_floorplan.log 2>&1 \
-	|| { tail -20 $(BUILD)/pse_top/logs/top_floorplan.log; exit 1; }
-	CHECK_DEF=$(BUILD)/pse_top/place.def SLICE_VIEWS=$(SLICE_VIEWS) \
-	openroad -no_init -exit flow/checks/top_layers.tcl > $(BUILD)/pse_top/logs/top_layers.log 2>&1 \
-	|| { tail -20 $(BUILD)/pse_top/logs/top_layers.log; exit 1; }
+	@status=0; for check in top_floorplan top_layers top_scan; do \
+	    CHECK_DEF=$(BUILD)/pse_top/place.def SLICE_VIEWS=$(SLICE_VIEWS) \
+	    openroad -no_init -exit flow/checks/$$check.tcl > $(BUILD)/pse_top/logs/$$check.log 2>&1 \
+	    && tail -1 $(BUILD)/pse_top/logs/$$check.log \
+	    || { grep FAIL $(BUILD)/pse_top/logs/$$check.log | head -20; echo "$$check failed"; status=1; }; \
+	done; exit $$status
 
 doc/images/pse_top_place.png: $(BUILD)/pse_top/place.odb flow/pse_top/picture.tcl
 	@mkdir -p $(BUILD)/pse_top/logs

@@ -1,11 +1,24 @@
 # top scan chains
-# the top's flops are ordered in vertical bands from west to east, upward and
-# downward in turn, so that each of the own chains is one compact stretch of
-# the spine. Chain 8s+k enters slice s at its chain k and leaves it for its
-# own scan output.
+# chain 8s+k runs through chain k of slice s, and chains 32 to 35 hold top
+# flops alone. Every chain is brought to the mean length of all 36: the own
+# chains take their share of the top's flops, and the rest go ahead of the
+# slice chains as short prefixes. The top's flops are ordered in vertical
+# bands from west to east, upward and downward in turn, and cut into
+# stretches in the order of the slice pins that they lead to: the chains of
+# the west slices, two own chains, the chains of the east slices, and the
+# last two own chains.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band [expr {int($scan_band * $dbu)}]
+
+# chain lengths inside the slice, as its flow stitched them
+set slice_lengths {}
+set file [open $slice_views/${slice_master}_scan.txt]
+foreach line [split [read $file] \n] {
+    if {[regexp {^\s*(\d+)\s+(\d+)\s*$} $line -> chain length]} { dict set slice_lengths $chain $length }
+}
+close $file
+if {[dict size $slice_lengths] != $slice_chains} { error "the slice views list [dict size $slice_lengths] chains, not $slice_chains" }
 
 set placed {}
 foreach flop [scan_flops] {
@@ -15,38 +28,41 @@ foreach flop [scan_flops] {
     lappend placed [list $column $key $flop]
 }
 set order [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $placed]] { lindex $item 2 }]
-set total [llength $order]
-set count [llength $own_chains]
-if {$total < $count} { error "only $total scan flops for $count chains" }
+set top_flops [llength $order]
 
-# own chains
-set lengths {}
-set start 0
+set slice_flops [expr {[llength $slices] * [tcl::mathop::+ {*}[dict values $slice_lengths]]}]
+set chain_count [expr {[llength $slices] * $slice_chains + [llength $own_chains]}]
+set mean [expr {double($top_flops + $slice_flops) / $chain_count}]
+
+# prefix of each chain through a slice, and the own chains' share of the rest
+set prefix {}
+set prefixed 0
+foreach slice $slices {
+    regexp {(\d+)$} $slice -> s
+    dict for {k length} $slice_lengths {
+        set count [expr {max(0, int(round($mean)) - $length)}]
+        dict set prefix [expr {$slice_chains * $s + $k}] $count
+        incr prefixed $count
+    }
+}
+set own_total [expr {$top_flops - $prefixed}]
+if {$own_total < [llength $own_chains]} { error "$top_flops top flops leave too few for the own chains" }
+set own_share {}
 set index 0
 foreach chain $own_chains {
+    dict set own_share $chain [expr {($index + 1) * $own_total / [llength $own_chains] - $index * $own_total / [llength $own_chains]}]
     incr index
-    set end [expr {$index * $total / $count}]
-    set members [lrange $order $start [expr {$end - 1}]]
-    set start $end
-    set previous [port_net $block "$scan_in_port\[$chain\]"]
-    foreach flop $members {
-        [$flop findITerm SI] connect $previous
-        set output [$flop findITerm QN]
-        set previous [$output getNet]
-        if {$previous eq "NULL"} {
-            set previous [odb::dbNet_create $block "scan_[$flop getName]"]
-            $output connect $previous
-        }
-    }
-    drive_scan_out $block $chain $previous [lindex $members end]
-    lappend lengths [llength $members]
 }
-puts "scan: own chains [join $own_chains {, }] of [join $lengths {, }] flops"
 
-# chains through the slices
-# the netlist leaves the slices' scan pins open or tied; each is taken off its
-# net, a tie cell left without a load goes, and the pin joins its top port. A
-# buffer beside the slice's scan output drives each top scan output.
+# stretches in pin order
+set half [expr {[llength $slices] * $slice_chains / 2}]
+set west [lsort -integer [lmap chain [dict keys $prefix] { if {$chain >= $half} continue; set chain }]]
+set east [lsort -integer [lmap chain [dict keys $prefix] { if {$chain < $half} continue; set chain }]]
+set sequence [concat $west [lrange $own_chains 0 1] $east [lrange $own_chains 2 end]]
+
+# the netlist leaves the slices' scan pins on their top ports; each is taken
+# off its net, a tie cell left without a load goes, and the pin is joined to
+# its chain
 proc slice_term {block slice pin} {
     set term [[$block findInst $slice] findITerm $pin]
     if {$term eq "NULL"} { error "$slice has no pin $pin" }
@@ -66,17 +82,55 @@ proc slice_term {block slice pin} {
     }
     return $term
 }
-foreach slice $slices {
-    regexp {(\d+)$} $slice -> s
-    for {set k 0} {$k < $slice_chains} {incr k} {
-        set chain [expr {$slice_chains * $s + $k}]
-        [slice_term $block $slice "$scan_in_port\[$k\]"] connect [port_net $block "$scan_in_port\[$chain\]"]
-        set output [slice_term $block $slice "$scan_out_port\[$k\]"]
-        set net [odb::dbNet_create $block "scan_${slice}_$k"]
-        $output connect $net
-        drive_scan_out $block $chain $net [$block findInst $slice]
-        set pin [$output getBBox]
-        [$block findInst "scan_out_buffer_$chain"] setLocation [$pin xMin] [$pin yMin]
+
+set start 0
+set lengths {}
+foreach chain $sequence {
+    if {[dict exists $own_share $chain]} {
+        set count [dict get $own_share $chain]
+    } else {
+        set count [dict get $prefix $chain]
     }
+    set members [lrange $order $start [expr {$start + $count - 1}]]
+    incr start $count
+
+    set previous [port_net $block "$scan_in_port\[$chain\]"]
+    foreach flop $members {
+        [$flop findITerm SI] connect $previous
+        set output [$flop findITerm QN]
+        set previous [$output getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "scan_[$flop getName]"]
+            $output connect $previous
+        }
+    }
+
+    if {[dict exists $own_share $chain]} {
+        drive_scan_out $block $chain $previous [lindex $members end]
+        dict set lengths $chain $count
+        continue
+    }
+
+    # through the slice
+    set s [expr {$chain / $slice_chains}]
+    set k [expr {$chain % $slice_chains}]
+    set slice [lindex $slices $s]
+    [slice_term $block $slice "$scan_in_port\[$k\]"] connect $previous
+    set output [slice_term $block $slice "$scan_out_port\[$k\]"]
+    set net [odb::dbNet_create $block "scan_${slice}_$k"]
+    $output connect $net
+    drive_scan_out $block $chain $net [$block findInst $slice]
+    set pin [$output getBBox]
+    [$block findInst "scan_out_buffer_$chain"] setLocation [$pin xMin] [$pin yMin]
+    dict set lengths $chain [expr {$count + [dict get $slice_lengths $k]}]
 }
-puts "scan: chains 0 to [expr {[llength $slices] * $slice_chains - 1}] through the slices"
+if {$start != $top_flops} { error "stitched $start of $top_flops top flops" }
+
+set shortest [tcl::mathfunc::min {*}[dict values $lengths]]
+set longest [tcl::mathfunc::max {*}[dict values $lengths]]
+puts [format "scan: %d chains of %d to %d flops (mean %.1f), %d top flops, %d of them ahead of the slices" \
+    [dict size $lengths] $shortest $longest $mean $top_flops $prefixed]
+file mkdir $build/reports
+set report [open $build/reports/scan_chains.txt w]
+foreach chain [lsort -integer [dict keys $lengths]] { puts $report "$chain [dict get $lengths $chain]" }
+close $report
