@@ -30,7 +30,7 @@ set macro_height [expr {double([$macro_master getHeight]) / $dbu}]
 set step 0.054
 set macro_pitch [expr {ceil($macro_width / $step) * $step}]
 set least_edge [expr {ceil($least_channel / 2 / $step) * $step}]
-set least_width [expr {$macro_count * ($macro_pitch + $least_edge)}]
+set least_width [expr {$macro_count * ($macro_pitch + $pin_edge_period + $least_edge)}]
 
 # height in pairs of rows, width on a common step of the site and of the M5 and M7 tracks
 set row_pair 0.54
@@ -43,12 +43,13 @@ puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, p
     $cell_area $macro_area $width $height [expr {100.0 * ($cell_area * $placed_area_growth + $macro_area) / $width / $height}]]
 
 # the die leaves a narrow margin round the core, so that only the M7 straps
-# and the signal pins reach its edge
-set die_width [expr {$width + 2 * $core_margin}]
-set die_height [expr {$height + 2 * $core_margin}]
-set core_right [expr {$core_margin + $width}]
-set core_top [expr {$core_margin + $height}]
-initialize_floorplan -die_area "0 0 $die_width $die_height" -core_area "$core_margin $core_margin $core_right $core_top" -site $site
+# and the signal pins reach its edge. The south margin puts the macros, which
+# stand on the core edge, with their M4 pins on the M4 tracks.
+set die_width [expr {$width + 2 * $core_margin_x}]
+set die_height [expr {$height + 2 * $core_margin_y}]
+set core_right [expr {$core_margin_x + $width}]
+set core_top [expr {$core_margin_y + $height}]
+initialize_floorplan -die_area "0 0 $die_width $die_height" -core_area "$core_margin_x $core_margin_y $core_right $core_top" -site $site
 source $tracks_file
 
 # macro row
@@ -76,31 +77,36 @@ for {set i 0} {$i < $macro_count} {incr i} {
     set gap [expr {[lindex $orientations $i] eq "R0" ? $i : $i + 1}]
     lset edges $gap [expr {[lindex $edges $gap] + 1}]
 }
-set edge_width [expr {floor(($width - $macro_count * $macro_pitch) / $macro_count / $step) * $step}]
+set edge_width [expr {floor(($width - $macro_count * ($macro_pitch + $pin_edge_period)) / $macro_count / $step) * $step}]
 if {$edge_width < $least_edge} { error "pin channels of $edge_width um per macro edge are too narrow" }
 
 # macros flush with the south edge of the core, channels closed to the placer
-set x $core_margin
+set x $core_margin_x
 set macro_places {}
 set channel_places {}
 proc channel {from to} {
-    global core_margin macro_height macro_halo channel_places
+    global core_margin_y macro_height macro_halo channel_places
     if {$to <= $from} return
-    create_blockage -soft -region [list $from $core_margin $to [expr {$core_margin + $macro_height + $macro_halo}]]
+    create_blockage -soft -region [list $from $core_margin_y $to [expr {$core_margin_y + $macro_height + $macro_halo}]]
     lappend channel_places [list $from $to]
 }
+# each macro moves east until its pin edge has the phase that the setup gives
 for {set i 0} {$i < $macro_count} {incr i} {
     set gap [expr {[lindex $edges $i] * $edge_width}]
+    set orientation [lindex $orientations $i]
+    set edge [expr {$x + $gap + ($orientation eq "MY" ? $macro_width : 0)}]
+    set phase [dict get $pin_edge_phase $orientation]
+    set shift [expr {fmod($phase - fmod($edge, $pin_edge_period) + 2 * $pin_edge_period, $pin_edge_period)}]
+    set gap [expr {round(($gap + $shift) * 1000) / 1000.0}]
     channel $x [expr {$x + $gap}]
     set x [expr {$x + $gap}]
     set name [lindex $row $i]
-    set orientation [lindex $orientations $i]
-    place_macro -macro_name $name -location [list $x $core_margin] -orientation $orientation -exact
+    place_macro -macro_name $name -location [list $x $core_margin_y] -orientation $orientation -exact
     [$block findInst $name] setPlacementStatus LOCKED
     lappend macro_places [list $name $orientation $x]
     set x [expr {$x + $macro_pitch}]
 }
-channel $x [expr {$core_margin + $width}]
+channel $x [expr {$core_margin_x + $width}]
 
 set places [open $build/macro_places.txt w]
 foreach place $macro_places { puts $places "macro [join $place { }]" }
@@ -128,7 +134,7 @@ foreach {group from to patterns} $pin_groups {
         if {![llength $matched]} { error "pin group $group: no port matches $pattern" }
         lappend ports {*}$matched
     }
-    set first [expr {$core_margin + $from * $width}]
+    set first [expr {$core_margin_x + $from * $width}]
     set pitch [expr {($to - $from) * $width / [llength $ports]}]
     if {$pitch < 2 * $track_pitch} { error "pin group $group: [llength $ports] ports at a pitch of $pitch um" }
     set index 0

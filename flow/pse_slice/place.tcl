@@ -4,6 +4,9 @@ open_stage power
 dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# every port gets a buffer of its own
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
 # first placement, which orders the scan chains
 global_placement -timing_driven -density $place_density
 stitch_scan_chains $scan_chains $scan_band

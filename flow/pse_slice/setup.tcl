@@ -16,7 +16,8 @@ source flow/common/scan.tcl
 set utilization 0.58
 set aspect_ratio 1.5
 set placed_area_growth 1.22
-set core_margin 0.54
+set core_margin_x 0.54
+set core_margin_y 2.16
 
 # column macros
 # 17 macros stand in one row on the back (south) edge, alternately mirrored, so
@@ -28,6 +29,12 @@ set rate_position 8
 set rate_macro_pattern *u_rate.*
 set least_channel 4.4
 set macro_halo 1.0
+# The router reaches the M4 pins at a macro edge only from M3 and M5 tracks
+# that lie within about 20 nm outside it. Both track grids repeat every 144 nm,
+# and these phases of the pin edge put an M5 track 16 nm and an M3 track 7 nm
+# (R0) or 13 nm (MY) outside it.
+set pin_edge_period 0.144
+set pin_edge_phase {R0 0.124 MY 0.140}
 
 # pins
 # every port is on the north edge, on M5; inputs of a group spread over its
@@ -53,6 +60,7 @@ set tap_distance 25
 # placement
 # below 70% local density, which leaves room for repair and late changes
 set place_density 0.62
+set port_buffer BUFx4_ASAP7_75t_L
 set max_fanout 32
 set setup_margin 10
 
@@ -66,6 +74,11 @@ set clock_sink_slew 60
 set macro_clock_pins {rclk wclk}
 set macro_clock_levels 1
 set hold_margin 5
+
+# routing
+set routing_adjustment 0.25
+set bottom_routing_layer M2
+set top_routing_layer M6
 
 # scan
 set scan_chains 8
