@@ -18,7 +18,7 @@ detailed_placement
 
 # setup at the slow corner, ideal clocks
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 detailed_placement
 check_placement
 

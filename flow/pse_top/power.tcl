@@ -19,14 +19,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # spine grid
 # rails on M1 and M2, then M5 to M7 straps in the spine, which the slices
-# and the queue macros cut. M8 spans the die and takes the slices' M7 straps.
+# and the queue macros cut. M8 spans the core and lands on the slices' M7 straps.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_top_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5 -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
 
 # bump straps on M9
 source flow/pse_top/bumps.tcl
@@ -49,8 +49,10 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # slices
-# their supply pins are M7 straps; the die-wide M8 straps land on them
-define_pdn_grid -name slices -macro -cells $slice_master -voltage_domains CORE -halo 0
+# their supply pins are M7 straps, on which the M8 straps land. The spine's
+# straps stop short of the slice edges, which leaves the pins of the slices
+# free to be reached on M4 to M6.
+define_pdn_grid -name slices -macro -cells $slice_master -voltage_domains CORE -halo $slice_grid_halo
 add_pdn_connect -grid slices -layers {M7 M8}
 
 # queue macros

@@ -8,6 +8,7 @@ set corners {slow fast}
 source flow/common/platform.tcl
 source flow/common/flow.tcl
 source flow/common/scan.tcl
+source flow/common/clock.tcl
 
 # slice views
 # the abstract and the timing views that the slice flow writes, one file per
@@ -47,6 +48,7 @@ set channel_mouth 12.0
 # the spine's own grid reaches M7; the M8 and M9 mesh spans the die and is fed
 # from the bumps
 set supply_top_layer M9
+set slice_grid_halo 0.8
 
 # placement
 # signals on M2 to M7, with M1 for pin access; the spine is lightly filled, so
@@ -56,6 +58,23 @@ set clock_layers M4-M7
 set place_density 0.55
 set max_fanout 32
 set setup_margin 10
+
+# clock tree
+# clk enters at the west pin and spans the spine; axi_clk hangs below the
+# divider's gate and is balanced with it. The queue macros leave the tree
+# while it is built and join it on copies of their nearest leaf buffers.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_skew 25
+set clock_sink_slew 60
+set macro_clock_pins {rclk wclk}
+set macro_clock_levels 1
+set hold_margin 5
+
+# routing
+set routing_adjustment 0.25
+set bottom_routing_layer M2
+set top_routing_layer M7
 
 # scan
 # the top's own flops fill chains 32 to 35; chain 8s+k passes through chain k
@@ -74,10 +93,13 @@ proc read_slice_views {} {
     }
 }
 
+# the slices' timing views go in ahead of the database, so that their
+# instances link to them; behind the tree, clocks are propagated
 proc open_top_stage {stage} {
     read_kit $::corners
     read_lef $::slice_views/$::slice_master.lef
     read_slice_views
     read_db $::build/$stage.odb
     read_constraints
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} { set_propagated_clock [all_clocks] }
 }
