@@ -80,7 +80,8 @@
       "+test=rules",
       "+test=merge"
     ],
-    "instance": "dut.u_slice0"
+    "instance": "dut.u_slice0",
+    "timescale": "1ns/1ps"
   },
   "macros": [
     "fakeregfile_128x64"

@@ -86,7 +86,8 @@
       "+test=rtt",
       "+test=rules",
       "+test=merge"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "macros": [
     "fakeregfile_64x64",

@@ -304,7 +304,7 @@ Ordering
    * - AXI reads and writes to one address
      - The slave serves one access at a time in the order accepted; a read returns the last write.  A write that arrives together with a read is served first.
    * - Decisions of several slices on the two lanes
-     - In every cycle each free lane takes a waiting decision; lane 0 is filled first.  Decisions of one slice, and so of one connection, leave in the order they were decided, one per cycle at most.  Which lane carries a decision, and the order between decisions of different slices, is free.
+     - In every cycle each lane that is ready takes a waiting decision; lane 0 is filled first.  Decisions of one slice, and so of one connection, leave in the order they were decided, one per cycle at most: a slice whose decision waits in a lane that is not ready sends nothing more until that decision has left.  An empty lane that is not ready is filled only when neither lane is ready.  Which lane carries a decision, and the order between decisions of different slices, is free.
    * - Full queues and no slice credit
      - ``req*_ready`` or ``ack*_ready`` falls; nothing is lost or repeated.
    * - A decision lane held not ready
@@ -415,7 +415,10 @@ Writes to the slice status change nothing and respond ``OKAY``.
      - 0
      - the time counter
 
-Other offsets and address bits 18:8 set give ``SLVERR``.  ``CONTROL`` is reset
+A write to a counter clears it whatever the byte strobes.  ``CONTROL`` bits
+2:0 change only when ``s_axi_wstrb[0]`` is set.  Writes to ``ID`` and
+``TIME`` respond ``OKAY`` and change nothing.  Other offsets and address bits
+18:8 set give ``SLVERR``.  ``CONTROL`` is reset
 by ``s_axi_aresetn``; the counters and ``TIME`` are reset by ``rst_n``.
 
 Resets
@@ -427,9 +430,10 @@ Both resets are synchronous and active low.
 core register, the queues, the merge buffers, the counters, the congestion
 levels and the time counter, and then the slices clear their tables, which
 takes about 130 cycles.  Requests, acknowledgments and decisions in flight are
-lost: no decision comes for them.  From the first cycle of ``rst_n`` low until
-the slices have cleared their tables, ``req*_ready``, ``ack*_ready`` and
-``dec*_valid`` are low.  The AXI slave keeps working if ``s_axi_aresetn`` is
+lost: no decision comes for them.  A transfer at the first edge that samples
+``rst_n`` low is lost like every other in flight.  From the cycle after that
+edge until the slices have cleared their tables, ``req*_ready``,
+``ack*_ready`` and ``dec*_valid`` are low.  The AXI slave keeps working if ``s_axi_aresetn`` is
 high: global registers can be accessed, and a table access that is waiting
 for a slice when ``rst_n`` falls, or that arrives before the tables are
 cleared, completes with ``SLVERR`` and changes nothing.
