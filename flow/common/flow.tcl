@@ -113,3 +113,15 @@ proc repair_setup {margin} {
         set_dont_use $::fast_cells
     }
 }
+
+# the files from which the layout is streamed out, for the GDS merge
+proc write_layout_files {name} {
+    set out [open $name w]
+    puts $out "tech $::platform_dir/KLayout/asap7.lyt"
+    puts $out "lef $::tech_lef"
+    foreach lef [cell_lefs] { puts $out "lef $lef" }
+    foreach macro $::macros { puts $out "lef [macro_lef $macro]" }
+    foreach gds [cell_gds] { puts $out "gds $gds" }
+    foreach macro $::macros { puts $out "empty $macro" }
+    close $out
+}

@@ -128,7 +128,8 @@ proc drive_scan_out {block chain source last} {
     $buffer setPlacementStatus PLACED
 }
 
-# lengths of the chains as stitched, traced from the scan inputs
+# lengths of the chains as stitched, traced from the scan inputs through the
+# buffers and inverters that repair put on the way
 proc trace_scan_chains {chains} {
     set block [ord::get_db_block]
     set lengths {}
@@ -137,10 +138,7 @@ proc trace_scan_chains {chains} {
         set length 0
         set seen {}
         while {1} {
-            set next ""
-            foreach term [$net getITerms] {
-                if {[[$term getMTerm] getName] eq "SI"} { set next [$term getInst] }
-            }
+            set next [next_scan_flop $net]
             if {$next eq "" || [dict exists $seen [$next getName]]} break
             dict set seen [$next getName] 1
             incr length
@@ -149,4 +147,27 @@ proc trace_scan_chains {chains} {
         lappend lengths $length
     }
     return $lengths
+}
+
+proc next_scan_flop {net} {
+    set nets [list $net]
+    for {set depth 0} {$depth < 32 && [llength $nets]} {incr depth} {
+        set further {}
+        foreach net $nets {
+            if {$net eq "NULL"} continue
+            foreach term [$net getITerms] {
+                if {![$term isInputSignal]} continue
+                set inst [$term getInst]
+                set pin [[$term getMTerm] getName]
+                if {$pin eq "SI"} { return $inst }
+                if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+                    foreach out [$inst getITerms] {
+                        if {[$out isOutputSignal]} { lappend further [$out getNet] }
+                    }
+                }
+            }
+        }
+        set nets $further
+    }
+    return ""
 }

@@ -9,7 +9,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 detailed_route -output_drc $build/reports/route.drc.rpt -bottom_routing_layer $bottom_routing_layer \
     -top_routing_layer $top_routing_layer
+
+# repair on extracted wires, with a new route of the nets it touches
+set_extraction_rules_file $rcx_rules
+repair_routed_timing -setup_margin 0 -hold_margin $hold_margin \
+    -route_args [list -output_drc $build/reports/route.drc.rpt]
 check_antennas
+extract_parasitics -for_timing
 
 save_stage route
 report_stage route

@@ -14,6 +14,7 @@ source flow/common/scan.tcl
 # fill 58% of it once placed. The placed standard-cell area is the synthesized
 # area times the growth from scan flops, taps, buffers and repair.
 set utilization 0.58
+set utilization_tolerance 2.0
 set aspect_ratio 1.5
 set placed_area_growth 1.22
 set core_margin_x 0.54

@@ -1,0 +1,26 @@
+source flow/pse_slice/setup.tcl
+
+open_stage route
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# fill and supply pins of the new cells
+filler_placement $filler_cells
+global_connect
+check_placement
+
+# timing on extracted wires at both corners
+set_extraction_rules_file $rcx_rules
+extract_parasitics -for_timing
+write_spef $build/final.spef
+
+# hand-off views
+write_verilog $build/final.v
+write_verilog -include_pwr_gnd -remove_cells [list $tap_cell {*}$filler_cells] $build/final_pg.v
+write_abstract_lef -bloat_occupied_layers $build/$design.lef
+
+write_layout_files $build/layout_files.txt
+
+save_stage final
+report_stage final
