@@ -10,7 +10,6 @@ PYTHON ?= python3
 KLAYOUT ?= klayout
 OPENROAD ?= openroad
 CORNERS := slow typical fast
-IMAGE_RESOLUTION ?= 0.15
 SIGNOFF ?= signoff
 export FLOW_HOME ?= /opt/orfs/flow
 export THREADS
@@ -29,9 +28,9 @@ FORCE:
 
 help:
 	@echo "targets, for each level (slice, top):"
-	@echo "  LEVEL-synth LEVEL-floorplan ... LEVEL-final    one stage and those before it"
-	@echo "  LEVEL-early                                    signoff --early on the placed DEF"
-	@echo "  LEVEL-check                                    floorplan and scan targets of the placed layout"
+	@echo "  LEVEL-synth, LEVEL-STAGE    a stage and those before it (stages in flow/LEVEL/rules.mk)"
+	@echo "  LEVEL-views                 merged GDS and a timing view for each corner"
+	@echo "  LEVEL-early, LEVEL-check    sign-off's early checks and the floorplan and scan targets on the placed DEF"
 	@echo "THREADS=$(THREADS) by default"
 
 # A stage is redone when the content of one of its inputs changes. Its stamp
@@ -84,7 +83,7 @@ $(foreach level,$(LEVELS),$(call layout_chain,$(level),$(BUILD)/$(level)/synth.v
 # $(call handoff_views,LEVEL)
 # the GDS merge, and a timing view for each corner, each in a session of its own
 define handoff_views
-$(BUILD)/$1/$1.gds: $(BUILD)/$1/final.odb flow/common/merge_gds.py
+$(BUILD)/$1/final.gds: $(BUILD)/$1/final.odb flow/common/merge_gds.py
 	$(KLAYOUT) -zz -r flow/common/merge_gds.py -rd def_file=$(BUILD)/$1/final.def \
 	-rd file_list=$(BUILD)/$1/layout_files.txt -rd gds_file=$$@ > $(BUILD)/$1/logs/gds.log 2>&1
 
@@ -92,27 +91,8 @@ $(BUILD)/$1/views/$1_%.lib: $(BUILD)/$1/final.odb flow/$1/view.tcl
 	@mkdir -p $(BUILD)/$1/views
 	CORNER=$$* BUILD_DIR=$(BUILD)/$1 $$(call layout,flow/$1/view.tcl,$(BUILD)/$1/logs/view_$$*.log)
 
-$($1_SHORT)-views: $(BUILD)/$1/$1.gds $(foreach corner,$(CORNERS),$(BUILD)/$1/views/$1_$(corner).lib)
+$($1_SHORT)-views: $(BUILD)/$1/final.gds $(foreach corner,$(CORNERS),$(BUILD)/$1/views/$1_$(corner).lib)
 .PHONY: $($1_SHORT)-views
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_views,$(level))))
-
-# $(call level_checks,LEVEL)
-define level_checks
-$($1_SHORT)-check: $(BUILD)/$1/place.odb
-	DEF_FILE=$(BUILD)/$1/place.def $(OPENROAD) -exit -no_splash flow/checks/$1_targets.tcl
-
-$($1_SHORT)-early: $(BUILD)/$1/place.odb
-	$(SIGNOFF) run signoff/$1.toml --early $(BUILD)/$1/place.def
-
-$(BUILD)/$1/images/place.png: $(BUILD)/$1/place.odb flow/common/picture.tcl
-	@mkdir -p $(BUILD)/$1/images
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/$1/place.def IMAGE=$$@ RESOLUTION=$(IMAGE_RESOLUTION) \
-	MACROS="$($1_MACROS)" $(OPENROAD) -exit -no_splash flow/common/picture.tcl > $(BUILD)/$1/logs/image.log 2>&1
-
-$($1_SHORT)-image: $(BUILD)/$1/images/place.png
-.PHONY: $($1_SHORT)-check $($1_SHORT)-early $($1_SHORT)-image
-endef
-
-$(foreach level,$(LEVELS),$(eval $(call level_checks,$(level))))

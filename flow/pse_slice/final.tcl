@@ -18,7 +18,15 @@ write_spef $build/final.spef
 # hand-off views
 write_verilog $build/final.v
 write_verilog -include_pwr_gnd -remove_cells [list $tap_cell {*}$filler_cells] $build/final_pg.v
-write_abstract_lef -bloat_occupied_layers $build/$design.lef
+file mkdir $build/views
+write_abstract_lef -bloat_occupied_layers $build/views/$design.lef
+set chains [open $build/views/${design}_scan.txt w]
+set chain 0
+foreach length [trace_scan_chains $scan_chains] {
+    puts $chains "$chain $length"
+    incr chain
+}
+close $chains
 
 write_layout_files $build/layout_files.txt
 
