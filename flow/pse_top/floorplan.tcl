@@ -75,19 +75,29 @@ foreach row [$block getRows] {
 # follow the lane registers and the steering; those of the east slices follow
 # the register file, at the same offset from their slices' west edge.
 proc queue_instance {slice kind} {
-    set found [get_cells -hierarchical -filter "ref_name == $::queue_macro" *${kind}*${slice}*]
-    if {[llength $found] != 1} { error "no single $kind queue macro for slice $slice" }
-    get_full_name $found
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] ne $::queue_macro} continue
+        if {[regexp {slice\\?\[(\d+)\\?\]\.u_(\w+)_queue\.} [$inst getName] -> number name] &&
+            $number == $slice && $name eq $kind} {
+            lappend found [$inst getName]
+        }
+    }
+    if {[llength $found] != 1} { error "no single $kind queue macro for slice $slice: $found" }
+    return [lindex $found 0]
 }
 
+# the macros' pins sit on the M4 pitch from their origin, so the macros stand
+# on that pitch and every pin meets a track; the x step covers M3 and M5
 set master [[ord::get_db] findMaster $queue_macro]
 set queue_width [microns [$master getWidth]]
 set queue_height [microns [$master getHeight]]
-set queue_y [snap_down [expr {($spine_bottom + $spine_top - $queue_height) / 2}] [expr {$slice_step_y / 2}]]
+set pin_pitch [microns [[[ord::get_db_tech] findLayer M4] getPitch]]
+set queue_y [snap_down [expr {($spine_bottom + $spine_top - $queue_height) / 2}] $pin_pitch]
 foreach pair {{0 1} {2 3}} slice_x [list $west_x $east_x] {
     set x [snap_up [expr {$slice_x + $queue_offset}] $slice_step_x]
     foreach slice $pair {
-        foreach kind {request acknowledge} {
+        foreach kind {request ack} {
             set x [snap_up [expr {$x + $queue_channel}] $slice_step_x]
             set queue [queue_instance $slice $kind]
             place_macro -macro_name $queue -location [list $x $queue_y] -orientation R0 -exact
