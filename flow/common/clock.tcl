@@ -52,7 +52,7 @@ proc attach_macro_clocks {detached {levels_up 1}} {
             if {$upper eq ""} break
             set driver $upper
         }
-        set copy [odb::dbInst_create $block [$driver getMaster] "clock_macro_$count"]
+        set copy [odb::dbInst_create $block [$driver getMaster] "clock_macro_buffer_$count"]
         [$copy findITerm [input_pin $driver]] connect [[$driver findITerm [input_pin $driver]] getNet]
         set net [odb::dbNet_create $block "clock_macro_$count"]
         $net setSigType CLOCK
