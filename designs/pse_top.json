@@ -63,11 +63,11 @@
     "files": [
       "tb/pse_tb_types.sv",
       "tb/pse_random.sv",
-      "tb/pse_model.sv",
       "tb/pse_connection.sv",
+      "tb/pse_axi_master.sv",
+      "tb/pse_model.sv",
       "tb/pse_lane_source.sv",
       "tb/pse_decision_sink.sv",
-      "tb/pse_axi_master.sv",
       "tb/pse_tb.sv"
     ],
     "inc": [],

@@ -441,8 +441,11 @@ cleared, completes with ``SLVERR`` and changes nothing.
 ``s_axi_aresetn`` must stay low for at least 16 ``axi_clk`` cycles.  It
 resets the AXI slave and ``CONTROL``.  An access in progress is abandoned and
 gets no response; if it had reached a slice it still completes there, so a
-write may or may not take effect.  While the reset is low, ``awready``,
-``wready``, ``arready``, ``bvalid`` and ``rvalid`` are low.  Traffic goes on.
+write may or may not take effect.  A handshake at the first ``axi_clk`` edge
+that samples ``s_axi_aresetn`` low is lost with the access.  From the
+``axi_clk`` cycle after that edge until the first edge that samples the
+reset high, ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid``
+are low.  Traffic goes on.
 
 With both resets low together the block behaves as after both alone.  In the
 first cycle after a reset ends every port may be used; a port that is not
