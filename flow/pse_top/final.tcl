@@ -14,6 +14,17 @@ extract_parasitics -ext_model_file $rcx_rules
 write_spef $build/final.spef
 read_spef $build/final.spef
 
-save_stage final
+# hand-off views; the merged layout takes the slice's own GDS, by full
+# paths since the layout reader counts them from the DEF's folder
 write_verilog $build/final.v
+write_verilog -include_pwr_gnd -remove_cells [list $tap_cell {*}$filler_cells] $build/final_pg.v
+file mkdir $build/views
+write_abstract_lef -bloat_occupied_layers $build/views/$design.lef
+write_layout_files $build/layout_files.txt
+set files [open $build/layout_files.txt a]
+puts $files "lef [file normalize $slice_views/$slice_master.lef]"
+puts $files "gds [file normalize $slice_gds]"
+close $files
+
+save_stage final
 report_stage final

@@ -16,6 +16,8 @@ source flow/common/clock.tcl
 set slice_master pse_slice
 set slice_views build/pse_slice/views
 if {[info exists ::env(SLICE_VIEWS)]} { set slice_views $::env(SLICE_VIEWS) }
+set slice_gds build/pse_slice/final.gds
+if {[info exists ::env(SLICE_GDS)]} { set slice_gds $::env(SLICE_GDS) }
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
 
 # floorplan
@@ -88,6 +90,10 @@ set scan_out_buffer BUFx2_ASAP7_75t_L
 set scan_band 10.0
 
 proc read_slice_views {} {
+    if {[llength $::corners] == 1} {
+        read_liberty $::slice_views/${::slice_master}_$::corners.lib
+        return
+    }
     foreach corner $::corners {
         read_liberty -corner $corner $::slice_views/${::slice_master}_$corner.lib
     }
