@@ -64,15 +64,21 @@ foreach macro $row {
     set gap [expr {$left - $previous_right}]
     set pins_into_gap [expr {($orient eq "R0") + ($previous_orient eq "MY")}]
     if {$pins_into_gap == 0 && $gap > 0.2} { set facing 0 }
-    if {$pins_into_gap > 0 && $gap < $least_channel / 2} { set facing 0 }
+    if {$pins_into_gap > 0 && $gap < $pins_into_gap * $least_channel / 2 - 0.06} { set facing 0 }
     if {$pins_into_gap > 0} { lappend channels [list $previous_right $left] }
     set previous_right $right
     set previous_orient $orient
 }
 if {$previous_orient eq "MY"} { lappend channels [list $previous_right [um [$core xMax]]] }
 judge macro_flush $flush "every macro on the south core edge"
-judge macro_orientation [expr {$facing && [lsearch -all -not -exact $orients R0] eq [lsearch -all -exact $orients MY]}] \
-    "[join $orients { }]; pin edges face channels of at least [expr {$least_channel / 2}] um, backs joined"
+set half [expr {($macro_count - 1) / 2}]
+set planned {}
+foreach side {west east} {
+    for {set i 0} {$i < $half} {incr i} { lappend planned [expr {$i % 2 ? "MY" : "R0"}] }
+    if {$side eq "west"} { lappend planned R0 }
+}
+judge macro_orientation [expr {$facing && $orients eq $planned}] \
+    "[join $orients { }]; pairs back to back, [expr {$least_channel / 2}] um of channel for each pin edge"
 set rate_index [lsearch -glob [lmap macro $row { lindex $macro 4 }] $rate_macro_pattern]
 judge rate_macro_middle [expr {$rate_index == $rate_position}] "rate macro at position $rate_index of the row"
 
