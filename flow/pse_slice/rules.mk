@@ -19,7 +19,7 @@ slice-check: $(BUILD)/pse_slice/place.odb
 	DEF_FILE=$(BUILD)/pse_slice/place.def $(OPENROAD) -exit -no_splash flow/checks/pse_slice_targets.tcl
 
 doc/images/pse_slice_place.png: $(BUILD)/pse_slice/place.odb flow/common/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/pse_slice/place.def IMAGE=$@ RESOLUTION=0.15 \
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/pse_slice/place.def IMAGE=$@ RESOLUTION=0.25 \
 	MACROS="$(pse_slice_MACROS)" $(OPENROAD) -exit -no_splash flow/common/picture.tcl > $(BUILD)/pse_slice/logs/picture.log 2>&1
 
 .PHONY: slice-early slice-check
