@@ -1,10 +1,14 @@
 include = "signoff/pse_top.limits.toml"
 design = "designs/pse_top.json"
 
+[vars]
+layout = "build/pse_top"
+slice = "build/pse_slice"
+
 [files]
-synth = "build/pse_top/synth.v"
-def = "build/pse_top/final.def"
-gds = "build/pse_top/final.gds"
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
@@ -24,9 +28,9 @@ model = ["models/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "pse_slice"
-lef = "build/pse_slice/views/pse_slice.lef"
-gds = "build/pse_slice/final.gds"
-lib = { slow = "build/pse_slice/views/pse_slice_slow.lib", typical = "build/pse_slice/views/pse_slice_typical.lib", fast = "build/pse_slice/views/pse_slice_fast.lib" }
+lef = "$slice/views/pse_slice.lef"
+gds = "$slice/final.gds"
+lib = { slow = "$slice/views/pse_slice_slow.lib", typical = "$slice/views/pse_slice_typical.lib", fast = "$slice/views/pse_slice_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
