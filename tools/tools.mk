@@ -11,4 +11,5 @@ LAYOUT_VERSION := $(shell $(LAYOUT) --version 2>&1 | head -1)
 synthesize = OUT_DIR=$1 $(SYNTHESIS) tools/synth.tcl > $2 2>&1
 
 # $(call layout,SCRIPT,LOG)
-layout = $(LAYOUT) -exit -no_splash -threads $(THREADS) $1 > $2 2>&1
+# the flow calls the tool's own options through the procs of layout.tcl
+layout = LAYOUT_HOOKS=tools/layout.tcl $(LAYOUT) -exit -no_splash -threads $(THREADS) $1 > $2 2>&1
