@@ -67,7 +67,7 @@ $(BUILD)/$1/$2.odb: $(BUILD)/$1/stamps/$2
 	BUILD_DIR=$(BUILD)/$1 $$(call layout,flow/$1/$2.tcl,$(BUILD)/$1/logs/$2.log)
 
 $(BUILD)/$1/stamps/$2: STAMP_WORDS = "$(LAYOUT_VERSION)" "$(THREADS)"
-$(BUILD)/$1/stamps/$2: $3 flow/$1/$2.tcl flow/$1/setup.tcl $(FLOW_LIBRARY) $($1_SDC) $($1_$2_INPUTS) FORCE
+$(BUILD)/$1/stamps/$2: $3 flow/$1/$2.tcl flow/$1/setup.tcl $(FLOW_LIBRARY) tools/layout.tcl $($1_SDC) $($1_$2_INPUTS) FORCE
 	$$(stamp)
 
 $($1_SHORT)-$2: $(BUILD)/$1/$2.odb
@@ -87,7 +87,7 @@ $(BUILD)/$1/final.gds: $(BUILD)/$1/final.odb flow/common/merge_gds.py
 	$(KLAYOUT) -zz -r flow/common/merge_gds.py -rd def_file=$(BUILD)/$1/final.def \
 	-rd file_list=$(BUILD)/$1/layout_files.txt -rd gds_file=$$@ > $(BUILD)/$1/logs/gds.log 2>&1
 
-$(BUILD)/$1/views/$1_%.lib: $(BUILD)/$1/final.odb flow/$1/view.tcl
+$(BUILD)/$1/views/$1_%.lib: $(BUILD)/$1/final.odb flow/$1/view.tcl tools/layout.tcl
 	@mkdir -p $(BUILD)/$1/views
 	CORNER=$$* BUILD_DIR=$(BUILD)/$1 $$(call layout,flow/$1/view.tcl,$(BUILD)/$1/logs/view_$$*.log)
 

@@ -125,3 +125,13 @@ proc write_layout_files {name} {
     foreach macro $::macros { puts $out "empty $macro" }
     close $out
 }
+
+# extracted wires for the timer, through a SPEF file
+proc extract_wires {spef} {
+    extract_parasitics -ext_model_file $::rcx_rules
+    write_spef $spef
+    read_spef $spef
+}
+
+# procs with the layout tool's own options: build_clock_tree, repair_routed
+if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }

@@ -7,8 +7,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # register tree
 set detached [detach_macro_clocks $column_macro $macro_clock_pins]
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -max_skew $clock_skew -max_sink_slew $clock_sink_slew
+build_clock_tree $clock_buffers $clock_root_buffer $clock_skew $clock_sink_slew
 attach_macro_clocks $detached $macro_clock_levels
 set_propagated_clock [all_clocks]
 detailed_placement

@@ -11,9 +11,7 @@ global_connect
 check_placement
 
 # timing on extracted wires at both corners
-set_extraction_rules_file $rcx_rules
-extract_parasitics -for_timing
-write_spef $build/final.spef
+extract_wires $build/final.spef
 
 # hand-off views
 write_verilog $build/final.v

@@ -11,11 +11,9 @@ detailed_route -output_drc $build/reports/route.drc.rpt -bottom_routing_layer $b
     -top_routing_layer $top_routing_layer
 
 # repair on extracted wires, with a new route of the nets it touches
-set_extraction_rules_file $rcx_rules
-repair_routed_timing -setup_margin 0 -hold_margin $hold_margin \
-    -route_args [list -output_drc $build/reports/route.drc.rpt]
+repair_routed $rcx_rules $hold_margin $build/reports/route.drc.rpt
 check_antennas
-extract_parasitics -for_timing
+extract_wires $build/route.spef
 
 save_stage route
 report_stage route

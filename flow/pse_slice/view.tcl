@@ -20,6 +20,5 @@ close $out
 set ::clock_tree_built 1
 read_constraints $view_sdc
 set_propagated_clock [all_clocks]
-set_extraction_rules_file $rcx_rules
-extract_parasitics -for_timing
+extract_wires $build/views/${design}_$corner.spef
 write_timing_model -library_name ${design}_$corner -cell_name $design $build/views/${design}_$corner.lib
