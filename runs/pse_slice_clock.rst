@@ -3,9 +3,8 @@ Slice: clock tree and the macro clock pins
 
 The tree is built from LVT buffers (BUFx4, BUFx8 and BUFx12, root BUFx16f),
 estimated on M5, with a skew bound of 25 ps and a sink slew of 60 ps.  It
-reaches 5,310 flops in four levels::
-
-    [INFO CTS-0901]  Latency 173.9 - 176.2 ps, skew 2.3 ps, largest slew at a register 31.8 ps, wire 5583 um
+reaches 5,310 flops in four levels, with latencies of 174 to 176 ps at the
+slow corner, a largest clock-pin slew of 32 ps and 5.6 mm of clock wire.
 
 The 34 clock pins of the macros were placed three ways, each timed at
 placement with the port delays re-read behind the tree (slow corner, before

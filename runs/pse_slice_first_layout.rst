@@ -5,11 +5,8 @@ The slice RTL at ``PATHS`` = 16 synthesizes at the slow corner in LVT to
 20,214 cells, 5,310 of them flops, and 3,095 um2 of cells beside the 17
 macros.  That is a third of the 65,000 cells and 10,400 um2 that the
 floorplan plan assumes, and far inside the limit of 1.5 times 130,000 cells.
-The RTL has no clock gate.  The synthesis estimate met the 952 ps clock with
-4 ps to spare::
-
-    Note: [FLOW-040] 20214 cells, 5310 of them registers, area 7772.9; the clock of 952 ps
-    is met with 4 ps to spare, by an estimate of the layout
+The RTL has no clock gate.  Synthesis estimated that the 952 ps clock is met
+with 4 ps to spare.
 
 The layout ran from netlist to GDS in about one minute with four threads, and
 detailed routing peaked at 1.0 GB.

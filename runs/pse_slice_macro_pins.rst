@@ -2,19 +2,25 @@ Slice: router violations at the macro pin edges
 ===============================================
 
 The first detailed route of the slice ended with 1,612 violations after 15
-rounds, and the router reported that the layout does not close.  All but 11
-lay inside the macro row, along the full height of the pin edges of five of
-the 17 macros, and almost all were on M4 between a signal wire and the
-macro's own M4 supply rails::
+rounds, and the router gave up on closing it.  All but 11 lay inside the macro
+row, along the full height of the pin edges of five of the 17 macros, and
+almost all were on M4 between a signal wire and the macro's own M4 supply
+rails:
 
-    Violations left: 730 Metal Spacing on M4, 245 Lef58SpacingEndOfLine on M4,
-    213 Lef58EolKeepOut on M4, 179 Short on M4, 99 Corner Spacing on M4, ...
-    [WARNING DRT-9910] 1612 violations are left after 15 rounds; this layout does not close.
+=====================  ======
+Violation on M4        Count
+=====================  ======
+metal spacing          730
+end-of-line spacing    245
+end-of-line keep-out   213
+short                  179
+corner spacing         99
+=====================  ======
 
 Widening the pin channels from 2.2 and 4.4 um to the 3.3 and 6.6 um of the
 floorplan plan did not help (1,888 violations, again on five macros), so the
 channel width was not the cause.  Before that run a first route had stopped at
-once with DRT-0073 (no access point for 3,281 macro pins), because the macros
+once without an access point for 3,281 macro pins, because the macros
 stood 0.54 um above the die edge and their M4 pins lay between M4 tracks.  The
 south margin of the core is now 2.16 um, a multiple of both the row height and
 the M4 pitch.
