@@ -4,7 +4,10 @@ set ::clock_tree_built 1
 open_top_stage route
 
 # fill and supply pins of the new cells
-filler_placement $filler_cells
+# each threshold flavor has its own implant, so the fast cells get fillers of
+# their own flavor beside them
+set fillers [concat $filler_cells [lmap cell $filler_cells { regsub {_L$} $cell _$fast_flavor }]]
+filler_placement $fillers
 global_connect
 check_placement
 
@@ -17,7 +20,7 @@ read_spef $build/final.spef
 # hand-off views; the merged layout takes the slice's own GDS, by full
 # paths since the layout reader counts them from the DEF's folder
 write_verilog $build/final.v
-write_verilog -include_pwr_gnd -remove_cells [list $tap_cell {*}$filler_cells] $build/final_pg.v
+write_verilog -include_pwr_gnd -remove_cells [list $tap_cell {*}$fillers] $build/final_pg.v
 file mkdir $build/views
 write_abstract_lef -bloat_occupied_layers $build/views/$design.lef
 write_layout_files $build/layout_files.txt

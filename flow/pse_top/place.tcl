@@ -9,7 +9,20 @@ global_placement -timing_driven -density $place_density
 source flow/pse_top/scan.tcl
 
 # port buffers, then buffer trees for the scan enable and other wide nets
+# the input buffers are kept from the repairs, which would otherwise take
+# some out again and leave a port on logic; the output buffers stay free to
+# be sized for the wires through the channels
 buffer_ports -inputs -outputs
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach term [$net getITerms] {
+        set master [[$term getInst] getMaster]
+        if {[$term isInputSignal] && ![$master isBlock] && [string match BUF* [$master getName]]} {
+            [$term getInst] setDoNotTouch 1
+        }
+    }
+}
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 repair_design

@@ -71,7 +71,9 @@ set clock_skew 25
 set clock_sink_slew 60
 set macro_clock_pins {rclk wclk}
 set macro_clock_levels 1
-set hold_margin 5
+# extracted wires read hold about 10 ps below the global-route estimate, so
+# the repairs before routing keep 15 ps in hand
+set hold_margin 15
 
 # routing
 set routing_adjustment 0.25
