@@ -368,8 +368,10 @@ accesses, and traffic can change the entry between them.  Column codes 17 to
    * - 47:32
      - decisions with status 10 since core reset, saturating at 65,535
    * - 48
-     - reserved for the loss-saturation flag; reads 0
-   * - 55:49
+     - loss-saturation flag of the ECO revision; reads 0 in the base revision
+   * - 49
+     - revision: 0 base, 1 ECO
+   * - 55:50
      - reserved
    * - 63:56
      - ``PATHS``
@@ -459,3 +461,26 @@ is in one of the 36 chains.  The chains are balanced to within 10% of their
 length.  ``scan_out`` bits can invert the data shifted in.  Function is not
 defined while ``scan_en`` is high, and both resets must be applied after it
 falls.
+
+ECO revision
+------------
+
+The ECO revision differs from the base revision in the slices alone, in
+three observable ways.  Everything else in this chapter holds for both.
+
+Tie-break.  Of the eligible paths of least cost, the winner is one whose
+newest mark (``H[0]``, entry bit 17) is clear, and of those the one with the
+lowest index.  Only when every path of least cost has its newest mark set does
+the lowest index among them win.
+
+Loss-saturation flag.  Bit 48 of the slice status is set when an
+acknowledgment is applied and leaves the mark history of its path at all
+ones.  It stays set until a configuration write to the slice status has bit
+48 in its mask and in its data (write one to clear); over AXI this is a write
+of the upper half with ``s_axi_wstrb[2]`` set and data bit 16 set.  A write
+with the data bit clear leaves the flag as it is.  The flag and a clear are
+applied in the order of the slice's operations, as any two operations on one
+slice.  Core reset clears it.
+
+Revision bit.  Bit 49 of the slice status reads 1 in the ECO revision and 0
+in the base revision.
