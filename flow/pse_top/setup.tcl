@@ -72,8 +72,9 @@ set clock_sink_slew 60
 set macro_clock_pins {rclk wclk}
 set macro_clock_levels 1
 # extracted wires read hold about 10 ps below the global-route estimate, so
-# the repairs before routing keep 15 ps in hand
+# the repairs before routing keep 15 ps in hand, and the one after it 5 ps
 set hold_margin 15
+set routed_hold_margin 5
 
 # routing
 set routing_adjustment 0.25
