@@ -255,8 +255,8 @@ module pse_tb;
           fail($sformatf("decision lane %0d valid with unknown data %h", l, seen_dec_data[l]));
       if ((rst_low || !model.released || cycle < model.release_cycle + model.CLEAR_CYCLES)
           && (seen_req_ready != 0 || seen_ack_ready != 0 || seen_dec_valid != 0))
-        fail($sformatf("lanes active in reset or table clear: req_ready %b ack_ready %b dec_valid %b (rst_n low %0d, released %b, release cycle %0d)",
-                       seen_req_ready, seen_ack_ready, seen_dec_valid, reset_low_cycles, model.released, model.release_cycle));
+        fail($sformatf("lanes active in reset or table clear: req_ready %b ack_ready %b dec_valid %b, %0d cycles of rst_n low",
+                       seen_req_ready, seen_ack_ready, seen_dec_valid, reset_low_cycles));
     end
     if (!rst_low && model.released && seen_req_ready[0] === 1'b1) model.ready_seen();
     if (!rst_low && model.released && !model.tables_up && !late_ready_reported
