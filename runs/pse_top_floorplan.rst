@@ -84,6 +84,7 @@ slice 1 turned to R0                     top floorplan        u_slice1 stands in
 ``req0_valid`` moved to the east edge    top floorplan        port req0_valid lies east, not west
 a buffer moved into the channel          top floorplan        fanout4942 (BUFx2_ASAP7_75t_L) lies outside the spine
 ``req0_valid`` pin on M8                 top layers           port req0_valid has a pin on M8
+a routed M7 segment moved to M8          top layers           net _02768_ runs on M8
 one scan input cut from its net          top scan             chain 17 splits or stops after 21 flops
 slice chains given as 900 flops          top scan             36 chains of 729 to 969 flops, 24.8% apart, more than 10%
 =======================================  ===================  =====================================================

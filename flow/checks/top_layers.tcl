@@ -57,13 +57,11 @@ foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     incr wired
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} {
-            set layer [[$shape getTechVia] getTopLayer]
-        } else {
-            set layer [$shape getTechLayer]
-        }
-        if {[$layer getRoutingLevel] > $signal_top} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $signal_top} {
             if {!$high_wires} { fail "net [$net getName] runs on [$layer getName]" }
             incr high_wires
             break
