@@ -142,15 +142,17 @@ package pse_axi_master_pkg;
     endfunction
 
     // one edge of the outside AXI clock.  The outputs are those seen in
-    // the AXI cycle that ends here, and reset_before and reset_after are
-    // s_axi_aresetn in that cycle and in the next one.
-    function void step(time now, bit judge, bit reset_before, bit reset_after,
+    // the AXI cycle that ends here; reset_earlier, reset_before and
+    // reset_after are s_axi_aresetn in the cycle before it, in it and in
+    // the next one.  The outputs must be low in every cycle after one with
+    // the reset low, and a handshake in the first such cycle is lost.
+    function void step(time now, bit judge, bit reset_earlier, bit reset_before, bit reset_after,
                        bit awready, bit wready, bit bvalid, bit [1:0] bresp,
                        bit arready, bit rvalid, bit [31:0] rdata, bit [1:0] rresp);
+      if (judge && !reset_earlier && (awready || wready || arready || bvalid || rvalid))
+        errors.push_back($sformatf("AXI outputs not low after a cycle of reset: awready %b wready %b arready %b bvalid %b rvalid %b",
+                                   awready, wready, arready, bvalid, rvalid));
       if (!reset_before) begin
-        if (judge && (awready || wready || arready || bvalid || rvalid))
-          errors.push_back($sformatf("AXI outputs not low in reset: awready %b wready %b arready %b bvalid %b rvalid %b",
-                                     awready, wready, arready, bvalid, rvalid));
         last_bvalid = 0;
         last_rvalid = 0;
       end else begin

@@ -174,8 +174,9 @@ package pse_model_pkg;
       int c = data[8:0];
       int tag = data[48:25];
       request_t r;
+      // a transfer at the first edge that samples rst_n low is lost
       if (in_reset) begin
-        error($sformatf("request lane %0d accepted in reset", lane));
+        if (cycle != reset_cycle) error($sformatf("request lane %0d accepted in reset", lane));
         return;
       end
       if (requests.exists(tag)) begin
@@ -201,7 +202,7 @@ package pse_model_pkg;
       bit [17:0] echo = data[46:29];
       bit [17:0] difference = now() - echo;
       if (in_reset) begin
-        error($sformatf("acknowledgment lane %0d accepted in reset", lane));
+        if (cycle != reset_cycle) error($sformatf("acknowledgment lane %0d accepted in reset", lane));
         return;
       end
       a.cycle = cycle;
@@ -234,7 +235,7 @@ package pse_model_pkg;
 
       decisions++;
       if (in_reset) begin
-        error($sformatf("decision lane %0d valid in reset", lane));
+        if (cycle != reset_cycle) error($sformatf("decision lane %0d valid in reset", lane));
         return;
       end
       if (status != STATUS_SENT && status != STATUS_NONE)
@@ -247,6 +248,12 @@ package pse_model_pkg;
       end
       r = requests[tag];
       c = r.connection;
+      for (int i = 0; i < slice_order[slice_of(c)].size(); i++) begin
+        int earlier = slice_order[slice_of(c)][i];
+        if (earlier != tag && requests[earlier].appeared)
+          error($sformatf("decision lane %0d tag %0d appeared while tag %0d of slice %0d still waits in a lane",
+                          lane, tag, earlier, slice_of(c)));
+      end
       if (connection_order[c].size() == 0 || connection_order[c][0] != tag) begin
         error($sformatf("decision lane %0d tag %0d of connection %0d overtook tag %0d", lane, tag, c,
                         connection_order[c].size() ? connection_order[c][0] : -1));
@@ -330,7 +337,7 @@ package pse_model_pkg;
       if (t.addr[19]) begin
         if (global_address_bad(t.addr) || !t.write) return;
         case (t.addr[7:2])
-          REG_CONTROL >> 2: shift = t.wdata[2:0];
+          REG_CONTROL >> 2: if (t.strb[0]) shift = t.wdata[2:0];
           REG_DEC_COUNT >> 2: dec_zero_low = k - COUNTER_LAG;
           REG_ACK_COUNT >> 2: ack_zero_low = k - COUNTER_LAG;
           default: ;

@@ -157,6 +157,8 @@ module pse_tb;
   int axi_edge_count;
   int axi_reset_left;
   bit axi_judge;
+  bit axi_reset_seen;
+  bit reset_earlier;
 
   // stimulus
   int next_tag;
@@ -238,6 +240,7 @@ module pse_tb;
     bit appeared[2];
     bit taken[2];
     bit lane0_free;
+    bit was_ready[2];
     bit [95:0] word;
 
     model.begin_cycle(cycle);
@@ -254,6 +257,7 @@ module pse_tb;
         if (seen_dec_valid[l] === 1'b1 && $isunknown(seen_dec_data[l]))
           fail($sformatf("decision lane %0d valid with unknown data %h", l, seen_dec_data[l]));
       if ((rst_low || !model.released || cycle < model.release_cycle + model.CLEAR_CYCLES)
+          && !(rst_low && reset_low_cycles == 1)
           && (seen_req_ready != 0 || seen_ack_ready != 0 || seen_dec_valid != 0))
         fail($sformatf("lanes active in reset or table clear: req_ready %b ack_ready %b dec_valid %b, %0d cycles of rst_n low",
                        seen_req_ready, seen_ack_ready, seen_dec_valid, reset_low_cycles));
@@ -265,14 +269,18 @@ module pse_tb;
       fail("request lane 0 not ready 256 cycles after core reset");
     end
 
-    // decisions; lane 0 is filled first, where free is read as empty and ready
+    // decisions: a ready lane takes a waiting one, lane 0 first
     lane0_free = decision_lane[0].free(1);
+    for (int l = 0; l < 2; l++) was_ready[l] = decision_lane[l].last_ready;
     for (int l = 0; l < 2; l++) begin
       decision_lane[l].step(seen_dec_valid[l] === 1'b1, seen_dec_data[l], cycle, appeared[l], taken[l]);
       if (decision_lane[l].error != "") fail(decision_lane[l].error);
     end
     if (appeared[1] && lane0_free && seen_dec_valid[0] !== 1'b1)
       fail("decision lane 1 took a decision while lane 0 was empty and ready and stayed empty");
+    for (int l = 0; l < 2; l++)
+      if (appeared[l] && !was_ready[l] && was_ready[1 - l])
+        fail($sformatf("decision lane %0d, empty and not ready, was filled while lane %0d was ready", l, 1 - l));
     for (int l = 0; l < 2; l++)
       if (appeared[l]) begin
         int tag = seen_dec_data[l][23:0];
@@ -345,7 +353,9 @@ module pse_tb;
     bit reset_before;
     bit reset_after;
     if (running) begin
+      reset_earlier = axi_reset_seen;
       reset_before = (s_axi_aresetn === 1'b1);
+      axi_reset_seen = reset_before;
       reset_after = (axi_reset_left == 0);
       axi_edge_count++;
       axi_judge = axi_edge_count > 4;
@@ -362,7 +372,7 @@ module pse_tb;
           axi.errors.push_back("unknown AXI read response");
       end
       if (reset_before && !reset_after) axi.post(null, EVENT_RESET, $time);
-      axi.step($time, axi_judge, reset_before, reset_after,
+      axi.step($time, axi_judge, reset_earlier, reset_before, reset_after,
                axi_second.awready === 1'b1, axi_second.wready === 1'b1,
                axi_second.bvalid === 1'b1, axi_second.bresp,
                axi_second.arready === 1'b1, axi_second.rvalid === 1'b1,
@@ -824,6 +834,11 @@ module pse_tb;
     axi_read(GLOBAL_BASE + REG_CONTROL, data);
     axi_write(GLOBAL_BASE + REG_CONTROL, 32'h0000_0002);
     axi_read(GLOBAL_BASE + REG_CONTROL, data);
+    axi_write(GLOBAL_BASE + REG_CONTROL, 32'h0000_0005, 4'b1110);
+    axi_read(GLOBAL_BASE + REG_CONTROL, data);
+    axi_write(GLOBAL_BASE + REG_ID, 32'h0);
+    axi_write(GLOBAL_BASE + REG_TIME, 32'h0);
+    axi_read(GLOBAL_BASE + REG_ID, data);
     axi_read(GLOBAL_BASE + REG_TIME, data);
     axi_read(GLOBAL_BASE + 8'h18, data);
     axi_read(GLOBAL_BASE + 8'hfc, data);
@@ -913,9 +928,9 @@ module pse_tb;
     join
     finish_traffic(32);
 
-    // counter clears
-    axi_write(GLOBAL_BASE + REG_DEC_COUNT, 32'h0);
-    axi_write(GLOBAL_BASE + REG_ACK_COUNT, 32'h0);
+    // counter clears, whatever the strobes
+    axi_write(GLOBAL_BASE + REG_DEC_COUNT, 32'h0, 4'b0000);
+    axi_write(GLOBAL_BASE + REG_ACK_COUNT, 32'h0, 4'b0100);
     axi_write(GLOBAL_BASE + REG_ACK_DROP_COUNT, 32'h0);
     check_counters();
     fork
@@ -1324,6 +1339,8 @@ module pse_tb;
     axi_edge_count = 0;
     axi_reset_left = 16;
     axi_judge = 0;
+    axi_reset_seen = 0;
+    reset_earlier = 0;
     bench_errors = 0;
     next_tag = 1;
     foreach (locked[c]) locked[c] = 0;
