@@ -57,9 +57,10 @@ add_pdn_connect -grid slices -layers {M7 M8}
 
 # queue macros
 # supply pins on M4 across the macro; M5 straps over it join them to the
-# spine's M6
+# spine's M6. The straps are wide and close because the macros' own thin
+# rails and the first straps gave the worst drop of the top (2.4%).
 define_pdn_grid -name queues -macro -cells $queue_macro -voltage_domains CORE -halo {1.0 0.5}
-add_pdn_stripe -grid queues -layer M5 -width 0.12 -spacing 1.23 -pitch 2.7 -offset 0.6
+add_pdn_stripe -grid queues -layer M5 -width 0.312 -spacing 0.363 -pitch 1.35 -offset 0.3
 add_pdn_connect -grid queues -layers {M4 M5}
 add_pdn_connect -grid queues -layers {M5 M6}
 

@@ -9,8 +9,9 @@ detailed_route -output_drc $build/reports/route.drc.rpt -bottom_routing_layer $b
     -top_routing_layer $top_routing_layer
 
 # hold on extracted wires
-# nets whose pins the repair changes or moves lose their wires, and are
-# routed again from new global routes
+# nets whose pins the repair changes or moves lose their wires, where the
+# repair has not dropped them itself, and are routed again from new global
+# routes
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build/route.spef
