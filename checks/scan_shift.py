@@ -1,0 +1,430 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+CELL_FILES = [
+    "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
+    "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
+    "asap7sc7p5t_AO_RVT_TT_201020.v",
+    "asap7sc7p5t_OA_RVT_TT_201020.v",
+    "asap7sc7p5t_SEQ_RVT_TT_220101.v",
+    "empty.v",
+]
+FLAVORS = ["L", "SL"]
+PATTERN_BITS = 96
+PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
+INVERTING = re.compile(r"^(INV|CKINV)")
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\s*\[\s*\d+\s*\])?|\d*'[bBhHdD][0-9a-fA-FxXzZ_]+|[{},]")
+
+
+class Netlist:
+    def __init__(self, path):
+        self.module = None
+        self.ports = {}
+        self.widths = {}
+        self.instances = []
+        self.loads = defaultdict(list)
+        self.aliases = defaultdict(list)
+
+        text = re.sub(r"//[^\n]*", "", Path(path).read_text())
+        text = re.sub(r"\bendmodule\b", ";", text)
+        for statement in text.split(";"):
+            statement = statement.strip()
+            if not statement:
+                continue
+            keyword = statement.split(None, 1)[0]
+            if keyword == "module":
+                if self.module is not None:
+                    raise ValueError(f"{path} holds more than one module")
+                self.module = statement.split()[1].split("(")[0]
+            elif keyword in ("input", "output", "inout"):
+                self.declare(statement, keyword)
+            elif keyword == "wire":
+                self.declare(statement, None)
+            elif keyword == "assign":
+                left, right = statement[len("assign"):].split("=", 1)
+                for driven, source in zip(self.bits(left), self.bits(right)):
+                    self.aliases[source].append(driven)
+            else:
+                self.instance(statement)
+        if self.module is None:
+            raise ValueError(f"{path} holds no module")
+
+    def declare(self, statement, direction):
+        match = re.match(r"\w+\s*(?:\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*(.*)$", statement, re.S)
+        width = abs(int(match.group(1)) - int(match.group(2))) + 1 if match.group(1) else 1
+        for name in match.group(3).split(","):
+            name = name.strip()
+            self.widths[name] = width
+            if direction:
+                self.ports[name] = direction
+
+    # bit nets of an expression, most significant first
+    def bits(self, expression):
+        nets = []
+        for token in TOKEN.findall(expression):
+            if token in "{},":
+                continue
+            if "'" in token:
+                nets.append(None)
+                continue
+            token = re.sub(r"\s+", "", token.lstrip("\\"))
+            width = self.widths.get(token, 1)
+            if width > 1:
+                nets.extend(f"{token}[{bit}]" for bit in range(width - 1, -1, -1))
+            else:
+                nets.append(token)
+        return nets
+
+    def instance(self, statement):
+        match = re.match(r"(\S+)\s+(\\\S+|[\w$]+)\s*\((.*)\)\s*$", statement, re.S)
+        if not match:
+            raise ValueError(f"unparsed statement: {statement[:80]}")
+        cell, name, body = match.group(1), match.group(2).lstrip("\\"), match.group(3)
+        pins = {}
+        for pin, expression in re.findall(r"\.(\w+)\s*\(([^()]*)\)", body):
+            pins[pin] = self.bits(expression)
+        index = len(self.instances)
+        self.instances.append((cell, name, pins))
+        for pin, nets in pins.items():
+            for position, net in enumerate(nets):
+                if net is not None:
+                    self.loads[net].append((index, pin, len(nets) - 1 - position))
+
+    def pin_net(self, index, pin, bit=0):
+        nets = self.instances[index][2].get(pin)
+        if not nets:
+            return None
+        return nets[len(nets) - 1 - bit]
+
+    # next place of a chain after a net: through buffers, inverters and
+    # assignments to a scan input, a block's scan input or a scan output port
+    def next_stops(self, net, block):
+        stops = []
+        pending = [(net, 0)]
+        seen = set()
+        while pending:
+            net, inverted = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if re.match(r"scan_out\[\d+\]$", net) and self.ports.get("scan_out") == "output":
+                stops.append(("port", net, inverted))
+            for driven in self.aliases.get(net, []):
+                pending.append((driven, inverted))
+            for index, pin, bit in self.loads.get(net, []):
+                cell = self.instances[index][0]
+                if cell.startswith("SDFH") and pin == "SI":
+                    stops.append(("flop", index, inverted))
+                elif cell == block and pin == "scan_in":
+                    stops.append(("block", (index, bit), inverted))
+                elif PASS_THROUGH.match(cell) and pin == "A":
+                    output = self.pin_net(index, "Y")
+                    if output is not None:
+                        pending.append((output, inverted ^ bool(INVERTING.match(cell))))
+        return stops
+
+    # length, inversion and blocks passed of a chain, traced from its input port
+    def trace(self, chain, block=None, block_chains=None):
+        net = f"scan_in[{chain}]"
+        length = 0
+        inverted = 0
+        passed = []
+        seen = set()
+        while True:
+            stops = self.next_stops(net, block)
+            if len(stops) != 1:
+                raise ValueError(f"chain {chain} has {len(stops)} next places after {length} flops, at net {net}")
+            kind, where, inversion = stops[0]
+            inverted ^= inversion
+            if kind == "port":
+                if where != f"scan_out[{chain}]":
+                    raise ValueError(f"chain {chain} leaves at {where}")
+                return length, inverted, passed
+            if kind == "block":
+                index, bit = where
+                block_length, block_inverted = block_chains[bit]
+                length += block_length
+                inverted ^= block_inverted
+                passed.append((self.instances[index][1], bit))
+                net = self.pin_net(index, "scan_out", bit)
+                continue
+            if where in seen:
+                raise ValueError(f"chain {chain} meets {self.instances[where][1]} twice")
+            seen.add(where)
+            length += 1
+            # every scan flop has QN alone, so each one inverts
+            inverted ^= 1
+            net = self.pin_net(where, "QN")
+            if net is None:
+                raise ValueError(f"chain {chain} ends at {self.instances[where][1]}")
+
+
+def read_lengths(path):
+    lengths = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"^\s*(\d+)\s+(\d+)\s*$", line)
+        if match:
+            lengths[int(match.group(1))] = int(match.group(2))
+        elif line.strip():
+            raise ValueError(f"{path}: unparsed line '{line}'")
+    if not lengths:
+        raise ValueError(f"{path} lists no chain")
+    return lengths
+
+
+def write_cells(kit, out):
+    primitives = {}
+    modules = {}
+    for name in CELL_FILES:
+        text = (Path(kit) / name).read_text()
+        for match in re.finditer(r"^primitive\s+(\w+).*?^endprimitive", text, re.S | re.M):
+            primitives.setdefault(match.group(1), match.group(0))
+        for match in re.finditer(r"^module\s+(\w+).*?^endmodule", text, re.S | re.M):
+            modules.setdefault(match.group(1), match.group(0))
+    with open(out, "w") as cells:
+        cells.write("`timescale 1ns/1ps\n")
+        for body in primitives.values():
+            cells.write(body + "\n")
+        for flavor in FLAVORS:
+            for body in modules.values():
+                cells.write(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavor}", body) + "\n")
+
+
+def write_bench(netlist, chains, out):
+    count = len(chains)
+    connections = []
+    for port, direction in sorted(netlist.ports.items()):
+        width = netlist.widths[port]
+        if port == "clk":
+            connections.append(".clk(clk)")
+        elif port == "scan_en":
+            connections.append(".scan_en(1'b1)")
+        elif port == "scan_in":
+            connections.append(".scan_in(scan_in)")
+        elif port == "scan_out":
+            connections.append(".scan_out(scan_out)")
+        elif direction == "input":
+            connections.append(f".{port}({width}'d0)")
+        else:
+            connections.append(f".{port}()")
+    lengths = ", ".join(str(chains[c][0]) for c in range(count))
+    inversions = ", ".join(str(chains[c][1]) for c in range(count))
+    cycles = max(length for length, _ in chains.values()) + PATTERN_BITS
+    connection_text = ",\n    ".join(connections)
+
+    Path(out).write_text(f"""`timescale 1ns/1ps
+
+module scan_shift_tb;
+
+  localparam int CHAINS = {count};
+  localparam int CYCLES = {cycles};
+  localparam int BITS = {PATTERN_BITS};
+  localparam int LENGTH [CHAINS] = '{{{lengths}}};
+  localparam bit INVERTED [CHAINS] = '{{{inversions}}};
+
+  logic clk = 1'b0;
+  logic [CHAINS-1:0] scan_in = '0;
+  wire [CHAINS-1:0] scan_out;
+  int errors [CHAINS];
+  int unknown [CHAINS];
+
+  {netlist.module} dut (
+    {connection_text}
+  );
+
+  always #5 clk = ~clk;
+
+  // a bit of its own for every chain and place
+  function automatic bit pattern(int chain, int place);
+    logic [31:0] x;
+    x = (chain + 1) * 32'h9e3779b9 ^ (place + 7) * 32'h85ebca6b;
+    x = x ^ (x >> 15);
+    x = x * 32'h2c1b3c6d;
+    x = x ^ (x >> 12);
+    return x[3] ^ x[17] ^ x[29];
+  endfunction
+
+  initial begin
+    for (int c = 0; c < CHAINS; c++) begin
+      errors[c] = 0;
+      unknown[c] = 0;
+    end
+
+    // bit b goes in ahead of rising edge b + 1 and comes out after edge b + LENGTH
+    for (int cycle = 0; cycle < CYCLES; cycle++) begin
+      @(negedge clk);
+      for (int c = 0; c < CHAINS; c++) begin
+        if (cycle >= LENGTH[c] && cycle < LENGTH[c] + BITS) begin
+          if ($isunknown(scan_out[c]))
+            unknown[c]++;
+          else if (scan_out[c] !== (pattern(c, cycle - LENGTH[c]) ^ INVERTED[c]))
+            errors[c]++;
+        end
+        scan_in[c] = pattern(c, cycle);
+      end
+    end
+
+    for (int c = 0; c < CHAINS; c++) begin
+      $display("SHIFT chain %0d length %0d inverted %0d mismatches %0d unknown %0d", c, LENGTH[c], INVERTED[c], errors[c], unknown[c]);
+      if (errors[c] + unknown[c] > 0)
+        $error("chain %0d: %0d of %0d bits wrong, %0d unknown", c, errors[c], BITS, unknown[c]);
+    end
+    $display("SHIFT done");
+    $finish;
+  end
+
+endmodule
+""")
+
+
+def prepare(arguments):
+    out = Path(arguments.out)
+    out.mkdir(parents=True, exist_ok=True)
+    for stale in ("sim.log", "expected.txt"):
+        (out / stale).unlink(missing_ok=True)
+
+    netlist = Netlist(arguments.netlist)
+    records = read_lengths(arguments.chains)
+    block = None
+    block_chains = None
+    files = [os.path.abspath(model) for model in arguments.model]
+    if arguments.block_netlist:
+        block_netlist = Netlist(arguments.block_netlist)
+        block = block_netlist.module
+        block_records = read_lengths(arguments.block_chains)
+        block_chains = {}
+        for chain, length in sorted(block_records.items()):
+            try:
+                traced, inverted, _ = block_netlist.trace(chain)
+            except ValueError as error:
+                raise ValueError(f"{block} {error}")
+            if traced != length:
+                raise ValueError(f"{block} chain {chain} holds {traced} flops, its record {length}")
+            block_chains[chain] = (traced, inverted)
+        files.append(os.path.abspath(arguments.block_netlist))
+
+    failures = []
+    chains = {}
+    for chain, length in sorted(records.items()):
+        try:
+            traced, inverted, passed = netlist.trace(chain, block, block_chains)
+        except ValueError as error:
+            failures.append(str(error))
+            continue
+        if traced != length:
+            failures.append(f"chain {chain} holds {traced} flops, its record {length}")
+        if block:
+            planned = arguments.planned_block(chain)
+            if passed != planned:
+                failures.append(f"chain {chain} passes {passed}, planned {planned}")
+        chains[chain] = (length, inverted)
+    ports = netlist.widths.get("scan_in", 0)
+    if ports != len(records):
+        failures.append(f"{ports} scan inputs against {len(records)} chains in the record")
+    if failures:
+        for failure in failures:
+            print(f"FAIL scan_shift {netlist.module}: {failure}")
+        return 1
+
+    write_cells(arguments.kit, out / "cells.v")
+    write_bench(netlist, chains, out / "bench.sv")
+    files = [os.path.abspath(out / "cells.v")] + files
+    files += [os.path.abspath(arguments.netlist), os.path.abspath(out / "bench.sv")]
+    (out / "files.f").write_text("\n".join(files) + "\n")
+    with open(out / "expected.txt", "w") as expected:
+        for chain, (length, inverted) in sorted(chains.items()):
+            expected.write(f"{chain} {length} {inverted}\n")
+    return 0
+
+
+def judge(arguments):
+    out = Path(arguments.out)
+    name = arguments.name
+    expected = {}
+    for line in (out / "expected.txt").read_text().splitlines():
+        chain, length, inverted = map(int, line.split())
+        expected[chain] = (length, inverted)
+    log = out / "sim.log"
+    text = log.read_text(errors="replace") if log.exists() else ""
+    results = {}
+    for match in re.finditer(r"^SHIFT chain (\d+) length (\d+) inverted (\d) mismatches (\d+) unknown (\d+)$", text, re.M):
+        chain, length, inverted, errors, unknown = map(int, match.groups())
+        results[chain] = (length, inverted, errors, unknown)
+
+    failures = []
+    if arguments.status != 0:
+        failures.append(f"the simulation ended with status {arguments.status}")
+    if not re.search(r"^SHIFT done$", text, re.M):
+        failures.append("the simulation did not reach its end")
+    for chain, (length, inverted) in sorted(expected.items()):
+        if chain not in results:
+            failures.append(f"chain {chain} has no result")
+            continue
+        seen_length, seen_inverted, errors, unknown = results[chain]
+        if (seen_length, seen_inverted) != (length, inverted):
+            failures.append(f"chain {chain} was run as {seen_length} flops, expected {length}")
+        if errors or unknown:
+            failures.append(f"chain {chain}: {errors} of {PATTERN_BITS} bits wrong and {unknown} unknown at scan_out[{chain}]")
+
+    lengths = [length for length, _ in expected.values()]
+    inverted = sum(inversion for _, inversion in expected.values())
+    figure = (f"{len(expected)} chains of {min(lengths)} to {max(lengths)} flops, "
+              f"{inverted} of them inverting, {PATTERN_BITS} bits each")
+    if failures:
+        for failure in failures[:20]:
+            print(f"  {failure}")
+        print(f"FAIL scan_shift {name}: {len(failures)} faults; {figure}")
+        return 1
+    print(f"PASS scan_shift {name}: {figure}")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    setup = commands.add_parser("prepare")
+    setup.add_argument("--netlist", required=True)
+    setup.add_argument("--chains", required=True)
+    setup.add_argument("--block-netlist")
+    setup.add_argument("--block-chains")
+    setup.add_argument("--block-instance", action="append", default=[])
+    setup.add_argument("--model", action="append", default=[])
+    setup.add_argument("--kit", required=True)
+    setup.add_argument("--out", required=True)
+
+    verdict = commands.add_parser("judge")
+    verdict.add_argument("--out", required=True)
+    verdict.add_argument("--name", required=True)
+    verdict.add_argument("--status", type=int, required=True)
+
+    arguments = parser.parse_args()
+    if arguments.command == "prepare":
+        # top chain 8s+k runs through chain k of slice s; the chains above
+        # those of the blocks hold top flops alone
+        block_chains = len(read_lengths(arguments.block_chains)) if arguments.block_chains else 0
+        instances = arguments.block_instance
+        def planned_block(chain):
+            if chain < block_chains * len(instances):
+                return [(instances[chain // block_chains], chain % block_chains)]
+            return []
+        arguments.planned_block = planned_block
+        try:
+            return prepare(arguments)
+        except (OSError, ValueError) as error:
+            print(f"FAIL scan_shift: {error}")
+            return 1
+    try:
+        return judge(arguments)
+    except (OSError, ValueError) as error:
+        print(f"FAIL scan_shift {arguments.name}: {error}")
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
