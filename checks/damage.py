@@ -1,0 +1,149 @@
+#!/usr/bin/env python3
+import argparse
+import hashlib
+import json
+import re
+import shutil
+import sys
+from pathlib import Path
+
+from scan_shift import Netlist
+
+
+def digest(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as data:
+        for chunk in iter(lambda: data.read(1 << 20), b""):
+            hasher.update(chunk)
+    return hasher.hexdigest()
+
+
+def replace_once(text, pattern, replacement, what):
+    changed, count = re.subn(pattern, replacement, text, count=1, flags=re.S | re.M)
+    if count != 1:
+        raise ValueError(f"found no {what} to damage")
+    return changed
+
+
+# the first scan flop of the netlist captures its functional input in shift
+def scan_enable_low(netlist):
+    return replace_once(netlist, r"(SDFHx\d_ASAP7_75t_\w+\s+\S+\s*\([^;]*?\.SE\()[^)]*\)", r"\g<1>1'b0)",
+                        "scan flop")
+
+
+# chain 3 loses its first flop: the net on its scan input drives the second
+def chain_skip(path):
+    netlist = Netlist(path)
+    text = Path(path).read_text()
+    stops = netlist.next_stops("scan_in[3]", None)
+    if len(stops) != 1 or stops[0][0] != "flop":
+        raise ValueError("chain 3 starts on no scan flop")
+    first = stops[0][1]
+    stops = netlist.next_stops(netlist.pin_net(first, "QN"), None)
+    if len(stops) != 1 or stops[0][0] != "flop":
+        raise ValueError("the first flop of chain 3 is followed by no scan flop")
+    second = netlist.instances[stops[0][1]][1]
+    source = netlist.pin_net(first, "SI")
+    written = re.escape(second if re.fullmatch(r"[\w$]+", second) else "\\" + second + " ")
+    source = source if re.fullmatch(r"[\w$]+(\[\d+\])?", source) else "\\" + source + " "
+    return replace_once(text, r"(^\s*\w+\s+" + written + r"\s*\([^;]*?\.SI\()[^)]*\)",
+                        lambda match: match.group(1) + source + ")", "second flop of chain 3")
+
+
+# two of every five LVT cells become SLVT
+def more_slvt(netlist):
+    count = 0
+    def swap(match):
+        nonlocal count
+        count += 1
+        if match.group(1).startswith(("FILLER", "DECAP", "TAPCELL")) or count % 5 >= 2:
+            return match.group(0)
+        return f"{match.group(1)}_ASAP7_75t_SL "
+    return re.sub(r"^(\s*\w+?)_ASAP7_75t_L ", swap, netlist, flags=re.M)
+
+
+# one more row far north of the die stretches the core
+def far_row(definition):
+    row = re.search(r"^ROW \S+ (\S+) (\d+) \d+ (\S+) (DO .*)$", definition, re.M)
+    die = re.search(r"^DIEAREA \( \d+ \d+ \) \( \d+ (\d+) \)", definition, re.M)
+    if not row or not die:
+        raise ValueError("found no row or die area to damage")
+    extra = f"ROW ROW_far {row.group(1)} {row.group(2)} {3 * int(die.group(1))} {row.group(3)} {row.group(4)}\n"
+    return definition[:row.start()] + extra + definition[row.start():]
+
+
+# the east slices move 2 um further east, which widens both channels
+def wide_channel(definition):
+    def shift(match):
+        return f"{match.group(1)}{int(match.group(2)) + 2000}{match.group(3)}"
+    changed, count = re.subn(r"^(\s*- u_slice[23] \S+ \+ FIXED \( )(\d+)( \d+ \))", shift, definition, flags=re.M)
+    if count != 2:
+        raise ValueError(f"found {count} east slices to move, not 2")
+    return changed
+
+
+# a drop figure at each level within its share, whose sum is over the limit
+def drop_report(path, layout, drop):
+    report = {
+        "checks": {"ir": {"status": "pass", "items": []}},
+        "figures": {"ir_drop_pct": drop},
+        "inputs": {layout: digest(layout)},
+    }
+    Path(path).write_text(json.dumps(report, indent=1) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--slice-netlist", required=True)
+    parser.add_argument("--slice-chains", required=True)
+    parser.add_argument("--top-netlist", required=True)
+    parser.add_argument("--slice-def", required=True)
+    parser.add_argument("--top-def", required=True)
+    parser.add_argument("--sdc-dir", required=True)
+    arguments = parser.parse_args()
+    out = Path(arguments.out)
+    out.mkdir(parents=True, exist_ok=True)
+
+    try:
+        slice_netlist = Path(arguments.slice_netlist).read_text()
+        (out / "slice_scan_enable.v").write_text(scan_enable_low(slice_netlist))
+        (out / "slice_chain_skip.v").write_text(chain_skip(arguments.slice_netlist))
+        (out / "slice_slvt.v").write_text(more_slvt(slice_netlist))
+        (out / "slice_far_row.def").write_text(far_row(Path(arguments.slice_def).read_text()))
+        (out / "top_wide_channel.def").write_text(wide_channel(Path(arguments.top_def).read_text()))
+
+        constraints = out / "constraints"
+        constraints.mkdir(exist_ok=True)
+        shutil.copy(Path(arguments.sdc_dir) / "pse_top_shift.sdc", constraints)
+        function = (Path(arguments.sdc_dir) / "pse_top_func.sdc").read_text()
+        (constraints / "pse_top_func.sdc").write_text(
+            replace_once(function, r"^set core_period 952$", "set core_period 600", "core period"))
+
+        drop_report(out / "slice_report.json", arguments.slice_def, 0.5)
+        drop_report(out / "top_report.json", arguments.top_def, 2.6)
+    except (OSError, ValueError) as error:
+        print(f"FAIL damaged inputs: {error}")
+        return 1
+
+    cases = [
+        ("scan_shift, a slice flop with its scan enable tied low", "scan-shift-slice",
+         f"CHECK_SLICE_NETLIST={out}/slice_scan_enable.v"),
+        ("scan_shift, slice chain 3 one flop short at the top", "scan-shift-top",
+         f"CHECK_SLICE_NETLIST={out}/slice_chain_skip.v"),
+        ("flat_timing, clk at 600 ps", "flat-timing", f"CHECK_SDC_DIR={constraints}"),
+        ("vt_share, two of every five LVT cells of the slice made SLVT", "vt-share",
+         f"CHECK_SLICE_NETLIST={out}/slice_slvt.v"),
+        ("utilization, a slice row far north of the die", "utilization", f"CHECK_SLICE_DEF={out}/slice_far_row.def"),
+        ("channels, east slices 2 um further east", "channels", f"CHECK_TOP_DEF={out}/top_wide_channel.def"),
+        ("ir_sum, 0.5% in the slice and 2.6% at the top", "ir-sum",
+         f"CHECK_SLICE_REPORT={out}/slice_report.json CHECK_TOP_REPORT={out}/top_report.json"),
+    ]
+    with open(out / "cases.txt", "w") as listing:
+        for label, target, overrides in cases:
+            listing.write(f"{label}\t{target}\t{overrides}\n")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
