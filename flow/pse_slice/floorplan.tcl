@@ -114,8 +114,10 @@ foreach place $channel_places { puts $places "channel [join $place { }]" }
 close $places
 
 # taps
+# rows stop one pin edge's channel width short of a macro's side, so that the
+# channels hold no rows: their short rails would hang far from the straps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-    -halo_width_x $macro_halo -halo_width_y $macro_halo
+    -halo_width_x [expr {$edge_width + 0.1}] -halo_width_y $macro_halo
 
 # pins on the spine edge
 # each group spreads its ports over its share of the north edge, west to east,

@@ -53,6 +53,13 @@ set pin_groups {
 # supply
 # M1 rails and M2 over them, M5 and M6 straps, and M7 straps that are the
 # block's supply pins. Signals stay on M2 to M6, with M1 for pin access.
+# The thin rails decide the static drop, so the M5 and M6 pairs repeat every
+# five rows; at twice that pitch the rows along the macro row dropped 0.6%
+# against the 0.5% share of the slice.
+set rail_strap_pitch 1.35
+set strap_pitch 1.35
+set pin_strap_pitch 5.4
+set macro_grid_halo 0.0
 set signal_layers M2-M6
 set clock_layers M4-M6
 set supply_top_layer M7
