@@ -11,6 +11,7 @@ package pse_connection_pkg;
     int id;
     int in_flight;
     int limit;
+    bit eco;
 
     table_t state[$];
     int acks_done[$];
@@ -26,6 +27,7 @@ package pse_connection_pkg;
     function new(int id);
       this.id = id;
       limit = 4096;
+      eco = 0;
       reset();
     endfunction
 
@@ -57,6 +59,13 @@ package pse_connection_pkg;
     function void cfg_optional(int serial);
       foreach (cfgs[i])
         if (cfgs[i].serial == serial) cfgs[i].optional = 1;
+    endfunction
+
+    // a kept write that can change the marks of a path
+    function bit marks_written(int path);
+      foreach (cfgs[i])
+        if (cfgs[i].column == path && cfgs[i].mask[24:17] != 0) return 1;
+      return 0;
     endfunction
 
     function bit busy();
@@ -175,7 +184,7 @@ package pse_connection_pkg;
           bit [15:0] l;
           table_t n;
           bit seen = 0;
-          decide(reach_state[i], length, copies[j], s, p, l, n);
+          decide(reach_state[i], length, copies[j], eco, s, p, l, n);
           if (s != status || p != path || l != label) continue;
           foreach (kept_state[k])
             if (kept_acks[k] == reach_acks[i] && kept_cfgs[k] == reach_cfgs[i] && kept_state[k] == n) seen = 1;
@@ -193,7 +202,7 @@ package pse_connection_pkg;
         bit [15:0] l;
         table_t n;
         table_t t = latest();
-        decide(t, length, copies[copies.size() - 1], s, p, l, n);
+        decide(t, length, copies[copies.size() - 1], eco, s, p, l, n);
         why = $sformatf("connection %0d length %0d: expected status %b path %0d label %h (all %0d acks, %0d writes applied, %0d orders tried), got status %b path %0d label %h",
                         id, length, s, p, l, acks.size() - acks_done[0], cfgs.size() - cfgs_done[0],
                         reach_state.size(), status, path, label);

@@ -45,6 +45,16 @@ package pse_model_pkg;
     int ack_zero_high;
     int issued[SLICES];
     int none[SLICES];
+
+    // revision, learnt from the first read of a slice status
+    bit eco;
+    bit revision_known;
+
+    // loss-saturation flag of the ECO revision; until flag_busy_until an
+    // acknowledgment or a clear that changes it may still be in flight
+    bit flag_value[SLICES];
+    bit flag_unknown[SLICES];
+    int flag_busy_until[SLICES];
     int taken_cycle[SLICES];
     int serial;
     pse_axi_txn live[$];
@@ -68,6 +78,8 @@ package pse_model_pkg;
       dec_total = 0;
       ack_total = 0;
       serial = 1;
+      eco = 0;
+      revision_known = 0;
       errors = 0;
       decisions = 0;
       acks = 0;
@@ -103,6 +115,9 @@ package pse_model_pkg;
         issued[s] = 0;
         none[s] = 0;
         taken_cycle[s] = -1;
+        flag_value[s] = 0;
+        flag_unknown[s] = 0;
+        flag_busy_until[s] = 0;
       end
       foreach (level[p]) level[p] = 0;
       copies = {};
@@ -216,6 +231,19 @@ package pse_model_pkg;
       acks++;
       if (a.ecn | a.loss) level[a.path] = level[a.path] + ((8'd255 - level[a.path]) >> shift);
       else level[a.path] = level[a.path] - (level[a.path] >> shift);
+      if (eco) begin
+        table_t t = connection[c].latest();
+        bit [7:0] marks = {t[a.path][23:17], a.ecn | a.loss};
+        int s = slice_of(c);
+        if (connection[c].marks_written(a.path)) begin
+          flag_unknown[s] = 1;
+          if (flag_busy_until[s] < cycle + ACK_BOUND) flag_busy_until[s] = cycle + ACK_BOUND;
+        end else if (marks == 8'hff) begin
+          flag_value[s] = 1;
+          flag_unknown[s] = 0;
+          if (flag_busy_until[s] < cycle + ACK_BOUND) flag_busy_until[s] = cycle + ACK_BOUND;
+        end
+      end
       connection[c].add_ack(a);
       trace(c, $sformatf("ack path %0d bytes %0d sample %0d marks %b%b window %0d", a.path, a.bytes, a.sample, a.loss, a.ecn, a.window));
     endfunction
@@ -352,8 +380,15 @@ package pse_model_pkg;
       t.uncertain = !tables_up;
 
       if (t.addr[14:10] == STATUS_COLUMN) begin
-        t.lower = issued[t.addr[16:15]];
-        t.lower_none = none[t.addr[16:15]];
+        int s = t.addr[16:15];
+        t.lower = issued[s];
+        t.lower_none = none[s];
+        if (t.write && eco && t.addr[2] && t.strb[2] && t.wdata[16]) begin
+          if (flag_busy_until[s] > k) flag_unknown[s] = 1;
+          else flag_value[s] = 0;
+          t.upper = flag_busy_until[s];
+          flag_busy_until[s] = 32'h7fffffff;
+        end
         return;
       end
 
@@ -496,7 +531,11 @@ package pse_model_pkg;
 
       if (column == STATUS_COLUMN) begin
         int upper;
-        if (t.write) return;
+        if (t.write) begin
+          if (eco && half && t.strb[2] && t.wdata[16])
+            flag_busy_until[s] = t.upper > t.response_cycle ? t.upper : t.response_cycle;
+          return;
+        end
         if (half == 0) begin
           upper = issued[s] + waiting_in(s);
           if (t.rdata < t.lower || t.rdata > upper)
@@ -505,9 +544,22 @@ package pse_model_pkg;
           int lower = t.lower_none > 65535 ? 65535 : t.lower_none;
           upper = none[s] + waiting_in(s);
           if (upper > 65535) upper = 65535;
-          if (t.rdata[31:16] != {8'(PATHS), 8'd0} || t.rdata[15:0] < lower || t.rdata[15:0] > upper)
-            error($sformatf("slice %0d status high half reads %h, expected PATHS %0d and %0d to %0d",
-                            s, t.rdata, PATHS, lower, upper));
+          if (!revision_known) begin
+            eco = t.rdata[17];
+            revision_known = 1;
+            foreach (connection[c]) connection[c].eco = eco;
+          end
+          if (t.rdata[31:18] != {8'(PATHS), 6'd0} || t.rdata[17] != eco || t.rdata[15:0] < lower || t.rdata[15:0] > upper)
+            error($sformatf("slice %0d status high half reads %h, expected PATHS %0d, revision %0d and %0d to %0d",
+                            s, t.rdata, PATHS, eco, lower, upper));
+          if (!eco || t.accept_cycle >= flag_busy_until[s]) begin
+            if (eco && flag_unknown[s]) begin
+              flag_value[s] = t.rdata[16];
+              flag_unknown[s] = 0;
+            end else if (t.rdata[16] != (eco && flag_value[s])) begin
+              error($sformatf("slice %0d loss-saturation flag reads %0d, expected %0d", s, t.rdata[16], eco && flag_value[s]));
+            end
+          end
         end
         return;
       end

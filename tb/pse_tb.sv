@@ -1170,6 +1170,7 @@ module pse_tb;
   endtask
 
   task automatic test_rules();
+    bit [31:0] data32;
     int c = connection_at(0, 21);
     int d = connection_at(3, 77);
     int p0 = (c * 7) % PATHS;
@@ -1236,6 +1237,22 @@ module pse_tb;
       cycles(3);
     end
     read_connection(d);
+
+    // loss-saturation flag: read, cleared with and without the data bit, read again
+    for (int i = 0; i < 4; i++) begin
+      pse_axi_txn t = axi_issue(1, table_address(d, STATUS_COLUMN, 1), i % 2 ? 32'h0001_0000 : 32'hfffe_ffff,
+                                i < 2 ? 4'b0100 : 4'b1011);
+      axi_wait(t);
+      axi_read(table_address(connection_at(3, i), STATUS_COLUMN, 1), data32);
+    end
+    for (int i = 0; i < 8; i++) begin
+      ack(0, d, 2, 0, model.now(), 1, 0, 65535);
+      cycles(3);
+    end
+    cycles(model.ACK_BOUND);
+    axi_read(table_address(d, STATUS_COLUMN, 1), data32);
+    axi_write(table_address(d, STATUS_COLUMN, 1), 32'h0001_0000, 4'b0100);
+    axi_read(table_address(d, STATUS_COLUMN, 1), data32);
 
     // bytes saturate at zero
     ack(1, d, 6, 65535, model.now(), 0, 0, 65535);
@@ -1381,6 +1398,13 @@ module pse_tb;
     rst_request = 1;
     wait_tables_up();
     cycles(4);
+
+    // the revision, from the status of one slice
+    begin
+      bit [31:0] data;
+      axi_read(table_address(connection_at(0, 0), STATUS_COLUMN, 1), data);
+      $display("slice status reads revision %0d", data[17]);
+    end
 
     case (test)
       "workload": test_workload();

@@ -151,8 +151,9 @@ package pse_tb_types;
   endfunction
 
   // decision of one request against one table and one congestion copy
+  // the ECO revision prefers, among equal costs, a path whose newest mark is clear
   function automatic void decide(input table_t t, input int length, input bit [127:0] congestion,
-                                 output bit [1:0] status, output bit [3:0] path,
+                                 input bit eco, output bit [1:0] status, output bit [3:0] path,
                                  output bit [15:0] label, output table_t next);
     bit [63:0] r = t[RATE_COLUMN];
     int unsigned exponent = r[4:0];
@@ -175,7 +176,7 @@ package pse_tb_types;
       if (!eligible) continue;
       cost = w[40:25] + (bytes >> exponent) + 64 * popcount8(w[24:17]) + 4 * congestion[8*p +: 8];
       if (cost > 65535) cost = 65535;
-      if (best < 0 || cost < best_cost) begin
+      if (best < 0 || cost < best_cost || (eco && cost == best_cost && t[best][17] && !w[17])) begin
         best = p;
         best_cost = cost;
       end
