@@ -7,7 +7,8 @@ import shutil
 import sys
 from pathlib import Path
 
-from scan_shift import Netlist
+sys.dont_write_bytecode = True
+from scan_shift import Netlist  # noqa: E402
 
 
 def digest(path):
@@ -82,11 +83,12 @@ def wide_channel(definition):
     return changed
 
 
-# a drop figure at each level within its share, whose sum is over the limit
-def drop_report(path, layout, drop):
+# drops at each level within its share, whose sum on VDD is over the limit
+def drop_report(path, layout, drops):
+    items = [{"name": f"drop/{net}", "status": "pass", "text": f"{drop} % (at most 2.5)"} for net, drop in drops.items()]
     report = {
-        "checks": {"ir": {"status": "pass", "items": []}},
-        "figures": {"ir_drop_pct": drop},
+        "checks": {"ir": {"status": "pass", "items": items}},
+        "figures": {"ir_drop_pct": max(drops.values())},
         "inputs": {layout: digest(layout)},
     }
     Path(path).write_text(json.dumps(report, indent=1) + "\n")
@@ -120,8 +122,8 @@ def main():
         (constraints / "pse_top_func.sdc").write_text(
             replace_once(function, r"^set core_period 952$", "set core_period 600", "core period"))
 
-        drop_report(out / "slice_report.json", arguments.slice_def, 0.5)
-        drop_report(out / "top_report.json", arguments.top_def, 2.6)
+        drop_report(out / "slice_report.json", arguments.slice_def, {"VDD": 0.5, "VSS": 0.4})
+        drop_report(out / "top_report.json", arguments.top_def, {"VDD": 2.6, "VSS": 1.9})
     except (OSError, ValueError) as error:
         print(f"FAIL damaged inputs: {error}")
         return 1
@@ -136,7 +138,7 @@ def main():
          f"CHECK_SLICE_NETLIST={out}/slice_slvt.v"),
         ("utilization, a slice row far north of the die", "utilization", f"CHECK_SLICE_DEF={out}/slice_far_row.def"),
         ("channels, east slices 2 um further east", "channels", f"CHECK_TOP_DEF={out}/top_wide_channel.def"),
-        ("ir_sum, 0.5% in the slice and 2.6% at the top", "ir-sum",
+        ("ir_sum, VDD 0.5% in the slice and 2.6% at the top", "ir-sum",
          f"CHECK_SLICE_REPORT={out}/slice_report.json CHECK_TOP_REPORT={out}/top_report.json"),
     ]
     with open(out / "cases.txt", "w") as listing:

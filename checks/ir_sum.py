@@ -2,6 +2,7 @@
 import argparse
 import hashlib
 import json
+import re
 import sys
 from pathlib import Path
 
@@ -16,8 +17,9 @@ def digest(path):
     return hasher.hexdigest()
 
 
-# worst static drop of a level, from a report whose layout is the current one
-def level_drop(report_path, layout):
+# static drop of each supply net of a level, from a report whose layout is
+# the current one
+def level_drops(report_path, layout):
     report = json.loads(Path(report_path).read_text())
     check = report.get("checks", {}).get("ir")
     if check is None:
@@ -29,10 +31,26 @@ def level_drop(report_path, layout):
         raise ValueError(f"{report_path} was not made from {layout}")
     if recorded != digest(layout):
         raise ValueError(f"{report_path} was made from an older {layout}")
+
+    drops = {}
+    for item in check.get("items", []):
+        name = item.get("name", "")
+        if not name.startswith("drop/"):
+            continue
+        match = re.match(r"\s*(\d+(?:\.\d+)?)\s*%", item.get("text", ""))
+        if not match:
+            raise ValueError(f"{report_path}: unparsed drop of {name}: {item.get('text')}")
+        drops[name[len("drop/"):]] = float(match.group(1))
+    if not drops:
+        raise ValueError(f"{report_path} gives the drop of no supply net")
+
+    # the worst net must be the level's figure, or the items were misread
     figure = report.get("figures", {}).get("ir_drop_pct")
     if not isinstance(figure, (int, float)):
         raise ValueError(f"{report_path} has no figure ir_drop_pct")
-    return float(figure)
+    if abs(max(drops.values()) - figure) > 0.001:
+        raise ValueError(f"{report_path}: worst net {max(drops.values())}% against the figure {figure}%")
+    return drops
 
 
 def main():
@@ -40,26 +58,33 @@ def main():
     parser.add_argument("--level", action="append", required=True, help="NAME=REPORT=LAYOUT")
     arguments = parser.parse_args()
 
-    drops = []
+    levels = []
     failures = []
     for level in arguments.level:
         name, report, layout = level.split("=", 2)
         try:
-            drops.append((name, level_drop(report, layout)))
+            levels.append((name, level_drops(report, layout)))
         except (OSError, ValueError) as error:
             failures.append(f"{name}: {error}")
-
-    # the figure of each level is its worst supply net, so the sum bounds
-    # the sum of every rail
     if failures:
         for failure in failures:
             print(f"  {failure}")
-        print(f"FAIL ir_sum: {len(failures)} of {len(arguments.level)} levels without a drop figure")
+        print(f"FAIL ir_sum: {len(failures)} of {len(arguments.level)} levels without drop figures")
         return 1
-    total = sum(drop for _, drop in drops)
-    parts = " + ".join(f"{name} {drop:.2f}%" for name, drop in drops)
-    verdict = "PASS" if total <= LIMIT_PCT else "FAIL"
-    print(f"{verdict} ir_sum: {parts} = {total:.2f}% of the supply (limit {LIMIT_PCT:.0f}%)")
+
+    rails = sorted(levels[0][1])
+    for name, drops in levels:
+        if sorted(drops) != rails:
+            print(f"FAIL ir_sum: {name} has the supply nets {', '.join(sorted(drops))}, not {', '.join(rails)}")
+            return 1
+    sums = []
+    for rail in rails:
+        total = sum(drops[rail] for _, drops in levels)
+        parts = " + ".join(f"{name} {drops[rail]:.2f}%" for name, drops in levels)
+        sums.append((total, f"{rail} {parts} = {total:.2f}%"))
+    worst = max(total for total, _ in sums)
+    verdict = "PASS" if worst <= LIMIT_PCT else "FAIL"
+    print(f"{verdict} ir_sum: {'; '.join(text for _, text in sums)} of the supply (limit {LIMIT_PCT:.0f}% a rail)")
     return 0 if verdict == "PASS" else 1
 
 
