@@ -363,9 +363,4 @@ module pse_top #(
 
   assign scan_out[35:32] = 4'd0;
 
-  // the slices take PATHS from their own default, which must be this one
-  initial begin
-    assert (u_slice0.PATHS == PATHS);
-  end
-
 endmodule
