@@ -48,6 +48,9 @@ Grid
 M1 and M2 rails, M5 and M6 straps at 5.4 um and M7 straps at 10.8 um in the
 spine; M8 straps at 10 um over the whole core, which land on the slices' M7
 straps; and M9 straps in pairs, 8 um apart, under every column of bumps.
+Over the queue macros, M5 straps of 0.312 um at a 1.35 um pitch join the
+macros' M4 rails to the spine's M6; the section Static drop of the record
+"Top: clock tree, routing and timing sign-off" says why they are that wide.
 ``check_power_grid`` finds every shape of both nets connected.  The feed
 points of the drop analysis (three on each strap under each 16 um pad) are
 written to ``build/pse_top/power_sources.toml``.
