@@ -89,8 +89,7 @@
   "flow": {
     "config": "flow/pse_slice/rules.mk",
     "sdc": [
-      "constraints/pse_slice_func.sdc",
-      "constraints/pse_slice_shift.sdc"
+      "constraints/pse_slice_func.sdc"
     ]
   }
 }

@@ -97,8 +97,7 @@
   "flow": {
     "config": "flow/pse_top/rules.mk",
     "sdc": [
-      "constraints/pse_top_func.sdc",
-      "constraints/pse_top_shift.sdc"
+      "constraints/pse_top_func.sdc"
     ]
   }
 }
