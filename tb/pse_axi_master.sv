@@ -196,16 +196,18 @@ package pse_axi_master_pkg;
 
       // write
       if (write_txn != null) begin
-        if (bvalid && !write_txn.accepted)
+        // a write takes its place in the order with its first handshake
+        bit both_before = aw_done && w_done;
+        if (bvalid && !both_before)
           errors.push_back("AXI write response before the address and data were taken");
         if (awvalid && awready) aw_done = 1;
         if (wvalid && wready) w_done = 1;
-        if (aw_done && w_done && !write_txn.accepted) begin
+        if ((aw_done || w_done) && !write_txn.accepted) begin
           write_txn.accepted = 1;
           write_txn.accept_time = now;
           post(write_txn, EVENT_ACCEPTED, now);
         end
-        if (bvalid && bready && write_txn.accepted) begin
+        if (bvalid && bready && both_before) begin
           write_txn.resp = bresp;
           write_txn.response_time = now;
           write_txn.done = 1;

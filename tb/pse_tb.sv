@@ -633,6 +633,10 @@ module pse_tb;
     end
   endtask
 
+  function automatic int some_window(int window);
+    return random.chance(15) ? random.below(65536) : window + random.below(512);
+  endfunction
+
   // random traffic with lane collisions and uneven hashing
   task automatic random_traffic(int length, int request_percent, int ack_percent, int hot_percent,
                                 int hot_count, int window);
@@ -649,11 +653,11 @@ module pse_tb;
           if (returned[s].size() != 0 && random.chance(90)) begin
             returned_t r = returned[s].pop_front();
             ack(l, r.connection, r.path, random.chance(90) ? r.bytes : random.below(65536), r.stamp,
-                random.chance(10), random.chance(5), window + random.below(8));
+                random.chance(10), random.chance(5), some_window(window));
           end else begin
             int c = random.chance(hot_percent) ? hot[random.below(hot.size())] : random.below(CONNECTIONS);
             ack(l, c, random.below(PATHS), random.below(3000), model.now() - random.below(64),
-                random.chance(20), random.chance(10), window + random.below(8));
+                random.chance(20), random.chance(10), some_window(window));
           end
         end
       end
@@ -738,12 +742,17 @@ module pse_tb;
         if (k % 7 == 2 && axi.idle()) begin
           int p = (c * 7 + random.below(6) * 5) % PATHS;
           label_of[c][p] = random.next();
-          write_column(c, p, column_word(random.chance(80), label_of[c][p], 0, 0, 0), 8'h07);
+          case (k % 3)
+            0: write_column(c, p, column_word(random.chance(80), label_of[c][p], 0, 0, 0), 8'h07);
+            1: write_column(c, RATE_COLUMN, random.next(), 8'hf0);
+            default: write_column(c, RATE_COLUMN, random.next(), 8'h08);
+          endcase
         end
         cycles(k % 2 == 0 ? 2 : 3);
       end
       wait_decisions();
       axi_idle();
+      read_connection(c);
     end
 
     // back-to-back requests of one connection, interleaved with acknowledgments
@@ -808,10 +817,11 @@ module pse_tb;
     decision_lane[0].percent = 40;
     decision_lane[1].percent = 60;
     random_traffic(1500, 90, 90, 30, 16, 400);
-    for (int t = 0; t < 200; t++) begin
+    for (int t = 0; t < 800; t++) begin
+      int s = t / 200;
       for (int l = 0; l < 2; l++) begin
-        if (ack_lane[l].waiting() < 2) ack_returned(l, 2, 400, 5, random.below(128));
-        if (request_lane[l].waiting() < 2) void'(request(l, connection_at(2, (t * 2 + l) % 128), random.range(64, 1500)));
+        if (ack_lane[l].waiting() < 2) ack_returned(l, s, 400, 5, random.below(128));
+        if (request_lane[l].waiting() < 2) void'(request(l, connection_at(s, (t * 2 + l) % 128), random.range(64, 1500)));
       end
       cycles(1);
     end
@@ -902,6 +912,17 @@ module pse_tb;
       r.response_delay = 5 - i;
       axi_wait(r);
     end
+    // a read that arrives between the address and the data of a write
+    for (int i = 0; i < 4; i++) begin
+      bit [19:0] a = (i == 3) ? GLOBAL_BASE + REG_CONTROL : table_address(connection_at(i, 60 + i), 5, i % 2);
+      w = axi_issue(1, a, random.next(), 4'hf);
+      if (i % 2) w.data_delay = 6;
+      else w.address_delay = 6;
+      cycles(4);
+      r = axi_issue(0, a);
+      axi_wait(w);
+      axi_wait(r);
+    end
     axi_write(GLOBAL_BASE + REG_CONTROL, 32'h3);
 
     // traffic with enable and label writes on its own connections
@@ -957,8 +978,8 @@ module pse_tb;
     int c = connection_at(3, 9);
 
     axi_write(GLOBAL_BASE + REG_CONTROL, 32'h2);
-    for (int i = 0; i < 64; i++) enable_paths(connection_at(i % 4, i), 3, 500);
-    axi_idle();
+    for (int i = 0; i < CONNECTIONS; i++) enable_paths(i, 1, 500);
+    axi_idle(100000);
 
     for (int round = 0; round < 2; round++) begin
       // traffic and a table read in flight when the reset comes
@@ -989,6 +1010,13 @@ module pse_tb;
       axi_wait(t);
       axi_wait(g);
       wait_tables_up();
+      wait_decisions();
+
+      // no entry of any slice survives the reset
+      for (int i = 0; i < CONNECTIONS; i++) begin
+        void'(request(i % 2, i, 100));
+        if (i % 2) cycles(1);
+      end
       wait_decisions();
       axi_read(GLOBAL_BASE + REG_CONTROL, data);
       read_connection(c);
