@@ -40,6 +40,11 @@ final, against +39.9 ps and +9.8 ps before).  The denser straps put 396 global-r
 edges over their adjusted capacity, none over their tracks, and detailed
 routing stayed free of violations.
 
+Sign-off on the kept grid passed placement, grid, macros, parasitics,
+routing, DRC and LVS, and all timing checks: +52.8 ps of setup at SS and
++10.2 ps of hold at FF, a clock latency of 179 ps with 25 ps of skew and
+25 ps of clock slew.
+
 Open
 ----
 
