@@ -11,19 +11,22 @@ source flow/common/scan.tcl
 
 # floorplan
 # the core is 1.5 times as wide as high, and standard cells, taps and macros
-# fill 58% of it once placed. The placed standard-cell area is the synthesized
-# area times the growth from scan flops, taps, buffers and repair.
+# fill 58% of it. The cell area is the synthesized one with scan flops, times
+# the growth from taps, buffers and repair up to the final layout (measured).
+# The core is never narrower than the macro row with its channels.
 set utilization 0.58
 set utilization_tolerance 2.0
 set aspect_ratio 1.5
-set placed_area_growth 1.22
+set placed_area_growth 1.14
 set core_margin_x 0.54
 set core_margin_y 2.16
 
 # column macros
-# 17 macros stand in one row on the back (south) edge, alternately mirrored, so
-# that every second gap is a pin channel shared by two macros and the others
-# are back-to-back joins. The rate macro is the ninth, in the middle.
+# 17 macros stand in one row on the back (south) edge, in back-to-back pairs
+# whose pin edges face channels shared with the next pair. The rate macro is
+# the ninth, alone in the middle, and the channels at the ends and beside it
+# serve one pin edge and are half as wide. The least channel is that of two
+# pin edges.
 set column_macro fakeregfile_128x64
 set macro_count 17
 set rate_position 8
