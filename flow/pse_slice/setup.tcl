@@ -72,6 +72,10 @@ set tap_distance 25
 # below 70% local density, which leaves room for repair and late changes
 set place_density 0.62
 set port_buffer BUFx4_ASAP7_75t_L
+set column_macro_name {u_table.g_column\[%d\].u_regfile.u_macro}
+set cost_register_pattern {^g_cost\\\[(\d+)\\\]\.}
+set read_register_pattern {^u_table\.column_data\\\[(\d+)\\\]}
+set column_fence_height 30.0
 set max_fanout 32
 set setup_margin 10
 
