@@ -11,6 +11,7 @@ package pse_connection_pkg;
     int id;
     int in_flight;
     int limit;
+    int widest;
     bit eco;
 
     table_t state[$];
@@ -23,10 +24,12 @@ package pse_connection_pkg;
     local table_t reach_state[$];
     local int reach_acks[$];
     local int reach_cfgs[$];
+    local bit reach_seen[bit [$bits(table_t) + 31:0]];
 
     function new(int id);
       this.id = id;
-      limit = 4096;
+      limit = 20000;
+      widest = 0;
       eco = 0;
       reset();
     endfunction
@@ -96,8 +99,9 @@ package pse_connection_pkg;
     endfunction
 
     local function void reach_add(table_t s, int a, int c);
-      foreach (reach_state[i])
-        if (reach_acks[i] == a && reach_cfgs[i] == c && reach_state[i] == s) return;
+      bit [$bits(table_t) + 31:0] key = {s, 16'(a), 16'(c)};
+      if (reach_seen.exists(key)) return;
+      reach_seen[key] = 1;
       reach_state.push_back(s);
       reach_acks.push_back(a);
       reach_cfgs.push_back(c);
@@ -108,6 +112,7 @@ package pse_connection_pkg;
       reach_state = {};
       reach_acks = {};
       reach_cfgs = {};
+      reach_seen.delete();
       foreach (state[i]) reach_add(state[i], acks_done[i], cfgs_done[i]);
       for (int i = 0; i < reach_state.size(); i++) begin
         int a = reach_acks[i];
@@ -119,6 +124,7 @@ package pse_connection_pkg;
         end
         if (reach_state.size() > limit) return 0;
       end
+      if (reach_state.size() > widest) widest = reach_state.size();
       return 1;
     endfunction
 

@@ -8,8 +8,9 @@ package pse_model_pkg;
 
     // An acknowledgment is taken as applied before any request or read
     // accepted this many cycles after it.  The order between them is free,
-    // but a queue that holds an acknowledgment longer would have lost it.
-    localparam int ACK_BOUND = 512;
+    // but a full acknowledgment queue drains in under 160 cycles even at
+    // half rate, so one held longer would have been lost.
+    localparam int ACK_BOUND = 256;
 
     // registered counters may lag the lanes by a few cycles
     localparam int COUNTER_LAG = 8;

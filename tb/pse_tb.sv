@@ -125,6 +125,7 @@ module pse_tb;
   int bench_errors;
 
   pse_random random;
+  pse_random side;
   pse_model model;
   pse_lane_source request_lane[2];
   pse_lane_source ack_lane[2];
@@ -397,22 +398,32 @@ module pse_tb;
     repeat (n) @(negedge clk);
   endtask
 
+  // reserved and ignored bits are filled from the word itself, so that no
+  // draw depends on the order in which processes run
+  function automatic bit [63:0] scramble(bit [63:0] v);
+    v ^= v >> 29;
+    v *= 64'hbf58_476d_1ce4_e5b9;
+    v ^= v >> 32;
+    return v;
+  endfunction
+
   function automatic bit [63:0] request_word(int c, int length, int tag);
     bit [63:0] w;
     w[8:0] = c;
     w[24:9] = length;
     w[48:25] = tag;
-    w[63:49] = random.next();
+    w[63:49] = scramble(w[48:0]);
     return w;
   endfunction
 
   function automatic bit [95:0] ack_word(int c, int path, int bytes, int echo, bit ecn, bit loss, int window);
     bit [95:0] w;
-    bit [63:0] junk = random.next();
+    bit [63:0] junk;
     w[8:0] = c;
     w[12:9] = path;
     w[28:13] = bytes;
     w[46:29] = echo;
+    junk = scramble({path[3:0], bytes[15:0], echo[17:0], ecn, loss, window[15:0], c[8:0]});
     w[60:47] = junk[13:0];
     w[61] = ecn;
     w[62] = loss;
@@ -541,8 +552,7 @@ module pse_tb;
   endfunction
 
   // a table read needs the connection without requests in flight
-  task automatic read_entry(int c, int column, int half);
-    bit [31:0] data;
+  task automatic quiet_connection(int c);
     int n = 0;
     locked[c] = 1;
     while (connection_queued(c) || model.connection[c].in_flight != 0) begin
@@ -552,8 +562,14 @@ module pse_tb;
         break;
       end
     end
+  endtask
+
+  task automatic read_entry(int c, int column, int half);
+    bit [31:0] data;
+    bit was_locked = locked[c];
+    quiet_connection(c);
     axi_read(table_address(c, column, half), data);
-    locked[c] = 0;
+    locked[c] = was_locked;
   endtask
 
   task automatic read_connection(int c);
@@ -634,7 +650,10 @@ module pse_tb;
   endtask
 
   function automatic int some_window(int window);
-    return random.chance(15) ? random.below(65536) : window + random.below(512);
+    int kind = random.below(100);
+    if (kind < 15) return random.below(65536);
+    if (kind < 45) return random.below(256);
+    return window + random.below(512);
   endfunction
 
   // random traffic with lane collisions and uneven hashing
@@ -652,12 +671,18 @@ module pse_tb;
           int s = random.below(SLICES);
           if (returned[s].size() != 0 && random.chance(90)) begin
             returned_t r = returned[s].pop_front();
-            ack(l, r.connection, r.path, random.chance(90) ? r.bytes : random.below(65536), r.stamp,
-                random.chance(10), random.chance(5), some_window(window));
+            int bytes = random.chance(97) ? r.bytes : random.below(65536);
+            bit ecn = random.chance(10);
+            bit loss = random.chance(5);
+            ack(l, r.connection, r.path, bytes, r.stamp, ecn, loss, some_window(window));
           end else begin
             int c = random.chance(hot_percent) ? hot[random.below(hot.size())] : random.below(CONNECTIONS);
-            ack(l, c, random.below(PATHS), random.below(3000), model.now() - random.below(64),
-                random.chance(20), random.chance(10), some_window(window));
+            int path = random.below(PATHS);
+            int bytes = random.chance(80) ? 0 : random.below(3000);
+            int age = random.below(64);
+            bit ecn = random.chance(20);
+            bit loss = random.chance(10);
+            ack(l, c, path, bytes, model.now() - age, ecn, loss, some_window(window));
           end
         end
       end
@@ -737,7 +762,9 @@ module pse_tb;
         cycles(1);
         if (returned[s].size() != 0) begin
           returned_t r = returned[s].pop_front();
-          ack(0, r.connection, r.path, r.bytes, r.stamp, random.chance(20), random.chance(10), 300);
+          bit ecn = random.chance(20);
+          bit loss = random.chance(10);
+          ack(0, r.connection, r.path, r.bytes, r.stamp, ecn, loss, 300);
         end
         if (k % 7 == 2 && axi.idle()) begin
           int p = (c * 7 + random.below(6) * 5) % PATHS;
@@ -817,14 +844,21 @@ module pse_tb;
     decision_lane[0].percent = 40;
     decision_lane[1].percent = 60;
     random_traffic(1500, 90, 90, 30, 16, 400);
+    // every acknowledgment queue filled, on eight connections of its slice,
+    // so that the count of unmarked acknowledgments shows a lost one
     for (int t = 0; t < 800; t++) begin
       int s = t / 200;
       for (int l = 0; l < 2; l++) begin
-        if (ack_lane[l].waiting() < 2) ack_returned(l, s, 400, 5, random.below(128));
-        if (request_lane[l].waiting() < 2) void'(request(l, connection_at(s, (t * 2 + l) % 128), random.range(64, 1500)));
+        if (ack_lane[l].waiting() < 2)
+          ack(l, connection_at(s, 100 + (t + l) % 8), (t + l) % PATHS, 0, model.now(), 0, 0, 128 + t % 128);
+        if (request_lane[l].waiting() < 2) void'(request(l, connection_at(s, (t * 2 + l) % 96), random.range(64, 1500)));
       end
       cycles(1);
     end
+    wait_decisions();
+    cycles(model.ACK_BOUND);
+    for (int s = 0; s < SLICES; s++)
+      for (int i = 0; i < 8; i++) read_entry(connection_at(s, 100 + i), RATE_COLUMN, 0);
     decision_lane[0].percent = 100;
     decision_lane[1].percent = 100;
     finish_traffic(64);
@@ -923,27 +957,45 @@ module pse_tb;
       axi_wait(w);
       axi_wait(r);
     end
+    // a write taken while a read is served, then a read of the written address
+    for (int i = 0; i < 8; i++) begin
+      bit [19:0] a = table_address(connection_at(i % 4, 70 + i), 9, i % 2);
+      pse_axi_txn first = axi_issue(0, table_address(connection_at((i + 1) % 4, 80), 3, 0));
+      cycles(i);
+      w = axi_issue(1, a, random.next(), 4'hf);
+      r = axi_issue(0, a);
+      axi_wait(first);
+      axi_wait(w);
+      axi_wait(r);
+    end
     axi_write(GLOBAL_BASE + REG_CONTROL, 32'h3);
 
     // traffic with enable and label writes on its own connections
     for (int i = 0; i < 32; i++) enable_paths(connection_at(i % 4, i), 4, 600);
     axi_idle();
     fork
-      random_traffic(1500, 70, 60, 60, 12, 600);
+      random_traffic(1500, 70, 60, 40, 24, 600);
       begin
         for (int i = 0; i < 150; i++) begin
-          int d = connection_at(i % 4, random.below(32));
-          int p = (d * 7 + random.below(4) * 5) % PATHS;
-          case (random.below(6))
-            0: write_column(d, p, column_word(random.chance(70), random.next(), 0, 0, 0), 8'h01);
-            1: write_column(d, p, column_word(1, random.next(), 0, 0, 0), 8'h06);
-            2: write_column(d, RATE_COLUMN, rate_word(random.below(32), random.range(100, 900), 0), 8'h07);
-            3: void'(axi_issue(0, GLOBAL_BASE + 4 * random.below(6)));
-            4: void'(axi_issue(0, table_address(d, STATUS_COLUMN, random.below(2))));
-            default: write_column(d, p, column_word(1, random.next(), 8'h0f, random.next(), 0), 8'h3f);
+          int d = connection_at(i % 4, side.below(32));
+          int p = (d * 7 + side.below(4) * 5) % PATHS;
+          int kind = side.below(6);
+          bit enable = side.chance(70);
+          bit [15:0] label = side.next();
+          bit [15:0] rtt = side.next();
+          int exponent = side.below(32);
+          int window = side.range(100, 900);
+          int half = side.below(2);
+          case (kind)
+            0: write_column(d, p, column_word(enable, label, 0, 0, 0), 8'h01);
+            1: write_column(d, p, column_word(1, label, 0, 0, 0), 8'h06);
+            2: write_column(d, RATE_COLUMN, rate_word(exponent, window, 0), 8'h07);
+            3: void'(axi_issue(0, GLOBAL_BASE + 4 * (exponent % 6)));
+            4: void'(axi_issue(0, table_address(d, STATUS_COLUMN, half)));
+            default: write_column(d, p, column_word(1, label, 8'h0f, rtt, 0), 8'h3f);
           endcase
           axi_idle();
-          if (i % 10 == 0) read_entry(d, p, random.below(2));
+          if (i % 10 == 0) read_entry(d, p, half);
         end
       end
     join
@@ -986,7 +1038,9 @@ module pse_tb;
       fork
         random_traffic(300, 90, 80, 0, 1, 500);
         begin
+          locked[c] = 1;
           cycles(200 + round);
+          quiet_connection(c);
           t = axi_issue(0, table_address(c, 4, 0));
           cycles(3);
           rst_request = 0;
@@ -1020,6 +1074,7 @@ module pse_tb;
       wait_decisions();
       axi_read(GLOBAL_BASE + REG_CONTROL, data);
       read_connection(c);
+      locked[c] = 0;
       check_counters();
       for (int i = 0; i < 16; i++) enable_paths(connection_at(i % 4, i), 3, 500);
       axi_idle();
@@ -1052,6 +1107,7 @@ module pse_tb;
         random_traffic(500, 80, 80, 30, 20, 500);
         begin
           cycles(150);
+          quiet_connection(c);
           t = axi_issue(1, table_address(c, 2, round % 2), 32'hcafe_0001 + round);
           void'(axi_issue(0, table_address(c, 3, 0)));
           cycles(2 + round * 3);
@@ -1064,6 +1120,7 @@ module pse_tb;
           read_entry(c, 2, round % 2);
           read_entry(c, 3, 0);
           axi_read(GLOBAL_BASE + REG_CONTROL, data);
+          locked[c] = 0;
         end
       join
       wait_decisions();
@@ -1112,7 +1169,9 @@ module pse_tb;
     fork
       random_traffic(400, 80, 80, 30, 16, 300);
       begin
+        locked[c] = 1;
         cycles(200);
+        quiet_connection(c);
         void'(axi_issue(0, table_address(c, 1, 1)));
         @(posedge axi_clock);
         @(negedge clk);
@@ -1131,12 +1190,17 @@ module pse_tb;
     wait_tables_up();
     wait_decisions();
     read_connection(c);
+    locked[c] = 0;
     check_counters();
     finish_traffic(16);
   endtask
 
   task automatic test_random();
-    for (int i = 0; i < 200; i++) enable_paths(random.below(CONNECTIONS), random.range(1, 8), random.range(0, 2000));
+    for (int i = 0; i < 200; i++) begin
+      int c = random.below(CONNECTIONS);
+      int count = random.range(1, 8);
+      enable_paths(c, count, random.range(0, 2000));
+    end
     axi_idle(100000);
     decision_lane[0].percent = 85;
     decision_lane[1].percent = 70;
@@ -1144,13 +1208,19 @@ module pse_tb;
       random_traffic(3000, 70, 70, 40, 24, 300);
       begin
         for (int i = 0; i < 60; i++) begin
-          int c = random.below(CONNECTIONS);
-          cycles(random.range(10, 40));
-          case (random.below(4))
-            0: read_entry(c, random.below(RATE_COLUMN + 1), random.below(2));
-            1: write_column(c, random.below(PATHS), column_word(1, random.next(), 0, 0, 0), 8'h07);
-            2: write_column(c, RATE_COLUMN, rate_word(random.below(8), random.range(50, 900), 0), 8'h07);
-            default: void'(axi_issue(0, GLOBAL_BASE + 4 * random.below(6)));
+          int c = side.below(CONNECTIONS);
+          int kind = side.below(4);
+          int column = side.below(RATE_COLUMN + 1);
+          int half = side.below(2);
+          bit [15:0] label = side.next();
+          int exponent = side.below(8);
+          int window = side.range(50, 900);
+          cycles(side.range(10, 40));
+          case (kind)
+            0: read_entry(c, column, half);
+            1: write_column(c, column % PATHS, column_word(1, label, 0, 0, 0), 8'h07);
+            2: write_column(c, RATE_COLUMN, rate_word(exponent, window, 0), 8'h07);
+            default: void'(axi_issue(0, GLOBAL_BASE + 4 * (column % 6)));
           endcase
           axi_idle();
         end
@@ -1187,7 +1257,9 @@ module pse_tb;
     // samples that steer decisions between two paths
     for (int i = 0; i < 40; i++) begin
       int p = (c * 7 + (i % 2) * 5) % PATHS;
-      ack(i % 2, c, p, 0, model.now() - random.below(2) * 65000 - random.below(300), 0, 0, 4000);
+      int age = random.below(2) * 65000;
+      age += random.below(300);
+      ack(i % 2, c, p, 0, model.now() - age, 0, 0, 4000);
       cycles(2);
       void'(request(i % 2, c, 100));
       cycles(4);
@@ -1404,6 +1476,7 @@ module pse_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.952;
 
     random = new(seed * 1000 + test.len());
+    side = new(seed * 1000 + test.len() + 500);
     model = new();
     if (!$value$plusargs("trace=%d", model.traced)) model.traced = -1;
     axi = new();
@@ -1451,8 +1524,13 @@ module pse_tb;
     endcase
 
     model.settle();
-    $display("run %s: %0d requests, %0d decisions, %0d acknowledgments, %0d cycles, worst latency %0d",
-             test, requests_taken, decisions_taken, acks_taken, cycle, model.latency_worst);
+    begin
+      int widest = 0;
+      foreach (model.connection[c])
+        if (model.connection[c].widest > widest) widest = model.connection[c].widest;
+      $display("run %s: %0d requests, %0d decisions, %0d acknowledgments, %0d cycles, worst latency %0d, at most %0d orders kept",
+               test, requests_taken, decisions_taken, acks_taken, cycle, model.latency_worst, widest);
+    end
     if (model.errors == 0 && bench_errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
