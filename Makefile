@@ -22,6 +22,7 @@ FLOW_LIBRARY := $(wildcard flow/common/*.tcl)
 # synthesis constraints and layout stages
 LEVELS :=
 include $(wildcard flow/*/rules.mk)
+include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 
 .PHONY: FORCE help
 FORCE:
