@@ -957,6 +957,16 @@ module pse_tb;
       axi_wait(w);
       axi_wait(r);
     end
+    // write and read addresses together, the write data later
+    for (int i = 0; i < 4; i++) begin
+      bit [19:0] a = (i == 3) ? GLOBAL_BASE + REG_CONTROL : table_address(connection_at(i, 64 + i), 6, i % 2);
+      w = axi_issue(1, a, random.next(), 4'hf);
+      w.data_delay = 1 + i;
+      r = axi_issue(0, a);
+      axi_wait(w);
+      axi_wait(r);
+    end
+
     // a write taken while a read is served, then a read of the written address
     for (int i = 0; i < 8; i++) begin
       bit [19:0] a = table_address(connection_at(i % 4, 70 + i), 9, i % 2);
