@@ -97,3 +97,41 @@ $($1_SHORT)-views: $(BUILD)/$1/final.gds $(foreach corner,$(CORNERS),$(BUILD)/$1
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_views,$(level))))
+
+# continuous integration: the bench, coverage and mutants at both levels, the
+# layout of every level through detailed routing and hand-off views, the early
+# constraint checks on the placed layouts, the floorplan and scan targets,
+# routing and slack on the routed layouts, and the equivalence of the last
+# netlists with the RTL; every step runs, and the summary line counts them
+CI_OUT := $(BUILD)/ci
+CI_STEPS := ci-function-slice ci-function-top slice-views top-views slice-early top-early \
+	slice-check top-check ci-layout-slice ci-layout-top slice-equiv top-equiv
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "step $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function-%:
+	$(SIGNOFF) run signoff/pse_$*.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/pse_$*_function
+
+ci-layout-slice: $(BUILD)/pse_slice/final.odb
+	$(SIGNOFF) run signoff/pse_slice.toml --only placement,macros,grid,routing,slack -j $(THREADS) --out $(CI_OUT)/pse_slice_layout
+
+ci-layout-top: $(BUILD)/pse_top/final.odb slice-views
+	$(SIGNOFF) run signoff/pse_top.toml --only placement,macros,grid,routing,slack -j $(THREADS) --out $(CI_OUT)/pse_top_layout
+
+# sign-off of every level from a clean checkout: both revisions, then the
+# project's own checks; one whole run at a time, as each takes most of the memory
+signoff: slice-views top-views
+	$(SIGNOFF) run signoff/pse_slice.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/pse_top.toml -j $(THREADS)
+	$(MAKE) slice-eco-signoff top-eco-signoff
+	$(MAKE) own-checks
+
+.PHONY: ci ci-layout-slice ci-layout-top signoff
