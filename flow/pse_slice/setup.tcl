@@ -88,7 +88,7 @@ set clock_skew 25
 set clock_sink_slew 60
 set macro_clock_pins {rclk wclk}
 set macro_clock_levels 1
-set hold_margin 5
+set hold_margin 12
 
 # routing
 set routing_adjustment 0.25
