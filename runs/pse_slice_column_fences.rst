@@ -28,5 +28,8 @@ static drop estimate VDD, VSS   0.44, 0.55%  0.52, 0.53%
 
 The fences are kept, since they give the placement that the floorplan plan
 describes at no cost in setup slack, and the worse of the two drops falls.
-Hold repair at the final stage found less to spare (+5.6 ps against +10.4 ps)
-and still met the 5 ps margin.
+Hold repair at the final stage found less to spare (+5.6 ps against +10.4 ps),
+and sign-off read +2.6 ps of hold.  Flat timing across the levels reads hold
+in a block a few ps worse than the block alone, so the hold margin of the
+flow went from 5 to 12 ps: sign-off then read +12.2 ps of hold and +52.2 ps
+of setup, for 308 more hold buffers (2,833 in 25,957 cells).
