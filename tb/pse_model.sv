@@ -61,8 +61,6 @@ package pse_model_pkg;
     pse_axi_txn live[$];
 
     int errors;
-    int decisions;
-    int acks;
     int latency;
     int latency_worst;
     int traced;
@@ -82,8 +80,6 @@ package pse_model_pkg;
       eco = 0;
       revision_known = 0;
       errors = 0;
-      decisions = 0;
-      acks = 0;
       latency = 0;
       latency_worst = 0;
       traced = -1;
@@ -229,7 +225,6 @@ package pse_model_pkg;
       a.loss = data[62];
       a.window = data[78:63];
       ack_total++;
-      acks++;
       if (a.ecn | a.loss) level[a.path] = level[a.path] + ((8'd255 - level[a.path]) >> shift);
       else level[a.path] = level[a.path] - (level[a.path] >> shift);
       if (eco) begin
@@ -262,7 +257,6 @@ package pse_model_pkg;
       bit [127:0] candidates[$];
       string why;
 
-      decisions++;
       if (in_reset) begin
         if (cycle != reset_cycle) error($sformatf("decision lane %0d valid in reset", lane));
         return;
@@ -589,10 +583,6 @@ package pse_model_pkg;
       foreach (connection[c])
         if (connection[c].busy())
           if (!connection[c].settle(why)) error(why);
-    endfunction
-
-    function table_t entries(int c);
-      return connection[c].latest();
     endfunction
 
   endclass

@@ -83,10 +83,6 @@ package pse_tb_types;
   endfunction
 
   // entry fields
-  function automatic bit [19:0] bytes_of(bit [63:0] w);
-    return w[60:41];
-  endfunction
-
   function automatic bit [63:0] column_word(bit enable, bit [15:0] label, bit [7:0] marks, bit [15:0] rtt, bit [19:0] bytes);
     bit [63:0] w = '0;
     w[0] = enable;
