@@ -22,6 +22,7 @@ set_port_buffer -none
 # design
 set rtl_options {}
 foreach parameter $::env(PARAMETERS) { lappend rtl_options -parameter $parameter }
+foreach box $::env(BLACKBOXES) { lappend rtl_options -blackbox $box }
 read_rtl -top $top -ignore_assertions {*}$rtl_options {*}$::env(RTL_FILES)
 
 # registers keep their names and polarity for the register-by-register checks
