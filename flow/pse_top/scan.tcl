@@ -61,26 +61,44 @@ set east [lsort -integer [lmap chain [dict keys $prefix] { if {$chain < $half} c
 set sequence [concat $west [lrange $own_chains 0 1] $east [lrange $own_chains 2 end]]
 
 # the netlist leaves the slices' scan pins on their top ports; each is taken
-# off its net, a tie cell left without a load goes, and the pin is joined to
-# its chain
+# off its net and joined to its chain
 proc slice_term {block slice pin} {
     set term [[$block findInst $slice] findITerm $pin]
     if {$term eq "NULL"} { error "$slice has no pin $pin" }
     set net [$term getNet]
     $term disconnect
-    if {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-        set loads 0
-        set ties {}
-        foreach other [$net getITerms] {
-            if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
-                lappend ties [$other getInst]
-            } else {
-                incr loads
-            }
-        }
-        if {!$loads} { foreach tie $ties { odb::dbInst_destroy $tie } }
-    }
+    remove_dead_cells $net
     return $term
+}
+
+# the first placement buffers the nets between the slices' scan pins and the
+# ports; a buffer, inverter or tie cell that the new chain leaves without a
+# load, or without a driver, is removed along its path up to the port
+proc remove_dead_cells {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]]} return
+    set drivers {}
+    set loads {}
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { lappend drivers $term } elseif {[$term isInputSignal]} { lappend loads $term }
+    }
+    if {![llength $loads]} {
+        set dead $drivers
+    } elseif {![llength $drivers]} {
+        set dead $loads
+    } else {
+        return
+    }
+    foreach term $dead {
+        set inst [$term getInst]
+        if {![regexp {^(BUF|INV|HB|TIE)} [[$inst getMaster] getName]]} continue
+        set next {}
+        foreach other [$inst getITerms] {
+            if {$other ne $term && [[$other getMTerm] getSigType] eq "SIGNAL" && [$other getNet] ne "NULL"} { lappend next [$other getNet] }
+        }
+        odb::dbInst_destroy $inst
+        foreach other $next { remove_dead_cells $other }
+    }
+    if {![llength [$net getITerms]]} { odb::dbNet_destroy $net }
 }
 
 set start 0
