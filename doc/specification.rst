@@ -141,44 +141,52 @@ and update (W) into the cost of the next operation (C) is three cycles.
    t+2    C
    t+3    T                                   I, read address taken by the macros at the
                                               end of the cycle
-   t+4    W, write taken by the macros at     R, old word
-          the end of the cycle
-   t+5                                        C, entry taken from the write pipeline
+   t+4    W, result held in the write         R, old word
+          register at the end of the cycle
+   t+5    write taken by the macros at the    C, entry taken from the bypass register
+          end of the cycle
    =====  ==================================  ============================================
 
-An operation that issues four cycles after operation k presents its read
-address at the same edge at which the write lands, and the macro then returns
-the old word as well.  The write pipeline therefore keeps the entries written
-in the last two cycles, and stage C takes an entry from it whenever the local
-index and column match.  The column macros share one write bus, because one
-column is written per cycle.  The rate macro has a write bus and a bypass
-entry of its own, because an acknowledgment writes a column and the rate
-entry in the same cycle.
+The write register that ends stage W drives the macros in the following
+cycle, so an operation that issues three, four or five cycles after
+operation k reads a word that does not yet hold its write.  Because the
+scoreboard keeps two operations on one connection at least three cycles
+apart, at most one pending write can match, and one bypass register, which
+holds the last write with its bit mask, covers all three cases.  Writes are
+masked: a decision writes only the winner's bytes, and a configuration write
+only the bits of its mask, so the bits that a write leaves alone may be read
+from the macro even at the edge of the write.  The column macros share one
+write bus, because one column is written per cycle.  The rate macro has a
+write bus and a bypass entry of its own, because an acknowledgment writes a
+column and the rate entry in the same cycle.
+
+A six-entry decision queue at the slice output sends decisions against the
+merge's credits.  Stage I checks only that the queue has room, so the
+pipeline stays out of the credit loop, whose round trip of six cycles the
+queue covers.
 
 Latency
 -------
 
 A request must reach its decision lane within 17 cycles without contention,
-which is the budget of the transmit pipeline.  The planned path has 14 cycles.
+which is the budget of the transmit pipeline.  The path as built has 12
+cycles, counted from the cycle in which the request is accepted; the
+testbench run latency measures 12 (figure ``idle_latency_cycles``).
 
 =========  ==============================================================
 Cycle      Place
 =========  ==============================================================
-1          lane input register
-2          hash and staging buffer
-3          queue write
-4 and 5    queue read address and read data, registered toward the slice
-6          slice input buffer
-7 to 11    stages I, R, C, T and W
-12         slice output register
-13         merge buffer
-14         lane output register
+1          lane register, hash and steering
+2          staging buffer, which passes the word on when its queue is empty
+3          queue output register toward the slice
+4 to 10    slice, port to port: input register, stages I, R, C, T and W,
+           output register
+11         merge input register
+12         lane output register
 =========  ==============================================================
 
-The three spare cycles are kept for repeater registers on the longest spine
-wires and for any boundary register that the layout adds.  A staging buffer
-may pass a request straight to the slice when its queue is empty, to gain
-margin.
+The five spare cycles are kept for repeater registers on the longest spine
+wires and for any boundary register that the layout adds.
 
 Clocks
 ------
