@@ -55,7 +55,7 @@
      .leaf_select   (leaf_select),
 --- a/rtl/pse_slice_node.sv
 +++ b/rtl/pse_slice_node.sv
-@@ -1,11 +1,13 @@
+@@ -1,25 +1,55 @@
  module pse_slice_node (
    input  logic [3:0]       eligible,
    input  logic [3:0][15:0] cost,
@@ -65,14 +65,35 @@
  
 -  // wins_ij: input i wins over input j (i < j). The lower index wins ties,
 -  // and an ineligible input loses to every other one.
+-  logic wins_01;
+-  logic wins_02;
+-  logic wins_03;
+-  logic wins_12;
+-  logic wins_13;
+-  logic wins_23;
 +  // wins_ij: input i wins over input j (i < j). Of equal costs a clear newest
 +  // mark wins, then the lower index, and an ineligible input loses to every
-+  // other one.
-   logic wins_01;
-   logic wins_02;
-   logic wins_03;
-@@ -14,12 +16,12 @@
-   logic wins_23;
++  // other one. The base order, the strict order and the wins stay apart in
++  // synthesis, so that the change on the routed base keeps the base
++  // comparators and adds the strict ones beside them.
++  (* keep *) logic base_01;
++  (* keep *) logic base_02;
++  (* keep *) logic base_03;
++  (* keep *) logic base_12;
++  (* keep *) logic base_13;
++  (* keep *) logic base_23;
++  (* keep *) logic below_01;
++  (* keep *) logic below_02;
++  (* keep *) logic below_03;
++  (* keep *) logic below_12;
++  (* keep *) logic below_13;
++  (* keep *) logic below_23;
++  (* keep *) logic wins_01;
++  (* keep *) logic wins_02;
++  (* keep *) logic wins_03;
++  (* keep *) logic wins_12;
++  (* keep *) logic wins_13;
++  (* keep *) logic wins_23;
  
    // six pairs at once
 -  assign wins_01 = !eligible[1] || (eligible[0] && cost[0] <= cost[1]);
@@ -81,12 +102,26 @@
 -  assign wins_12 = !eligible[2] || (eligible[1] && cost[1] <= cost[2]);
 -  assign wins_13 = !eligible[3] || (eligible[1] && cost[1] <= cost[3]);
 -  assign wins_23 = !eligible[3] || (eligible[2] && cost[2] <= cost[3]);
-+  assign wins_01 = !eligible[1] || (eligible[0] && {cost[0], mark[0]} <= {cost[1], mark[1]});
-+  assign wins_02 = !eligible[2] || (eligible[0] && {cost[0], mark[0]} <= {cost[2], mark[2]});
-+  assign wins_03 = !eligible[3] || (eligible[0] && {cost[0], mark[0]} <= {cost[3], mark[3]});
-+  assign wins_12 = !eligible[2] || (eligible[1] && {cost[1], mark[1]} <= {cost[2], mark[2]});
-+  assign wins_13 = !eligible[3] || (eligible[1] && {cost[1], mark[1]} <= {cost[3], mark[3]});
-+  assign wins_23 = !eligible[3] || (eligible[2] && {cost[2], mark[2]} <= {cost[3], mark[3]});
++  assign base_01 = !eligible[1] || (eligible[0] && cost[0] <= cost[1]);
++  assign base_02 = !eligible[2] || (eligible[0] && cost[0] <= cost[2]);
++  assign base_03 = !eligible[3] || (eligible[0] && cost[0] <= cost[3]);
++  assign base_12 = !eligible[2] || (eligible[1] && cost[1] <= cost[2]);
++  assign base_13 = !eligible[3] || (eligible[1] && cost[1] <= cost[3]);
++  assign base_23 = !eligible[3] || (eligible[2] && cost[2] <= cost[3]);
++
++  assign below_01 = cost[0] < cost[1];
++  assign below_02 = cost[0] < cost[2];
++  assign below_03 = cost[0] < cost[3];
++  assign below_12 = cost[1] < cost[2];
++  assign below_13 = cost[1] < cost[3];
++  assign below_23 = cost[2] < cost[3];
++
++  assign wins_01 = base_01 && (!eligible[1] || below_01 || !mark[0] || mark[1]);
++  assign wins_02 = base_02 && (!eligible[2] || below_02 || !mark[0] || mark[2]);
++  assign wins_03 = base_03 && (!eligible[3] || below_03 || !mark[0] || mark[3]);
++  assign wins_12 = base_12 && (!eligible[2] || below_12 || !mark[1] || mark[2]);
++  assign wins_13 = base_13 && (!eligible[3] || below_13 || !mark[1] || mark[3]);
++  assign wins_23 = base_23 && (!eligible[3] || below_23 || !mark[2] || mark[3]);
  
    // one-hot select
    assign select[0] = wins_01 & wins_02 & wins_03;
