@@ -101,42 +101,185 @@ foreach item $connections {
     if {[string match TIELO* $master]} { dict set tie_nets $net 0 }
 }
 
-# the logic net behind an input port is the one after its port buffer
-proc port_logic_net {name} {
-    set net [[[ord::get_db_block] findBTerm $name] getNet]
-    set inputs [lmap term [$net getITerms] { if {[$term isInputSignal]} { set term } else continue }]
-    set buffer [[lindex $inputs 0] getInst]
-    if {[llength $inputs] == 1 && [string match BUF* [[$buffer getMaster] getName]]} {
-        set net [[$buffer findITerm Y] getNet]
+# loads of each base net, base nets that new cells drive, and the pins of
+# kept cells that the patch moves
+set base_loads {}
+dict for {gate item} $gates {
+    lassign $item master pins
+    set master [[ord::get_db] findMaster $master]
+    dict for {pin net} $pins {
+        if {[[$master findMTerm $pin] getIoType] eq "INPUT"} { dict lappend base_loads $net [list $gate $pin] }
     }
+}
+set redriven {}
+foreach item $connections {
+    lassign $item name pin net
+    set master [[ord::get_db] findMaster [dict get $additions $name]]
+    if {[[$master findMTerm $pin] getIoType] eq "OUTPUT" && [lindex [dict get $net_kinds $net] 0] eq "base"} {
+        dict set redriven $net 1
+    }
+}
+set moved_pins {}
+foreach item $rewires {
+    lassign $item name pin old new
+    dict set moved_pins $name $pin $new
+}
+
+set touched {}
+proc touch {net} {
+    if {$net ne "NULL"} { dict set ::touched [$net getName] 1 }
+}
+
+# Repair moves loads between buffers, inverter pairs and copies of a net, and
+# can leave a base net's name on a net of the other polarity. A base net is
+# therefore found by its signature, the logic cell or port behind it and the
+# parity of the inverters on the way, and a pin by the signature of its net.
+proc is_repeater {master} {
+    regexp {^(BUF|INV|HB)} $master
+}
+
+proc base_signature {name} {
+    set parity 0
+    while {1} {
+        if {[dict exists $::port_nets $name]} { return [list port:[dict get $::port_nets $name] $parity] }
+        if {![dict exists $::base_drivers $name]} { return [list net:$name $parity] }
+        lassign [dict get $::base_drivers $name] gate pin
+        lassign [dict get $::gates $gate] master pins
+        if {![is_repeater $master]} { return [list $gate/$pin $parity] }
+        if {[string match INV* $master]} { set parity [expr {!$parity}] }
+        set name [dict get $pins A]
+    }
+}
+
+proc layout_signature {net} {
+    set parity 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} { set driver $term }
+        }
+        if {$driver eq ""} {
+            foreach port [$net getBTerms] { return [list port:[$port getName] $parity] }
+            return [list net:[$net getName] $parity]
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![is_repeater $master]} { return [list [$inst getName]/[[$driver getMTerm] getName] $parity] }
+        if {[string match INV* $master]} { set parity [expr {!$parity}] }
+        set net [[$inst findITerm A] getNet]
+    }
+    error "eco: no logic behind [$net getName]"
+}
+
+proc root_net {root} {
+    set block [ord::get_db_block]
+    if {[string match port:* $root]} { return [[$block findBTerm [string range $root 5 end]] getNet] }
+    if {[string match net:* $root]} { return [$block findNet [string range $root 4 end]] }
+    set cut [string last / $root]
+    set inst [$block findInst [string range $root 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} { return "NULL" }
+    return [[$inst findITerm [string range $root [expr {$cut + 1}] end]] getNet]
+}
+
+# the nearest net of the signature's polarity behind its root, or a new
+# inverter where the layout has none
+set signature_nets {}
+set inverter_cell INVx2_ASAP7_75t_L
+set inverter_count 0
+proc signature_net {root parity} {
+    set key [list $root $parity]
+    if {[dict exists $::signature_nets $key]} { return [dict get $::signature_nets $key] }
+    set start [root_net $root]
+    if {$start eq "NULL"} { return "NULL" }
+    set queue [list [list $start 0]]
+    set seen {}
+    set found ""
+    while {[llength $queue]} {
+        set queue [lassign $queue item]
+        lassign $item net net_parity
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        if {$net_parity == $parity} {
+            set found $net
+            break
+        }
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            set master [[$inst getMaster] getName]
+            if {![$term isInputSignal] || ![is_repeater $master] || [$inst getName] in $::removals} continue
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} { lappend queue [list $output [expr {$net_parity ^ [string match INV* $master]}]] }
+        }
+    }
+    if {$found eq ""} {
+        set block [ord::get_db_block]
+        set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $::inverter_cell] eco_inverter_$::inverter_count]
+        set found [odb::dbNet_create $block eco_inverter_net$::inverter_count]
+        incr ::inverter_count
+        [$inverter findITerm A] connect $start
+        [$inverter findITerm Y] connect $found
+        dict set ::added [$inverter getName] $inverter
+        touch $start
+        touch $found
+    }
+    dict set ::signature_nets $key $found
+    return $found
+}
+
+proc signature_pin {inst pin signature} {
+    set terms [list [$inst findITerm $pin]]
+    foreach term [$inst getITerms] {
+        if {[$term isInputSignal] && $term ni $terms} { lappend terms $term }
+    }
+    foreach term $terms {
+        if {[dict exists $::claimed $term] || [$term getNet] eq "NULL"} continue
+        if {[layout_signature [$term getNet]] eq $signature} {
+            dict set ::claimed $term 1
+            return $term
+        }
+    }
+    # a base net whose logic repair has merged into other cells has no
+    # signature in the layout, and its pin keeps its name
+    set term [$inst findITerm $pin]
+    if {[root_net [lindex $signature 0]] eq "NULL" && ![dict exists $::claimed $term]} {
+        dict set ::claimed $term 1
+        return $term
+    }
+    error "eco: no pin of [$inst getName] carries the base net of $pin"
+}
+
+# Repair merges some base cells into others. Where the patch reaches into
+# such a cell, the base cells around it are built again from the base netlist
+# and take over the outputs of the merged cell.
+proc base_net {name} {
+    if {[dict exists $::resolved $name]} { return [dict get $::resolved $name] }
+    lassign [base_signature $name] root parity
+    set net [signature_net $root $parity]
+    if {$net eq "NULL"} {
+        copy_cell [lindex [dict get $::base_drivers $name] 0]
+        set net [dict get $::resolved $name]
+    }
+    dict set ::resolved $name $net
     return $net
 }
 
-# Repair merges some base cells into others. Where the patch reaches a net
-# inside such a merged cell, the base cells around that net are built again
-# from the base netlist and take over the outputs of the merged cell.
-proc base_net {name} {
+proc patch_net {name} {
+    if {[dict exists $::resolved $name]} { return [dict get $::resolved $name] }
+    if {![dict exists $::net_kinds $name] || [lindex [dict get $::net_kinds $name] 0] ne "new"} { return [base_net $name] }
     set block [ord::get_db_block]
-    if {[dict exists $::port_nets $name]} { return [port_logic_net [dict get $::port_nets $name]] }
-    set net [$block findNet $name]
-    if {$net ne "NULL"} { return $net }
-    if {![dict exists $::base_drivers $name]} { error "eco: base net $name has no driver" }
-    lassign [dict get $::base_drivers $name] driver pin
-    set inst [$block findInst $driver]
-    if {$inst ne "NULL" && [[$inst findITerm $pin] getNet] ne "NULL"} { return [[$inst findITerm $pin] getNet] }
-    if {$driver in $::removals} {
-        set net [odb::dbNet_create $block eco_copy_$name]
-        dict set ::resolved $name $net
-        restore_loads $name
-        return $net
-    }
-    copy_cell $driver
+    if {[$block findNet $name] ne "NULL"} { error "eco: net $name exists" }
+    dict set ::resolved $name [odb::dbNet_create $block $name]
     return [dict get $::resolved $name]
 }
 
-proc input_net {name} {
-    if {[dict exists $::net_kinds $name]} { return [patch_net $name] }
-    return [base_net $name]
+proc connect_pin {term name} {
+    if {[dict exists $::tie_nets $name]} {
+        lappend ::tie_loads [list $term [dict get $::tie_nets $name]]
+        return
+    }
+    set net [patch_net $name]
+    $term connect $net
+    touch $net
 }
 
 proc copy_cell {gate} {
@@ -155,7 +298,7 @@ proc copy_cell {gate} {
         if {![$term isOutputSignal]} continue
         set layout [$block findNet $net]
         if {$layout eq "NULL"} {
-            set layout [odb::dbNet_create $block eco_copy_$net]
+            set layout [odb::dbNet_create $block eco_copy_net$net]
             lappend created $net
         } else {
             foreach other [$layout getITerms] {
@@ -168,89 +311,18 @@ proc copy_cell {gate} {
     }
     dict for {pin net} $pins {
         set term [$copy findITerm $pin]
-        if {[$term isOutputSignal]} continue
-        if {[dict exists $::tie_nets $net]} {
-            lappend ::tie_loads [list $term [dict get $::tie_nets $net]]
-            continue
-        }
-        set layout [input_net $net]
-        $term connect $layout
-        touch $layout
+        if {![$term isOutputSignal]} { connect_pin $term $net }
     }
     foreach net $created { restore_loads $net }
 }
 
 proc restore_loads {name} {
     if {![dict exists $::base_loads $name]} return
-    foreach gate [dict get $::base_loads $name] {
+    foreach load [dict get $::base_loads $name] {
+        set gate [lindex $load 0]
         if {$gate in $::removals || [[ord::get_db_block] findInst $gate] ne "NULL"} continue
         copy_cell $gate
     }
-}
-
-proc layout_net {name} {
-    set item [dict get $::net_kinds $name]
-    switch [lindex $item 0] {
-        port { return [port_logic_net $name] }
-        base { return [base_net $name] }
-        new {
-            if {![dict exists $::new_nets $name]} {
-                set net_name eco_$name
-                if {[[ord::get_db_block] findNet $net_name] ne "NULL"} { error "eco: net $net_name exists" }
-                dict set ::new_nets $name [odb::dbNet_create [ord::get_db_block] $net_name]
-            }
-            return [dict get $::new_nets $name]
-        }
-    }
-}
-
-proc patch_net {name} {
-    if {[dict exists $::resolved $name]} { return [dict get $::resolved $name] }
-    return [layout_net $name]
-}
-
-# the net that a net copies through buffers
-proc source_net {net} {
-    for {set depth 0} {$depth < 16} {incr depth} {
-        set driver ""
-        foreach term [$net getITerms] {
-            if {[$term isOutputSignal]} { set driver [$term getInst] }
-        }
-        if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} break
-        set net [[$driver findITerm A] getNet]
-    }
-    return $net
-}
-
-# where repair merged a removed base cell into others, the net it drove is
-# still driven in the layout and is taken from that driver
-proc take_net {net name} {
-    foreach term [$net getITerms] {
-        if {![$term isOutputSignal]} continue
-        set driver [lindex [dict get $::base_drivers $name] 0]
-        if {$driver ni $::removals} { error "eco: $name is driven in the layout and by the patch" }
-        puts "eco: $name taken from [[$term getInst] getName]"
-        $term disconnect
-    }
-}
-
-set base_loads {}
-dict for {gate item} $gates {
-    lassign $item master pins
-    set master [[ord::get_db] findMaster $master]
-    dict for {pin net} $pins {
-        if {[[$master findMTerm $pin] getIoType] eq "INPUT"} { dict lappend base_loads $net $gate }
-    }
-}
-set moved_pins {}
-foreach item $rewires {
-    lassign $item name pin old new
-    dict set moved_pins $name $pin $new
-}
-
-set touched {}
-proc touch {net} {
-    if {$net ne "NULL"} { dict set ::touched [$net getName] 1 }
 }
 
 global_route -start_incremental
@@ -258,11 +330,46 @@ remove_fillers
 
 set added {}
 set copies {}
+set claimed {}
 set tie_loads {}
-set new_nets {}
 set resolved {}
-dict for {name item} $net_kinds {
-    if {[lindex $item 0] ne "new"} { dict set resolved $name [layout_net $name] }
+
+# a base net that new cells drive is a new net, and every kept load of the
+# base net moves to it
+set moves {}
+foreach name [dict keys $redriven] {
+    set signature [base_signature $name]
+    if {![dict exists $tie_nets $name]} { dict set resolved $name [odb::dbNet_create $block eco_$name] }
+    if {![dict exists $base_loads $name]} continue
+    foreach load [dict get $base_loads $name] {
+        lassign $load gate pin
+        if {$gate in $removals || [dict exists $moved_pins $gate $pin]} continue
+        set inst [$block findInst $gate]
+        if {$inst eq "NULL"} {
+            copy_cell $gate
+            continue
+        }
+        lappend moves [list [signature_pin $inst $pin $signature] $name]
+    }
+}
+
+# pins of kept cells that the patch moves
+foreach item $rewires {
+    lassign $item name pin old new
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        copy_cell $name
+        continue
+    }
+    set term [$inst findITerm $pin]
+    if {$old ne ""} { set term [signature_pin $inst $pin [base_signature $old]] }
+    lappend moves [list $term $new]
+}
+
+# nets that new cells read
+foreach item $connections {
+    lassign $item name pin net
+    if {![dict exists $tie_nets $net]} { patch_net $net }
 }
 
 # base cells that the new logic replaces
@@ -297,50 +404,19 @@ foreach item $connections {
         lappend flops $inst
         continue
     }
-    set term [$inst findITerm $pin]
-    if {[dict exists $tie_nets $net]} {
-        lappend tie_loads [list $term [dict get $tie_nets $net]]
-        continue
-    }
-    set layout [patch_net $net]
-    if {[$term isOutputSignal] && [lindex [dict get $net_kinds $net] 0] eq "base"} { take_net $layout $net }
-    $term connect $layout
-    touch $layout
+    connect_pin [$inst findITerm $pin] $net
 }
 
-# pins of kept cells; where repair swapped like pins, the pin that carries the
-# old net is the one to move
-foreach item $rewires {
-    lassign $item name pin old new
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        copy_cell $name
-        continue
-    }
-    set term [$inst findITerm $pin]
-    if {$old ne ""} {
-        set old_net [source_net [patch_net $old]]
-        if {[$term getNet] eq "NULL" || [source_net [$term getNet]] ne $old_net} {
-            set term ""
-            foreach other [$inst getITerms] {
-                if {[$other isInputSignal] && [$other getNet] ne "NULL" && [source_net [$other getNet]] eq $old_net} { set term $other }
-            }
-            if {$term eq ""} { error "eco: no pin of $name carries $old" }
-        }
-    }
+foreach item $moves {
+    lassign $item term name
     touch [$term getNet]
     $term disconnect
-    if {[dict exists $tie_nets $new]} {
-        lappend tie_loads [list $term [dict get $tie_nets $new]]
-        continue
-    }
-    set net [patch_net $new]
-    $term connect $net
-    touch $net
+    connect_pin $term $name
 }
 
 # first places: each new cell at the middle of the cells it connects to, the
-# new cells that join only new cells in later rounds
+# new cells that join only new cells in later rounds, and wide nets only in
+# the last rounds
 proc center {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -355,7 +431,7 @@ for {set round 0} {$round < 8 && [llength $unplaced]} {incr round} {
         set ys {}
         foreach term [$inst getITerms] {
             set net [$term getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 24} continue
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ($round < 6 && [llength [$net getITerms]] > 24)} continue
             foreach other [$net getITerms] {
                 set neighbor [$other getInst]
                 if {$neighbor eq $inst || [$neighbor getPlacementStatus] eq "NONE"} continue
@@ -431,20 +507,9 @@ foreach flop $flops {
     puts "eco: [$flop getName] on the clock leaf and ahead of [$sibling getName] in its chain"
 }
 
-# a base net that the patch holds constant passes its loads to the tie cells
-dict for {net level} $tie_nets {
-    if {[lindex [dict get $net_kinds $net] 0] ne "base"} continue
-    set layout [dict get $resolved $net]
-    take_net $layout $net
-    foreach term [$layout getITerms] {
-        if {![$term isInputSignal]} continue
-        $term disconnect
-        lappend tie_loads [list $term $level]
-    }
-    touch $layout
-}
-
-# constants from shared tie cells, one within reach of each pin
+# constants from shared tie cells, one within reach of each pin; repair
+# leaves them shared
+set tie_held {}
 set tie_reach [expr {10 * $dbu}]
 set tie_cells {}
 set tie_count 0
@@ -461,15 +526,15 @@ foreach item $tie_loads {
     }
     if {$tie eq ""} {
         lassign [expr {$level ? $tie_high_cell : $tie_low_cell}] master pin
-        set name eco_tie_$tie_count
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] eco_tie_$tie_count]
+        set tie [odb::dbNet_create $block eco_tie_net$tie_count]
         incr tie_count
-        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-        set tie [odb::dbNet_create $block $name]
         [$inst findITerm $pin] connect $tie
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
-        dict set added $name $inst
+        dict set added [$inst getName] $inst
         lappend tie_cells [list $level $x $y $tie]
+        lappend tie_held $inst $tie
     }
     $term connect $tie
     touch $tie
@@ -516,8 +581,8 @@ legalize $added
 global_connect
 global_route -end_incremental
 
-# the new cells are sized for setup on global routes, with the margin of the
-# layout stages; those that grow are legalized and their nets routed again
+# the new cells are sized for setup on global routes; those that grow are
+# legalized and their nets routed again
 proc placement {} {
     set places {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -537,19 +602,39 @@ proc changed_since {places} {
     return $changed
 }
 
-# repair keeps to the new cells and the buffers it adds, so that the rest of
-# the layout stays as the base revision has it
+# repair keeps to the new cells, the cells that they drive and the drivers
+# that they load, so that the rest of the layout stays as the base revision
+# has it
+set free_cells $added
+foreach inst [dict values $added] {
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+            set neighbor [$other getInst]
+            if {$other eq $term || ![is_logic $neighbor] && ![$other isOutputSignal]} continue
+            if {[$term isOutputSignal] != [$other isOutputSignal]} { dict set free_cells [$neighbor getName] $neighbor }
+        }
+    }
+}
+puts "eco: repair may change [dict size $free_cells] cells"
+
 set held_cells {}
 foreach inst [$block getInsts] {
-    if {[dict exists $added [$inst getName]] || [$inst isDoNotTouch]} continue
+    if {[dict exists $free_cells [$inst getName]] || [$inst isDoNotTouch]} continue
     $inst setDoNotTouch 1
     lappend held_cells $inst
 }
 
+foreach object $tie_held { $object setDoNotTouch 1 }
+
+# global routes read the tree's paths some 10 to 20 ps better than the
+# extracted wires do, so the new paths are sized for 20 ps
 global_route -start_incremental
 set before_repair [placement]
+set eco_setup_margin 20
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_vt_swap
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_vt_swap
 legalize [changed_since $before_repair]
 global_connect
 dict for {name inst} [changed_since $before_repair] {
@@ -572,10 +657,12 @@ extract_wires $build/eco_route.spef
 report_stage eco_route
 
 # the new logic lengthens the tree's paths, so they are repaired on their
-# extracted wires
-repair_routed $rcx_rules $hold_margin $build/reports/eco.drc.rpt
+# extracted wires. The hold margin is just under zero, so that only ends that
+# fail are mended and the base revision's narrow ends keep their wiring.
+set eco_hold_margin -0.001
+repair_routed $rcx_rules $eco_hold_margin $build/reports/eco.drc.rpt
 check_antennas
-foreach inst $held_cells { $inst setDoNotTouch 0 }
+foreach object [concat $held_cells $tie_held] { $object setDoNotTouch 0 }
 
 # fill
 filler_placement $filler_cells
