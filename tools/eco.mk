@@ -125,8 +125,12 @@ $(TOP_ECO)/layout_files.txt: $(BUILD)/pse_top/final.odb $(SLICE_ECO)/final.gds $
 	grep -q '^lef $(abspath $(SLICE_ECO))/views/pse_slice.lef$$' $@
 	grep -q '^gds $(abspath $(SLICE_ECO))/final.gds$$' $@
 
-$(TOP_ECO)/final.gds: $(TOP_ECO)/layout_files.txt flow/common/merge_gds.py
-	$(KLAYOUT) -zz -r flow/common/merge_gds.py -rd def_file=$(BUILD)/pse_top/final.def \
+$(TOP_ECO)/final.def: $(BUILD)/pse_top/final.odb
+	@mkdir -p $(TOP_ECO)
+	cp $(BUILD)/pse_top/final.def $@
+
+$(TOP_ECO)/final.gds: $(TOP_ECO)/final.def $(TOP_ECO)/layout_files.txt flow/common/merge_gds.py
+	$(KLAYOUT) -zz -r flow/common/merge_gds.py -rd def_file=$(TOP_ECO)/final.def \
 	-rd file_list=$(TOP_ECO)/layout_files.txt -rd gds_file=$@ > $(TOP_ECO)/logs/gds.log 2>&1
 
 top-eco: $(TOP_ECO)/final.gds slice-eco
