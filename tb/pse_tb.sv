@@ -587,8 +587,9 @@ module pse_tb;
   function automatic void enable_paths(int c, int count, int window);
     for (int i = 0; i < count; i++) begin
       int p = (c * 7 + i * 5) % PATHS;
+      bit [15:0] rtt = random.below(2048);
       label_of[c][p] = random.next();
-      write_column(c, p, column_word(1, label_of[c][p], 0, 0, 0), 8'h0f);
+      write_column(c, p, column_word(1, label_of[c][p], 0, rtt, 0), 8'h0f);
     end
     if (window >= 0) write_column(c, RATE_COLUMN, rate_word(0, window, 0), 8'h0f);
   endfunction
@@ -780,6 +781,14 @@ module pse_tb;
       wait_decisions();
       axi_idle();
       read_connection(c);
+
+      // reads close behind acknowledgments of the same entries
+      for (int k = 0; k < 12; k++) begin
+        int p = (c * 7 + (k % 6) * 5) % PATHS;
+        ack(k % 2, c, p, 10, model.now(), k % 3 == 0, 0, 300);
+        cycles(k / 2);
+        read_entry(c, k % 4 == 0 ? p : RATE_COLUMN, 1);
+      end
     end
 
     // back-to-back requests of one connection, interleaved with acknowledgments
@@ -1332,6 +1341,21 @@ module pse_tb;
     for (int i = 0; i < 3; i++) begin
       void'(request(0, d, 500));
       wait_decisions();
+    end
+
+    // every bit of the RTT in every cost: a path against a neighbour one below and one above
+    for (int p = 0; p < PATHS; p++) begin
+      int e = connection_at(p % 4, 40 + p);
+      int q = (p + 1) % PATHS;
+      write_column(e, RATE_COLUMN, rate_word(0, 1000, 0), 8'h0f);
+      for (int k = 0; k < 4; k++) begin
+        int rtt = (k < 2) ? 16'hea60 : 16'h159f;
+        write_column(e, p, column_word(1, 16'h1000 + p, 0, rtt, 0), 8'hff);
+        write_column(e, q, column_word(1, 16'h2000 + q, 0, (k % 2) ? rtt + 1 : rtt - 1, 0), 8'hff);
+        axi_idle();
+        void'(request(k % 2, e, 0));
+        wait_decisions();
+      end
     end
 
     // the exponent and the mark history over many acknowledgments
