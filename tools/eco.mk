@@ -120,7 +120,7 @@ slice-eco-equiv: $(SLICE_ECO)/final.odb $(ECO)/rtl.done
 $(TOP_ECO)/layout_files.txt: $(BUILD)/pse_top/final.odb $(SLICE_ECO)/final.gds $(SLICE_ECO)/views/pse_slice.lef
 	@mkdir -p $(TOP_ECO)/logs
 	sed -e 's#^lef .*/pse_slice\.lef$$#lef $(abspath $(SLICE_ECO))/views/pse_slice.lef#' \
-	    -e 's#^gds .*/pse_slice/final\.gds$$#gds $(abspath $(SLICE_ECO))/final.gds#' \
+	    -e 's#^gds .*/final\.gds$$#gds $(abspath $(SLICE_ECO))/final.gds#' \
 	    $(BUILD)/pse_top/layout_files.txt > $@
 	grep -q '^lef $(abspath $(SLICE_ECO))/views/pse_slice.lef$$' $@
 	grep -q '^gds $(abspath $(SLICE_ECO))/final.gds$$' $@
