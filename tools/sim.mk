@@ -14,8 +14,10 @@ SEED ?= 1
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(SIM_THREADS)
 POPPY_FLAGS := --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 
-# a run passes when its last line of its own is BENCH PASS
-sim_judge = grep -v '^- ' $1 | tail -1 | grep -qx 'BENCH PASS'
+# a run passes when its last line of its own is BENCH PASS and nothing
+# failed on the way: an assertion, an error or a BENCH FAIL
+sim_judge = grep -v '^- ' $1 | tail -1 | grep -qx 'BENCH PASS' \
+	&& ! grep -qiE 'BENCH FAIL|assertion failed|assertfail|^%Error|^ERROR' $1
 
 $(SIM_BUILD)/verilator/Vpse_tb: $(SIM_RTL) $(SIM_BENCH)
 	@mkdir -p $(@D)
