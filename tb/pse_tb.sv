@@ -1559,7 +1559,7 @@ module pse_tb;
 
     model.settle();
     begin
-      int widest = 0;
+      automatic int widest = 0;
       foreach (model.connection[c])
         if (model.connection[c].widest > widest) widest = model.connection[c].widest;
       $display("run %s: %0d requests, %0d decisions, %0d acknowledgments, %0d cycles, worst latency %0d, at most %0d orders kept",
