@@ -130,7 +130,7 @@ proc touch {net} {
     if {$net ne "NULL"} { dict set ::touched [$net getName] 1 }
 }
 
-# Repair moves loads between buffers, inverter pairs and copies of a net, and
+# repair moves loads between buffers, inverter pairs and copies of a net, and
 # can leave a base net's name on a net of the other polarity. A base net is
 # therefore found by its signature, the logic cell or port behind it and the
 # parity of the inverters on the way, and a pin by the signature of its net.
@@ -248,7 +248,7 @@ proc signature_pin {inst pin signature} {
     error "eco: no pin of [$inst getName] carries the base net of $pin"
 }
 
-# Repair merges some base cells into others. Where the patch reaches into
+# repair merges some base cells into others. Where the patch reaches into
 # such a cell, the base cells around it are built again from the base netlist
 # and take over the outputs of the merged cell.
 proc base_net {name} {
