@@ -1,7 +1,3 @@
-# ECO revision: copies of the frozen RTL and testbench with the patches of
-# eco/, the slice resynthesized from them, the patch copied into the base
-# revision's routed slice, and the top with the new slice views
-
 ECO := $(BUILD)/eco
 SLICE_ECO := $(BUILD)/pse_slice_eco
 TOP_ECO := $(BUILD)/pse_top_eco
