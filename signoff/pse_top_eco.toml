@@ -12,9 +12,9 @@ def = "$layout/final.def"
 gds = "$layout/final.gds"
 
 [frozen]
-start = "$base/final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "the ECO revision changes the slices alone, so the top keeps its routed database and takes the new slice views and GDS"
+start = "$base/final.v"
+keep = ["ports", "netlist", "clock_tree"]
+reason = "the ECO revision changes the slices alone, so the top keeps its routed database, held here against the base revision's netlist, and takes the new slice views and GDS"
 
 [[mode]]
 name = "func"
