@@ -108,9 +108,23 @@ module pse_merge (
       end
     end
 
+    // the checks start once a reset has reached this unit, since a random
+    // power-up state breaks them before it has
+    logic reset_seen;
+
+    initial begin
+      reset_seen = 1'b0;
+    end
+
+    always @(posedge clk) begin
+      if (!rst_n) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
     // a slice sends only against a credit, so a full buffer never takes a decision
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && reset_seen) begin
         assert (!(in_valid[s] && buffer_count == 4'd8));
       end
     end

@@ -107,9 +107,23 @@ module pse_queue #(
     end
   end
 
+  // the checks start once a reset has reached this unit, since a random
+  // power-up state breaks them before it has
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the ready rule leaves room for every word in flight
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (staging_count + push_count - {2'd0, pop} <= 3'd4);
       assert (credit_count <= 4'd8);
     end
