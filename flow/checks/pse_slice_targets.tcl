@@ -44,81 +44,143 @@ judge utilization [expr {abs($measured - 100 * $utilization) <= $utilization_tol
 set aspect [expr {double([$core dx]) / [$core dy]}]
 judge aspect [expr {abs($aspect - $aspect_ratio) <= 0.02}] [format "core %.3f x %.3f um, %.3f to 1" [um [$core dx]] [um [$core dy]] $aspect]
 
-# macro row: on the south core edge, pin edges facing channels, backs joined
-set row [lsort -real -index 0 [lmap inst $macro_insts {
-    set box [$inst getBBox]
-    list [um [$box xMin]] [um [$box xMax]] [um [$box yMin]] [$inst getOrient] [$inst getName]
-}]]
-judge macro_count [expr {[llength $row] == $macro_count}] "[llength $row] macros"
+# macro row: places west to east, each a macro on the south core edge or a
+# stack of them; pairs of places back to back, the rate macro alone in the
+# middle, stacks only at the ends
+judge macro_count [expr {[llength $macro_insts] == $macro_count}] "[llength $macro_insts] macros"
 set macro_height [um [[[lindex $macro_insts 0] getMaster] getHeight]]
+set core_bottom [um [$core yMin]]
+set by_x {}
+foreach inst $macro_insts {
+    set box [$inst getBBox]
+    dict lappend by_x [$box xMin] [list [um [$box yMin]] [um [$box xMin]] [um [$box xMax]] [$inst getOrient] [$inst getName]]
+}
+set places {}
 set flush 1
-set facing 1
-set previous_right [um [$core xMin]]
-set previous_orient ""
-set channels {}
-set orients {}
-foreach macro $row {
-    lassign $macro left right bottom orient name
-    lappend orients $orient
-    if {abs($bottom - [um [$core yMin]]) > 0.001} { set flush 0 }
-    set gap [expr {$left - $previous_right}]
-    set pins_into_gap [expr {($orient eq "R0") + ($previous_orient eq "MY")}]
-    if {$pins_into_gap == 0 && $gap > 0.2} { set facing 0 }
-    if {$pins_into_gap > 0 && $gap < $pins_into_gap * $least_channel / 2 - 0.06} { set facing 0 }
-    if {$pins_into_gap > 0} { lappend channels [list $previous_right $left] }
-    set previous_right $right
-    set previous_orient $orient
+set stacked_alike 1
+foreach x [lsort -integer [dict keys $by_x]] {
+    set place [lsort -real -index 0 [dict get $by_x $x]]
+    set level 0
+    foreach macro $place {
+        lassign $macro bottom left right orient name
+        if {abs($bottom - ($core_bottom + $level * $macro_height)) > 0.001} { set flush 0 }
+        if {$orient ne [lindex $place 0 3]} { set stacked_alike 0 }
+        incr level
+    }
+    lassign [lindex $place 0] bottom left right orient
+    lappend places [list $left $right $orient [llength $place] [lmap macro $place { lindex $macro 4 }]]
 }
-if {$previous_orient eq "MY"} { lappend channels [list $previous_right [um [$core xMax]]] }
-judge macro_flush $flush "every macro on the south core edge"
-set half [expr {($macro_count - 1) / 2}]
-set planned {}
-foreach side {west east} {
-    for {set i 0} {$i < $half} {incr i} { lappend planned [expr {$i % 2 ? "MY" : "R0"}] }
-    if {$side eq "west"} { lappend planned R0 }
-}
-judge macro_orientation [expr {$facing && $orients eq $planned}] \
-    "[join $orients { }]; pairs back to back, [expr {$least_channel / 2}] um of channel for each pin edge"
-set rate_index [lsearch -glob [lmap macro $row { lindex $macro 4 }] $rate_macro_pattern]
-judge rate_macro_middle [expr {$rate_index == $rate_position}] "rate macro at position $rate_index of the row"
+judge macro_flush $flush "every macro on the south core edge or on the macro below it"
+judge stack_orientation $stacked_alike "the macros of each stack turned alike"
 
-# keep-outs: no logic on a macro or its halo, soft blockages over the channels,
-# and only buffers, inverters and taps in them
+set count [llength $places]
+set middle [expr {$count / 2}]
+set planned {}
+for {set i 0} {$i < $count} {incr i} {
+    set index [expr {$i <= $middle ? $i : $i - $middle - 1}]
+    lappend planned [expr {$i == $middle || $index % 2 == 0 ? "R0" : "MY"}]
+}
+set orients [lmap place $places { lindex $place 2 }]
+set heights [lmap place $places { lindex $place 3 }]
+judge macro_orientation [expr {$orients eq $planned}] "[join $orients { }] in $count places"
+set rate_place [lsearch -glob [lmap place $places { lindex $place 4 }] "*$rate_macro_pattern*"]
+judge rate_macro_middle [expr {$rate_place == $middle && [lindex $heights $middle] == 1}] \
+    "rate macro alone at place $rate_place of $count"
+set ends 0
+while {$ends < $middle && [lindex $heights $ends] > 1} { incr ends }
+set stacks_ok 1
+for {set i 0} {$i < $count} {incr i} {
+    set at_end [expr {$i < $ends || $i >= $count - $ends}]
+    if {[lindex $heights $i] != ($at_end ? $stack_height : 1)} { set stacks_ok 0 }
+}
+judge macro_stacks $stacks_ok "places of [join $heights { }] macros; stacks of $stack_height at the ends only, $ends at each"
+
+# channels: each gap as wide as the macro edges facing it need, backs joined
+set gaps {}
+set previous_right [um [$core xMin]]
+set previous {}
+foreach place [concat $places [list {}]] {
+    if {[llength $place]} {
+        lassign $place left right orient height
+    } else {
+        set left [um [$core xMax]]
+        set orient ""
+    }
+    set from_west [expr {[llength $previous] && [lindex $previous 2] eq "MY" ? [lindex $previous 3] : 0}]
+    set from_east [expr {$orient eq "R0" ? $height : 0}]
+    lappend gaps [list $previous_right $left $from_west $from_east \
+        [expr {[llength $previous] ? [lindex $previous 3] : 0}] [expr {[llength $place] ? $height : 0}]]
+    set previous_right [expr {[llength $place] ? $right : $previous_right}]
+    set previous $place
+}
+set facing 1
+set narrowest ""
+foreach gap $gaps {
+    lassign $gap from to from_west from_east
+    set width [expr {$to - $from}]
+    set edges [expr {$from_west + $from_east}]
+    if {$edges == 0 && $width > 0.2} { set facing 0 }
+    if {$edges > 0} {
+        if {$width < $edges * $least_channel - 0.06} { set facing 0 }
+        set per_edge [expr {$width / $edges}]
+        if {$narrowest eq "" || $per_edge < $narrowest} { set narrowest $per_edge }
+    }
+}
+judge channels $facing [format "backs joined, at least %.2f um for each macro edge facing a channel, narrowest %.2f um" $least_channel $narrowest]
+
+# keep-outs: no cell on a macro or within the halo above its place, a soft
+# blockage over each pin channel as high as the place whose edge faces it,
+# and only buffers, inverters and taps in the channels
 set halo_cells 0
 set channel_logic 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} continue
     set box [$inst getBBox]
     set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-    set name [$master getName]
-    foreach macro $row {
-        lassign $macro left right bottom
-        if {$x > $left && $x < $right && $y < $bottom + $macro_height + $macro_halo} { incr halo_cells }
+    foreach place $places {
+        lassign $place left right orient height
+        if {$x > $left && $x < $right && $y < $core_bottom + $height * $macro_height + $macro_halo} { incr halo_cells }
     }
-    foreach channel $channels {
-        lassign $channel from to
-        if {$x > $from && $x < $to && $y < [um [$core yMin]] + $macro_height && ![regexp {^(BUF|INV|CKINV|HB|TAPCELL)} $name]} {
-            incr channel_logic
-        }
+    if {[regexp {^(BUF|INV|CKINV|HB|TAPCELL)} [$master getName]]} continue
+    foreach gap $gaps {
+        lassign $gap from to from_west from_east west_height east_height
+        if {$from_west + $from_east == 0} continue
+        set west_end [expr {$from + $from_west * $least_channel}]
+        set east_end [expr {$to - $from_east * $least_channel}]
+        if {$x > $from && $x < $west_end && $y < $core_bottom + $west_height * $macro_height} { incr channel_logic }
+        if {$x > $east_end && $x < $to && $y < $core_bottom + $east_height * $macro_height} { incr channel_logic }
     }
 }
-judge macro_keepout [expr {$halo_cells == 0}] "$halo_cells cells on a macro or within $macro_halo um north of it"
+judge macro_keepout [expr {$halo_cells == 0}] "$halo_cells cells on a macro or within $macro_halo um above its place"
+set sides 0
 set covered 0
-foreach channel $channels {
-    lassign $channel from to
-    foreach blockage [$block getBlockages] {
-        set box [$blockage getBBox]
-        if {[$blockage isSoft] && [um [$box xMin]] <= $from + 0.05 && [um [$box xMax]] >= $to - 0.05
-            && [um [$box yMax]] >= [um [$core yMin]] + $macro_height} {
-            incr covered
-            break
+foreach gap $gaps {
+    lassign $gap from to from_west from_east west_height east_height
+    foreach {edges x_in x_out height} [list $from_west $from [expr {$from + $from_west * $least_channel}] $west_height \
+        $from_east $to [expr {$to - $from_east * $least_channel}] $east_height] {
+        if {!$edges} continue
+        incr sides
+        set low [expr {min($x_in, $x_out)}]
+        set high [expr {max($x_in, $x_out)}]
+        foreach blockage [$block getBlockages] {
+            set box [$blockage getBBox]
+            if {[$blockage isSoft] && [um [$box xMin]] <= $low + 0.05 && [um [$box xMax]] >= $high - 0.05
+                && [um [$box yMax]] >= $core_bottom + $height * $macro_height} {
+                incr covered
+                break
+            }
         }
     }
 }
-judge channel_blockages [expr {$covered == [llength $channels]}] "$covered of [llength $channels] pin channels under a soft blockage"
+judge channel_blockages [expr {$covered == $sides}] "$covered of $sides pin channel sides under a soft blockage"
 judge channel_logic [expr {$channel_logic == 0}] "$channel_logic logic cells in the pin channels"
+
+# density near the tree
+lassign [tree_density] worst tree_worst bins
+judge tree_density [expr {$bins > 0 && $tree_worst < $tree_density_limit}] \
+    [format "%.1f%% at most in the %d bins of %.1f um that hold tree registers, limit %.0f%%" $tree_worst $bins $density_bin $tree_density_limit]
 
 # pins: every signal port on the north edge, on the pin layer, groups west to east
 set off_edge {}

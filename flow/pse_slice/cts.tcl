@@ -18,7 +18,9 @@ read_constraints
 
 # setup at the slow corner, hold at both
 estimate_parasitics -placement
+stage_reserve 1
 repair_setup $setup_margin
+stage_reserve 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
@@ -27,3 +29,4 @@ report_cts -out_file $build/reports/cts.tree.rpt
 report_clock_skew > $build/reports/cts.skew.rpt
 save_stage cts
 report_stage cts
+report_stage_ends cts

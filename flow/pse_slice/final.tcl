@@ -30,3 +30,5 @@ write_layout_files $build/layout_files.txt
 
 save_stage final
 report_stage final
+report_stage_ends final
+report_tree_density final

@@ -22,22 +22,17 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area * $placed_area_growth + $macro_area) / $utilization}]
+set core_area [expr {($cell_area * $placed_area_growth + $macro_area) / $utilization_aim}]
 
 set macro_master [[ord::get_db] findMaster $column_macro]
 set macro_width [expr {double([$macro_master getWidth]) / $dbu}]
 set macro_height [expr {double([$macro_master getHeight]) / $dbu}]
-set step 0.054
-set macro_pitch [expr {ceil($macro_width / $step) * $step}]
-set least_edge [expr {ceil($least_channel / 2 / $step) * $step}]
-set least_width [expr {$macro_count * ($macro_pitch + $pin_edge_period + $least_edge)}]
 
 # height in pairs of rows, width on a common step of the site and of the M5 and M7 tracks
 set row_pair 0.54
 set width_step 1.728
 set height [expr {sqrt($core_area / $aspect_ratio)}]
-set width [expr {max($height * $aspect_ratio, $least_width)}]
-set width [expr {ceil($width / $width_step) * $width_step}]
+set width [expr {round($height * $aspect_ratio / $width_step) * $width_step}]
 set height [expr {ceil($width / $aspect_ratio / $row_pair) * $row_pair}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, planned utilization %.1f%%" \
     $cell_area $macro_area $width $height [expr {100.0 * ($cell_area * $placed_area_growth + $macro_area) / $width / $height}]]
@@ -53,71 +48,95 @@ initialize_floorplan -die_area "0 0 $die_width $die_height" -core_area "$core_ma
 source $tracks_file
 
 # macro row
-# back-to-back pairs (R0 pins west, MY pins east) with the rate macro alone in
-# the middle; each gap is as wide as the pin edges that face it need, so a
-# channel between two pairs is twice as wide as one at an end or beside the rate macro
-set row {}
+# columns 0 to 7 stand west of the rate macro and 8 to 15 east of it, in
+# back-to-back pairs of places (R0 pins west, MY pins east). Where the row is
+# wider than the core, the outermost columns at both ends stand in stacks of
+# two, the lower one on the core edge, as few as make the row fit.
+set found {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $column_macro} { lappend row [$inst getName] }
+    if {[[$inst getMaster] getName] eq $column_macro} { lappend found [$inst getName] }
 }
-if {[llength $row] != $macro_count} { error "found [llength $row] $column_macro macros, not $macro_count" }
-set rate [lsearch -all -inline $row $rate_macro_pattern]
+if {[llength $found] != $macro_count} { error "found [llength $found] $column_macro macros, not $macro_count" }
+set rate [lsearch -all -inline $found $rate_macro_pattern]
 if {[llength $rate] != 1} { error "no single rate macro matches $rate_macro_pattern: $rate" }
-set columns [lsort -dictionary [lsearch -all -inline -not $row $rate_macro_pattern]]
+set columns [lsort -dictionary [lsearch -all -inline -not $found $rate_macro_pattern]]
 set half [expr {[llength $columns] / 2}]
-set row [concat [lrange $columns 0 [expr {$half - 1}]] $rate [lrange $columns $half end]]
-set orientations {}
-for {set i 0} {$i < $half} {incr i} { lappend orientations [expr {$i % 2 ? "MY" : "R0"}] }
-lappend orientations R0
-for {set i 0} {$i < $half} {incr i} { lappend orientations [expr {$i % 2 ? "MY" : "R0"}] }
 
-# pin edges facing each gap, the west end first
-set edges [lrepeat [expr {$macro_count + 1}] 0]
-for {set i 0} {$i < $macro_count} {incr i} {
-    set gap [expr {[lindex $orientations $i] eq "R0" ? $i : $i + 1}]
-    lset edges $gap [expr {[lindex $edges $gap] + 1}]
+set step 0.054
+set macro_pitch [expr {ceil($macro_width / $step) * $step}]
+for {set end_stacks 0} {$end_stacks <= $half / $stack_height} {incr end_stacks} {
+    set place_count [expr {$macro_count - 2 * ($stack_height - 1) * $end_stacks}]
+    set edge_width [expr {floor(($width - $edge_rows - $place_count * ($macro_pitch + $pin_edge_period)) / $macro_count / $step) * $step}]
+    if {$edge_width >= $least_channel} break
 }
-set edge_width [expr {floor(($width - $macro_count * ($macro_pitch + $pin_edge_period)) / $macro_count / $step) * $step}]
-if {$edge_width < $least_edge} { error "pin channels of $edge_width um per macro edge are too narrow" }
+if {$edge_width < $least_channel} { error "no row of stacks fits a core $width um wide" }
 
-# macros flush with the south edge of the core, channels closed to the placer
-set x $core_margin_x
+# places west to east, each a list of macros from the core edge up
+set places {}
+set stacked [expr {$stack_height * $end_stacks}]
+for {set i 0} {$i < $stacked} {incr i $stack_height} { lappend places [lrange $columns $i [expr {$i + $stack_height - 1}]] }
+foreach column [lrange $columns $stacked [expr {$half - 1}]] { lappend places [list $column] }
+lappend places $rate
+foreach column [lrange $columns $half end-$stacked] { lappend places [list $column] }
+for {set i [expr {[llength $columns] - $stacked}]} {$i < [llength $columns]} {incr i $stack_height} {
+    lappend places [lrange $columns $i [expr {$i + $stack_height - 1}]]
+}
+set middle [expr {[llength $places] / 2}]
+set orientations {}
+for {set i 0} {$i < [llength $places]} {incr i} {
+    set index [expr {$i <= $middle ? $i : $i - $middle - 1}]
+    lappend orientations [expr {$i == $middle || $index % 2 == 0 ? "R0" : "MY"}]
+}
+puts [format "floorplan: %d macros in %d places, %d stacks of %d at each end, %.3f um of channel for each macro edge" \
+    $macro_count [llength $places] $end_stacks $stack_height $edge_width]
+
+# macros flush with the south edge of the core; each gap has a channel for
+# the macro edges that face it from the west and from the east, as high as
+# their places and closed to the placer
 set macro_places {}
 set channel_places {}
-proc channel {from to} {
+proc channel {from to height} {
     global core_margin_y macro_height macro_halo channel_places
     if {$to <= $from} return
-    create_blockage -soft -region [list $from $core_margin_y $to [expr {$core_margin_y + $macro_height + $macro_halo}]]
-    lappend channel_places [list $from $to]
+    set top [expr {$core_margin_y + $height * $macro_height + $macro_halo}]
+    create_blockage -soft -region [list $from $core_margin_y $to $top]
+    lappend channel_places [list $from $to $top]
 }
-# each macro moves east until its pin edge has the phase that the setup gives
-for {set i 0} {$i < $macro_count} {incr i} {
-    set gap [expr {[lindex $edges $i] * $edge_width}]
+# each place moves east until its pin edge has the phase that the setup gives
+set x $core_margin_x
+set facing_west 0
+for {set i 0} {$i < [llength $places]} {incr i} {
     set orientation [lindex $orientations $i]
-    set edge [expr {$x + $gap + ($orientation eq "MY" ? $macro_width : 0)}]
+    set place [lindex $places $i]
+    set facing_east [expr {$orientation eq "R0" ? [llength $place] : 0}]
+    set edge [expr {$x + ($facing_west + $facing_east) * $edge_width + ($orientation eq "MY" ? $macro_width : 0)}]
     set phase [dict get $pin_edge_phase $orientation]
     set shift [expr {fmod($phase - fmod($edge, $pin_edge_period) + 2 * $pin_edge_period, $pin_edge_period)}]
-    set gap [expr {round(($gap + $shift) * 1000) / 1000.0}]
-    channel $x [expr {$x + $gap}]
-    set x [expr {$x + $gap}]
-    set name [lindex $row $i]
-    place_macro -macro_name $name -location [list $x $core_margin_y] -orientation $orientation -exact
-    [$block findInst $name] setPlacementStatus LOCKED
-    lappend macro_places [list $name $orientation $x]
-    set x [expr {$x + $macro_pitch}]
+    set left [expr {round(($edge + $shift - ($orientation eq "MY" ? $macro_width : 0)) * 1000) / 1000.0}]
+    channel $x [expr {$x + $facing_west * $edge_width}] $facing_west
+    channel [expr {$i ? $left - $facing_east * $edge_width : $core_margin_x}] $left $facing_east
+    set y $core_margin_y
+    foreach name $place {
+        place_macro -macro_name $name -location [list $left $y] -orientation $orientation -exact
+        [$block findInst $name] setPlacementStatus LOCKED
+        lappend macro_places [list $name $orientation $left $y]
+        set y [expr {$y + $macro_height}]
+    }
+    set x [expr {$left + $macro_pitch}]
+    set facing_west [expr {$orientation eq "MY" ? [llength $place] : 0}]
 }
-channel $x [expr {$core_margin_x + $width}]
+channel $x $core_right $facing_west
 
-set places [open $build/macro_places.txt w]
-foreach place $macro_places { puts $places "macro [join $place { }]" }
-foreach place $channel_places { puts $places "channel [join $place { }]" }
-close $places
+set out [open $build/macro_places.txt w]
+foreach place $macro_places { puts $out "macro [join $place { }]" }
+foreach place $channel_places { puts $out "channel [join $place { }]" }
+close $out
 
 # taps
-# rows stop one pin edge's channel width short of a macro's side, so that the
+# rows stop the channel of a stack's edge short of a macro's side, so that the
 # channels hold no rows: their short rails would hang far from the straps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-    -halo_width_x [expr {$edge_width + 0.1}] -halo_width_y $macro_halo
+    -halo_width_x [expr {$stack_height * $edge_width + 0.1}] -halo_width_y $macro_halo
 
 # pins on the spine edge
 # each group spreads its ports over its share of the north edge, west to east,

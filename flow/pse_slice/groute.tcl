@@ -15,7 +15,9 @@ global_route -congestion_report_file $build/reports/groute.congestion.rpt
 # stays a check
 estimate_parasitics -global_routing
 repair_design
+stage_reserve 1
 repair_setup $setup_margin
+stage_reserve 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -start_incremental
@@ -26,3 +28,4 @@ check_antennas
 estimate_parasitics -global_routing
 save_stage groute
 report_stage groute
+report_stage_ends groute

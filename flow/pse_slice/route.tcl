@@ -11,9 +11,12 @@ detailed_route -output_drc $build/reports/route.drc.rpt -bottom_routing_layer $b
     -top_routing_layer $top_routing_layer
 
 # repair on extracted wires, with a new route of the nets it touches
+stage_reserve 1
 repair_routed $rcx_rules $hold_margin $build/reports/route.drc.rpt
+stage_reserve 0
 check_antennas
 extract_wires $build/route.spef
 
 save_stage route
 report_stage route
+report_stage_ends route
