@@ -151,7 +151,7 @@ proc base_signature {name} {
     }
 }
 
-proc layout_signature {net} {
+proc raw_signature {net} {
     set parity 0
     for {set depth 0} {$depth < 64} {incr depth} {
         set driver ""
@@ -169,6 +169,29 @@ proc layout_signature {net} {
         set net [[$inst findITerm A] getNet]
     }
     error "eco: no logic behind [$net getName]"
+}
+
+# repair also copies base cells under new names; such a copy stands for the
+# base cell with the same function of the same signatures
+proc layout_signature {net} {
+    lassign [raw_signature $net] root parity
+    if {[dict exists $::copy_of $root]} { set root [dict get $::copy_of $root] }
+    return [list $root $parity]
+}
+
+proc function {master} {
+    regsub {x[0-9p]+(f)?_ASAP7_75t_\w+$} $master {} name
+    return $name
+}
+
+# inputs of a cell by the signatures on them; the pins of an and-or cell are
+# alike only within their group
+proc input_key {master inputs} {
+    set family [function $master]
+    if {![regexp {^(AO|OA|AOI|OAI)[0-9]} $family]} { return [list $family [lsort [dict values $inputs]]] }
+    set groups {}
+    dict for {pin signature} $inputs { dict lappend groups [string index $pin 0] $signature }
+    return [list $family [lmap group [lsort [dict keys $groups]] { lsort [dict get $groups $group] }]]
 }
 
 proc root_net {root} {
@@ -296,32 +319,38 @@ proc copy_cell {gate} {
     dict for {pin net} $pins {
         set term [$copy findITerm $pin]
         if {![$term isOutputSignal]} continue
-        set layout [$block findNet $net]
-        if {$layout eq "NULL"} {
-            set layout [odb::dbNet_create $block eco_copy_net$net]
-            lappend created $net
-        } else {
-            foreach other [$layout getITerms] {
-                if {[$other isOutputSignal]} { $other disconnect }
-            }
-        }
+        set layout [odb::dbNet_create $block eco_copy_net$net]
         dict set ::resolved $net $layout
         $term connect $layout
         touch $layout
+        lappend created $net
     }
     dict for {pin net} $pins {
         set term [$copy findITerm $pin]
         if {![$term isOutputSignal]} { connect_pin $term $net }
     }
-    foreach net $created { restore_loads $net }
+    foreach net $created { move_loads $net }
 }
 
-proc restore_loads {name} {
+# the kept loads of a base net built again move to it; a load that repair
+# merged is built again too
+proc move_loads {name} {
     if {![dict exists $::base_loads $name]} return
+    set signature [base_signature $name]
     foreach load [dict get $::base_loads $name] {
-        set gate [lindex $load 0]
-        if {$gate in $::removals || [[ord::get_db_block] findInst $gate] ne "NULL"} continue
-        copy_cell $gate
+        lassign $load gate pin
+        if {$gate in $::removals || [dict exists $::moved_pins $gate $pin]} continue
+        set cells [layout_cells $gate]
+        if {![llength $cells]} {
+            copy_cell $gate
+            continue
+        }
+        foreach inst $cells {
+            set term [signature_pin $inst $pin $signature]
+            touch [$term getNet]
+            $term disconnect
+            $term connect [dict get $::resolved $name]
+        }
     }
 }
 
@@ -334,6 +363,120 @@ set claimed {}
 set tie_loads {}
 set resolved {}
 
+set base_keys {}
+dict for {gate item} $gates {
+    lassign $item master pins
+    if {[is_repeater $master]} continue
+    set cell [[ord::get_db] findMaster $master]
+    set inputs {}
+    set outputs {}
+    dict for {pin net} $pins {
+        if {[[$cell findMTerm $pin] getIoType] eq "INPUT"} { dict set inputs $pin [base_signature $net] } else { lappend outputs $pin }
+    }
+    if {[llength $outputs] == 1} { dict set base_keys [input_key $master $inputs] $gate/[lindex $outputs 0] }
+}
+set copy_of {}
+set layout_copies {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $gates [$inst getName]] || ![is_logic $inst] || [is_repeater $master]} continue
+    set inputs {}
+    set outputs {}
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[$term isInputSignal]} { dict set inputs [[$term getMTerm] getName] [raw_signature $net] } else { lappend outputs [[$term getMTerm] getName] }
+    }
+    set key [input_key $master $inputs]
+    if {[llength $outputs] != 1 || ![dict exists $base_keys $key]} continue
+    set base [dict get $base_keys $key]
+    dict set copy_of [$inst getName]/[lindex $outputs 0] $base
+    dict lappend layout_copies [string range $base 0 [expr {[string last / $base] - 1}]] $inst
+}
+puts "eco: [dict size $copy_of] cells of the layout copy base cells"
+
+# a kept cell of the patch in the layout: the cell itself and its copies
+proc layout_cells {gate} {
+    set cells {}
+    set inst [[ord::get_db_block] findInst $gate]
+    if {$inst ne "NULL"} { lappend cells $inst }
+    if {[dict exists $::layout_copies $gate]} { lappend cells {*}[dict get $::layout_copies $gate] }
+    return $cells
+}
+
+# A cell that repair merged from several base cells and that reads a net the
+# patch changes would go on with the old logic. Each one hands its loads back
+# to the base nets that they read in the base netlist, built again where
+# needed, and is swept with the idle cells.
+set old_roots {}
+foreach item $rewires {
+    set old [lindex $item 2]
+    if {$old ne ""} { dict set old_roots [lindex [base_signature $old] 0] 1 }
+}
+foreach name [dict keys $redriven] { dict set old_roots [lindex [base_signature $name] 0] 1 }
+foreach name $removals {
+    if {![dict exists $gates $name]} continue
+    dict for {pin net} [lindex [dict get $gates $name] 1] { dict set old_roots $name/$pin 1 }
+}
+
+proc repeater_loads {net} {
+    set loads {}
+    set front [list $net]
+    while {[llength $front]} {
+        set front [lassign $front net]
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set inst [$term getInst]
+            if {[is_repeater [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} { lappend front $output }
+            } else {
+                lappend loads $term
+            }
+        }
+    }
+    return $loads
+}
+
+set unmerged {}
+proc unmerge {inst} {
+    if {[dict exists $::unmerged [$inst getName]]} return
+    dict set ::unmerged [$inst getName] 1
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach term [repeater_loads [$output getNet]] {
+            set load [$term getInst]
+            set name [$load getName]
+            set pin [[$term getMTerm] getName]
+            if {![dict exists $::gates $name]} {
+                if {[is_logic $load]} { unmerge $load }
+                continue
+            }
+            if {$name in $::removals || [dict exists $::moved_pins $name $pin]} continue
+            set net [base_net [dict get [lindex [dict get $::gates $name] 1] $pin]]
+            touch [$term getNet]
+            $term disconnect
+            $term connect $net
+            touch $net
+        }
+    }
+}
+
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $gates [$inst getName]] || ![is_logic $inst] || [is_repeater $master]} continue
+    set merged 0
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [dict exists $copy_of [$inst getName]/[[$term getMTerm] getName]]} { set merged -1 }
+    }
+    if {$merged < 0} continue
+    foreach term [$inst getITerms] {
+        if {[$term isInputSignal] && [$term getNet] ne "NULL" && [dict exists $old_roots [lindex [raw_signature [$term getNet]] 0]]} { set merged 1 }
+    }
+    if {$merged} { unmerge $inst }
+}
+puts "eco: [dict size $unmerged] merged cells of repair handed back to the base netlist"
+
 # a base net that new cells drive is a new net, and every kept load of the
 # base net moves to it
 set moves {}
@@ -344,26 +487,28 @@ foreach name [dict keys $redriven] {
     foreach load [dict get $base_loads $name] {
         lassign $load gate pin
         if {$gate in $removals || [dict exists $moved_pins $gate $pin]} continue
-        set inst [$block findInst $gate]
-        if {$inst eq "NULL"} {
+        set cells [layout_cells $gate]
+        if {![llength $cells]} {
             copy_cell $gate
             continue
         }
-        lappend moves [list [signature_pin $inst $pin $signature] $name]
+        foreach inst $cells { lappend moves [list [signature_pin $inst $pin $signature] $name] }
     }
 }
 
 # pins of kept cells that the patch moves
 foreach item $rewires {
     lassign $item name pin old new
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
+    set cells [layout_cells $name]
+    if {![llength $cells]} {
         copy_cell $name
         continue
     }
-    set term [$inst findITerm $pin]
-    if {$old ne ""} { set term [signature_pin $inst $pin [base_signature $old]] }
-    lappend moves [list $term $new]
+    foreach inst $cells {
+        set term [$inst findITerm $pin]
+        if {$old ne ""} { set term [signature_pin $inst $pin [base_signature $old]] }
+        lappend moves [list $term $new]
+    }
 }
 
 # nets that new cells read
@@ -689,11 +834,6 @@ write_layout_files $build/layout_files.txt
 
 # cells added, moved and resized against the base revision, counted as the
 # stage reports count them, without taps and fill
-proc function {master} {
-    regsub {x[0-9p]+(f)?_ASAP7_75t_\w+$} $master {} name
-    return $name
-}
-
 set cells 0
 set cells_added 0
 set cells_moved 0
