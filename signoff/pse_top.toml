@@ -1,4 +1,4 @@
-include = "signoff/pse_top.limits.toml"
+include = ["signoff/pse_top.limits.toml", "signoff/pse_top_power.toml"]
 design = "designs/pse_top.json"
 
 [vars]
@@ -37,3 +37,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own scan flops are swapped in and stitched by location in the layout; the RTL ties its own scan outputs low"
+
+[[rebuilt]]
+committed = "signoff/pse_top_power.toml"
+built = "$layout/power_sources.toml"
