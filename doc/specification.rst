@@ -41,14 +41,20 @@ steady state.
 Levels and units
 ----------------
 
-=====  =============  ============================  =================  ===============================
-Level  Module         Instances                     Cells (estimate)   Macros
-=====  =============  ============================  =================  ===============================
-Slice  ``pse_slice``  ``u_slice0`` to ``u_slice3``  65,000 each        17 ``fakeregfile_128x64`` each
-Top    ``pse_top``    one                           25,000 of its own  8 ``fakeregfile_64x64``
-=====  =============  ============================  =================  ===============================
+=====  =============  ============================  ================  ================  ===============================
+Level  Module         Instances                     Cells, planned    Cells, measured   Macros
+=====  =============  ============================  ================  ================  ===============================
+Slice  ``pse_slice``  ``u_slice0`` to ``u_slice3``  65,000 each       20,200 / 27,400   17 ``fakeregfile_128x64`` each
+Top    ``pse_top``    one                           25,000 own        23,000 / 34,800   8 ``fakeregfile_64x64``
+=====  =============  ============================  ================  ================  ===============================
 
-The block therefore has about 285,000 cells and 76 macros as placed.  The
+Measured cells are given at synthesis and in the routed layout, with scan,
+clock tree, repair and hold buffers (runs "Slice: floorplan at 58%
+utilization" and "Top: clock tree, routing and timing sign-off").  The plan
+estimated about 285,000 cells in all; the design as built has about 145,000
+routed cells and 76 macros, with ``PATHS`` at its largest value.  The plan's
+estimate was high, and no logic is added to reach it.  The
+The
 slice is hardened once, and its abstract is placed four times in the top.  The
 parameter ``PATHS`` sets the number of path columns per slice.  It is 16 in
 this revision and may be set from 8 to 16.  A slice has ``PATHS`` + 1 macros,
@@ -330,32 +336,31 @@ Slice
 ~~~~~
 
 The slice is a rectangle with an aspect of 1.5 to 1, with all pins on the long
-edge that faces the spine.  Its size follows from the estimated cell area at
-58% utilization, macros included.
+edge that faces the spine.  Its size follows from the cell area at 58%
+utilization, macros included.  The first plan took 65,000 cells, but the RTL
+at ``PATHS`` = 16 synthesizes to about 20,200 cells, and the outline is set
+from the measured area instead.
 
-=====================  ===========================  ======================
-Figure                 Derivation                   Value
-=====================  ===========================  ======================
-Macro area             17 x 8.36 um x 33.6 um       4,775 um2
-Cell area (estimate)   65,000 cells x 0.16 um2      10,400 um2
-Core area              (4,775 + 10,400) / 0.58      about 26,200 um2
-Core outline           1.5 h x h = 26,200 um2       about 198 um x 132 um
-=====================  ===========================  ======================
+=====================  ====================================  ======================
+Figure                 Derivation                            Value
+=====================  ====================================  ======================
+Macro area             17 x 8.36 um x 33.6 um                4,775 um2
+Cell area, synthesis   20,200 cells                          3,482 um2
+Cell growth            synthesis to routed layout, measured  1.14
+Core area              (4,775 + 1.14 x 3,482) / 0.58         about 15,100 um2
+Core outline           1.5 h x h                             150.3 um x 100.4 um
+=====================  ====================================  ======================
 
-The outline is fixed from the first placed cell area at RTL freeze.
-
-The 17 macros form one row along the back edge, opposite the pins.  They stand
-in back-to-back pairs (R0, then MY), so that the pin edges of neighbouring
-pairs face one shared channel, and the rate macro stands alone in the middle
-of the row.  The row takes 17 x 8.36 um = 142.1 um of the 198 um edge.  The
-remaining 55.9 um form ten pin channels, seven shared by two pin edges, one
-beside the rate macro and one at each end of the row.  Sized by the pin edges
-that they serve, the shared channels are about 6.6 um wide and the others
-about 3.3 um.  A shared channel has about 320 vertical tracks on M3 and M5
-against about 300 signals of two macros that must run along it (the write
-masks are tied at the pins), which is close to full.  The macros block only
-M1 to M4, so M5 can also carry these signals over the macro edges and M6 runs
-over the row.  The channel widths are confirmed by the first routing.
+A single row of 17 macros with its pin channels needs about 178 um of width,
+more than the 150 um edge.  The macros therefore stand in one row along the
+back edge, opposite the pins, with the outermost columns at both ends in
+stacks of two: 17 macros in 13 places.  Places stand in back-to-back pairs
+(R0, then MY), so that the pin edges of neighbouring pairs face one shared
+channel, and the rate macro stands alone in the middle of the row.  Each gap
+is 2.27 um wide for every macro edge that faces it, and is closed to the
+placer.  The macros block only M1 to M4, so M5 and M6 carry the channel
+signals over the macro edges.  The routed slice has no router violation, and
+its utilization is 59.3% (run record "Slice: floorplan at 58% utilization").
 
 Each cost unit is placed in front of its macro, the tree folds toward the
 middle of the row, and the issue logic sits near the input pins.  The index
@@ -378,22 +383,21 @@ allows.
 ==============  ==============================================  ======================
 Figure          Derivation                                      Value
 ==============  ==============================================  ======================
-Spine height    28 um queue macros and about 17 um of cell      45 um
-                rows
-Core width      2 x 198 um + 8 um                               404 um
-Core height     2 x 132 um + 45 um                              309 um
-Die             core with about 5 um at the west and east       about 415 um x 330 um
-                edges and 10 um at the north and south edges    (estimate)
+Slice outline   die of the slice abstract                       151.4 um x 104.8 um
+Spine height    28 um queue macros and cell rows, on the        45.4 um
+                row and M5 step
+Channel         plain, between slices 0 and 2 and 1 and 3       8.0 um
+Die             slices, channel and spine, with edge strips     322.1 um x 276.5 um
+                for the pins
 ==============  ==============================================  ======================
 
 The spine holds, from west to east, the lane registers, the RTT conversion and
 the steering, the queues of slices 0 and 1, the register file and congestion
 average at the centre, the queues of slices 2 and 3, and the merge with the
 decision registers at the east end.  Its height stacks the queue macros and
-the rows that the estimated 4,000 um2 of top cells need at 58% over the
-404 um length.  Because cells also fill the band beside the macros, the spine
-is about 32% used, and the free area serves the repeaters of the long buses
-and the pin access of the four slices.
+the rows of the top's cells, about 23,000 cells at synthesis and 34,800 in
+the routed layout, repeaters and hold buffers included.  The free area serves
+the repeaters of the long buses and the pin access of the four slices.
 
 Requests, acknowledgments, ``clk``, ``axi_phase`` and ``rst_n`` enter at the
 west end of the spine.  Their 331 pins fit within its 45 um height on M4 alone
@@ -409,9 +413,8 @@ Slices route signals on M1 to M6 and carry their supply up to M7 straps,
 which are their supply pins.  The top has its mesh on M8 and M9, and its M8
 straps land on the M7 straps of every slice.  The supply comes from flip-chip
 bumps on a 40 um square grid for each rail, with the VDD and VSS grids offset
-by half a pitch.  Each bump feeds the M9 straps under its 16 um pad.  On the
-estimated die this gives 80 bumps of each rail, 10 along the width and 8 along
-the height.
+by half a pitch.  Each bump feeds the M9 straps under its 16 um pad.  The bump feed points are written by the top's power stage and read by
+sign-off as the supply sources.
 
 The static drop may reach 3% of the supply on each rail, and the drops of the
 two levels add.  The budget is shared as 0.5% in the slice and 2.5% at the
