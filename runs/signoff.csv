@@ -1,0 +1,18 @@
+name,figure,value
+pse_slice,bench_acks_per_ns,2.1008
+pse_slice,bench_decisions_per_ns,2.1008
+pse_slice,bench_hazard_decisions_per_ns,1.7941
+pse_slice,bench_idle_latency_cycles,12
+pse_slice,bench_merge_decisions_per_ns,2.1008
+pse_slice,cell_area_um2,4132.51
+pse_slice,core_area_um2,15099.7
+pse_slice,die_area_um2,15862.3
+pse_slice,excepted_endpoints,0
+pse_slice,exceptions,2
+pse_slice,hold_slack_ns,0.01167
+pse_slice,period_ns,0.952
+pse_slice,power_mw,135.346
+pse_slice,setup_slack_ns,0.039868
+pse_slice,synth_cells,20197
+pse_slice,timed_endpoints,26382
+pse_slice,wire_length_um,383747
