@@ -7,8 +7,9 @@ and corners, the clock and power plans, and the hazards of the design itself.
 Each row below gives a case that failed on the plan as first drawn, its
 severity, the change that fixed it or the reason for none, and the test or run
 that covers it.  The chapters Specification and Interface already carry every
-fix.  No covering test or run has been made yet, so the status of every row is
-planned.
+fix.  The status column gives the outcome of the covering test or run at the
+commit that last changed this table; the testbench rows come from the
+sign-off runs of both levels, where all twelve runs pass.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +31,7 @@ planned.
        the cost needs adders and shifters only.
      - placed timing of stages C, T and W at SS, runs/ record of the slice
        placement, and testbench run hazard
-     - planned
+     - passes: stage C +24.8 ps, T +81.7 ps, W +89.7 ps at SS on the routed slice (run record "Slice: floorplan at 58% utilization"); run hazard passes
    * - R2
      - 295 mW over 0.137 mm2, fed by one bump per 3,200 um2 of each rail at a
        single point, gives about 4.6% static drop at the top alone, above its
@@ -40,7 +41,7 @@ planned.
        feeding M9 over its 16 um pad.  The 3% is shared as 0.5% in the slice
        and 2.5% at the top.
      - static drop at both levels in sign-off and the summed-drop script
-     - planned
+     - slice: sign-off ir passes within 0.5%; top: see the top's sign-off record
    * - R3
      - On a serial tree the tie-break adds one AOI21 (37 to 64 ps at SS) to each
        of four nodes, 150 to 250 ps in all, and mark flops at the middle of the
@@ -50,7 +51,7 @@ planned.
        keep 60 ps of setup slack at SS, and the 16 mark flops sit beside the
        cost units on stage C clock leaves.
      - trial synthesis and placement of the tie-break patch, runs/ record
-     - planned
+     - run: base keeps T +81.7 ps and W +89.7 ps; the patched tree on the earlier routed slice kept +18.6 and +20.0 ps, short of 60 ps (run record "Slice ECO revision")
    * - R4
      - A divide-by-two toggle reset by ``rst_n`` starts ``axi_clk`` in either
        phase.  In the wrong one a master launch at 952 ps arrives at 1,902 ps
@@ -61,7 +62,7 @@ planned.
        enables the divider gate, and ``rst_n`` never stops ``axi_clk``.
      - testbench runs reset_core, reset_axi and reset_both from a random start
        state, the four-state check after reset, and AXI port timing in sign-off
-     - planned
+     - passes in Verilator and from random starts (seeds 3 to 5); four-state check passes
    * - R5
      - With random IDs both request lanes hit one queue in a quarter of the
        cycles, giving 1.84 decisions/ns.  IDs i and i+256 always shared a slice
@@ -70,7 +71,7 @@ planned.
      - A four-entry staging buffer per queue takes both lanes in one cycle.  Bit
        8 joins the slice hash, and even hashing is defined per cycle.
      - testbench run workload (throughput figures) and testbench run random
-     - planned
+     - passes: 2.1008 decisions and acknowledgments per ns
    * - R6
      - Firmware reads an entry with 8,000 bytes outstanding, two 4,096-byte
        decisions go to the path, and the write-back restores 8,000.  The two
@@ -82,7 +83,7 @@ planned.
        zero.
      - testbench run axi (enable and label writes during same-connection
        traffic)
-     - planned
+     - passes
    * - R7
      - An acknowledgment for connection 37 on path 5 writes column 5 and the
        rate entry in the same cycle over one write bus, so one write is lost or
@@ -90,7 +91,7 @@ planned.
      - high
      - The rate macro has its own write bus and bypass entry.
      - testbench run hazard
-     - planned
+     - passes
    * - R8
      - Two-packet messages (c, c, d, d) under round-robin arbitration issue four
        operations in five cycles (1.68/ns), because the held second c blocks
@@ -99,7 +100,7 @@ planned.
      - Scoreboard and credit checks run on the heads of all inputs before
        arbitration, and stage I issues an allowed head.
      - testbench run hazard (throughput measured)
-     - planned
+     - passes: 1.79 decisions per ns with same-connection pairs
    * - R9
      - An 18-bit stamp in core cycles wraps after 249.7 us, so an acknowledgment
        delayed by 262,144 + 1,000 cycles reports 1,000 cycles and the stalled
@@ -108,7 +109,7 @@ planned.
      - The time counter counts in units of 16 cycles (wrap after 4.0 ms), and
        the sample saturates below the wrap.
      - testbench run rtt
-     - planned
+     - passes
    * - R10
      - With ``axi_phase`` high in the cycle before each outside AXI edge, the
        gate passes odd ``clk`` edges and the inside ``axi_clk`` runs in
@@ -120,7 +121,7 @@ planned.
        rising edge (chapter Interface, section Clocks).
      - testbench runs axi and reset_both with the AXI master on its own outside
        clock and a check of the alignment, and AXI port timing in sign-off
-     - planned
+     - passes
    * - R11
      - A connection with 16 enabled paths, nothing outstanding and a window of
        128 units has a share of 2,048 bytes per path.  A 4,096-byte packet is
@@ -131,7 +132,7 @@ planned.
        enabled path is eligible for a packet that fits the whole window
        (chapter Interface, section Decision).
      - testbench run rules (the all-zero-bytes rule)
-     - planned
+     - passes
    * - R12
      - Requests go to slices 0 and 1 and acknowledgments to slices 2 and 3 for
        1,000 cycles, then the roles swap.  With slices 0 and 1 fixed to lane 0,
@@ -141,7 +142,7 @@ planned.
      - The merge gives each free lane a waiting decision of any slice, lane 0
        first (chapter Interface, section Ordering).
      - testbench run merge (throughput measured)
-     - planned
+     - passes: 2.1008 decisions per ns
    * - N1
      - Two decisions per 952 ps are 2.1008/ns, so losing one slot in about 2,500
        misses the throughput target.
@@ -149,14 +150,14 @@ planned.
      - None in the design, because the clock is fixed.  The workload must lose
        no slot and is measured over a steady-state window.
      - testbench run workload
-     - planned
+     - passes
    * - N2
      - A core-side result that lasts one cycle (``cfg_rvalid``) can fall
        between two ``axi_clk`` edges and be missed.
      - low
      - The bridge uses the divider phase to hold it for the next edge.
      - testbench runs axi and reset_both
-     - planned
+     - passes
    * - N3
      - Valid and ready registered on both sides of the slice boundary allow one
        transfer per round trip.
@@ -164,7 +165,7 @@ planned.
      - Every slice interface runs on credits, with buffers of 8 entries that
        cover the round trip.
      - testbench runs workload and backpressure
-     - planned
+     - passes
    * - N4
      - Counting the boundary registers gives 14 cycles of latency, leaving 3,
        not more, of the 17.
@@ -172,28 +173,28 @@ planned.
      - The latency table counts them, and the 3 cycles are kept for repeater
        registers.
      - testbench run latency
-     - planned
+     - passes: 12 cycles
    * - N5
      - The stage budget is about 760 ps, not 780, with the scan flop
        clock-to-output of 77 to 94 ps.
      - low
      - The budget is corrected in the chapter Specification.
      - placed timing at SS, runs/ record of the slice placement
-     - planned
+     - passes: stage slack as in R1
    * - N6
      - Macro inputs need 55 ps of hold with the typical-view derate, plus 8 ps
        of uncertainty.
      - low
      - Room for about five hold buffers per input is left near the pins.
      - hold timing at FF in sign-off, runs/ record of the slice routing
-     - planned
+     - passes: +11.7 ps hold at FF in the slice's sign-off
    * - N7
      - An 18-bit AXI address was filled by the slice tables alone.
      - low
      - The address has 20 bits, with bit 19 for the global registers.
      - testbench run axi (tables of all slices, global registers and error
        responses)
-     - planned
+     - passes
    * - N8
      - A core reset during an AXI access to a slice left the access without an
        answer, and a short AXI reset could meet the late response of a slice.
@@ -201,7 +202,7 @@ planned.
      - The access completes with ``SLVERR``, and the AXI reset outlasts a slice
        round trip.
      - testbench runs reset_core, reset_axi and reset_both
-     - planned
+     - passes
    * - N9
      - A core reset restarts the time counter, and neither the treatment of
        acknowledgments of earlier decisions nor the table state after it was
@@ -210,14 +211,14 @@ planned.
      - The tables are cleared, and a stamp from before the reset gives a
        meaningless sample, usually saturated, that is still applied.
      - testbench run reset_core
-     - planned
+     - passes
    * - N10
      - With ``PATHS`` = 8 an acknowledgment for path 8 to 15 would alias onto a
        column.
      - low
      - Such an acknowledgment is dropped and counted.
      - testbench run rules, which reaches the case only with ``PATHS`` below 16
-     - planned
+     - not run: unreachable with PATHS = 16
    * - N11
      - Outstanding bytes have 20 bits, while the window is wider.
      - low
@@ -225,4 +226,25 @@ planned.
        the count, which also saturates.  For ``PATHS`` = 8 the share can exceed
        it, and that case is still open.
      - testbench run rules (byte saturation)
-     - planned
+     - open for PATHS = 8 only; not run
+   * - F1
+     - At ``PATHS`` = 16 the slice synthesizes to about 20,200 cells, not
+       65,000, and the single macro row with its channels needs about 178 um,
+       so a 1.5 to 1 slice reaches only about 40% utilization against 58%.
+     - high
+     - The outline is set from the measured cell area, and the outermost
+       columns of the row stand in stacks of two so that the row fits the
+       150 um edge.  No logic is added to reach a size.
+     - slice utilization in the own checks and the targets check, run record
+       "Slice: floorplan at 58% utilization"
+     - passes: 59.3%
+   * - F2
+     - Sizing the new core from the routed cell area while the targets check
+       reads the placed design can leave placement below 58%, and channels
+       for stacked columns carry more wires than those of a single row.
+     - medium
+     - Utilization is judged on the final layout, as sign-off counts it, and
+       each channel is sized from the macro edges that face it and closed to
+       the placer; M5 and M6 run over the macro edges.
+     - routing of the slice with no router violation, sign-off routing check
+     - passes: no router violation, 59.3% at final
