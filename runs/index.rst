@@ -1,0 +1,123 @@
+Runs
+====
+
+One row for each run that decided something; the record named in the last
+column gives the reports, the cause and the fix.  Setup slack is at SS and
+hold at FF, on extracted wires from routing on.  Overflow is global routing's
+overflow against the real tracks, and violations are the detailed router's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 9 6 9 8 9 12 27
+
+   * - Run
+     - Stage reached
+     - Setup WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - Router violations
+     - Area (cells / core)
+     - Record
+   * - slice, first layout
+     - final
+     - +39.9 ps
+     - 0
+     - +9.8 ps
+     - 0
+     - 0
+     - 4,092 / 22,453 um2
+     - Slice: first layout at full size
+   * - slice, macro pins off the track phase
+     - route
+     - not timed
+     - 
+     - 
+     - 0
+     - 1,612
+     - 
+     - Slice: router violations at the macro pin edges
+   * - slice, macro clocks on leaf copies
+     - cts
+     - +42.5 ps
+     - 0
+     - +6.1 ps
+     - 
+     - 
+     - 
+     - Slice: clock tree and the macro clock pins
+   * - slice, supply straps every five rows
+     - final
+     - +45.4 ps
+     - 0
+     - +10.4 ps
+     - 0
+     - 0
+     - 
+     - Slice: supply grid and static drop
+   * - slice, column fences
+     - final
+     - +45.1 ps
+     - 0
+     - +5.6 ps
+     - 0
+     - 0
+     - 
+     - Slice: cost units in front of their macros
+   * - slice, floorplan at 58%
+     - sign-off
+     - +24.8 ps (flow), +39.9 ps (sign-off)
+     - 0
+     - +12.1 ps
+     - 0
+     - 0
+     - 4,178 / 15,100 um2
+     - Slice: floorplan at 58% utilization
+   * - top, on the first slice views
+     - final
+     - +64.5 ps
+     - 0
+     - +8.4 ps
+     - 0
+     - 0
+     - 4,726 um2 of cells
+     - Top: clock tree, routing and timing sign-off
+   * - top, on the 58% slice
+     - final
+     - +46.3 ps
+     - 0
+     - +10.8 ps
+     - 0
+     - 0
+     - die 322.1 x 276.5 um
+     - this table (flow reports of the rebuilt top)
+   * - slice ECO revision, first patch
+     - final
+     - not closed
+     - 
+     - 
+     - 
+     - 
+     - 2.2 to 2.8% cells added or moved
+     - Slice ECO revision
+   * - slice ECO revision, base order kept
+     - final
+     - +15.6 ps
+     - 0
+     - +10.4 ps
+     - 
+     - 0
+     - 389 added, 70 moved (1.77%)
+     - Slice ECO revision
+   * - own checks, first run
+     - checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Own checks: first run on the final layouts
+
+Sign-off's recorded figures are in ``signoff.csv`` beside this page, written by
+``signoff run --record``.
