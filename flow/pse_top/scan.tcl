@@ -1,10 +1,11 @@
 # top scan chains
 # chain 8s+k runs through chain k of slice s, and chains 32 to 35 hold top
 # flops alone. Every chain is brought to the mean length of all 36: the own
-# chains take their share of the top's flops, and the rest go ahead of the
-# slice chains as short prefixes. The top's flops are ordered in vertical
+# chains take their share of the top's flops, and the rest follow the slice
+# chains as short suffixes, so that each slice's scan inputs stay on the top's
+# ports as in the RTL. The top's flops are ordered in vertical
 # bands from west to east, upward and downward in turn, and cut into
-# stretches in the order of the slice pins that they lead to: the chains of
+# stretches in the order of the slice pins that they follow: the chains of
 # the west slices, two own chains, the chains of the east slices, and the
 # last two own chains.
 set block [ord::get_db_block]
@@ -113,6 +114,18 @@ foreach chain $sequence {
     incr start $count
 
     set previous [port_net $block "$scan_in_port\[$chain\]"]
+
+    # through the slice first, so that its scan inputs stay on the ports as in the RTL
+    if {![dict exists $own_share $chain]} {
+        set s [expr {$chain / $slice_chains}]
+        set k [expr {$chain % $slice_chains}]
+        set slice [lindex $slices $s]
+        [slice_term $block $slice "$scan_in_port\[$k\]"] connect $previous
+        set output [slice_term $block $slice "$scan_out_port\[$k\]"]
+        set previous [odb::dbNet_create $block "scan_${slice}_$k"]
+        $output connect $previous
+    }
+
     foreach flop $members {
         [$flop findITerm SI] connect $previous
         set output [$flop findITerm QN]
@@ -129,24 +142,21 @@ foreach chain $sequence {
         continue
     }
 
-    # through the slice
-    set s [expr {$chain / $slice_chains}]
-    set k [expr {$chain % $slice_chains}]
-    set slice [lindex $slices $s]
-    [slice_term $block $slice "$scan_in_port\[$k\]"] connect $previous
-    set output [slice_term $block $slice "$scan_out_port\[$k\]"]
-    set net [odb::dbNet_create $block "scan_${slice}_$k"]
-    $output connect $net
-    drive_scan_out $block $chain $net [$block findInst $slice]
-    set pin [$output getBBox]
-    [$block findInst "scan_out_buffer_$chain"] setLocation [$pin xMin] [$pin yMin]
+    if {[llength $members]} {
+        drive_scan_out $block $chain $previous [lindex $members end]
+    } else {
+        drive_scan_out $block $chain $previous [$block findInst $slice]
+        set pin [[$block findInst $slice] findITerm "$scan_out_port\[$k\]"]
+        set pin [$pin getBBox]
+        [$block findInst "scan_out_buffer_$chain"] setLocation [$pin xMin] [$pin yMin]
+    }
     dict set lengths $chain [expr {$count + [dict get $slice_lengths $k]}]
 }
 if {$start != $top_flops} { error "stitched $start of $top_flops top flops" }
 
 set shortest [tcl::mathfunc::min {*}[dict values $lengths]]
 set longest [tcl::mathfunc::max {*}[dict values $lengths]]
-puts [format "scan: %d chains of %d to %d flops (mean %.1f), %d top flops, %d of them ahead of the slices" \
+puts [format "scan: %d chains of %d to %d flops (mean %.1f), %d top flops, %d of them behind the slices" \
     [dict size $lengths] $shortest $longest $mean $top_flops $prefixed]
 file mkdir $build/reports
 set report [open $build/reports/scan_chains.txt w]
