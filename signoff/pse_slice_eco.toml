@@ -28,6 +28,10 @@ sdc = ["constraints/pse_slice_shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
