@@ -510,3 +510,12 @@ the slice status register, which the base revision already decodes, and is
 cleared by writing one to it at the same address.  Both changes therefore
 stay inside the slice, and the ECO revision of the top differs from the base
 only in the slice views.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 944c871.  Later changes to it need a reason from
+a sign-off report, the review table or a failing test.  The outlines that the
+limits can take from this point are the slice core of 150.336 um x 100.440 um
+(die 151.416 um x 104.760 um) and the top die of 322.056 um x 276.480 um.  The
+late changes are made as ECOs on the routed databases of this revision.
