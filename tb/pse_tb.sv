@@ -392,7 +392,7 @@ module pse_tb;
     end
   end
 
-  // stimulus helpers, all acting at the falling edge
+  // stimulus tasks, all acting at the falling edge
 
   task automatic cycles(int n);
     repeat (n) @(negedge clk);
