@@ -16,3 +16,20 @@ pse_slice,setup_slack_ns,0.039868
 pse_slice,synth_cells,20197
 pse_slice,timed_endpoints,26382
 pse_slice,wire_length_um,383747
+pse_top,bench_acks_per_ns,2.1008
+pse_top,bench_decisions_per_ns,2.1008
+pse_top,bench_hazard_decisions_per_ns,1.7941
+pse_top,bench_idle_latency_cycles,12
+pse_top,bench_merge_decisions_per_ns,2.1008
+pse_top,cell_area_um2,4669.41
+pse_top,core_area_um2,13427.6
+pse_top,die_area_um2,89042
+pse_top,excepted_endpoints,0
+pse_top,exceptions,2
+pse_top,hold_slack_ns,0.013281
+pse_top,period_ns,0.952
+pse_top,power_mw,606.884
+pse_top,setup_slack_ns,0.05075
+pse_top,synth_cells,22251
+pse_top,timed_endpoints,25584
+pse_top,wire_length_um,338512
