@@ -41,7 +41,7 @@ sign-off runs of both levels, where all twelve runs pass.
        feeding M9 over its 16 um pad.  The 3% is shared as 0.5% in the slice
        and 2.5% at the top.
      - static drop at both levels in sign-off and the summed-drop script
-     - slice: sign-off ir passes within 0.5%; top: see the top's sign-off record
+     - passes: slice 0.27%, top 2.18%, summed 2.46% on VDD and 1.91% on VSS
    * - R3
      - On a serial tree the tie-break adds one AOI21 (37 to 64 ps at SS) to each
        of four nodes, 150 to 250 ps in all, and mark flops at the middle of the
