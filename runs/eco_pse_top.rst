@@ -18,7 +18,8 @@ Hold WNS, sign-off             +4.1 ps
 No sign-off run of the base top on the same layout was at hand to set beside
 these figures.
 
-From the sign-off runs on the ECO revision::
+The runs below were made on the earlier top, built around the single-row
+slice at 39% utilization, with the ECO slice made on that base::
 
   PASS  frozen       3 of 3 items passed
   PASS  routing      6 of 6 items passed
@@ -44,9 +45,11 @@ DEF is a copy of the base's.
 Open
 ----
 
-``levels`` waits for a whole sign-off run of the ECO slice that passes, which
-needs the testbench change of the ECO revision.  ``structure`` fails on the
-top's reserved input bits, which the base top's configuration does not list
-either; the ECO configuration takes the same list once the base has it.  The
-bench, equivalence and power checks of the top's ECO configuration, and flat
-timing of the top with the four ECO slices, have not been run.
+The top has since been rebuilt around the slice at 59% utilization.  Its ECO
+revision is merged in the same way, the ECO slice's abstract is again the
+base slice's file byte for byte, and the configuration now lists the top's
+ignored input bits and bump sources as the base configuration does.  No
+sign-off run has been made on it: sign-off stops every run while the
+repository holds two lists of open items.  ``levels`` needs the slice ECO
+revision's whole run with its recorded figures first.  Flat timing of the top
+with the four ECO slices has not been run.
