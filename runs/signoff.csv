@@ -16,6 +16,23 @@ pse_slice,setup_slack_ns,0.039868
 pse_slice,synth_cells,20197
 pse_slice,timed_endpoints,26382
 pse_slice,wire_length_um,383747
+pse_slice_eco,bench_acks_per_ns,2.1008
+pse_slice_eco,bench_decisions_per_ns,2.1008
+pse_slice_eco,bench_hazard_decisions_per_ns,1.7941
+pse_slice_eco,bench_idle_latency_cycles,12
+pse_slice_eco,bench_merge_decisions_per_ns,2.1008
+pse_slice_eco,cell_area_um2,4173.92
+pse_slice_eco,core_area_um2,15099.7
+pse_slice_eco,die_area_um2,15862.3
+pse_slice_eco,excepted_endpoints,0
+pse_slice_eco,exceptions,2
+pse_slice_eco,hold_slack_ns,0.00909
+pse_slice_eco,period_ns,0.952
+pse_slice_eco,power_mw,135.447
+pse_slice_eco,setup_slack_ns,0.029493
+pse_slice_eco,synth_cells,20605
+pse_slice_eco,timed_endpoints,26466
+pse_slice_eco,wire_length_um,389817
 pse_top,bench_acks_per_ns,2.1008
 pse_top,bench_decisions_per_ns,2.1008
 pse_top,bench_hazard_decisions_per_ns,1.7941
