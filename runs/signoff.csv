@@ -50,3 +50,20 @@ pse_top,setup_slack_ns,0.05075
 pse_top,synth_cells,22251
 pse_top,timed_endpoints,25584
 pse_top,wire_length_um,338512
+pse_top_eco,bench_acks_per_ns,2.1008
+pse_top_eco,bench_decisions_per_ns,2.1008
+pse_top_eco,bench_hazard_decisions_per_ns,1.7941
+pse_top_eco,bench_idle_latency_cycles,12
+pse_top_eco,bench_merge_decisions_per_ns,2.1008
+pse_top_eco,cell_area_um2,4669.41
+pse_top_eco,core_area_um2,13427.6
+pse_top_eco,die_area_um2,89042
+pse_top_eco,excepted_endpoints,0
+pse_top_eco,exceptions,2
+pse_top_eco,hold_slack_ns,0.013281
+pse_top_eco,period_ns,0.952
+pse_top_eco,power_mw,607.287
+pse_top_eco,setup_slack_ns,0.050902
+pse_top_eco,synth_cells,22251
+pse_top_eco,timed_endpoints,25584
+pse_top_eco,wire_length_um,338512
