@@ -11,31 +11,24 @@ ECO slice's timing views.
 =============================  ==============
 Figure                         ECO revision
 =============================  ==============
-Setup WNS, sign-off            +85.8 ps
-Hold WNS, sign-off             +4.1 ps
+Setup WNS, sign-off            +50.9 ps
+Hold WNS, sign-off             +13.3 ps
+Static drop                    2.18%
+Power on the workload          607.3 mW
 =============================  ==============
 
-No sign-off run of the base top on the same layout was at hand to set beside
-these figures.
-
-The runs below were made on the earlier top, built around the single-row
-slice at 39% utilization, with the ECO slice made on that base::
+The whole sign-off run on the top around the slice at 59% utilization, with
+the ECO slice's views and its passing run, passes::
 
   PASS  frozen       3 of 3 items passed
-  PASS  routing      6 of 6 items passed
-  PASS  macros       11 of 11 items passed
+  PASS  bench        15 of 15 items passed
+  PASS  gatesim      24 of 24 items passed
   PASS  slack        36 of 36 items passed
           note: timed by the project's Liberty views as given, not flat: pse_slice
-  PASS  lvs          7 of 7 items passed
   PASS  drc          3 of 3 items passed
-  PASS  clocks       16 of 16 items passed
-  FAIL  structure    5 of 6 items passed
-          fail unread_input: 96 unread inputs not listed under [[allow]]
-  FAIL  levels       0 of 1 items passed
-          fail pse_slice: no run of its own has judged this GDS
-
-placement, size, grid, crossings, parasitics, electrical, corners,
-exceptions, constrained and sdc pass as well.
+  PASS  lvs          7 of 7 items passed
+  PASS  levels       1 of 1 items passed
+  SIGNOFF PASS pse_top_eco: 31 passed; not applicable: antenna, faults, record
 
 The frozen table holds the top's ports, netlist and clock tree against the
 base revision's routed netlist.  Sign-off refuses a frozen comparison of a
@@ -45,11 +38,4 @@ DEF is a copy of the base's.
 Open
 ----
 
-The top has since been rebuilt around the slice at 59% utilization.  Its ECO
-revision is merged in the same way, the ECO slice's abstract is again the
-base slice's file byte for byte, and the configuration now lists the top's
-ignored input bits and bump sources as the base configuration does.  No
-sign-off run has been made on it: sign-off stops every run while the
-repository holds two lists of open items.  ``levels`` needs the slice ECO
-revision's whole run with its recorded figures first.  Flat timing of the top
-with the four ECO slices has not been run.
+Flat timing of the top with the four ECO slices has not been run.
