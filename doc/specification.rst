@@ -54,7 +54,6 @@ utilization" and "Top: clock tree, routing and timing sign-off").  The plan
 estimated about 285,000 cells in all; the design as built has about 145,000
 routed cells and 76 macros, with ``PATHS`` at its largest value.  The plan's
 estimate was high, and no logic is added to reach it.  The
-The
 slice is hardened once, and its abstract is placed four times in the top.  The
 parameter ``PATHS`` sets the number of path columns per slice.  It is 16 in
 this revision and may be set from 8 to 16.  A slice has ``PATHS`` + 1 macros,
@@ -336,8 +335,9 @@ Slice
 ~~~~~
 
 The slice is a rectangle with an aspect of 1.5 to 1, with all pins on the long
-edge that faces the spine.  Its size follows from the cell area at 58%
-utilization, macros included.  The first plan took 65,000 cells, but the RTL
+edge that faces the spine.  Its size follows from the cell area at 59%
+utilization, macros included, which leaves about two points for the clock
+tree and hold repair that come after placement.  The first plan took 65,000 cells, but the RTL
 at ``PATHS`` = 16 synthesizes to about 20,200 cells, and the outline is set
 from the measured area instead.
 
@@ -346,8 +346,8 @@ Figure                 Derivation                            Value
 =====================  ====================================  ======================
 Macro area             17 x 8.36 um x 33.6 um                4,775 um2
 Cell area, synthesis   20,200 cells                          3,482 um2
-Cell growth            synthesis to routed layout, measured  1.14
-Core area              (4,775 + 1.14 x 3,482) / 0.58         about 15,100 um2
+Cell growth            synthesis to final layout, measured   1.20
+Core area              (4,775 + 1.20 x 3,482) / 0.59         about 15,100 um2
 Core outline           1.5 h x h                             150.3 um x 100.4 um
 =====================  ====================================  ======================
 
@@ -413,8 +413,9 @@ Slices route signals on M1 to M6 and carry their supply up to M7 straps,
 which are their supply pins.  The top has its mesh on M8 and M9, and its M8
 straps land on the M7 straps of every slice.  The supply comes from flip-chip
 bumps on a 40 um square grid for each rail, with the VDD and VSS grids offset
-by half a pitch.  Each bump feeds the M9 straps under its 16 um pad.  The bump feed points are written by the top's power stage and read by
-sign-off as the supply sources.
+by half a pitch.  Each bump feeds the M9 straps under its 16 um pad.  The
+bump feed points are written by the top's power stage and read by sign-off
+as the supply sources.
 
 The static drop may reach 3% of the supply on each rail, and the drops of the
 two levels add.  The budget is shared as 0.5% in the slice and 2.5% at the

@@ -82,15 +82,15 @@ overflow against the real tracks, and violations are the detailed router's.
      - 0
      - 4,726 um2 of cells
      - Top: clock tree, routing and timing sign-off
-   * - top, on the 58% slice
-     - final
-     - +46.3 ps
+   * - top, on the 58% slice, chains through the slices first
+     - sign-off
+     - +56.2 ps (flow), +50.8 ps (sign-off)
      - 0
-     - +10.8 ps
+     - +10.6 ps (flow), +13.3 ps (sign-off)
      - 0
      - 0
      - die 322.1 x 276.5 um
-     - this table (flow reports of the rebuilt top)
+     - this table (flow reports of the rebuilt top and sign-off's whole run, SIGNOFF PASS)
    * - slice ECO revision, first patch
      - final
      - not closed
@@ -109,6 +109,15 @@ overflow against the real tracks, and violations are the detailed router's.
      - 0
      - 389 added, 70 moved (1.77%)
      - Slice ECO revision
+   * - slice ECO revision on the 58% base
+     - sign-off
+     - +0.6 ps (flow, stage T), +29.5 ps (sign-off)
+     - 0
+     - +9.1 ps (sign-off)
+     - 
+     - 0
+     - 358 added, 52 moved (1.50%)
+     - Slice ECO revision (SIGNOFF PASS at both ECO levels)
    * - own checks, first run
      - checks
      - 
