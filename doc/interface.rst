@@ -368,10 +368,11 @@ accesses, and traffic can change the entry between them.  Column codes 17 to
    * - 47:32
      - decisions with status 10 since core reset, saturating at 65,535
    * - 48
-     - loss-saturation flag of the ECO revision; reads 0 in the base revision
-   * - 49
-     - revision: 0 base, 1 ECO
-   * - 55:50
+     - loss-saturation flag of the loss-flag change; reads 0 without it
+   * - 50:49
+     - revision: bit 49 the loss-flag change, bit 50 the tie-break change;
+       00 in the base revision
+   * - 55:51
      - reserved
    * - 63:56
      - ``PATHS``
@@ -465,8 +466,10 @@ falls.
 ECO revision
 ------------
 
-The ECO revision differs from the base revision in the slices alone, in
-three observable ways.  Everything else in this chapter holds for both.
+The ECO revision differs from the base revision in the slices alone, by two
+changes that are made and proved each on its own, so that either can ship
+without the other.  The revision that ships holds both.  Everything else in
+this chapter holds for every revision.
 
 Tie-break.  Of the eligible paths of least cost, the winner is one whose
 newest mark (``H[0]``, entry bit 17) is clear, and of those the one with the
@@ -482,5 +485,15 @@ with the data bit clear leaves the flag as it is.  The flag and a clear are
 applied in the order of the slice's operations, as any two operations on one
 slice.  Core reset clears it.
 
-Revision bit.  Bit 49 of the slice status reads 1 in the ECO revision and 0
-in the base revision.
+Revision field.  Bits 50:49 of the slice status tell which changes a slice
+holds, so that firmware can read the revision of the block.
+
+=================================  ==========
+Revision                           Bits 50:49
+=================================  ==========
+base                               00
+loss-flag change alone             01
+tie-break change alone             10
+both changes (the shipped ECO)     11
+=================================  ==========
+

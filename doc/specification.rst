@@ -478,18 +478,22 @@ must stay below about 400 ps (estimate).
 
 Every slice port is registered beside its pin on both sides of the boundary.
 The slice constraints give each slice data port an input or output delay of
-half the period (476 ps), so each side of the boundary keeps half.  The
-register of the top and about 150 um of buffered spine wire take some 200 ps
-(estimate), and the path between the slice pin and its register less than
-100 ps, so both sides keep a wide margin.  Flat timing across the hierarchy
-checks the split.
+60% of the period (571 ps) in function mode and 40% in shift mode, and the
+slice keeps the remaining 381 ps for the short leg between its pin and its
+own register.  The top's side of the boundary takes the larger share because
+it holds the register of the top, about 150 um of buffered spine wire and the
+clock skew between the top and the slice, some 250 ps together (estimate).
+The path between a slice pin and its register takes less than 100 ps, so both
+sides keep a wide margin.  Flat timing across the hierarchy checks the split.
 
 Later changes
 -------------
 
 Two functional changes are planned after netlist freeze.  Both are applied to
-the routed databases as ECOs, and both revisions are delivered.  An ECO adds
-or moves at most 2% of the cells of a level (about 1,300 in a slice), leaves
+the routed databases as ECOs, and both revisions are delivered.  Each change
+awaits its own approval, so each is also made and proved alone, and either
+may ship without the other.  An ECO adds or moves at most 2% of the cells of a
+level (about 550 of the 27,414 routed cells of a slice), leaves
 the clock tree as it is, and puts its new flops on existing clock leaves and
 scan chains.  Each is proved equivalent to its changed RTL and signed off
 against the same limits.
@@ -508,9 +512,11 @@ cost units, on the clock leaves and chains of the stage C registers.
 The mark flag change adds one sticky flag per slice, set by an acknowledgment
 that leaves all eight marks of its path set.  It occupies the reserved bit of
 the slice status register, which the base revision already decodes, and is
-cleared by writing one to it at the same address.  Both changes therefore
-stay inside the slice, and the ECO revision of the top differs from the base
-only in the slice views.
+cleared by writing one to it at the same address.  Each change also sets its
+own bit of the revision field in the slice status (chapter Interface, section
+ECO revision), so firmware can tell which changes a slice holds.  Both changes
+therefore stay inside the slice, and the ECO revision of the top differs from
+the base only in the slice views.
 
 RTL freeze
 ----------
