@@ -1,0 +1,62 @@
+# final layouts; empty them to measure what is built without a rebuild
+CLOCK_SLICE_LAYOUT ?= $(BUILD)/pse_slice/final.odb
+CLOCK_TOP_LAYOUT ?= $(BUILD)/pse_top/final.odb
+CLOCK_ECO_LAYOUT ?= $(BUILD)/pse_slice_eco/final.odb
+
+CLOCK_SLICE ?= $(BUILD)/pse_slice
+CLOCK_TOP ?= $(BUILD)/pse_top
+CLOCK_ECO_SLICE ?= $(BUILD)/pse_slice_eco
+CLOCK_OUT ?= $(BUILD)/checks/clock_tree
+CLOCK_ECO_OUT ?= $(BUILD)/checks/eco/clock_tree
+CLOCK_FAULTS ?= $(BUILD)/checks/faults/clock_tree
+CLOCK_SESSIONS := $(foreach level,top slice,$(foreach mode,func shift,$(foreach corner,slow fast,$(level)-$(mode)-$(corner))))
+
+# clock arrivals at every sink, one session for each level, mode and corner
+# $(call clock_tree,TOP FOLDER,SLICE FOLDER,OUTPUT FOLDER,NAME)
+define clock_tree
+@mkdir -p $3
+@rm -f $(foreach session,$(CLOCK_SESSIONS),$3/$(session).figures $3/$(session).log) $3/summary.txt
+@start=$$(date +%s); \
+for session in $(CLOCK_SESSIONS); do \
+	IFS=- read -r level mode corner <<< "$$session"; \
+	LEVEL=$$level MODE=$$mode CORNER=$$corner TOP_DIR=$1 SLICE_DIR=$2 FIGURES=$3/$$session.figures \
+	$(LAYOUT) -exit -no_splash -threads $(THREADS) checks/clock_tree.tcl \
+	> $3/$$session.log 2>&1 || echo "clock tree $$level $$mode $$corner could not be measured"; \
+done; \
+$(PYTHON) checks/clock_tree.py --out $3 --name $4 --sessions $(CLOCK_SESSIONS) --seconds $$(( $$(date +%s) - start ))
+endef
+
+clock-tree: $(CLOCK_SLICE_LAYOUT) $(CLOCK_TOP_LAYOUT)
+	$(call clock_tree,$(CLOCK_TOP),$(CLOCK_SLICE),$(CLOCK_OUT),clock_tree)
+
+# the top as built around the base slice, with the ECO slice in its four places
+clock-tree-eco: $(CLOCK_ECO_LAYOUT) $(CLOCK_TOP_LAYOUT)
+	$(call clock_tree,$(CLOCK_TOP),$(CLOCK_ECO_SLICE),$(CLOCK_ECO_OUT),clock_tree_eco)
+
+# damaged copies of the slice: parasitics cut at a net in the middle, and no
+# netlist; the measurement must fail on each
+CLOCK_FAULT_CASES := short_parasitics no_netlist
+
+clock-tree-fault: $(CLOCK_SLICE_LAYOUT) $(CLOCK_TOP_LAYOUT)
+	@rm -rf $(CLOCK_FAULTS)
+	@mkdir -p $(foreach case,$(CLOCK_FAULT_CASES),$(CLOCK_FAULTS)/$(case)/slice)
+	@spef=$(CLOCK_SLICE)/final.spef; \
+	half=$$(( $$(wc -l < $$spef) / 2 )); \
+	line=$$(awk -v half=$$half 'NR >= half && /^\*END/ { print NR; exit }' $$spef); \
+	test -n "$$line"; \
+	head -n $$line $$spef > $(CLOCK_FAULTS)/short_parasitics/slice/final.spef; \
+	ln -s $(abspath $(CLOCK_SLICE))/final.v $(CLOCK_FAULTS)/short_parasitics/slice/final.v; \
+	ln -s $(abspath $(CLOCK_SLICE))/final.spef $(CLOCK_FAULTS)/no_netlist/slice/final.spef
+	@passed=""; \
+	for case in $(CLOCK_FAULT_CASES); do \
+		echo "$$case"; \
+		if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-tree CLOCK_SLICE_LAYOUT= CLOCK_TOP_LAYOUT= \
+			CLOCK_SLICE=$(CLOCK_FAULTS)/$$case/slice CLOCK_OUT=$(CLOCK_FAULTS)/$$case > $(CLOCK_FAULTS)/$$case.log 2>&1; then \
+			passed="$$passed $$case"; \
+		fi; \
+		tail -3 $(CLOCK_FAULTS)/$$case.log; \
+	done; \
+	if [ -n "$$passed" ]; then echo "FAIL clock_tree passed a damaged input:$$passed"; exit 1; fi; \
+	echo "PASS clock_tree failed on every damaged input: $(CLOCK_FAULT_CASES)"
+
+.PHONY: clock-tree clock-tree-eco clock-tree-fault
