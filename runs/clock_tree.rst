@@ -2,22 +2,23 @@ Clock trees: insertion delay and skew on the final layouts
 ==========================================================
 
 ``make clock-tree`` and ``make clock-tree-eco`` measured both clock trees on
-the final layouts with their extracted parasitics, with the scripts of commit
-3985d89.  The top is timed flat, its netlist linked with the netlist of the
-slice under each of the four slice instances and each copy annotated with the
-slice's parasitics.  The slice is also timed alone from its own ``clk`` pin.
-Every session reads the constraints of its level and mode, at SS and at FF,
-with propagated clocks.
+the final layouts with their extracted parasitics, with the scripts of
+commit 3985d89.  The top is timed flat, its netlist linked with the netlist
+of the slice under each of the four slice instances and each copy annotated
+with the slice's parasitics.  The slice is also timed alone from its own
+``clk`` pin.  Every session reads the constraints of its level and mode, at
+SS and at FF, with propagated clocks.
 
 A sink is the clock pin of an edge-triggered register or either clock pin of
 a macro.  The figure of a sink is the arrival of the rising edge of its
-clock, counted from the ``clk`` port.  The minimum is the earliest early arrival of a
-group, the maximum the latest late arrival, and the skew is their
-difference.  The timing derates of the constraints are removed, so that the
-figures are the delays of the tree itself.  The early and the late arrival
-at one pin still differ by up to 4 ps at SS, because the early and the late
-analysis propagate separately.  ``axi_clk`` is measured from the output of
-the divider's clock gate.  Each run took about 32 s at four threads.
+clock, counted from the ``clk`` port.  The minimum is the earliest early
+arrival of a group, the maximum the latest late arrival, and the skew is
+their difference.  The timing derates of the constraints are removed, so
+that the figures are the delays of the tree itself.  The early and the late
+arrival at one pin still differ by up to 4 ps at SS, because the early and
+the late analysis propagate separately.  ``axi_clk`` is measured from the
+output of the divider's clock gate.  Each run took about 32 s at four
+threads.
 
 The specification states no bound on skew (section Clocks), so skew is
 reported without one.  A session fails only when a figure cannot be
@@ -28,8 +29,8 @@ Base revision
 -------------
 
 The figures in function mode and in shift mode are equal to the last digit,
-since the divider gate is the only cell of the tree that the mode reaches and
-it passes the clock in both.  The table gives them once.
+since the divider gate is the only cell of the tree that the mode reaches
+and it passes the clock in both.  The table gives them once.
 
 .. table:: Flat top, base revision (ps)
 
@@ -85,8 +86,8 @@ so the two ranges overlap by 14 ps.  The difference between them is part of
 the top's share of each slice port budget, which the specification estimates
 at about 250 ps together with the spine wire (section Port budgets), and
 flat timing covers the paths themselves.  The same section estimates that
-the top tree's insertion delay at SS stays below about 400 ps.  The top's registers reach at most 374.5 ps and its macros
-376.9 ps, without derates.
+the top tree's insertion delay at SS stays below about 400 ps.  The top's
+registers reach at most 374.5 ps and its macros 376.9 ps, without derates.
 
 ECO revision
 ------------
@@ -111,8 +112,8 @@ added to the patches, so the whole sign-off run measures it again.
 
 The 21 new flops of each slice sit on existing leaves, and their load delays
 the latest macro by 1.3 ps at SS and 1.0 ps at FF.  The slice pins, the
-top's own sinks and ``axi_clk`` move by 0.1 ps at most.  The flat skew falls by
-0.4 ps at SS, because the earliest slice register also moves later, and
+top's own sinks and ``axi_clk`` move by 0.1 ps at most.  The flat skew falls
+by 0.4 ps at SS, because the earliest slice register also moves later, and
 rises by 1.0 ps at FF (45.8 ps).
 
 Failure on damaged inputs
@@ -128,7 +129,7 @@ session of the first case ended with this line::
 ====================================  ==========================================
 Damaged input                         Failure in every session
 ====================================  ==========================================
-slice parasitics cut after the net    68,588 loaded nets without parasitics in
-in the middle of the file             the flat top, 17,536 in the slice alone
-slice netlist removed                 missing or empty slice netlist
+slice parasitics cut after the net    68,588 loaded nets without parasitics
+in in the middle of the file             the flat top, 17,536 in the slice
+alone slice netlist removed                 missing or empty slice netlist
 ====================================  ==========================================
