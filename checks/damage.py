@@ -8,7 +8,7 @@ import sys
 from pathlib import Path
 
 sys.dont_write_bytecode = True
-from scan_shift import Netlist  # noqa: E402
+from scan_shift import Netlist, new_flops, read_lengths  # noqa: E402
 
 
 def digest(path):
@@ -49,6 +49,42 @@ def chain_skip(path):
     source = source if re.fullmatch(r"[\w$]+(\[\d+\])?", source) else "\\" + source + " "
     return replace_once(text, r"(^\s*\w+\s+" + written + r"\s*\([^;]*?\.SI\()[^)]*\)",
                         lambda match: match.group(1) + source + ")", "second flop of chain 3")
+
+
+def net_text(name):
+    return name if re.fullmatch(r"[\w$]+(\[\d+\])?", name) else "\\" + name + " "
+
+
+def instance_text(name):
+    return name if re.fullmatch(r"[\w$]+", name) else "\\" + name + " "
+
+
+# the first new register leaves its chain: its successor takes its scan input,
+# its own scan input is tied low, and the chain list counts one flop less, so
+# that every chain still shifts clean at its listed length
+def new_flop_dropped(path, chains_path, config):
+    netlist = Netlist(path)
+    text = Path(path).read_text()
+    name, index = sorted(new_flops(netlist, config).items())[0]
+    lengths = read_lengths(chains_path)
+    chain = None
+    for number in lengths:
+        if index in netlist.trace(number)[3]:
+            chain = number
+    if chain is None:
+        raise ValueError(f"new register {name} is on no chain")
+    stops = netlist.next_stops(netlist.pin_net(index, "QN"), None)
+    if len(stops) != 1 or stops[0][0] != "flop":
+        raise ValueError(f"new register {name} is followed by no scan flop")
+    successor = netlist.instances[stops[0][1]][1]
+    source = net_text(netlist.pin_net(index, "SI"))
+    text = replace_once(text, r"(^\s*\w+\s+" + re.escape(instance_text(successor)) + r"\s*\([^;]*?\.SI\()[^)]*\)",
+                        lambda match: match.group(1) + source + ")", f"successor of {name}")
+    text = replace_once(text, r"(^\s*\w+\s+" + re.escape(instance_text(name)) + r"\s*\([^;]*?\.SI\()[^)]*\)",
+                        lambda match: match.group(1) + "1'b0)", f"new register {name}")
+    lengths[chain] -= 1
+    listing = "".join(f"{number} {length}\n" for number, length in sorted(lengths.items()))
+    return text, listing, name, chain
 
 
 # two of every five LVT cells become SLVT
@@ -103,6 +139,9 @@ def main():
     parser.add_argument("--slice-def", required=True)
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--sdc-dir", required=True)
+    parser.add_argument("--eco-slice-netlist", required=True)
+    parser.add_argument("--eco-slice-chains", required=True)
+    parser.add_argument("--new-flops", required=True)
     arguments = parser.parse_args()
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -117,10 +156,16 @@ def main():
 
         constraints = out / "constraints"
         constraints.mkdir(exist_ok=True)
-        shutil.copy(Path(arguments.sdc_dir) / "pse_top_shift.sdc", constraints)
+        for name in ("pse_top_shift.sdc", "pse_slice_func.sdc", "pse_slice_shift.sdc"):
+            shutil.copy(Path(arguments.sdc_dir) / name, constraints)
         function = (Path(arguments.sdc_dir) / "pse_top_func.sdc").read_text()
         (constraints / "pse_top_func.sdc").write_text(
             replace_once(function, r"^set core_period 952$", "set core_period 600", "core period"))
+
+        netlist, listing, dropped, chain = new_flop_dropped(arguments.eco_slice_netlist, arguments.eco_slice_chains,
+                                                           arguments.new_flops)
+        (out / "eco_slice_dropped.v").write_text(netlist)
+        (out / "eco_slice_dropped_scan.txt").write_text(listing)
 
         drop_report(out / "slice_report.json", arguments.slice_def, {"VDD": 0.5, "VSS": 0.4})
         drop_report(out / "top_report.json", arguments.top_def, {"VDD": 2.6, "VSS": 1.9})
@@ -140,6 +185,13 @@ def main():
         ("channels, east slices 2 um further east", "channels", f"CHECK_TOP_DEF={out}/top_wide_channel.def"),
         ("ir_sum, VDD 0.5% in the slice and 2.6% at the top", "ir-sum",
          f"CHECK_SLICE_REPORT={out}/slice_report.json CHECK_TOP_REPORT={out}/top_report.json"),
+    ]
+    dropped_inputs = f"CHECK_SLICE_NETLIST={out}/eco_slice_dropped.v CHECK_SLICE_CHAINS={out}/eco_slice_dropped_scan.txt"
+    cases += [
+        (f"scan_shift eco, new register {dropped} out of slice chain {chain}", "scan-shift-slice",
+         f"REVISION=eco {dropped_inputs}"),
+        (f"scan_shift eco, new register {dropped} out of slice chain {chain}, at the top", "scan-shift-top",
+         f"REVISION=eco {dropped_inputs}"),
     ]
     with open(out / "cases.txt", "w") as listing:
         for label, target, overrides in cases:

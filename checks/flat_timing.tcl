@@ -1,6 +1,8 @@
-# summary of the sessions against the levels' own figures, which are the
-# worst over both corners of each final layout
+# summary of the flat sessions against each level timed alone in the same
+# mode and corner, and against its sign-off figures from reports made from
+# the current layouts; the differences from both are in parentheses
 if {$::env(MODE) eq "summary"} {
+    package require json
     set failures {}
     set rows {}
     foreach file $::env(FIGURES) {
@@ -12,12 +14,31 @@ if {$::env(MODE) eq "summary"} {
         foreach row [split [string trim [read $channel]] \n] { lappend rows $row }
         close $channel
     }
+
     foreach level {top slice} {
-        set channel [open $::env([string toupper $level]_DIR)/reports/final.figures]
-        foreach line [split [read $channel] \n] {
-            if {[llength $line] == 2} { dict set own($level) {*}$line }
+        set report $::env([string toupper $level]_REPORT)
+        set layout [file normalize $::env([string toupper $level]_DEF)]
+        set own($level) {}
+        if {![file exists $report] || ![file exists $layout]} {
+            lappend failures "no sign-off report $report or layout $layout"
+            continue
         }
+        set channel [open $report]
+        set data [::json::json2dict [read $channel]]
         close $channel
+        set recorded ""
+        foreach {name digest} [dict get $data inputs] {
+            if {[file normalize $name] eq $layout} { set recorded $digest }
+        }
+        if {$recorded eq ""} {
+            lappend failures "$report was not made from $layout"
+            continue
+        }
+        if {$recorded ne [lindex [exec sha256sum $layout] 0]} {
+            lappend failures "$report was made from an older $layout"
+            continue
+        }
+        set own($level) [dict get $data figures]
     }
 
     set worst {}
@@ -28,80 +49,120 @@ if {$::env(MODE) eq "summary"} {
             lappend means [format "%s %s %.1f ps" $mode $corner $slack]
             continue
         }
-        set group [expr {$level in {top registers} ? $level : "slice"}]
-        if {![dict exists $worst $group $check] || $slack < [lindex [dict get $worst $group $check] 0]} {
-            dict set worst $group $check [list $slack "$mode $corner" "$level: $path"]
+        switch -glob -- $level {
+            *-alone { set group $level }
+            u_slice* { set group slice }
+            default { set group $level }
+        }
+        set key [list $mode $corner $check $group]
+        if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 0]} {
+            dict set worst $key [list $slack "$level: $path"]
         }
     }
+
+    set lines {}
     set total {}
-    foreach check {setup hold} key {setup_wns_ps hold_wns_ps} {
-        foreach group {top slice registers} {
-            if {![dict exists $worst $group $check]} {
-                lappend failures "no $check figure for $group"
-                continue
+    foreach session $::env(SESSIONS) {
+        lassign [split $session -] mode corner
+        set sign_off_corner [dict get {slow SS fast FF typical TT} $corner]
+        foreach check {setup hold} {
+            foreach group {top slice registers} {
+                set key [list $mode $corner $check $group]
+                if {![dict exists $worst $key]} {
+                    lappend failures "no flat $check figure for $group in $mode $corner"
+                    continue
+                }
+                lassign [dict get $worst $key] slack path
+                if {$slack < 0} { lappend failures [format "negative %s slack at the %s level, %s %s" $check $group $mode $corner] }
+                if {![dict exists $total $check] || $slack < [dict get $total $check]} { dict set total $check $slack }
+                if {$group eq "registers"} {
+                    lappend lines [format "  %-5s %-4s %-5s %-9s flat %+8.1f ps, between registers and macros alone, %s" \
+                        $mode $corner $check $group $slack $path]
+                    continue
+                }
+                set alone_key [list $mode $corner $check $group-alone]
+                set figure ${check}_slack_${mode}_${sign_off_corner}_ns
+                if {![dict exists $worst $alone_key]} {
+                    lappend failures "no $check figure for the $group alone in $mode $corner"
+                    continue
+                }
+                if {![dict exists $own($group) $figure]} {
+                    lappend failures "no $figure in the $group level's sign-off report"
+                    continue
+                }
+                set alone [lindex [dict get $worst $alone_key] 0]
+                set sign_off [expr {1000.0 * [dict get $own($group) $figure]}]
+                lappend lines [format "  %-5s %-4s %-5s %-9s flat %+8.1f ps, alone %+8.1f ps (%+6.1f), sign-off %+8.1f ps (%+6.1f), %s" \
+                    $mode $corner $check $group $slack $alone [expr {$slack - $alone}] $sign_off [expr {$slack - $sign_off}] $path]
             }
-            lassign [dict get $worst $group $check] slack session path
-            if {$group eq "registers"} {
-                puts [format "  %-5s %-9s flat %+8.1f ps (%s), between registers and macros alone, %s" \
-                    $check $group $slack $session $path]
-                continue
-            }
-            if {![dict exists $own($group) $key]} {
-                lappend failures "no $key in the $group level's own figures"
-                continue
-            }
-            set reference [dict get $own($group) $key]
-            puts [format "  %-5s %-9s flat %+8.1f ps (%s), own %+7.1f ps, flat minus own %+6.1f ps, %s" \
-                $check $group $slack $session $reference [expr {$slack - $reference}] $path]
-            if {$slack < 0} { lappend failures [format "negative %s slack at the %s level, %s" $check $group $session] }
-            if {![dict exists $total $check] || $slack < [dict get $total $check]} { dict set total $check $slack }
         }
     }
-    puts "  mean clk arrival at the registers, which the port budgets count from: [join $means {, }]"
+    lappend lines "  mean clk arrival at the registers, which the port budgets count from: [join $means {, }]"
     set figure [join [lmap {check slack} $total { format "%s %+.1f ps" $check $slack }] ", "]
+    foreach failure $failures { lappend lines "  $failure" }
     if {[llength $failures]} {
-        foreach failure $failures { puts "  $failure" }
-        puts "FAIL flat_timing: $figure"
-        exit 1
+        lappend lines "FAIL flat_timing $::env(NAME): $figure"
+    } else {
+        lappend lines "PASS flat_timing $::env(NAME): $figure"
     }
-    puts "PASS flat_timing: $figure"
-    exit 0
+    set out [open $::env(SUMMARY) w]
+    puts $out [join $lines \n]
+    close $out
+    puts [join $lines \n]
+    exit [expr {[llength $failures] > 0}]
 }
 
 source flow/common/platform.tcl
 
+set view $::env(VIEW)
 set mode $::env(MODE)
 set corner $::env(CORNER)
-set top_dir $::env(TOP_DIR)
-set slice_dir $::env(SLICE_DIR)
-set sdc $::env(SDC)
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
 set macros {fakeregfile_64x64 fakeregfile_128x64}
 
-# kit and netlists, the slices linked under their instances
+# kit and netlists; flat, the slices are linked under their instances, and
+# the top alone takes the slice's timing view of the same corner
 read_lef $tech_lef
 foreach lef [cell_lefs] { read_lef $lef }
 foreach macro $macros { read_lef [macro_lef $macro] }
 foreach file [cell_libs $corner] { read_liberty $file }
 foreach macro $macros { read_liberty [macro_lib $macro $corner] }
-read_verilog $slice_dir/final.v
-read_verilog $top_dir/final.v
-link_design -hier pse_top
+if {$view eq "slice"} {
+    read_verilog $::env(SLICE_NETLIST)
+    link_design pse_slice
+} elseif {$view eq "top"} {
+    read_lef $::env(SLICE_VIEWS)/pse_slice.lef
+    read_liberty $::env(SLICE_VIEWS)/pse_slice_$corner.lib
+    read_verilog $::env(TOP_NETLIST)
+    link_design pse_top
+} else {
+    read_verilog $::env(SLICE_NETLIST)
+    read_verilog $::env(TOP_NETLIST)
+    link_design -hier pse_top
+}
 
 set ::clock_tree_built 1
-read_sdc $sdc
+read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # the slices' column macros have a typical view only, as in the slice's own
 # constraints, which the top's constraints do not repeat
-set column_macros [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -early 0.90 -cell_delay $column_macros
-set_timing_derate -late 1.10 -cell_delay $column_macros
-set_timing_derate -early 1.10 -cell_check $column_macros
-set_timing_derate -late 1.10 -cell_check $column_macros
+if {$view eq "flat"} {
+    set column_macros [get_lib_cells */fakeregfile_128x64]
+    set_timing_derate -early 0.90 -cell_delay $column_macros
+    set_timing_derate -late 1.10 -cell_delay $column_macros
+    set_timing_derate -early 1.10 -cell_check $column_macros
+    set_timing_derate -late 1.10 -cell_check $column_macros
+}
 
-read_spef $top_dir/final.spef
-foreach slice $slices { read_spef -path $slice $slice_dir/final.spef }
+if {$view eq "slice"} {
+    read_spef $::env(SLICE_SPEF)
+} else {
+    read_spef $::env(TOP_SPEF)
+}
+if {$view eq "flat"} {
+    foreach slice $slices { read_spef -path $slice $::env(SLICE_SPEF) }
+}
 
 set failures {}
 
@@ -121,22 +182,11 @@ foreach line [split $annotation \n] {
 }
 if {$bare} { lappend failures "$bare loaded nets without parasitics" }
 
-# endpoints of each level
-set macro_cells [get_cells -hierarchical -filter "ref_name =~ fakeregfile*"]
-set ends(top) [all_outputs]
-foreach slice $slices { set ends($slice) {} }
-foreach pin [concat [all_registers -data_pins] [get_pins -of_objects $macro_cells -filter "direction == input"]] {
-    set level top
-    regexp {^(u_slice\d+)/} [get_full_name $pin] -> level
-    lappend ends($level) $pin
-}
-set launches [concat [all_registers -clock_pins] [get_pins -of_objects $macro_cells -filter "name =~ *clk"]]
-set captures [concat [all_registers -data_pins] [get_pins -of_objects $macro_cells -filter "direction == input"]]
-
-proc worst {min_max to {from ""}} {
+proc worst {min_max {to ""} {from ""}} {
     set worst ""
     set where ""
-    set options [list -path_delay $min_max -to $to -group_path_count 1 -endpoint_path_count 1]
+    set options [list -path_delay $min_max -group_path_count 1 -endpoint_path_count 1]
+    if {$to ne ""} { lappend options -to $to }
     if {$from ne ""} { lappend options -from $from }
     foreach path [find_timing_paths {*}$options] {
         set slack [get_property $path slack]
@@ -148,34 +198,52 @@ proc worst {min_max to {from ""}} {
     return [list $worst $where]
 }
 
-# worst slack of each level, and of the paths between registers and macros
-# alone, which the top's port budgets do not touch
-set mean [mean_clock_arrival clk]
-set lines {}
-set figures {}
-foreach check {setup hold} min_max {max min} {
+# flat, the worst slack at the endpoints of each level, and of the paths
+# between registers and macros alone, which the top's port budgets do not
+# touch; a level alone, the worst slack of every endpoint
+if {$view eq "flat"} {
+    set macro_cells [get_cells -hierarchical -filter "ref_name =~ fakeregfile*"]
+    set ends(top) [all_outputs]
+    foreach slice $slices { set ends($slice) {} }
+    foreach pin [concat [all_registers -data_pins] [get_pins -of_objects $macro_cells -filter "direction == input"]] {
+        set level top
+        regexp {^(u_slice\d+)/} [get_full_name $pin] -> level
+        lappend ends($level) $pin
+    }
+    set launches [concat [all_registers -clock_pins] [get_pins -of_objects $macro_cells -filter "name =~ *clk"]]
+    set captures [concat [all_registers -data_pins] [get_pins -of_objects $macro_cells -filter "direction == input"]]
     set groups [list top [list $ends(top)]]
     foreach slice $slices { lappend groups $slice [list $ends($slice)] }
     lappend groups registers [list $captures $launches]
+} else {
+    set groups [list $view-alone {}]
+}
+
+set lines {}
+set figures {}
+foreach check {setup hold} min_max {max min} {
     foreach {level group} $groups {
         lassign [worst $min_max {*}$group] slack path
         if {$slack eq ""} {
             lappend failures "no constrained $check endpoint in $level"
             continue
         }
-        lappend lines [format "  %-5s %-9s %+8.1f ps  %s" $check $level $slack $path]
+        lappend lines [format "  %-5s %-11s %+8.1f ps  %s" $check $level $slack $path]
         lappend figures [list $mode $corner $level $check $slack $path]
     }
 }
 
 puts [join $lines \n]
-puts [format "  mean clk arrival at the registers %.1f ps" $mean]
+if {$view eq "flat"} {
+    set mean [mean_clock_arrival clk]
+    puts [format "  mean clk arrival at the registers %.1f ps" $mean]
+    lappend figures [list $mode $corner mean arrival $mean -]
+}
 if {[llength $failures]} {
     foreach failure $failures { puts "  $failure" }
-    puts "FAIL flat_timing $mode $corner: could not be timed"
+    puts "FAIL flat_timing $view $mode $corner: could not be timed"
     exit 1
 }
-lappend figures [list $mode $corner mean arrival $mean -]
 set out [open $::env(FIGURES) w]
 puts $out [join $figures \n]
 close $out

@@ -2,6 +2,7 @@
 import argparse
 import hashlib
 import json
+import os
 import re
 import sys
 from pathlib import Path
@@ -26,7 +27,10 @@ def level_drops(report_path, layout):
         raise ValueError(f"{report_path} has no drop analysis")
     if check.get("status") not in ("pass", "fail"):
         raise ValueError(f"the drop analysis in {report_path} ended as {check.get('status')}")
-    recorded = report.get("inputs", {}).get(layout)
+    recorded = None
+    for name, value in report.get("inputs", {}).items():
+        if os.path.realpath(name) == os.path.realpath(layout):
+            recorded = value
     if recorded is None:
         raise ValueError(f"{report_path} was not made from {layout}")
     if recorded != digest(layout):

@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import os
 import re
 import sys
+import tomllib
 from collections import defaultdict
 from pathlib import Path
 
@@ -17,6 +19,7 @@ CELL_FILES = [
 FLAVORS = ["L", "SL"]
 PATTERN_BITS = 96
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
+SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL)")
 INVERTING = re.compile(r"^(INV|CKINV)")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\s*\[\s*\d+\s*\])?|\d*'[bBhHdD][0-9a-fA-FxXzZ_]+|[{},]")
 
@@ -128,12 +131,14 @@ class Netlist:
                         pending.append((output, inverted ^ bool(INVERTING.match(cell))))
         return stops
 
-    # length, inversion and blocks passed of a chain, traced from its input port
+    # length, inversion, blocks passed and own flops of a chain, traced from
+    # its input port
     def trace(self, chain, block=None, block_chains=None):
         net = f"scan_in[{chain}]"
         length = 0
         inverted = 0
         passed = []
+        flops = []
         seen = set()
         while True:
             stops = self.next_stops(net, block)
@@ -144,7 +149,7 @@ class Netlist:
             if kind == "port":
                 if where != f"scan_out[{chain}]":
                     raise ValueError(f"chain {chain} leaves at {where}")
-                return length, inverted, passed
+                return length, inverted, passed, flops
             if kind == "block":
                 index, bit = where
                 block_length, block_inverted = block_chains[bit]
@@ -156,6 +161,7 @@ class Netlist:
             if where in seen:
                 raise ValueError(f"chain {chain} meets {self.instances[where][1]} twice")
             seen.add(where)
+            flops.append(where)
             length += 1
             # every scan flop has QN alone, so each one inverts
             inverted ^= 1
@@ -282,16 +288,35 @@ endmodule
 """)
 
 
+# registers of a netlist that the patterns of a sign-off configuration's
+# [frozen] except list name, each pattern matching at least one
+def new_flops(netlist, config):
+    with open(config, "rb") as data:
+        patterns = tomllib.load(data).get("frozen", {}).get("except", [])
+    if not patterns:
+        raise ValueError(f"{config} names no new register in [frozen] except")
+    registers = {name: index for index, (cell, name, _) in enumerate(netlist.instances) if SEQUENTIAL.match(cell)}
+    found = {}
+    for pattern in patterns:
+        matched = [name for name in registers if fnmatch.fnmatchcase(name, pattern)]
+        if not matched:
+            raise ValueError(f"the pattern {pattern} of {config} matches no register of {netlist.module}")
+        for name in matched:
+            found[name] = registers[name]
+    return found
+
+
 def prepare(arguments):
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
-    for stale in ("sim.log", "expected.txt"):
+    for stale in ("sim.log", "expected.txt", "new_flops.txt"):
         (out / stale).unlink(missing_ok=True)
 
     netlist = Netlist(arguments.netlist)
     records = read_lengths(arguments.chains)
     block = None
     block_chains = None
+    block_flops = {}
     files = [os.path.abspath(model) for model in arguments.model]
     if arguments.block_netlist:
         block_netlist = Netlist(arguments.block_netlist)
@@ -300,35 +325,66 @@ def prepare(arguments):
         block_chains = {}
         for chain, length in sorted(block_records.items()):
             try:
-                traced, inverted, _ = block_netlist.trace(chain)
+                traced, inverted, _, flops = block_netlist.trace(chain)
             except ValueError as error:
                 raise ValueError(f"{block} {error}")
             if traced != length:
                 raise ValueError(f"{block} chain {chain} holds {traced} flops, its record {length}")
             block_chains[chain] = (traced, inverted)
+            block_flops[chain] = flops
         files.append(os.path.abspath(arguments.block_netlist))
+
+    # the top's record counts the block chains that the top was built around,
+    # which an ECO block may have lengthened
+    recorded_block = dict((chain, length) for chain, (length, _) in (block_chains or {}).items())
+    if arguments.record_block_chains:
+        recorded_block = read_lengths(arguments.record_block_chains)
+        if sorted(recorded_block) != sorted(block_chains or {}):
+            raise ValueError(f"{arguments.record_block_chains} lists other chains than {arguments.block_chains}")
 
     failures = []
     chains = {}
+    members = {}
     for chain, length in sorted(records.items()):
         try:
-            traced, inverted, passed = netlist.trace(chain, block, block_chains)
+            traced, inverted, passed, flops = netlist.trace(chain, block, block_chains)
         except ValueError as error:
             failures.append(str(error))
             continue
-        if traced != length:
-            failures.append(f"chain {chain} holds {traced} flops, its record {length}")
+        expected = length
+        for _, bit in passed:
+            expected += block_chains[bit][0] - recorded_block[bit]
+        if traced != expected:
+            failures.append(f"chain {chain} holds {traced} flops, its record {expected}")
         if block:
             planned = arguments.planned_block(chain)
             if passed != planned:
                 failures.append(f"chain {chain} passes {passed}, planned {planned}")
-        chains[chain] = (length, inverted)
+        chains[chain] = (traced, inverted)
+        members[chain] = (flops, passed)
     ports = netlist.widths.get("scan_in", 0)
     if ports != len(records):
         failures.append(f"{ports} scan inputs against {len(records)} chains in the record")
+
+    # each new register on a chain, in every block instance at the top
+    carried = {}
+    if arguments.new_flops:
+        holder = block_netlist if block else netlist
+        for name, index in sorted(new_flops(holder, arguments.new_flops).items()):
+            if block:
+                bits = [bit for bit, flops in block_flops.items() if index in flops]
+                places = [chain for chain, (_, passed) in members.items() if any(bit in bits for _, bit in passed)]
+                wanted = len(arguments.block_instance)
+            else:
+                places = [chain for chain, (flops, _) in members.items() if index in flops]
+                wanted = 1
+            if len(places) != wanted:
+                failures.append(f"new register {name} is on {len(places)} chains of the record, not {wanted}")
+            carried[name] = places
+
     if failures:
         for failure in failures:
-            print(f"FAIL scan_shift {netlist.module}: {failure}")
+            print(f"FAIL scan_shift {arguments.name}: {failure}")
         return 1
 
     write_cells(arguments.kit, out / "cells.v")
@@ -339,6 +395,10 @@ def prepare(arguments):
     with open(out / "expected.txt", "w") as expected:
         for chain, (length, inverted) in sorted(chains.items()):
             expected.write(f"{chain} {length} {inverted}\n")
+    if arguments.new_flops:
+        with open(out / "new_flops.txt", "w") as listing:
+            for name, places in carried.items():
+                listing.write(f"{name} {' '.join(map(str, places))}\n")
     return 0
 
 
@@ -375,6 +435,21 @@ def judge(arguments):
     inverted = sum(inversion for _, inversion in expected.values())
     figure = (f"{len(expected)} chains of {min(lengths)} to {max(lengths)} flops, "
               f"{inverted} of them inverting, {PATTERN_BITS} bits each")
+
+    # new registers shift through only on chains that shift clean
+    if arguments.new_flops:
+        carried = {}
+        for line in (out / "new_flops.txt").read_text().splitlines():
+            register, *places = line.split()
+            carried[register] = [int(place) for place in places]
+        if not carried:
+            failures.append("no new register was found on a chain")
+        for register, places in carried.items():
+            broken = [chain for chain in places if chain not in results or sum(results[chain][2:]) > 0]
+            if not places or broken:
+                failures.append(f"new register {register} does not shift through chains {broken or places}")
+        used = sorted({chain for places in carried.values() for chain in places})
+        figure += f"; {len(carried)} new registers on chains {', '.join(map(str, used))}"
     if failures:
         for failure in failures[:20]:
             print(f"  {failure}")
@@ -389,11 +464,14 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
 
     setup = commands.add_parser("prepare")
+    setup.add_argument("--name", required=True)
     setup.add_argument("--netlist", required=True)
     setup.add_argument("--chains", required=True)
     setup.add_argument("--block-netlist")
     setup.add_argument("--block-chains")
     setup.add_argument("--block-instance", action="append", default=[])
+    setup.add_argument("--record-block-chains")
+    setup.add_argument("--new-flops")
     setup.add_argument("--model", action="append", default=[])
     setup.add_argument("--kit", required=True)
     setup.add_argument("--out", required=True)
@@ -402,22 +480,23 @@ def main():
     verdict.add_argument("--out", required=True)
     verdict.add_argument("--name", required=True)
     verdict.add_argument("--status", type=int, required=True)
+    verdict.add_argument("--new-flops")
 
     arguments = parser.parse_args()
     if arguments.command == "prepare":
-        # top chain 8s+k runs through chain k of slice s; the chains above
-        # those of the blocks hold top flops alone
-        block_chains = len(read_lengths(arguments.block_chains)) if arguments.block_chains else 0
-        instances = arguments.block_instance
-        def planned_block(chain):
-            if chain < block_chains * len(instances):
-                return [(instances[chain // block_chains], chain % block_chains)]
-            return []
-        arguments.planned_block = planned_block
         try:
+            # top chain 8s+k runs through chain k of slice s; the chains above
+            # those of the blocks hold top flops alone
+            block_chains = len(read_lengths(arguments.block_chains)) if arguments.block_chains else 0
+            instances = arguments.block_instance
+            def planned_block(chain):
+                if chain < block_chains * len(instances):
+                    return [(instances[chain // block_chains], chain % block_chains)]
+                return []
+            arguments.planned_block = planned_block
             return prepare(arguments)
-        except (OSError, ValueError) as error:
-            print(f"FAIL scan_shift: {error}")
+        except (OSError, ValueError, tomllib.TOMLDecodeError) as error:
+            print(f"FAIL scan_shift {arguments.name}: {error}")
             return 1
     try:
         return judge(arguments)
