@@ -3,22 +3,49 @@ TCLSH ?= tclsh
 CHECKS ?= $(BUILD)/checks
 CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
-# final layouts; empty them to judge what is built without a rebuild
-CHECK_SLICE_LAYOUT ?= $(BUILD)/pse_slice/final.odb
-CHECK_TOP_LAYOUT ?= $(BUILD)/pse_top/final.odb
+# revisions; the ECO top keeps the base top's database, netlist and chain
+# record, and takes the ECO slice's views
+REVISION ?= base
+OWN_REVISIONS ?= base eco
+$(if $(filter $(REVISION),base eco),,$(error REVISION is base or eco, not $(REVISION)))
 
-CHECK_SLICE ?= $(BUILD)/pse_slice
+base_SUFFIX :=
+base_OUT := $(CHECKS)
+base_TOP_LAYOUT := $(BUILD)/pse_top/final.odb
+base_NEW_FLOPS :=
+
+eco_SUFFIX := _eco
+eco_OUT := $(CHECKS)/eco
+eco_TOP_LAYOUT := $(BUILD)/pse_top/final.odb $(BUILD)/pse_top_eco/final.def
+eco_NEW_FLOPS := signoff/pse_slice_eco.toml
+
+SLICE_NAME = pse_slice$($(REVISION)_SUFFIX)
+TOP_NAME = pse_top$($(REVISION)_SUFFIX)
+
+# final layouts; empty them to judge what is built without a rebuild
+CHECK_SLICE_LAYOUT ?= $(BUILD)/$(SLICE_NAME)/final.odb
+CHECK_TOP_LAYOUT ?= $($(REVISION)_TOP_LAYOUT)
+CHECK_SLICE_TIMING_VIEWS ?= $(if $(CHECK_SLICE_LAYOUT),$(foreach corner,slow fast,$(BUILD)/$(SLICE_NAME)/views/pse_slice_$(corner).lib))
+
+CHECK_SLICE ?= $(BUILD)/$(SLICE_NAME)
 CHECK_TOP ?= $(BUILD)/pse_top
 CHECK_SLICE_NETLIST ?= $(CHECK_SLICE)/final.v
-CHECK_TOP_NETLIST ?= $(CHECK_TOP)/final.v
+CHECK_SLICE_SPEF ?= $(CHECK_SLICE)/final.spef
 CHECK_SLICE_CHAINS ?= $(CHECK_SLICE)/views/pse_slice_scan.txt
-CHECK_TOP_CHAINS ?= $(CHECK_TOP)/reports/scan_chains.txt
+CHECK_SLICE_VIEWS ?= $(CHECK_SLICE)/views
 CHECK_SLICE_DEF ?= $(CHECK_SLICE)/final.def
-CHECK_TOP_DEF ?= $(CHECK_TOP)/final.def
+CHECK_TOP_NETLIST ?= $(CHECK_TOP)/final.v
+CHECK_TOP_SPEF ?= $(CHECK_TOP)/final.spef
+CHECK_TOP_CHAINS ?= $(CHECK_TOP)/reports/scan_chains.txt
+CHECK_TOP_DEF ?= $(BUILD)/$(TOP_NAME)/final.def
 CHECK_SDC_DIR ?= constraints
-CHECK_SLICE_REPORT ?= $(BUILD)/signoff/pse_slice/report.json
-CHECK_TOP_REPORT ?= $(BUILD)/signoff/pse_top/report.json
-CHECK_OUT ?= $(CHECKS)
+CHECK_SLICE_REPORT ?= $(BUILD)/signoff/$(SLICE_NAME)/report.json
+CHECK_TOP_REPORT ?= $(BUILD)/signoff/$(TOP_NAME)/report.json
+CHECK_NEW_FLOPS ?= $($(REVISION)_NEW_FLOPS)
+CHECK_OUT ?= $($(REVISION)_OUT)
+
+# slice chains that the top's chain record counts
+CHECK_RECORD_SLICE_CHAINS ?= $(BUILD)/pse_slice/views/pse_slice_scan.txt
 
 OWN_CHECKS := scan-shift-slice scan-shift-top flat-timing vt-share utilization channels ir-sum
 FLAT_SESSIONS := func-slow func-fast shift-slow shift-fast
@@ -27,40 +54,51 @@ FLAT_SESSIONS := func-slow func-fast shift-slow shift-fast
 # $(call scan_shift,NAME,FOLDER,ARGUMENTS OF THE PREPARATION)
 define scan_shift
 @mkdir -p $2
-@$(PYTHON) checks/scan_shift.py prepare --out $2 --kit $(CELL_MODELS) $3
+@$(PYTHON) checks/scan_shift.py prepare --name $1 --out $2 --kit $(CELL_MODELS) $3 $(if $(CHECK_NEW_FLOPS),--new-flops $(CHECK_NEW_FLOPS))
 @status=0; (cd $2 && $(SIMULATOR) sim -f files.f --top scan_shift_tb -nospecify --timescale 1ns/1ps \
 	> sim.log 2>&1) || status=$$?; \
-	$(PYTHON) checks/scan_shift.py judge --out $2 --name $1 --status $$status
+	$(PYTHON) checks/scan_shift.py judge --out $2 --name $1 --status $$status $(if $(CHECK_NEW_FLOPS),--new-flops $(CHECK_NEW_FLOPS))
 endef
 
 scan-shift-slice: $(CHECK_SLICE_LAYOUT)
-	$(call scan_shift,pse_slice,$(CHECK_OUT)/scan_shift/pse_slice,\
+	$(call scan_shift,$(SLICE_NAME),$(CHECK_OUT)/scan_shift/$(SLICE_NAME),\
 	--netlist $(CHECK_SLICE_NETLIST) --chains $(CHECK_SLICE_CHAINS) --model models/fakeregfile_128x64.v)
 
 scan-shift-top: $(CHECK_SLICE_LAYOUT) $(CHECK_TOP_LAYOUT)
-	$(call scan_shift,pse_top,$(CHECK_OUT)/scan_shift/pse_top,\
+	$(call scan_shift,$(TOP_NAME),$(CHECK_OUT)/scan_shift/$(TOP_NAME),\
 	--netlist $(CHECK_TOP_NETLIST) --chains $(CHECK_TOP_CHAINS) \
 	--block-netlist $(CHECK_SLICE_NETLIST) --block-chains $(CHECK_SLICE_CHAINS) \
+	--record-block-chains $(CHECK_RECORD_SLICE_CHAINS) \
 	$(foreach slice,0 1 2 3,--block-instance u_slice$(slice)) \
 	--model models/fakeregfile_128x64.v --model models/fakeregfile_64x64.v)
 
-# flat timing, one session for each mode and corner, one after the other
-flat-timing: $(CHECK_SLICE_LAYOUT) $(CHECK_TOP_LAYOUT)
+# flat timing, one session for each mode and corner, one after the other, and
+# each level alone in the same mode and corner
+FLAT_VIEWS := flat slice top
+FLAT_FIGURES = $(foreach session,$(FLAT_SESSIONS),$(foreach view,$(FLAT_VIEWS),$(CHECK_OUT)/flat_timing/$(session).$(view).figures))
+
+flat-timing: $(CHECK_SLICE_LAYOUT) $(CHECK_TOP_LAYOUT) $(CHECK_SLICE_TIMING_VIEWS)
 	@mkdir -p $(CHECK_OUT)/flat_timing
-	@rm -f $(foreach session,$(FLAT_SESSIONS),$(CHECK_OUT)/flat_timing/$(session).figures)
+	@rm -f $(CHECK_OUT)/flat_timing/summary.txt $(FLAT_FIGURES)
 	@for session in $(FLAT_SESSIONS); do \
 		mode=$${session%-*}; corner=$${session#*-}; \
-		MODE=$$mode CORNER=$$corner TOP_DIR=$(CHECK_TOP) SLICE_DIR=$(CHECK_SLICE) \
-		SDC=$(CHECK_SDC_DIR)/pse_top_$$mode.sdc FIGURES=$(CHECK_OUT)/flat_timing/$$session.figures \
-		$(LAYOUT) -exit -no_splash -threads $(THREADS) checks/flat_timing.tcl \
-		> $(CHECK_OUT)/flat_timing/$$session.log 2>&1 || echo "flat timing $$mode $$corner could not be timed"; \
+		for view in $(FLAT_VIEWS); do \
+			level=pse_top; [ $$view = slice ] && level=pse_slice; \
+			VIEW=$$view MODE=$$mode CORNER=$$corner SDC=$(CHECK_SDC_DIR)/$${level}_$$mode.sdc \
+			TOP_NETLIST=$(CHECK_TOP_NETLIST) TOP_SPEF=$(CHECK_TOP_SPEF) \
+			SLICE_NETLIST=$(CHECK_SLICE_NETLIST) SLICE_SPEF=$(CHECK_SLICE_SPEF) \
+			SLICE_VIEWS=$(CHECK_SLICE_VIEWS) \
+			FIGURES=$(CHECK_OUT)/flat_timing/$$session.$$view.figures \
+			$(LAYOUT) -exit -no_splash -threads $(THREADS) checks/flat_timing.tcl \
+			> $(CHECK_OUT)/flat_timing/$$session.$$view.log 2>&1 || echo "$$view timing $$mode $$corner could not be timed"; \
+		done; \
 	done
-	@MODE=summary TOP_DIR=$(CHECK_TOP) SLICE_DIR=$(CHECK_SLICE) \
-	FIGURES="$(foreach session,$(FLAT_SESSIONS),$(CHECK_OUT)/flat_timing/$(session).figures)" \
-	$(TCLSH) checks/flat_timing.tcl
+	@MODE=summary NAME=$(TOP_NAME) SESSIONS="$(FLAT_SESSIONS)" SUMMARY=$(CHECK_OUT)/flat_timing/summary.txt \
+	TOP_REPORT=$(CHECK_TOP_REPORT) TOP_DEF=$(CHECK_TOP_DEF) SLICE_REPORT=$(CHECK_SLICE_REPORT) SLICE_DEF=$(CHECK_SLICE_DEF) \
+	FIGURES="$(FLAT_FIGURES)" $(TCLSH) checks/flat_timing.tcl
 
 vt-share: $(CHECK_SLICE_LAYOUT) $(CHECK_TOP_LAYOUT)
-	@$(PYTHON) checks/vt_share.py --level pse_slice=$(CHECK_SLICE_NETLIST) --level pse_top=$(CHECK_TOP_NETLIST) \
+	@$(PYTHON) checks/vt_share.py --level $(SLICE_NAME)=$(CHECK_SLICE_NETLIST) --level $(TOP_NAME)=$(CHECK_TOP_NETLIST) \
 	--block 'fakeregfile_\w+' --block pse_slice
 
 # utilization and channels as the floorplan checks of the flow measure them,
@@ -68,29 +106,32 @@ vt-share: $(CHECK_SLICE_LAYOUT) $(CHECK_TOP_LAYOUT)
 utilization: $(CHECK_SLICE_LAYOUT)
 	@mkdir -p $(CHECK_OUT)/floorplan
 	@DEF_FILE=$(CHECK_SLICE_DEF) $(OPENROAD) -exit -no_splash flow/checks/pse_slice_targets.tcl \
-	> $(CHECK_OUT)/floorplan/pse_slice.log 2>&1 || true
-	@$(PYTHON) checks/floorplan_figures.py utilization --name pse_slice --log $(CHECK_OUT)/floorplan/pse_slice.log
+	> $(CHECK_OUT)/floorplan/$(SLICE_NAME).log 2>&1 || true
+	@$(PYTHON) checks/floorplan_figures.py utilization --name $(SLICE_NAME) --log $(CHECK_OUT)/floorplan/$(SLICE_NAME).log
 
-channels: $(CHECK_TOP_LAYOUT)
+channels: $(CHECK_SLICE_LAYOUT) $(CHECK_TOP_LAYOUT)
 	@mkdir -p $(CHECK_OUT)/floorplan
-	@CHECK_DEF=$(CHECK_TOP_DEF) SLICE_VIEWS=$(CHECK_SLICE)/views $(OPENROAD) -no_init -exit flow/checks/top_floorplan.tcl \
-	> $(CHECK_OUT)/floorplan/pse_top.log 2>&1 || true
-	@$(PYTHON) checks/floorplan_figures.py channels --name pse_top --log $(CHECK_OUT)/floorplan/pse_top.log
+	@CHECK_DEF=$(CHECK_TOP_DEF) SLICE_VIEWS=$(CHECK_SLICE_VIEWS) $(OPENROAD) -no_init -exit flow/checks/top_floorplan.tcl \
+	> $(CHECK_OUT)/floorplan/$(TOP_NAME).log 2>&1 || true
+	@$(PYTHON) checks/floorplan_figures.py channels --name $(TOP_NAME) --log $(CHECK_OUT)/floorplan/$(TOP_NAME).log
 
 ir-sum:
-	@$(PYTHON) checks/ir_sum.py --level pse_slice=$(CHECK_SLICE_REPORT)=$(CHECK_SLICE_DEF) \
-	--level pse_top=$(CHECK_TOP_REPORT)=$(CHECK_TOP_DEF)
+	@$(PYTHON) checks/ir_sum.py --level $(SLICE_NAME)=$(CHECK_SLICE_REPORT)=$(CHECK_SLICE_DEF) \
+	--level $(TOP_NAME)=$(CHECK_TOP_REPORT)=$(CHECK_TOP_DEF)
 
-# every check runs, and the target fails if one of them does
+# every check of every revision runs, and the target fails if one of them does
 own-checks:
 	@failed=""; \
-	for check in $(OWN_CHECKS); do \
-		start=$$(date +%s); \
-		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
-		echo "  $$check: $$(( $$(date +%s) - start )) s"; \
+	for revision in $(OWN_REVISIONS); do \
+		for check in $(OWN_CHECKS); do \
+			start=$$(date +%s); \
+			$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) REVISION=$$revision $$check \
+			|| failed="$$failed $$check($$revision)"; \
+			echo "  $$check($$revision): $$(( $$(date +%s) - start )) s"; \
+		done; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL own checks:$$failed"; exit 1; fi; \
-	echo "PASS own checks: $(OWN_CHECKS)"
+	echo "PASS own checks: $(words $(OWN_CHECKS)) checks on each of $(OWN_REVISIONS)"
 
 # each check on a damaged copy of its input under $(CHECKS)/faults, where it
 # must fail
@@ -100,7 +141,9 @@ FAULT_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) CHECK
 own-checks-faults:
 	@mkdir -p $(FAULTS)
 	@$(PYTHON) checks/damage.py --out $(FAULTS) --slice-netlist $(CHECK_SLICE_NETLIST) --slice-chains $(CHECK_SLICE_CHAINS) \
-	--top-netlist $(CHECK_TOP_NETLIST) --slice-def $(CHECK_SLICE_DEF) --top-def $(CHECK_TOP_DEF) --sdc-dir $(CHECK_SDC_DIR)
+	--top-netlist $(CHECK_TOP_NETLIST) --slice-def $(CHECK_SLICE_DEF) --top-def $(CHECK_TOP_DEF) --sdc-dir $(CHECK_SDC_DIR) \
+	--eco-slice-netlist $(BUILD)/pse_slice_eco/final.v --eco-slice-chains $(BUILD)/pse_slice_eco/views/pse_slice_scan.txt \
+	--new-flops $(eco_NEW_FLOPS)
 	@passed=""; \
 	while IFS=$$'\t' read -r label target overrides; do \
 		echo "$$label"; \
