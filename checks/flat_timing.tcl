@@ -15,27 +15,35 @@ if {$::env(MODE) eq "summary"} {
         close $channel
     }
 
+    # a report counts only if every product of the build folder that it
+    # read, its layout among them, is still as it was
+    set build [file dirname [file normalize $::env(BUILD_DIR)/x]]
     foreach level {top slice} {
         set report $::env([string toupper $level]_REPORT)
         set layout [file normalize $::env([string toupper $level]_DEF)]
-        set own($level) {}
-        if {![file exists $report] || ![file exists $layout]} {
-            lappend failures "no sign-off report $report or layout $layout"
+        set own($level) ""
+        if {![file exists $report]} {
+            lappend failures "no sign-off report $report"
             continue
         }
         set channel [open $report]
         set data [::json::json2dict [read $channel]]
         close $channel
-        set recorded ""
+        set products {}
         foreach {name digest} [dict get $data inputs] {
-            if {[file normalize $name] eq $layout} { set recorded $digest }
+            dict set products [file normalize $name] $digest
         }
-        if {$recorded eq ""} {
+        if {![dict exists $products $layout]} {
             lappend failures "$report was not made from $layout"
             continue
         }
-        if {$recorded ne [lindex [exec sha256sum $layout] 0]} {
-            lappend failures "$report was made from an older $layout"
+        set changed {}
+        dict for {name digest} $products {
+            if {![string match $build/* $name]} continue
+            if {![file exists $name] || $digest ne [lindex [exec sha256sum $name] 0]} { lappend changed $name }
+        }
+        if {[llength $changed]} {
+            lappend failures "$report was made from older products: [join $changed {, }]"
             continue
         }
         set own($level) [dict get $data figures]
@@ -86,14 +94,18 @@ if {$::env(MODE) eq "summary"} {
                     lappend failures "no $check figure for the $group alone in $mode $corner"
                     continue
                 }
-                if {![dict exists $own($group) $figure]} {
-                    lappend failures "no $figure in the $group level's sign-off report"
-                    continue
-                }
                 set alone [lindex [dict get $worst $alone_key] 0]
-                set sign_off [expr {1000.0 * [dict get $own($group) $figure]}]
-                lappend lines [format "  %-5s %-4s %-5s %-9s flat %+8.1f ps, alone %+8.1f ps (%+6.1f), sign-off %+8.1f ps (%+6.1f), %s" \
-                    $mode $corner $check $group $slack $alone [expr {$slack - $alone}] $sign_off [expr {$slack - $sign_off}] $path]
+                set sign_off "   none"
+                if {$own($group) ne ""} {
+                    if {![dict exists $own($group) $figure]} {
+                        lappend failures "no $figure in the $group level's sign-off report"
+                        continue
+                    }
+                    set sign_off [expr {1000.0 * [dict get $own($group) $figure]}]
+                    set sign_off [format "%+8.1f ps (%+6.1f)" $sign_off [expr {$slack - $sign_off}]]
+                }
+                lappend lines [format "  %-5s %-4s %-5s %-9s flat %+8.1f ps, alone %+8.1f ps (%+6.1f), sign-off %s, %s" \
+                    $mode $corner $check $group $slack $alone [expr {$slack - $alone}] $sign_off $path]
             }
         }
     }

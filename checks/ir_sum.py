@@ -18,9 +18,9 @@ def digest(path):
     return hasher.hexdigest()
 
 
-# static drop of each supply net of a level, from a report whose layout is
-# the current one
-def level_drops(report_path, layout):
+# static drop of each supply net of a level, from a report whose layout and
+# other products of the build folder are the current ones
+def level_drops(report_path, layout, build):
     report = json.loads(Path(report_path).read_text())
     check = report.get("checks", {}).get("ir")
     if check is None:
@@ -35,6 +35,11 @@ def level_drops(report_path, layout):
         raise ValueError(f"{report_path} was not made from {layout}")
     if recorded != digest(layout):
         raise ValueError(f"{report_path} was made from an older {layout}")
+    folder = os.path.realpath(build) + os.sep
+    changed = [name for name, value in report["inputs"].items()
+               if os.path.realpath(name).startswith(folder) and (not os.path.exists(name) or digest(name) != value)]
+    if changed:
+        raise ValueError(f"{report_path} was made from older products: {', '.join(changed)}")
 
     drops = {}
     for item in check.get("items", []):
@@ -60,6 +65,7 @@ def level_drops(report_path, layout):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", action="append", required=True, help="NAME=REPORT=LAYOUT")
+    parser.add_argument("--build", required=True)
     arguments = parser.parse_args()
 
     levels = []
@@ -67,7 +73,7 @@ def main():
     for level in arguments.level:
         name, report, layout = level.split("=", 2)
         try:
-            levels.append((name, level_drops(report, layout)))
+            levels.append((name, level_drops(report, layout, arguments.build)))
         except (OSError, ValueError) as error:
             failures.append(f"{name}: {error}")
     if failures:
