@@ -93,7 +93,7 @@ flat-timing: $(CHECK_SLICE_LAYOUT) $(CHECK_TOP_LAYOUT) $(CHECK_SLICE_TIMING_VIEW
 			> $(CHECK_OUT)/flat_timing/$$session.$$view.log 2>&1 || echo "$$view timing $$mode $$corner could not be timed"; \
 		done; \
 	done
-	@MODE=summary NAME=$(TOP_NAME) SESSIONS="$(FLAT_SESSIONS)" SUMMARY=$(CHECK_OUT)/flat_timing/summary.txt \
+	@MODE=summary NAME=$(TOP_NAME) SESSIONS="$(FLAT_SESSIONS)" SUMMARY=$(CHECK_OUT)/flat_timing/summary.txt BUILD_DIR=$(BUILD) \
 	TOP_REPORT=$(CHECK_TOP_REPORT) TOP_DEF=$(CHECK_TOP_DEF) SLICE_REPORT=$(CHECK_SLICE_REPORT) SLICE_DEF=$(CHECK_SLICE_DEF) \
 	FIGURES="$(FLAT_FIGURES)" $(TCLSH) checks/flat_timing.tcl
 
@@ -116,7 +116,7 @@ channels: $(CHECK_SLICE_LAYOUT) $(CHECK_TOP_LAYOUT)
 	@$(PYTHON) checks/floorplan_figures.py channels --name $(TOP_NAME) --log $(CHECK_OUT)/floorplan/$(TOP_NAME).log
 
 ir-sum:
-	@$(PYTHON) checks/ir_sum.py --level $(SLICE_NAME)=$(CHECK_SLICE_REPORT)=$(CHECK_SLICE_DEF) \
+	@$(PYTHON) checks/ir_sum.py --build $(BUILD) --level $(SLICE_NAME)=$(CHECK_SLICE_REPORT)=$(CHECK_SLICE_DEF) \
 	--level $(TOP_NAME)=$(CHECK_TOP_REPORT)=$(CHECK_TOP_DEF)
 
 # every check of every revision runs, and the target fails if one of them does
