@@ -12,7 +12,6 @@ package pse_connection_pkg;
     int in_flight;
     int limit;
     int widest;
-    bit eco;
 
     table_t state[$];
     int acks_done[$];
@@ -30,7 +29,6 @@ package pse_connection_pkg;
       this.id = id;
       limit = 20000;
       widest = 0;
-      eco = 0;
       reset();
     endfunction
 
@@ -64,10 +62,10 @@ package pse_connection_pkg;
         if (cfgs[i].serial == serial) cfgs[i].optional = 1;
     endfunction
 
-    // a kept write that can change the marks of a path
-    function bit marks_written(int path);
+    // a write of the marks of a path that may not be applied by `cycle`
+    function bit marks_written(int path, int cycle);
       foreach (cfgs[i])
-        if (cfgs[i].column == path && cfgs[i].mask[24:17] != 0) return 1;
+        if (cfgs[i].column == path && cfgs[i].mask[24:17] != 0 && cfgs[i].done_cycle > cycle) return 1;
       return 0;
     endfunction
 
@@ -190,7 +188,7 @@ package pse_connection_pkg;
           bit [15:0] l;
           table_t n;
           bit seen = 0;
-          decide(reach_state[i], length, copies[j], eco, s, p, l, n);
+          decide(reach_state[i], length, copies[j], s, p, l, n);
           if (s != status || p != path || l != label) continue;
           foreach (kept_state[k])
             if (kept_acks[k] == reach_acks[i] && kept_cfgs[k] == reach_cfgs[i] && kept_state[k] == n) seen = 1;
@@ -208,7 +206,7 @@ package pse_connection_pkg;
         bit [15:0] l;
         table_t n;
         table_t t = latest();
-        decide(t, length, copies[copies.size() - 1], eco, s, p, l, n);
+        decide(t, length, copies[copies.size() - 1], s, p, l, n);
         why = $sformatf("connection %0d length %0d: expected status %b path %0d label %h (all %0d acks, %0d writes applied, %0d orders tried), got status %b path %0d label %h",
                         id, length, s, p, l, acks.size() - acks_done[0], cfgs.size() - cfgs_done[0],
                         reach_state.size(), status, path, label);

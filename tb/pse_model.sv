@@ -47,15 +47,19 @@ package pse_model_pkg;
     int issued[SLICES];
     int none[SLICES];
 
-    // revision, learnt from the first read of a slice status
-    bit eco;
-    bit revision_known;
-
-    // loss-saturation flag of the ECO revision; until flag_busy_until an
-    // acknowledgment or a clear that changes it may still be in flight
+    // loss-saturation flag; until flag_busy_until an
+    // acknowledgment that changes it may still be in flight, and a clear
+    // while flag_clears is nonzero
     bit flag_value[SLICES];
     bit flag_unknown[SLICES];
     int flag_busy_until[SLICES];
+    int flag_clears[SLICES];
+
+    // marks of every path in the order of acceptance, and whether a write of
+    // them met an acknowledgment whose order against it is free
+    bit [7:0] marks[CONNECTIONS][PATHS];
+    bit marks_vague[CONNECTIONS][PATHS];
+
     int taken_cycle[SLICES];
     int serial;
     pse_axi_txn live[$];
@@ -77,8 +81,6 @@ package pse_model_pkg;
       dec_total = 0;
       ack_total = 0;
       serial = 1;
-      eco = 0;
-      revision_known = 0;
       errors = 0;
       latency = 0;
       latency_worst = 0;
@@ -115,6 +117,11 @@ package pse_model_pkg;
         flag_value[s] = 0;
         flag_unknown[s] = 0;
         flag_busy_until[s] = 0;
+        flag_clears[s] = 0;
+      end
+      foreach (marks[c, p]) begin
+        marks[c][p] = 0;
+        marks_vague[c][p] = 0;
       end
       foreach (level[p]) level[p] = 0;
       copies = {};
@@ -227,14 +234,15 @@ package pse_model_pkg;
       ack_total++;
       if (a.ecn | a.loss) level[a.path] = level[a.path] + ((8'd255 - level[a.path]) >> shift);
       else level[a.path] = level[a.path] - (level[a.path] >> shift);
-      if (eco) begin
-        table_t t = connection[c].latest();
-        bit [7:0] marks = {t[a.path][23:17], a.ecn | a.loss};
+      if (LOSS_FLAG) begin
         int s = slice_of(c);
-        if (connection[c].marks_written(a.path)) begin
+        if (connection[c].marks_written(a.path, cycle)) marks_vague[c][a.path] = 1;
+        marks[c][a.path] = {marks[c][a.path][6:0], a.ecn | a.loss};
+        // vague marks, or a clear still waiting, leave the flag open
+        if ((a.ecn || a.loss) && (marks_vague[c][a.path] || (marks[c][a.path] == 8'hff && flag_clears[s] != 0))) begin
           flag_unknown[s] = 1;
           if (flag_busy_until[s] < cycle + ACK_BOUND) flag_busy_until[s] = cycle + ACK_BOUND;
-        end else if (marks == 8'hff) begin
+        end else if (marks[c][a.path] == 8'hff) begin
           flag_value[s] = 1;
           flag_unknown[s] = 0;
           if (flag_busy_until[s] < cycle + ACK_BOUND) flag_busy_until[s] = cycle + ACK_BOUND;
@@ -350,6 +358,29 @@ package pse_model_pkg;
       return addr[18:8] != 0 || addr[7:0] > REG_TIME + 3;
     endfunction
 
+    // a write of the slice status that clears the loss-saturation flag
+    local function bit flag_clear(pse_axi_txn t);
+      return LOSS_FLAG && t.write && !t.addr[19] && !table_address_bad(t.addr) && t.addr[14:10] == STATUS_COLUMN
+             && t.addr[2] && t.strb[2] && t.wdata[16];
+    endfunction
+
+    // a write of a path's marks; an acknowledgment of that path that may
+    // still wait can go before or after it
+    local function void marks_rewritten(int c, cfg_t w, int k);
+      int s = slice_of(c);
+      bit [7:0] mask = w.mask[24:17];
+      marks[c][w.column] = (marks[c][w.column] & ~mask) | (w.data[24:17] & mask);
+      if (mask == 8'hff && !w.optional) marks_vague[c][w.column] = 0;
+      foreach (connection[c].acks[i]) begin
+        ack_t a = connection[c].acks[i];
+        if (a.path == w.column && a.cycle + ACK_BOUND > k) begin
+          marks_vague[c][w.column] = 1;
+          flag_unknown[s] = 1;
+          if (flag_busy_until[s] < a.cycle + ACK_BOUND) flag_busy_until[s] = a.cycle + ACK_BOUND;
+        end
+      end
+    endfunction
+
     function void axi_accepted(pse_axi_txn t, int k);
       t.accept_cycle = k;
       live.push_back(t);
@@ -378,11 +409,14 @@ package pse_model_pkg;
         int s = t.addr[16:15];
         t.lower = issued[s];
         t.lower_none = none[s];
-        if (t.write && eco && t.addr[2] && t.strb[2] && t.wdata[16]) begin
-          if (flag_busy_until[s] > k) flag_unknown[s] = 1;
-          else flag_value[s] = 0;
-          t.upper = flag_busy_until[s];
-          flag_busy_until[s] = 32'h7fffffff;
+        if (flag_clear(t)) begin
+          if (flag_busy_until[s] > k) begin
+            flag_unknown[s] = 1;
+          end else begin
+            flag_value[s] = 0;
+            flag_unknown[s] = 0;
+          end
+          flag_clears[s]++;
         end
         return;
       end
@@ -399,6 +433,7 @@ package pse_model_pkg;
         for (int b = 0; b < 4; b++)
           if (t.strb[b]) w.mask[32*t.addr[2] + 8*b +: 8] = 8'hff;
         w.data[32*t.addr[2] +: 32] = t.wdata;
+        if (LOSS_FLAG && w.mask[24:17] != 0) marks_rewritten(c, w, k);
         connection[c].add_cfg(w);
         trace(c, $sformatf("write column %0d mask %h data %h", w.column, w.mask, w.data));
       end
@@ -410,8 +445,15 @@ package pse_model_pkg;
           live.delete(i);
           break;
         end
+      if (t.accepted && !t.cut && !t.early && flag_clear(t)) begin
+        int s = t.addr[16:15];
+        flag_clears[s]--;
+        flag_unknown[s] = 1;
+        if (flag_busy_until[s] < cycle + ACK_BOUND) flag_busy_until[s] = cycle + ACK_BOUND;
+      end
       if (t.accepted && t.write && !t.addr[19] && !table_address_bad(t.addr) && t.addr[14:10] <= RATE_COLUMN) begin
         int c = connection_at(t.addr[16:15], t.addr[9:3]);
+        if (t.addr[14:10] < PATHS && !t.addr[2] && t.strb[3:2] != 0) marks_vague[c][t.addr[14:10]] = 1;
         connection[c].cfg_optional(t.serial);
       end
     endfunction
@@ -515,8 +557,14 @@ package pse_model_pkg;
         expect_resp(t, what, RESP_SLVERR);
         return;
       end
+      if (flag_clear(t)) begin
+        flag_clears[s]--;
+        if (flag_busy_until[s] < t.response_cycle) flag_busy_until[s] = t.response_cycle;
+        if (t.resp != RESP_OKAY) flag_unknown[s] = 1;
+      end
       if (t.uncertain) begin
         if (t.resp == RESP_SLVERR) begin
+          if (t.write && column < PATHS && !half && t.strb[3:2] != 0) marks_vague[c][column] = 1;
           if (t.write) connection[c].cfg_optional(t.serial);
           return;
         end
@@ -526,11 +574,7 @@ package pse_model_pkg;
 
       if (column == STATUS_COLUMN) begin
         int upper;
-        if (t.write) begin
-          if (eco && half && t.strb[2] && t.wdata[16])
-            flag_busy_until[s] = t.upper > t.response_cycle ? t.upper : t.response_cycle;
-          return;
-        end
+        if (t.write) return;
         if (half == 0) begin
           upper = issued[s] + waiting_in(s);
           if (t.rdata < t.lower || t.rdata > upper)
@@ -539,20 +583,15 @@ package pse_model_pkg;
           int lower = t.lower_none > 65535 ? 65535 : t.lower_none;
           upper = none[s] + waiting_in(s);
           if (upper > 65535) upper = 65535;
-          if (!revision_known) begin
-            eco = t.rdata[17];
-            revision_known = 1;
-            foreach (connection[c]) connection[c].eco = eco;
-          end
-          if (t.rdata[31:18] != {8'(PATHS), 6'd0} || t.rdata[17] != eco || t.rdata[15:0] < lower || t.rdata[15:0] > upper)
-            error($sformatf("slice %0d status high half reads %h, expected PATHS %0d, revision %0d and %0d to %0d",
-                            s, t.rdata, PATHS, eco, lower, upper));
-          if (!eco || t.accept_cycle >= flag_busy_until[s]) begin
-            if (eco && flag_unknown[s]) begin
+          if (t.rdata[31:17] != {8'(PATHS), 5'd0, TIE_BREAK, LOSS_FLAG} || t.rdata[15:0] < lower || t.rdata[15:0] > upper)
+            error($sformatf("slice %0d status high half reads %h, expected PATHS %0d, revision %b%b and %0d to %0d",
+                            s, t.rdata, PATHS, TIE_BREAK, LOSS_FLAG, lower, upper));
+          if (!LOSS_FLAG || (flag_clears[s] == 0 && t.accept_cycle >= flag_busy_until[s])) begin
+            if (LOSS_FLAG && flag_unknown[s]) begin
               flag_value[s] = t.rdata[16];
               flag_unknown[s] = 0;
-            end else if (t.rdata[16] != (eco && flag_value[s])) begin
-              error($sformatf("slice %0d loss-saturation flag reads %0d, expected %0d", s, t.rdata[16], eco && flag_value[s]));
+            end else if (t.rdata[16] != (LOSS_FLAG && flag_value[s])) begin
+              error($sformatf("slice %0d loss-saturation flag reads %0d, expected %0d", s, t.rdata[16], LOSS_FLAG && flag_value[s]));
             end
           end
         end

@@ -7,99 +7,7 @@ module pse_tb;
   import pse_axi_master_pkg::*;
   import pse_model_pkg::*;
 
-  // clocks
-  real period_ns;
-  bit running;
-  logic clk;
-  logic axi_clock;
-  logic axi_phase;
-
-  // ports
-  logic rst_n;
-  logic req0_valid;
-  logic req0_ready;
-  logic [63:0] req0_data;
-  logic req1_valid;
-  logic req1_ready;
-  logic [63:0] req1_data;
-  logic ack0_valid;
-  logic ack0_ready;
-  logic [95:0] ack0_data;
-  logic ack1_valid;
-  logic ack1_ready;
-  logic [95:0] ack1_data;
-  logic dec0_valid;
-  logic dec0_ready;
-  logic [63:0] dec0_data;
-  logic dec1_valid;
-  logic dec1_ready;
-  logic [63:0] dec1_data;
-  logic s_axi_aresetn;
-  logic s_axi_awvalid;
-  logic s_axi_awready;
-  logic [19:0] s_axi_awaddr;
-  logic s_axi_wvalid;
-  logic s_axi_wready;
-  logic [31:0] s_axi_wdata;
-  logic [3:0] s_axi_wstrb;
-  logic s_axi_bvalid;
-  logic s_axi_bready;
-  logic [1:0] s_axi_bresp;
-  logic s_axi_arvalid;
-  logic s_axi_arready;
-  logic [19:0] s_axi_araddr;
-  logic s_axi_rvalid;
-  logic s_axi_rready;
-  logic [31:0] s_axi_rdata;
-  logic [1:0] s_axi_rresp;
-  logic scan_en;
-  logic [35:0] scan_in;
-  logic [35:0] scan_out;
-
-  pse_top dut (
-    .clk(clk),
-    .axi_phase(axi_phase),
-    .rst_n(rst_n),
-    .req0_valid(req0_valid),
-    .req0_ready(req0_ready),
-    .req0_data(req0_data),
-    .req1_valid(req1_valid),
-    .req1_ready(req1_ready),
-    .req1_data(req1_data),
-    .ack0_valid(ack0_valid),
-    .ack0_ready(ack0_ready),
-    .ack0_data(ack0_data),
-    .ack1_valid(ack1_valid),
-    .ack1_ready(ack1_ready),
-    .ack1_data(ack1_data),
-    .dec0_valid(dec0_valid),
-    .dec0_ready(dec0_ready),
-    .dec0_data(dec0_data),
-    .dec1_valid(dec1_valid),
-    .dec1_ready(dec1_ready),
-    .dec1_data(dec1_data),
-    .s_axi_awvalid(s_axi_awvalid),
-    .s_axi_awready(s_axi_awready),
-    .s_axi_awaddr(s_axi_awaddr),
-    .s_axi_wvalid(s_axi_wvalid),
-    .s_axi_wready(s_axi_wready),
-    .s_axi_wdata(s_axi_wdata),
-    .s_axi_wstrb(s_axi_wstrb),
-    .s_axi_bvalid(s_axi_bvalid),
-    .s_axi_bready(s_axi_bready),
-    .s_axi_bresp(s_axi_bresp),
-    .s_axi_arvalid(s_axi_arvalid),
-    .s_axi_arready(s_axi_arready),
-    .s_axi_araddr(s_axi_araddr),
-    .s_axi_rvalid(s_axi_rvalid),
-    .s_axi_rready(s_axi_rready),
-    .s_axi_rdata(s_axi_rdata),
-    .s_axi_rresp(s_axi_rresp),
-    .s_axi_aresetn(s_axi_aresetn),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
-  );
+  `include "pse_top_ports.svh"
 
   typedef struct packed {
     logic awready;
@@ -167,34 +75,14 @@ module pse_tb;
   bit locked[CONNECTIONS];
   bit [15:0] label_of[CONNECTIONS][PATHS];
 
+  // cycles in which decisions of one watched connection appeared
+  int watched;
+  int watched_cycles[$];
+
   function automatic void fail(string text);
     bench_errors++;
     if (bench_errors <= 40) $display("MISMATCH cycle %0d: %s", cycle, text);
   endfunction
-
-  // clock generation
-
-  initial begin
-    clk = 0;
-    wait (running);
-    forever #(period_ns / 2.0) clk = ~clk;
-  end
-
-  // the outside AXI clock rises with every second rising edge of clk
-  initial begin
-    axi_clock = 0;
-    wait (running);
-    #(period_ns / 2.0);
-    forever begin
-      axi_clock = 1;
-      #(period_ns);
-      axi_clock = 0;
-      #(period_ns);
-    end
-  end
-
-  always @(posedge axi_clock) axi_phase <= 1'b1;
-  always @(negedge axi_clock) axi_phase <= 1'b0;
 
   // sampling in the middle of each cycle
 
@@ -293,8 +181,10 @@ module pse_tb;
           r.stamp = seen_dec_data[l][63:46];
           returned[slice_of(r.connection)].push_back(r);
         end
-        if (model.requests.exists(tag))
+        if (model.requests.exists(tag)) begin
           slice_seen_on_lane[l][slice_of(model.requests[tag].connection)]++;
+          if (model.requests[tag].connection == watched) watched_cycles.push_back(cycle);
+        end
         model.decision_appeared(l, seen_dec_data[l]);
       end
     for (int l = 0; l < 2; l++)
@@ -693,6 +583,26 @@ module pse_tb;
 
   // tests
 
+  // equal costs on the newest mark, a path against one in each level of the tree
+  task automatic tie_checks();
+    for (int p = 0; p < PATHS; p++) begin
+      int e = connection_at(p % 4, 24 + p);
+      int q = p ^ (1 << (p % 4));
+      bit [7:0] p_marks[6] = '{8'h01, 8'h02, 8'h01, 8'h40, 8'h01, 8'h01};
+      bit [7:0] q_marks[6] = '{8'h02, 8'h01, 8'h01, 8'h80, 8'h02, 8'h02};
+      int p_rtt[6] = '{1000, 1000, 1000, 1000, 999, 65535};
+      int q_rtt[6] = '{1000, 1000, 1000, 1000, 1000, 65535};
+      write_column(e, RATE_COLUMN, rate_word(0, 1000, 0), 8'h0f);
+      for (int k = 0; k < 6; k++) begin
+        write_column(e, p, column_word(1, 16'h3000 + p, p_marks[k], p_rtt[k], 0), 8'hff);
+        write_column(e, q, column_word(k != 5, 16'h4000 + q, q_marks[k], q_rtt[k], 0), 8'hff);
+        axi_idle();
+        void'(request(k % 2, e, 0));
+        wait_decisions();
+      end
+    end
+  endtask
+
   task automatic test_workload();
     int start_decisions;
     int start_acks;
@@ -804,6 +714,33 @@ module pse_tb;
       end
     join
     $display("FIGURE hazard_decisions_per_ns %0.4f", decisions_per_ns);
+
+    // requests and acknowledgments of one connection that wait together take
+    // turns, and its operations issue at least three cycles apart, so its
+    // decisions leave at least six cycles apart on lanes that stay ready
+    begin
+      int c = connection_at(2, 33);
+      wait_decisions();
+      wait_lanes_empty();
+      write_column(c, 3, column_word(1, 16'h0303, 0, 500, 0), 8'hff);
+      write_column(c, 12, column_word(1, 16'h0c0c, 0, 700, 0), 8'hff);
+      write_column(c, RATE_COLUMN, rate_word(0, 2000, 0), 8'h0f);
+      axi_idle();
+      watched = c;
+      watched_cycles = {};
+      for (int i = 0; i < 12; i++) ack(i % 2, c, 12, 0, model.now(), 0, 0, 2000);
+      cycles(2);
+      for (int i = 0; i < 8; i++) void'(request(i % 2, c, 100));
+      wait_decisions();
+      watched = -1;
+      for (int i = 1; i < watched_cycles.size(); i++)
+        if (watched_cycles[i] - watched_cycles[i - 1] < 6)
+          fail($sformatf("decisions %0d and %0d of connection %0d left %0d cycles apart while its acknowledgments waited",
+                         i - 1, i, c, watched_cycles[i] - watched_cycles[i - 1]));
+      if (watched_cycles.size() != 8)
+        fail($sformatf("connection %0d got %0d of its 8 decisions", c, watched_cycles.size()));
+    end
+
     finish_traffic(64);
   endtask
 
@@ -1052,6 +989,13 @@ module pse_tb;
     for (int i = 0; i < CONNECTIONS; i++) enable_paths(i, 1, 500);
     axi_idle(100000);
 
+    // a loss-saturation flag in every slice that the first reset must clear
+    for (int s = 0; s < SLICES; s++)
+      for (int i = 0; i < 8; i++) ack(i % 2, connection_at(s, 9), 1, 0, model.now(), 1, 0, 500);
+    wait_lanes_empty();
+    cycles(model.ACK_BOUND);
+    for (int s = 0; s < SLICES; s++) axi_read(table_address(connection_at(s, 9), STATUS_COLUMN, 1), data);
+
     for (int round = 0; round < 2; round++) begin
       // traffic and a table read in flight when the reset comes
       fork
@@ -1292,6 +1236,7 @@ module pse_tb;
     bit [31:0] data32;
     int c = connection_at(0, 21);
     int d = connection_at(3, 77);
+    int f = connection_at(2, 110);
     int p0 = (c * 7) % PATHS;
     int p1 = (c * 7 + 5) % PATHS;
 
@@ -1325,7 +1270,7 @@ module pse_tb;
     void'(request(1, c, 1));
     wait_decisions();
 
-    // cost saturation and ties: the lowest index wins
+    // cost saturation and ties: a clear newest mark, then the lowest index wins
     write_column(d, 2, column_word(1, 16'h2222, 8'hff, 65535, 1000), 8'hff);
     write_column(d, 11, column_word(1, 16'hbbbb, 8'h00, 65535, 0), 8'hff);
     write_column(d, 6, column_word(1, 16'h6666, 8'h01, 65000, 60000), 8'hff);
@@ -1358,6 +1303,8 @@ module pse_tb;
       end
     end
 
+    tie_checks();
+
     // the exponent and the mark history over many acknowledgments
     for (int i = 0; i < 40; i++) begin
       ack(i % 2, d, 11, 700, model.now() - i, i >= 34 && i % 2 == 0, i == 37, 65535 - i);
@@ -1387,6 +1334,72 @@ module pse_tb;
     axi_read(table_address(d, STATUS_COLUMN, 1), data32);
     axi_write(table_address(d, STATUS_COLUMN, 1), 32'h0001_0000, 4'b0100);
     axi_read(table_address(d, STATUS_COLUMN, 1), data32);
+
+    // a write of full marks leaves the flag clear; on a disabled path, seven
+    // marks after a clear one leave it clear and the eighth sets it
+    write_column(f, 4, column_word(0, 0, 8'hff, 0, 0), 8'hff);
+    axi_idle();
+    axi_read(table_address(f, STATUS_COLUMN, 1), data32);
+    ack(0, f, 4, 0, model.now(), 0, 0, 100);
+    for (int i = 0; i < 8; i++) begin
+      ack(i % 2, f, 4, 0, model.now(), i % 2, 1 - i % 2, 100);
+      wait_lanes_empty();
+      cycles(model.ACK_BOUND);
+      if (i >= 6) axi_read(table_address(f, STATUS_COLUMN, 1), data32);
+    end
+    read_entry(f, 4, 0);
+
+    // sticky through an unmarked acknowledgment and through writes that
+    // miss the strobe, the data bit or the half; then cleared
+    ack(1, f, 4, 0, model.now(), 0, 0, 100);
+    wait_lanes_empty();
+    cycles(model.ACK_BOUND);
+    axi_read(table_address(f, STATUS_COLUMN, 1), data32);
+    axi_write(table_address(f, STATUS_COLUMN, 1), 32'hffff_ffff, 4'b1011);
+    axi_read(table_address(f, STATUS_COLUMN, 1), data32);
+    axi_write(table_address(f, STATUS_COLUMN, 1), 32'hfffe_ffff, 4'b0100);
+    axi_read(table_address(f, STATUS_COLUMN, 1), data32);
+    axi_write(table_address(f, STATUS_COLUMN, 0), 32'hffff_ffff, 4'b1111);
+    for (int s = 0; s < SLICES; s++) axi_read(table_address(connection_at(s, 3), STATUS_COLUMN, 1), data32);
+    axi_write(table_address(f, STATUS_COLUMN, 1), 32'hffff_ffff, 4'b1111);
+    axi_read(table_address(f, STATUS_COLUMN, 1), data32);
+
+    // back-to-back on both lanes, each acknowledgment on the marks of the
+    // one before: clear then marked from full, and eight marked from empty
+    write_column(f, 9, column_word(0, 0, 8'hff, 0, 0), 8'hff);
+    axi_idle();
+    ack(0, f, 9, 0, model.now(), 0, 0, 100);
+    ack(1, f, 9, 0, model.now(), 1, 0, 100);
+    wait_lanes_empty();
+    cycles(model.ACK_BOUND);
+    axi_read(table_address(f, STATUS_COLUMN, 1), data32);
+    write_column(f, 9, 0, 8'hff);
+    axi_idle();
+    for (int i = 0; i < 8; i++) ack(i % 2, f, 9, 0, model.now(), 1, 1, 100);
+    wait_lanes_empty();
+    cycles(model.ACK_BOUND);
+    axi_read(table_address(f, STATUS_COLUMN, 1), data32);
+    read_entry(f, 9, 0);
+
+    // a clear among acknowledgments that keep the marks full: those taken
+    // after its response set the flag again
+    fork
+      for (int i = 0; i < 150; i++) begin
+        ack(i % 2, f, 9, 0, model.now(), 1, 0, 100);
+        cycles(2);
+      end
+      begin
+        cycles(60);
+        axi_write(table_address(f, STATUS_COLUMN, 1), 32'h0001_0000, 4'b0100);
+        axi_read(table_address(f, STATUS_COLUMN, 1), data32);
+      end
+    join
+    wait_lanes_empty();
+    cycles(model.ACK_BOUND);
+    axi_read(table_address(f, STATUS_COLUMN, 1), data32);
+    read_entry(f, 9, 0);
+    axi_write(table_address(f, STATUS_COLUMN, 1), 32'h0001_0000, 4'b0100);
+    axi_read(table_address(f, STATUS_COLUMN, 1), data32);
 
     // bytes saturate at zero
     ack(1, d, 6, 65535, model.now(), 0, 0, 65535);
@@ -1420,6 +1433,21 @@ module pse_tb;
     end
     axi_write(GLOBAL_BASE + REG_CONTROL, 4);
     check_counters();
+    finish_traffic(16);
+  endtask
+
+  // the differences between the revisions: ties on the newest mark, and the
+  // loss-saturation flag set by eight marks and cleared
+  task automatic test_revision();
+    bit [31:0] data32;
+    int f = connection_at(1, 100);
+    tie_checks();
+    for (int i = 0; i < 8; i++) ack(i % 2, f, 5, 0, model.now(), i % 2, 1, 100);
+    wait_lanes_empty();
+    cycles(model.ACK_BOUND);
+    axi_read(table_address(f, STATUS_COLUMN, 1), data32);
+    axi_write(table_address(f, STATUS_COLUMN, 1), 32'h0001_0000, 4'b0100);
+    axi_read(table_address(f, STATUS_COLUMN, 1), data32);
     finish_traffic(16);
   endtask
 
@@ -1494,6 +1522,7 @@ module pse_tb;
     reset_earlier = 0;
     bench_errors = 0;
     next_tag = 1;
+    watched = -1;
     foreach (locked[c]) locked[c] = 0;
     foreach (slice_seen_on_lane[l, s]) slice_seen_on_lane[l][s] = 0;
     foreach (label_of[c, p]) label_of[c][p] = 0;
@@ -1534,11 +1563,11 @@ module pse_tb;
     wait_tables_up();
     cycles(4);
 
-    // the revision, from the status of one slice
+    // every run checks the revision in the status of one slice
     begin
       bit [31:0] data;
       axi_read(table_address(connection_at(0, 0), STATUS_COLUMN, 1), data);
-      $display("slice status reads revision %0d", data[17]);
+      $display("slice status reads revision %b, expected %b%b", data[18:17], TIE_BREAK, LOSS_FLAG);
     end
 
     case (test)
@@ -1554,6 +1583,7 @@ module pse_tb;
       "rtt": test_rtt();
       "rules": test_rules();
       "merge": test_merge();
+      "revision": test_revision();
       default: fail($sformatf("no run named %s", test));
     endcase
 

@@ -11,6 +11,10 @@ package pse_tb_types;
   localparam bit [1:0] RESP_OKAY = 2'b00;
   localparam bit [1:0] RESP_SLVERR = 2'b10;
 
+  // changes that the slices must carry, reported in status bits 50 and 49
+  localparam bit TIE_BREAK = 1'b0;
+  localparam bit LOSS_FLAG = 1'b0;
+
   localparam bit [19:0] GLOBAL_BASE = 20'h80000;
   localparam bit [7:0] REG_ID = 8'h00;
   localparam bit [7:0] REG_CONTROL = 8'h04;
@@ -146,10 +150,10 @@ package pse_tb_types;
     return t;
   endfunction
 
-  // decision of one request against one table and one congestion copy
-  // the ECO revision prefers, among equal costs, a path whose newest mark is clear
+  // decision of one request against one table and one congestion copy, in
+  // which the tie-break prefers a clear newest mark among equal costs
   function automatic void decide(input table_t t, input int length, input bit [127:0] congestion,
-                                 input bit eco, output bit [1:0] status, output bit [3:0] path,
+                                 output bit [1:0] status, output bit [3:0] path,
                                  output bit [15:0] label, output table_t next);
     bit [63:0] r = t[RATE_COLUMN];
     int unsigned exponent = r[4:0];
@@ -172,7 +176,7 @@ package pse_tb_types;
       if (!eligible) continue;
       cost = w[40:25] + (bytes >> exponent) + 64 * popcount8(w[24:17]) + 4 * congestion[8*p +: 8];
       if (cost > 65535) cost = 65535;
-      if (best < 0 || cost < best_cost || (eco && cost == best_cost && t[best][17] && !w[17])) begin
+      if (best < 0 || cost < best_cost || (TIE_BREAK && cost == best_cost && t[best][17] && !w[17])) begin
         best = p;
         best_cost = cost;
       end

@@ -1,120 +1,10 @@
 module pse_xcheck_tb;
 
-  real period_ns;
-  logic clk;
-  logic axi_clock;
-  logic axi_phase;
-  logic rst_n;
-  logic s_axi_aresetn;
-
-  logic req0_valid;
-  logic req0_ready;
-  logic [63:0] req0_data;
-  logic req1_valid;
-  logic req1_ready;
-  logic [63:0] req1_data;
-  logic ack0_valid;
-  logic ack0_ready;
-  logic [95:0] ack0_data;
-  logic ack1_valid;
-  logic ack1_ready;
-  logic [95:0] ack1_data;
-  logic dec0_valid;
-  logic dec0_ready;
-  logic [63:0] dec0_data;
-  logic dec1_valid;
-  logic dec1_ready;
-  logic [63:0] dec1_data;
-  logic s_axi_awvalid;
-  logic s_axi_awready;
-  logic [19:0] s_axi_awaddr;
-  logic s_axi_wvalid;
-  logic s_axi_wready;
-  logic [31:0] s_axi_wdata;
-  logic [3:0] s_axi_wstrb;
-  logic s_axi_bvalid;
-  logic s_axi_bready;
-  logic [1:0] s_axi_bresp;
-  logic s_axi_arvalid;
-  logic s_axi_arready;
-  logic [19:0] s_axi_araddr;
-  logic s_axi_rvalid;
-  logic s_axi_rready;
-  logic [31:0] s_axi_rdata;
-  logic [1:0] s_axi_rresp;
-  logic scan_en;
-  logic [35:0] scan_in;
-  logic [35:0] scan_out;
-
-  pse_top dut (
-    .clk(clk),
-    .axi_phase(axi_phase),
-    .rst_n(rst_n),
-    .req0_valid(req0_valid),
-    .req0_ready(req0_ready),
-    .req0_data(req0_data),
-    .req1_valid(req1_valid),
-    .req1_ready(req1_ready),
-    .req1_data(req1_data),
-    .ack0_valid(ack0_valid),
-    .ack0_ready(ack0_ready),
-    .ack0_data(ack0_data),
-    .ack1_valid(ack1_valid),
-    .ack1_ready(ack1_ready),
-    .ack1_data(ack1_data),
-    .dec0_valid(dec0_valid),
-    .dec0_ready(dec0_ready),
-    .dec0_data(dec0_data),
-    .dec1_valid(dec1_valid),
-    .dec1_ready(dec1_ready),
-    .dec1_data(dec1_data),
-    .s_axi_awvalid(s_axi_awvalid),
-    .s_axi_awready(s_axi_awready),
-    .s_axi_awaddr(s_axi_awaddr),
-    .s_axi_wvalid(s_axi_wvalid),
-    .s_axi_wready(s_axi_wready),
-    .s_axi_wdata(s_axi_wdata),
-    .s_axi_wstrb(s_axi_wstrb),
-    .s_axi_bvalid(s_axi_bvalid),
-    .s_axi_bready(s_axi_bready),
-    .s_axi_bresp(s_axi_bresp),
-    .s_axi_arvalid(s_axi_arvalid),
-    .s_axi_arready(s_axi_arready),
-    .s_axi_araddr(s_axi_araddr),
-    .s_axi_rvalid(s_axi_rvalid),
-    .s_axi_rready(s_axi_rready),
-    .s_axi_rdata(s_axi_rdata),
-    .s_axi_rresp(s_axi_rresp),
-    .s_axi_aresetn(s_axi_aresetn),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
-  );
+  `include "pse_top_ports.svh"
 
   int cycle;
   int errors;
   bit judge;
-
-  initial begin
-    clk = 0;
-    wait (period_ns > 0);
-    forever #(period_ns / 2.0) clk = ~clk;
-  end
-
-  initial begin
-    axi_clock = 0;
-    wait (period_ns > 0);
-    #(period_ns / 2.0);
-    forever begin
-      axi_clock = 1;
-      #(period_ns);
-      axi_clock = 0;
-      #(period_ns);
-    end
-  end
-
-  always @(posedge axi_clock) axi_phase <= 1'b1;
-  always @(negedge axi_clock) axi_phase <= 1'b0;
 
   // every control output known once the resets have acted
   always @(negedge clk) begin
@@ -150,7 +40,7 @@ module pse_xcheck_tb;
     cycle = 0;
     errors = 0;
     judge = 0;
-    period_ns = 0;
+    running = 0;
     rst_n = 0;
     s_axi_aresetn = 0;
     axi_phase = 0;
@@ -176,6 +66,7 @@ module pse_xcheck_tb;
     scan_en = 0;
     scan_in = 0;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.952;
+    running = 1;
 
     // both resets at their minimum length, judged from their second half
     cycles(8);

@@ -1,0 +1,11 @@
+--- a/tb/pse_tb_types.sv
++++ b/tb/pse_tb_types.sv
+@@ -13,7 +13,7 @@
+ 
+   // changes that the slices must carry, reported in status bits 50 and 49
+   localparam bit TIE_BREAK = 1'b0;
+-  localparam bit LOSS_FLAG = 1'b0;
++  localparam bit LOSS_FLAG = 1'b1;
+ 
+   localparam bit [19:0] GLOBAL_BASE = 20'h80000;
+   localparam bit [7:0] REG_ID = 8'h00;
