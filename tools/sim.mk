@@ -2,16 +2,18 @@
 
 BUILD ?= build
 SIM_BUILD := $(BUILD)/tb
-SIM_RTL := $(wildcard models/*.v) $(sort $(wildcard rtl/*.sv))
+SIM_MODELS := $(wildcard models/*.v)
+SIM_RTL := $(SIM_MODELS) $(sort $(wildcard rtl/*.sv))
 SIM_BENCH := tb/pse_tb_types.sv tb/pse_random.sv tb/pse_connection.sv tb/pse_lane_source.sv \
 	tb/pse_decision_sink.sv tb/pse_axi_master.sv tb/pse_model.sv tb/pse_tb.sv
+SIM_INCLUDE := tb/pse_top_ports.svh
 SIM_RUNS := workload latency hazard backpressure axi reset_core reset_axi reset_both random rtt rules merge
 SIM_PERIOD ?= 0.952
 SIM_THREADS ?= 2
 TEST ?= workload
 SEED ?= 1
 
-VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(SIM_THREADS)
+VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(SIM_THREADS) -Itb
 POPPY_FLAGS := --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 
 # a run passes when its last line of its own is BENCH PASS and nothing
@@ -19,15 +21,15 @@ POPPY_FLAGS := --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SI
 sim_judge = grep -v '^- ' $1 | tail -1 | grep -qx 'BENCH PASS' \
 	&& ! grep -qiE 'BENCH FAIL|assertion failed|assertfail|^%Error|^ERROR' $1
 
-$(SIM_BUILD)/verilator/Vpse_tb: $(SIM_RTL) $(SIM_BENCH)
+$(SIM_BUILD)/verilator/Vpse_tb: $(SIM_RTL) $(SIM_BENCH) $(SIM_INCLUDE)
 	@mkdir -p $(@D)
-	verilator $(VERILATOR_FLAGS) --top-module pse_tb -Mdir $(@D) $^ > $(SIM_BUILD)/verilator.log 2>&1 \
+	verilator $(VERILATOR_FLAGS) --top-module pse_tb -Mdir $(@D) $(SIM_RTL) $(SIM_BENCH) > $(SIM_BUILD)/verilator.log 2>&1 \
 	|| { tail -20 $(SIM_BUILD)/verilator.log; exit 1; }
 
 # registers and memories start from random values
-$(SIM_BUILD)/verilator-random/Vpse_tb: $(SIM_RTL) $(SIM_BENCH)
+$(SIM_BUILD)/verilator-random/Vpse_tb: $(SIM_RTL) $(SIM_BENCH) $(SIM_INCLUDE)
 	@mkdir -p $(@D)
-	verilator $(VERILATOR_FLAGS) --x-initial unique --x-assign unique --top-module pse_tb -Mdir $(@D) $^ \
+	verilator $(VERILATOR_FLAGS) --x-initial unique --x-assign unique --top-module pse_tb -Mdir $(@D) $(SIM_RTL) $(SIM_BENCH) \
 	> $(SIM_BUILD)/verilator-random.log 2>&1 || { tail -20 $(SIM_BUILD)/verilator-random.log; exit 1; }
 
 sim: $(SIM_BUILD)/verilator/Vpse_tb
@@ -79,12 +81,21 @@ sim-poppy-random-start:
 	@grep -E '^(FIGURE|MISMATCH|BENCH)' $(SIM_BUILD)/poppy-$(TEST)-random.log | head -40
 	@$(call sim_judge,$(SIM_BUILD)/poppy-$(TEST)-random.log)
 
-# four states from unknown: no control output is unknown after reset
-sim-xcheck:
+# four states from unknown: no control output is unknown after reset, on
+# the base RTL and on the shipped ECO revision's
+# $(call xcheck,RTL FILES,LOG)
+define xcheck
 	@mkdir -p $(SIM_BUILD)
-	poppy sim $(POPPY_FLAGS) $(SIM_RTL) tb/pse_xcheck_tb.sv --top pse_xcheck_tb +period_ns=$(SIM_PERIOD) \
-	> $(SIM_BUILD)/xcheck.log 2>&1 || true
-	@grep -E '^(MISMATCH|BENCH)' $(SIM_BUILD)/xcheck.log | head -40
-	@$(call sim_judge,$(SIM_BUILD)/xcheck.log)
+	poppy sim $(POPPY_FLAGS) $(SIM_MODELS) $1 tb/pse_xcheck_tb.sv --top pse_xcheck_tb +period_ns=$(SIM_PERIOD) \
+	> $2 2>&1 || true
+	@grep -E '^(MISMATCH|BENCH)' $2 | head -40
+	@$(call sim_judge,$2)
+endef
 
-.PHONY: sim sim-all sim-random-start sim-poppy sim-poppy-all sim-poppy-random-start sim-xcheck
+sim-xcheck: $(SIM_RTL) tb/pse_xcheck_tb.sv $(SIM_INCLUDE)
+	$(call xcheck,$(sort $(wildcard rtl/*.sv)),$(SIM_BUILD)/xcheck.log)
+
+sim-xcheck-eco: $(BUILD)/eco/rtl.done tb/pse_xcheck_tb.sv $(SIM_INCLUDE)
+	$(call xcheck,$(sort $(wildcard $(BUILD)/eco/rtl/*.sv)),$(SIM_BUILD)/xcheck-eco.log)
+
+.PHONY: sim sim-all sim-random-start sim-poppy sim-poppy-all sim-poppy-random-start sim-xcheck sim-xcheck-eco
