@@ -1,0 +1,282 @@
+import argparse
+import fnmatch
+import re
+import sys
+from pathlib import Path
+
+# port groups as the floorplan scripts place them
+GROUPS = {
+    "pse_slice": [
+        ("requests", ["req_*"]),
+        ("acks", ["ack_*"]),
+        ("config", ["cfg_*"]),
+        ("control", ["clk", "rst_n", "scan_en", "scan_in*", "scan_out*"]),
+        ("congest", ["cong_level*"]),
+        ("decisions", ["dec_*"]),
+    ],
+    "pse_top": [
+        ("requests 0", ["req0_*"]),
+        ("requests 1", ["req1_*"]),
+        ("acks 0", ["ack0_*"]),
+        ("acks 1", ["ack1_*"]),
+        ("clock and reset", ["clk", "rst_n", "axi_phase"]),
+        ("decisions 0", ["dec0_*"]),
+        ("decisions 1", ["dec1_*"]),
+        ("axi4-lite", ["s_axi_*"]),
+        ("scan", ["scan_*"]),
+    ],
+}
+
+EDGE_ORDER = ["north", "east", "south", "west"]
+
+HEADER = ["port", "direction", "edge", "group", "layer", "order", "position_um", "x_um", "y_um"]
+
+
+def read_pins(path):
+    text = Path(path).read_text()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    section = re.search(r"^PINS (\d+) ;\n(.*?)^END PINS", text, re.M | re.S)
+    if not (units and die and section):
+        sys.exit(f"{path}: no units, die area or pin section")
+    pins = {}
+    for entry in re.split(r"^\s*- ", section.group(2), flags=re.M)[1:]:
+        name = entry.split()[0]
+        if re.search(r"\+ USE (POWER|GROUND)", entry):
+            continue
+        direction = re.search(r"\+ DIRECTION (\w+)", entry)
+        shapes = re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+        places = re.findall(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", entry)
+        if not direction or len(shapes) != 1 or len(places) != 1:
+            sys.exit(f"{path}: pin {name} is not one placed shape")
+        layer, *box = shapes[0]
+        _, x, y, orientation = places[0]
+        pins[name] = {
+            "direction": direction.group(1).lower(),
+            "layer": layer,
+            "box": tuple(int(value) for value in box),
+            "x": int(x),
+            "y": int(y),
+            "orientation": orientation,
+        }
+    if len(pins) == 0:
+        sys.exit(f"{path}: no signal pins")
+    return int(units.group(1)), tuple(int(value) for value in die.groups()), pins
+
+
+def edge_of(pin, die):
+    x0, y0, x1, y1 = die
+    distances = {
+        "west": abs(pin["x"] - x0),
+        "east": abs(x1 - pin["x"]),
+        "south": abs(pin["y"] - y0),
+        "north": abs(y1 - pin["y"]),
+    }
+    return min(EDGE_ORDER, key=lambda edge: distances[edge])
+
+
+def group_of(level, name):
+    for group, patterns in GROUPS[level]:
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
+            return group
+    sys.exit(f"port {name} is in no group of {level}")
+
+
+def bus_of(name):
+    match = re.fullmatch(r"(.*)\[(\d+)\]", name)
+    return (match.group(1), int(match.group(2))) if match else (name, None)
+
+
+def pin_table(level, units, die, pins):
+    rows = []
+    for name, pin in pins.items():
+        edge = edge_of(pin, die)
+        along = pin["x"] if edge in ("north", "south") else pin["y"]
+        rows.append({
+            "port": name,
+            "direction": pin["direction"],
+            "edge": edge,
+            "group": group_of(level, name),
+            "layer": pin["layer"],
+            "along": along,
+            "x": pin["x"],
+            "y": pin["y"],
+        })
+    rows.sort(key=lambda row: (EDGE_ORDER.index(row["edge"]), row["along"], row["port"]))
+    for edge in EDGE_ORDER:
+        order = 0
+        for row in rows:
+            if row["edge"] == edge:
+                order += 1
+                row["order"] = order
+    for row in rows:
+        row["position_um"] = row["along"] / units
+        row["x_um"] = row["x"] / units
+        row["y_um"] = row["y"] / units
+    return rows
+
+
+def compare(placed, final):
+    faults = []
+    for name in sorted(set(placed) | set(final)):
+        if name not in final:
+            faults.append(f"{name}: missing from the final layout")
+        elif name not in placed:
+            faults.append(f"{name}: not placed at the floorplan")
+        else:
+            for key in ("direction", "layer", "box", "x", "y", "orientation"):
+                if placed[name][key] != final[name][key]:
+                    faults.append(f"{name}: {key} {placed[name][key]} at the floorplan, {final[name][key]} in the final layout")
+    return faults
+
+
+def write_table(rows, path):
+    with open(path, "w") as out:
+        out.write("\t".join(HEADER) + "\n")
+        for row in rows:
+            out.write("\t".join([
+                row["port"], row["direction"], row["edge"], row["group"], row["layer"], str(row["order"]),
+                f"{row['position_um']:.3f}", f"{row['x_um']:.3f}", f"{row['y_um']:.3f}",
+            ]) + "\n")
+
+
+def read_table(path):
+    lines = Path(path).read_text().splitlines()
+    if not lines or lines[0].split("\t") != HEADER:
+        sys.exit(f"{path}: not a pin table")
+    rows = []
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != len(HEADER):
+            sys.exit(f"{path}: unreadable line {line!r}")
+        row = dict(zip(HEADER, fields))
+        row["order"] = int(row["order"])
+        row["position_um"] = float(row["position_um"])
+        rows.append(row)
+    return rows
+
+
+def port_rows(rows):
+    # one row for each port of a group on one edge, in the order of its first pin
+    result = {}
+    for row in rows:
+        bus, bit = bus_of(row["port"])
+        key = (row["edge"], row["group"], bus)
+        if key not in result:
+            result[key] = {"edge": row["edge"], "group": row["group"], "bus": bus, "bits": [], "layers": [],
+                           "orders": [], "positions": []}
+        entry = result[key]
+        entry["bits"].append(bit)
+        if row["layer"] not in entry["layers"]:
+            entry["layers"].append(row["layer"])
+        entry["orders"].append(row["order"])
+        entry["positions"].append(row["position_um"])
+    return list(result.values())
+
+
+def port_text(entry):
+    bits = entry["bits"]
+    if bits == [None]:
+        return entry["bus"]
+    if len(bits) == 1:
+        return f"{entry['bus']}[{bits[0]}]"
+    return f"{entry['bus']}[{min(bits)}:{max(bits)}]"
+
+
+def span(low, high, form):
+    return form.format(low) if low == high else (form + " to " + form).format(low, high)
+
+
+def rst_table(header, lines):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *lines)]
+    rule = "  ".join("=" * width for width in widths)
+    text = [rule, "  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    for line in lines:
+        text.append("  ".join(str(cell).ljust(width) for cell, width in zip(line, widths)).rstrip())
+    text.append(rule)
+    return "\n".join(text)
+
+
+def level_section(title, level, rows):
+    edges = sorted({row["edge"] for row in rows}, key=EDGE_ORDER.index)
+    counts = ", ".join(f"{sum(row['edge'] == edge for row in rows)} on the {edge} edge" for edge in edges)
+    if len(edges) == 1:
+        counts = f"all on the {edges[0]} edge"
+    lines = [
+        [entry["edge"], entry["group"], f"``{port_text(entry)}``", len(entry["orders"]), ", ".join(sorted(entry["layers"])),
+         span(min(entry["orders"]), max(entry["orders"]), "{}"),
+         span(min(entry["positions"]), max(entry["positions"]), "{:.3f}")]
+        for entry in port_rows(rows)
+    ]
+    body = [
+        title,
+        "-" * len(title),
+        "",
+        f"``{level}`` has {len(rows)} signal pins, {counts}.",
+        "",
+        rst_table(["Edge", "Group", "Ports", "Pins", "Layer", "Order", "Position (um)"], lines),
+        "",
+    ]
+    return body
+
+
+def write_doc(slice_table, top_table, path):
+    text = [
+        ".. generated by flow/handoff/pin_order.py from the pin tables of the hand-off; do not edit",
+        "",
+        "Pin order",
+        "=========",
+        "",
+        "The floorplan stage places every signal pin of both levels, and the pins stay",
+        "in place through routing and the ECO, so both revisions of a level have the",
+        "same pins.  Each row below gives one port of a group on one edge, with the",
+        "number of its pins, their layers, their places in the order along the edge",
+        "and the span of their positions.  Order and position count from west to east",
+        "on the north and south edges and from south to north on the east and west",
+        "edges.  A position is the centre of a pin in um from the lower left corner of",
+        "the die.  Where a row holds fewer pins than its span of places, the pins of",
+        "its group interleave there, and the pin table of the hand-off gives the place",
+        "of each pin.",
+        "",
+    ]
+    text += level_section("Slice", "pse_slice", read_table(slice_table))
+    text += level_section("Top", "pse_top", read_table(top_table))
+    Path(path).write_text("\n".join(text))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    table = commands.add_parser("table")
+    table.add_argument("--level", required=True, choices=sorted(GROUPS))
+    table.add_argument("--placed", required=True)
+    table.add_argument("--final", required=True)
+    table.add_argument("--out", required=True)
+    doc = commands.add_parser("doc")
+    doc.add_argument("--slice", required=True)
+    doc.add_argument("--top", required=True)
+    doc.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    if arguments.command == "doc":
+        write_doc(arguments.slice, arguments.top, arguments.out)
+        return 0
+
+    units, die, placed = read_pins(arguments.placed)
+    final_units, final_die, final = read_pins(arguments.final)
+    rows = pin_table(arguments.level, units, die, placed)
+    write_table(rows, arguments.out)
+    faults = compare(placed, final)
+    if (units, die) != (final_units, final_die):
+        faults.insert(0, f"die {die} at {units} per um at the floorplan, {final_die} at {final_units} in the final layout")
+    for fault in faults[:20]:
+        print(f"pin order: {fault}")
+    if faults:
+        print(f"FAIL pin order of {arguments.level}: {len(faults)} differences between {arguments.placed} and {arguments.final}")
+        return 1
+    print(f"pin order of {arguments.level}: {len(rows)} pins, the same in {arguments.final}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
