@@ -1,0 +1,17 @@
+source flow/$::env(LEVEL)/setup.tcl
+
+# the constraints of one mode as the timer holds them on the routed layout,
+# with the port budgets resolved against its clock tree
+set corners {slow}
+read_kit $corners
+if {[info exists slice_master]} {
+    read_lef $slice_views/$slice_master.lef
+    read_slice_views
+}
+read_db $::env(DATABASE)
+
+set ::clock_tree_built 1
+read_sdc $::env(MODE_SDC)
+set_propagated_clock [all_clocks]
+file mkdir [file dirname $::env(SDC_FILE)]
+write_sdc -no_timestamp $::env(SDC_FILE)
