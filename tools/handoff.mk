@@ -1,0 +1,220 @@
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_NAMES := pse_slice pse_top pse_slice_eco pse_top_eco
+HANDOFF_MODES := func shift
+
+# the layouts, views and equivalence results that the folders take are made
+# first; empty HANDOFF_MAKE to take what is built, without a rebuild
+HANDOFF_MAKE ?= yes
+handoff_needs = $(if $(HANDOFF_MAKE),$1)
+
+# where the parts of each revision lie; the top's ECO revision keeps the base
+# top's database, netlist and wires, and takes the ECO slice's views
+pse_slice_HANDOFF_TITLE = pse_slice, base revision
+pse_slice_HANDOFF_LEVEL = pse_slice
+pse_slice_HANDOFF_LAYOUT = $(BUILD)/pse_slice
+pse_slice_HANDOFF_FINAL = $(BUILD)/pse_slice
+pse_slice_HANDOFF_LEF = $(BUILD)/pse_slice/views/pse_slice.lef
+pse_slice_HANDOFF_LIBS = $(foreach corner,$(CORNERS),$(BUILD)/pse_slice/views/pse_slice_$(corner).lib)
+pse_slice_HANDOFF_SPEFS = $(foreach corner,$(CORNERS),$(BUILD)/pse_slice/views/pse_slice_$(corner).spef)
+pse_slice_HANDOFF_SLICE_VIEWS =
+pse_slice_HANDOFF_PLACED = $(BUILD)/pse_slice/floorplan.def
+pse_slice_HANDOFF_FLOW_CHAINS = $(BUILD)/pse_slice/views/pse_slice_scan.txt
+pse_slice_HANDOFF_EQUIV = $(BUILD)/pse_slice/equiv
+pse_slice_HANDOFF_EQUIV_TARGET = slice-equiv
+pse_slice_HANDOFF_SIGNOFF = $(BUILD)/signoff/pse_slice/report.json
+pse_slice_HANDOFF_NEEDS = $(BUILD)/pse_slice/final.gds $(pse_slice_HANDOFF_LIBS)
+
+pse_top_HANDOFF_TITLE = pse_top, base revision
+pse_top_HANDOFF_LEVEL = pse_top
+pse_top_HANDOFF_LAYOUT = $(BUILD)/pse_top
+pse_top_HANDOFF_FINAL = $(BUILD)/pse_top
+pse_top_HANDOFF_LEF = $(BUILD)/pse_top/views/pse_top.lef
+pse_top_HANDOFF_LIBS = $(foreach corner,$(CORNERS),$(BUILD)/pse_top/views/pse_top_$(corner).lib)
+pse_top_HANDOFF_SPEFS = $(foreach corner,$(CORNERS),$(HANDOFF_WORK)/pse_top/pse_top_$(corner).spef)
+pse_top_HANDOFF_SLICE_VIEWS = $(BUILD)/pse_slice/views
+pse_top_HANDOFF_PLACED = $(BUILD)/pse_top/pins.def
+pse_top_HANDOFF_FLOW_CHAINS = $(BUILD)/pse_top/reports/scan_chains.txt
+pse_top_HANDOFF_EQUIV = $(BUILD)/pse_top/equiv
+pse_top_HANDOFF_EQUIV_TARGET = top-equiv
+pse_top_HANDOFF_SIGNOFF = $(BUILD)/signoff/pse_top/report.json
+pse_top_HANDOFF_SIGNED = $(BUILD)/pse_slice/final.gds $(BUILD)/pse_slice/views/pse_slice.lef \
+	$(foreach corner,$(CORNERS),$(BUILD)/pse_slice/views/pse_slice_$(corner).lib)
+pse_top_HANDOFF_NEEDS = $(BUILD)/pse_top/final.gds $(pse_top_HANDOFF_LIBS)
+
+pse_slice_eco_HANDOFF_TITLE = pse_slice, ECO revision
+pse_slice_eco_HANDOFF_LEVEL = pse_slice
+pse_slice_eco_HANDOFF_LAYOUT = $(SLICE_ECO)
+pse_slice_eco_HANDOFF_FINAL = $(SLICE_ECO)
+pse_slice_eco_HANDOFF_LEF = $(SLICE_ECO)/views/pse_slice.lef
+pse_slice_eco_HANDOFF_LIBS = $(foreach corner,$(CORNERS),$(SLICE_ECO)/views/pse_slice_$(corner).lib)
+pse_slice_eco_HANDOFF_SPEFS = $(foreach corner,$(CORNERS),$(SLICE_ECO)/views/pse_slice_$(corner).spef)
+pse_slice_eco_HANDOFF_SLICE_VIEWS =
+pse_slice_eco_HANDOFF_PLACED = $(BUILD)/pse_slice/floorplan.def
+pse_slice_eco_HANDOFF_FLOW_CHAINS = $(SLICE_ECO)/views/pse_slice_scan.txt
+pse_slice_eco_HANDOFF_EQUIV = $(ECO)/equiv
+pse_slice_eco_HANDOFF_EQUIV_TARGET = slice-eco-equiv
+pse_slice_eco_HANDOFF_SIGNOFF = $(BUILD)/signoff/pse_slice_eco/report.json
+pse_slice_eco_HANDOFF_NEEDS = $(SLICE_ECO)/final.gds $(pse_slice_eco_HANDOFF_LIBS)
+
+pse_top_eco_HANDOFF_TITLE = pse_top, ECO revision
+pse_top_eco_HANDOFF_LEVEL = pse_top
+pse_top_eco_HANDOFF_LAYOUT = $(BUILD)/pse_top
+pse_top_eco_HANDOFF_FINAL = $(TOP_ECO)
+pse_top_eco_HANDOFF_LEF = $(BUILD)/pse_top/views/pse_top.lef
+pse_top_eco_HANDOFF_LIBS = $(foreach corner,$(CORNERS),$(HANDOFF_WORK)/pse_top_eco/pse_top_eco_$(corner).lib)
+pse_top_eco_HANDOFF_SPEFS = $(pse_top_HANDOFF_SPEFS)
+pse_top_eco_HANDOFF_SLICE_VIEWS = $(SLICE_ECO)/views
+pse_top_eco_HANDOFF_PLACED = $(BUILD)/pse_top/pins.def
+pse_top_eco_HANDOFF_FLOW_CHAINS =
+pse_top_eco_HANDOFF_EQUIV = $(BUILD)/pse_top/equiv
+pse_top_eco_HANDOFF_EQUIV_TARGET = top-equiv
+pse_top_eco_HANDOFF_SIGNOFF = $(BUILD)/signoff/pse_top_eco/report.json
+pse_top_eco_HANDOFF_SIGNED = pse_top_eco.v=$(BUILD)/pse_top/final.v $(SLICE_ECO)/final.gds $(SLICE_ECO)/views/pse_slice.lef \
+	$(foreach corner,$(CORNERS),$(SLICE_ECO)/views/pse_slice_$(corner).lib)
+pse_top_eco_HANDOFF_NEEDS = $(TOP_ECO)/final.gds $(BUILD)/pse_top/final.odb \
+	$(foreach corner,$(CORNERS),$(SLICE_ECO)/views/pse_slice_$(corner).lib)
+
+# $(call handoff_layout,NAME,SCRIPT,ENVIRONMENT,LOG)
+handoff_layout = LEVEL=$($1_HANDOFF_LEVEL) DATABASE=$($1_HANDOFF_LAYOUT)/final.odb SLICE_VIEWS=$($1_HANDOFF_SLICE_VIEWS) \
+	$3 $(LAYOUT) -exit -no_splash -threads $(THREADS) flow/handoff/$2 > $4 2>&1 || { tail -5 $4; exit 1; }
+
+# top wires at each corner, one session a corner; the ECO revision has the same
+$(HANDOFF_WORK)/pse_top/pse_top_%.spef: $(call handoff_needs,$(BUILD)/pse_top/final.odb) flow/handoff/write_views.tcl
+	@mkdir -p $(@D)
+	$(call handoff_layout,pse_top,write_views.tcl,CORNER=$* EXTRACT=1 SPEF_FILE=$@,$(@D)/views_$*.log)
+
+# timing views of the top with the ECO slice, on the same wires
+$(HANDOFF_WORK)/pse_top_eco/pse_top_eco_%.lib: $(HANDOFF_WORK)/pse_top/pse_top_%.spef \
+		$(call handoff_needs,$(BUILD)/pse_top/final.odb $(SLICE_ECO)/views/pse_slice_%.lib) \
+		constraints/pse_top_func.sdc flow/handoff/write_views.tcl
+	@mkdir -p $(@D)
+	$(call handoff_layout,pse_top_eco,write_views.tcl,CORNER=$* SPEF_FILE=$< LIBERTY_FILE=$@ \
+	VIEW_SDC=constraints/pse_top_func.sdc,$(@D)/views_$*.log)
+
+# $(call handoff_work,NAME)
+# constraints of each mode, scan chains and pin order
+define handoff_work
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$1/$1_$(mode).sdc): $(HANDOFF_WORK)/$1/$1_%.sdc: \
+		$(call handoff_needs,$($1_HANDOFF_NEEDS)) constraints/$($1_HANDOFF_LEVEL)_%.sdc flow/handoff/write_sdc.tcl
+	@mkdir -p $$(@D)
+	$$(call handoff_layout,$1,write_sdc.tcl,MODE_SDC=constraints/$($1_HANDOFF_LEVEL)_$$*.sdc SDC_FILE=$$@,$$(@D)/sdc_$$*.log)
+
+$(HANDOFF_WORK)/$1/$1_scan.txt: $(call handoff_needs,$($1_HANDOFF_NEEDS)) flow/handoff/scan_chains.tcl
+	@mkdir -p $$(@D)
+	$$(call handoff_layout,$1,scan_chains.tcl,SCAN_FILE=$$@ FLOW_CHAINS=$($1_HANDOFF_FLOW_CHAINS),$$(@D)/scan.log)
+	@tail -1 $$(@D)/scan.log
+
+# the table is written from the placed pins; a pin that the final layout
+# moved or lost is a failed result
+$(HANDOFF_WORK)/$1/$1_pins.txt: $(call handoff_needs,$($1_HANDOFF_NEEDS)) flow/handoff/pin_order.py
+	@mkdir -p $$(@D)
+	@status=pass; $(PYTHON) flow/handoff/pin_order.py table --level $($1_HANDOFF_LEVEL) --placed $($1_HANDOFF_PLACED) \
+	    --final $($1_HANDOFF_FINAL)/final.def --out $$@ > $$(@D)/pins.log 2>&1 || status=fail; \
+	test -s $$@; { echo $$$$status; cat $$(@D)/pins.log; } > $$(@D)/pins.result; cat $$(@D)/pins.log
+
+handoff-work-$1: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$1/$1_$(mode).sdc) \
+	$(HANDOFF_WORK)/$1/$1_scan.txt $(HANDOFF_WORK)/$1/$1_pins.txt \
+	$(filter $(HANDOFF_WORK)/%,$($1_HANDOFF_SPEFS) $($1_HANDOFF_LIBS))
+.PHONY: handoff-work-$1
+endef
+
+$(foreach name,$(HANDOFF_NAMES),$(eval $(call handoff_work,$(name))))
+
+# equivalence: the verdict of the checker's run, which counts only where it
+# read this netlist, with the scan ports edited as the equivalence targets
+# edit them; the run is made again where it is missing or read another
+handoff_scan_in_tie = perl -0pe 's/\.scan_in\((?:[^()]|\([^()]*\))*\)/.scan_in(8\x27b0)/g'
+handoff_proved = { perl -0pe 's/,\s*scan_out\s*\)\s*;/);/; s/^(\s*)output\s+(\[\d+:\d+\]\s+)scan_out;/$$1wire $$2scan_out;/m' \
+	$($1_HANDOFF_LAYOUT)/final.v $(if $(filter pse_top,$($1_HANDOFF_LEVEL)),| $(handoff_scan_in_tie)) \
+	| cmp -s - $($1_HANDOFF_EQUIV)/in/net.v; }
+
+# $(call handoff_equivalence,NAME)
+define handoff_equivalence
+@mkdir -p $(HANDOFF_WORK)/$1
+@if [ -n "$(HANDOFF_MAKE)" ] && ! $(call handoff_proved,$1); then \
+    $(MAKE) --no-print-directory $($1_HANDOFF_EQUIV_TARGET) || true; fi
+@log=$($1_HANDOFF_EQUIV)/run.log; \
+if [ ! -f $$log ]; then echo "missing no equivalence result in $($1_HANDOFF_EQUIV)"; \
+elif ! $(call handoff_proved,$1); then echo "fail the netlist proved in $($1_HANDOFF_EQUIV) is not this one"; \
+elif grep -q 'Verdict: EQUIVALENT (exit 0)' $$log; then echo "pass $$(grep -o 'Verdict: .*' $$log | tail -1)"; \
+else echo "fail $$(grep -o 'Verdict: .*' $$log | tail -1 | grep . || echo no verdict in $$log)"; fi \
+> $(HANDOFF_WORK)/$1/equivalence.result
+endef
+
+# the top's ECO revision has the base top's netlist, so the base top's proof
+# holds for it while the patched RTL differs from the base in no file of the
+# top's own and the ECO slice keeps the base slice's abstract, and with it
+# its ports.
+HANDOFF_TOP_OWN_RTL = $(notdir $(filter-out rtl/pse_slice.sv,$(pse_top_RTL)))
+
+handoff_top_eco_equivalence = \
+	@result=$(HANDOFF_WORK)/pse_top_eco/equivalence.result; \
+	changed=$$(for file in $(HANDOFF_TOP_OWN_RTL); do cmp -s rtl/$$file $(ECO)/rtl/$$file || echo $$file; done); \
+	if [ -n "$$changed" ]; then echo "fail the ECO RTL in $(ECO)/rtl differs from the top's own RTL in:" $$changed > $$result; \
+	elif ! cmp -s $(BUILD)/pse_slice/views/pse_slice.lef $(SLICE_ECO)/views/pse_slice.lef; then \
+	    echo "fail the ECO slice's abstract differs from the base slice's" > $$result; \
+	else { read -r status text; echo "$$status the base top's result, whose netlist this revision keeps: $$text"; } \
+	    < $(HANDOFF_WORK)/pse_top/equivalence.result > $$result; fi
+
+# $(call handoff_copy,SOURCE,NAME IN THE FOLDER)
+# a part that does not exist is left out, and the manifest reports it
+handoff_copy = if [ -f $1 ]; then cp $1 $(HANDOFF)/$(HANDOFF_NAME)/$2; else echo "$1 does not exist"; fi
+
+# $(call handoff_folder,NAME)
+define handoff_folder
+handoff-$1: HANDOFF_NAME = $1
+handoff-$1: $(call handoff_needs,$($1_HANDOFF_NEEDS)) flow/handoff/manifest.py $(HANDOFF_WORK)/pin_order.result
+	@$(MAKE) --no-print-directory -k handoff-work-$1 || echo "some parts of $1 could not be made"
+	$(if $(filter pse_top_eco,$1),$$(call handoff_equivalence,pse_top),$$(call handoff_equivalence,$1))
+	$(if $(filter pse_top_eco,$1),$$(handoff_top_eco_equivalence))
+	rm -rf $(HANDOFF)/$1
+	mkdir -p $(HANDOFF)/$1
+	@$$(call handoff_copy,$($1_HANDOFF_LAYOUT)/final.odb,$1.odb)
+	@$$(call handoff_copy,$($1_HANDOFF_FINAL)/final.def,$1.def)
+	@$$(call handoff_copy,$($1_HANDOFF_FINAL)/final.gds,$1.gds)
+	@$$(call handoff_copy,$($1_HANDOFF_LEF),$1.lef)
+	@$$(call handoff_copy,$($1_HANDOFF_LAYOUT)/final.v,$1.v)
+	@$$(call handoff_copy,$($1_HANDOFF_LAYOUT)/final_pg.v,$1_pg.v)
+	@$(foreach corner,$(CORNERS),$$(call handoff_copy,$(filter %_$(corner).lib,$($1_HANDOFF_LIBS)),$1_$(corner).lib);)
+	@$(foreach corner,$(CORNERS),$$(call handoff_copy,$(filter %_$(corner).spef,$($1_HANDOFF_SPEFS)),$1_$(corner).spef);)
+	@$(foreach mode,$(HANDOFF_MODES),$$(call handoff_copy,$(HANDOFF_WORK)/$1/$1_$(mode).sdc,$1_$(mode).sdc);)
+	@$$(call handoff_copy,$(HANDOFF_WORK)/$1/$1_pins.txt,$1_pins.txt)
+	@$$(call handoff_copy,$(HANDOFF_WORK)/$1/$1_scan.txt,$1_scan.txt)
+	@$$(call handoff_copy,$(HANDOFF_WORK)/$1/equivalence.result,$1_equivalence.txt)
+	$(PYTHON) flow/handoff/manifest.py --folder $(HANDOFF)/$1 --title "$($1_HANDOFF_TITLE)" \
+	--expect $1.odb $1.def $1.gds $1.lef $1.v $1_pg.v $(foreach corner,$(CORNERS),$1_$(corner).lib $1_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),$1_$(mode).sdc) $1_pins.txt $1_scan.txt $1_equivalence.txt \
+	--signoff $($1_HANDOFF_SIGNOFF) \
+	--signed $1.def=$($1_HANDOFF_FINAL)/final.def $1.gds=$($1_HANDOFF_FINAL)/final.gds \
+	$(foreach file,$($1_HANDOFF_SIGNED),$(if $(findstring =,$(file)),$(file),$(file)=$(file))) \
+	--result equivalence=$(HANDOFF_WORK)/$1/equivalence.result pins=$(HANDOFF_WORK)/$1/pins.result \
+	pin_document=$(HANDOFF_WORK)/pin_order.result
+.PHONY: handoff-$1
+endef
+
+$(foreach name,$(HANDOFF_NAMES),$(eval $(call handoff_folder,$(name))))
+
+# the pin order page of the documents, from the tables of the base levels;
+# the hand-off fails while the committed page differs from the layout's
+$(HANDOFF_WORK)/pin_order.rst: $(HANDOFF_WORK)/pse_slice/pse_slice_pins.txt $(HANDOFF_WORK)/pse_top/pse_top_pins.txt
+	$(PYTHON) flow/handoff/pin_order.py doc --slice $(word 1,$^) --top $(word 2,$^) --out $@
+
+$(HANDOFF_WORK)/pin_order.result: $(HANDOFF_WORK)/pin_order.rst FORCE
+	@if cmp -s $< doc/pin_order.rst; then echo "pass doc/pin_order.rst is the layout's"; \
+	else echo "fail doc/pin_order.rst differs from the layout's pin order (make pin-order-doc)"; fi > $@
+
+pin-order-doc: $(HANDOFF_WORK)/pin_order.rst
+	cp $< doc/pin_order.rst
+
+# one folder after the other, since each copies some hundred megabytes; every
+# folder is made, and the target fails if one of them is incomplete
+handoff:
+	@failed=""; \
+	for name in $(HANDOFF_NAMES); do \
+	    $(MAKE) --no-print-directory handoff-$$name || failed="$$failed $$name"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL hand-off incomplete:$$failed"; exit 1; fi; \
+	echo "hand-off complete: $(HANDOFF_NAMES)"
+
+.PHONY: handoff pin-order-doc
