@@ -41,7 +41,7 @@ eco-bench-matrix: $(foreach variant,$(ECO_BENCH_VARIANTS),$(BUILD)/$(variant)/rt
 	        log=$(ECO_MATRIX)/$$bench-on-$$rtl.log; \
 	        $(SIMULATOR) sim $(POPPY_FLAGS) $(SIM_MODELS) $$rtl_dir/rtl/*.sv \
 	            $(foreach file,$(ECO_MATRIX_ORDER),$$bench_dir/tb/$(file).sv) \
-	            --top pse_tb --seed 1 $(ECO_MATRIX_RUN) > $$log 2>&1; \
+	            --top pse_tb --seed 1 $(ECO_MATRIX_RUN) > $$log 2>&1 || true; \
 	        if $(call sim_judge,$$log); then verdict=pass; \
 	        elif grep -v '^- ' $$log | tail -1 | grep -qx 'BENCH FAIL'; then verdict=fail; \
 	        else verdict=error; fi; \
