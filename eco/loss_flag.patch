@@ -1,6 +1,6 @@
 --- a/rtl/pse_slice.sv
 +++ b/rtl/pse_slice.sv
-@@ -103,6 +103,8 @@
+@@ -102,6 +102,8 @@
    logic                   decision_sent;
    logic                   decided;
    logic                   blocked;
@@ -9,7 +9,7 @@
    logic [63:0]            status;
  
    assign scan_out = '0;
-@@ -271,6 +273,8 @@
+@@ -267,6 +269,8 @@
      .table_ready         (table_ready),
      .decided             (decided),
      .blocked             (blocked),
@@ -18,7 +18,7 @@
      .dec_credit          (dec_credit),
      .dec_valid           (dec_valid),
      .dec_data            (dec_data),
-@@ -281,11 +285,13 @@
+@@ -277,11 +281,13 @@
  
    // slice status
    pse_slice_cfg #(.PATHS(PATHS)) u_status (
@@ -73,7 +73,7 @@
  
 -  // bit 48 is kept for the loss-saturation flag and reads 0
 -  assign status = {8'(PATHS), 7'd0, 1'b0, blocked_count, decision_count};
-+  // bit 49 is the revision
++  // bit 49 reads 1 with the loss-saturation flag in bit 48
 +  assign status = {8'(PATHS), 6'd0, 1'b1, loss_saturated, blocked_count, decision_count};
  
  endmodule

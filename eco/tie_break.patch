@@ -53,6 +53,16 @@
      .root_select   (root_select),
      .leaf_eligible (leaf_eligible),
      .leaf_select   (leaf_select),
+@@ -250,7 +254,8 @@
+     .leaf_label          (leaf_label),
+     .config_data         (config_data),
+     .config_mask         (config_mask),
+-    .status              (status),
++    // bit 50 of the status reads 1 with the tie-break change
++    .status              ({status[63:51], 1'b1, status[49:0]}),
+     .column_write_enable (column_write_enable),
+     .write_address       (write_address),
+     .column_write_data   (column_write_data),
 --- a/rtl/pse_slice_node.sv
 +++ b/rtl/pse_slice_node.sv
 @@ -1,25 +1,55 @@
