@@ -249,23 +249,29 @@ proc signature_net {root parity} {
     return $found
 }
 
+# a pin is claimed for one base pin; the same base pin may find it again,
+# as a base net built again and then driven anew by the patch does
+proc taken {term pin} {
+    expr {[dict exists $::claimed $term] && [dict get $::claimed $term] ne $pin}
+}
+
 proc signature_pin {inst pin signature} {
     set terms [list [$inst findITerm $pin]]
     foreach term [$inst getITerms] {
         if {[$term isInputSignal] && $term ni $terms} { lappend terms $term }
     }
     foreach term $terms {
-        if {[dict exists $::claimed $term] || [$term getNet] eq "NULL"} continue
+        if {[taken $term $pin] || [$term getNet] eq "NULL"} continue
         if {[layout_signature [$term getNet]] eq $signature} {
-            dict set ::claimed $term 1
+            dict set ::claimed $term $pin
             return $term
         }
     }
     # a base net whose logic repair has merged into other cells has no
     # signature in the layout, and its pin keeps its name
     set term [$inst findITerm $pin]
-    if {[root_net [lindex $signature 0]] eq "NULL" && ![dict exists $::claimed $term]} {
-        dict set ::claimed $term 1
+    if {[root_net [lindex $signature 0]] eq "NULL" && ![taken $term $pin]} {
+        dict set ::claimed $term $pin
         return $term
     }
     error "eco: no pin of [$inst getName] carries the base net of $pin"
@@ -273,7 +279,9 @@ proc signature_pin {inst pin signature} {
 
 # repair merges some base cells into others. Where the patch reaches into
 # such a cell, the base cells around it are built again from the base netlist
-# and take over the outputs of the merged cell.
+# and take over the outputs of the merged cell. A cell built again stands for
+# its base cell, so that a net which the patch later drives anew still finds
+# its loads; the copy is then swept as idle.
 proc base_net {name} {
     if {[dict exists $::resolved $name]} { return [dict get $::resolved $name] }
     lassign [base_signature $name] root parity
@@ -321,6 +329,7 @@ proc copy_cell {gate} {
         if {![$term isOutputSignal]} continue
         set layout [odb::dbNet_create $block eco_copy_net$net]
         dict set ::resolved $net $layout
+        dict set ::copy_of [$copy getName]/$pin $gate/$pin
         $term connect $layout
         touch $layout
         lappend created $net
@@ -865,6 +874,55 @@ puts $figures "cells_removed [expr {$base_cells - [dict size $kept]}]"
 puts $figures "cells_moved $cells_moved"
 puts $figures "cells_resized $cells_resized"
 puts $figures "added_or_moved_pct [format %.2f [expr {100.0 * ($cells_added + $cells_moved) / $base_cells}]]"
+
+# chains and clock leaves of the new flops
+set chain_of {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set net [[$block findBTerm "$scan_in_port\[$chain\]"] getNet]
+    while {1} {
+        set next [next_scan_flop $net]
+        if {$next eq "" || [dict exists $chain_of [$next getName]]} break
+        dict set chain_of [$next getName] $chain
+        set net [[$next findITerm QN] getNet]
+    }
+}
+set flop_report [open $build/reports/eco.flops w]
+set joined_chains {}
+set joined_leaves {}
+set unchained 0
+foreach name $flop_names {
+    set flop [$block findInst $name]
+    set chain none
+    if {[dict exists $chain_of $name]} {
+        set chain [dict get $chain_of $name]
+        dict set joined_chains $chain 1
+    } else {
+        incr unchained
+    }
+    set leaf [[$flop findITerm CLK] getNet]
+    set leaf_name [expr {$leaf eq "NULL" ? "none" : [$leaf getName]}]
+    dict set joined_leaves $leaf_name 1
+    puts $flop_report [list $name $chain $leaf_name]
+}
+close $flop_report
+set chains_text [join [lsort -integer [dict keys $joined_chains]] ,]
+puts $figures "new_flops [llength $flop_names]"
+puts $figures "new_flop_chains [expr {$chains_text eq "" ? "none" : $chains_text}]"
+puts $figures "new_flop_leaves [dict size $joined_leaves]"
+puts $figures "new_flops_unchained $unchained"
+
+# setup at the slow corner, hold at the fast
+puts $figures "setup_slow_ps [format %.1f [worst_slack -corner slow -max]]"
+puts $figures "hold_fast_ps [format %.1f [worst_slack -corner fast -min]]"
+
+# router violations
+set violations 0
+set drc_text [read_file $build/reports/eco.drc.rpt]
+foreach line [split $drc_text \n] {
+    if {[string match "violation type:*" [string trim $line]]} { incr violations }
+}
+if {!$violations && [string trim $drc_text] ne ""} { error "eco: no violation read from a report that is not empty" }
+puts $figures "router_violations $violations"
 close $figures
 puts [read_file $build/reports/eco.figures]
 
