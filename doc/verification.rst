@@ -84,6 +84,69 @@ when ``PATHS`` is below 16, so the rules run reaches the drop case only in
 such a build.  The chapter Design review names the run that covers each of
 its cases.
 
+Mutants
+-------
+
+The sign-off command draws 30 mutants from the RTL of each level, 20 more from
+its control logic, and runs every run of the testbench on each of them.  A
+mutant is caught when a run fails.  The slice's mutants are drawn from
+``pse_slice`` and run in all four slice instances of the top testbench.
+
+.. list-table:: Mutants caught
+   :header-rows: 1
+
+   * - Level
+     - Drawn over all modules
+     - Drawn from control logic
+   * - ``pse_slice``
+     - 30 of 30
+     - 20 of 20
+   * - ``pse_top``
+     - 28 of 30
+     - 19 of 20
+
+The arbitration of stage I takes requests and acknowledgments in turn.  Its
+two mutants, which let one kind win twice in a row, are caught by the hazard
+run.  There, twelve acknowledgments and eight requests of one connection wait
+together, and its decisions must leave at least six cycles apart, because the
+connection's operations issue at least three cycles apart and alternate.
+
+Three mutants of the top's draw survive, and the command proves a fourth
+equivalent and replaces it.  Its proof does not finish on the three in the
+time it allows, and the reasons in the table show that no input sequence can
+tell them apart from the design.
+
+.. list-table:: Mutants that no input can tell apart
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Place
+     - Change
+     - Reason
+   * - ``pse_update``, ``p1_valid`` (valid of the write register)
+     - stuck at 1
+     - The write register's column enables, rate enable and masks are zero
+       whenever it holds no operation, so the bypass takes nothing from it.
+       The one exception is the table clear after core reset, and no
+       operation reaches stage R before the last clear write has left both
+       the write register and its delayed copy.
+   * - ``pse_slice_rate``, ``replace[61]`` (bypass of rate entry bit 61)
+     - stuck at 0
+     - Bit 61 of the rate entry is reserved.  An acknowledgment writes the
+       rate entry under a mask of bits 24:0, so only a configuration write
+       brings the bit into the bypass, and only a configuration read returns
+       it.  The bridge keeps one access outstanding in each slice and starts
+       the next only after the response has passed the slice's and its own
+       registers and an ``axi_clk`` edge, so two configuration accesses to
+       one slice issue more than five cycles apart, and the read finds the
+       write in the macro.
+   * - ``pse_update``, ``clear_index[3]`` (index of the table clear)
+     - register output inverted
+     - The clear then visits the indexes in another order, each of the 128
+       exactly once, and reaches index 127 in the same cycle as before.  It
+       writes zero to every entry and raises the tables' ready in the same
+       cycle, and no operation issues before that.
+
 Four-state check
 ----------------
 
