@@ -1,0 +1,83 @@
+set macros {fakeregfile_128x64}
+source flow/common/platform.tcl
+
+set stages {
+    T {u_tree.leaf_*}
+    W {u_update.p1_*}
+    W_bypass {u_update.bypass_* u_update.rate_bypass_*}
+    W_queue {u_update.u_decision.*}
+}
+set least_ps $::env(LEAST_PS)
+set spef $::env(SPEF)
+
+# slow corner, as sign-off times setup
+foreach file [cell_libs slow] { read_liberty $file }
+foreach macro $macros { read_liberty [macro_lib $macro slow] }
+read_lef $tech_lef
+foreach lef [cell_lefs] { read_lef $lef }
+foreach macro $macros { read_lef [macro_lef $macro] }
+read_def $::env(DEF)
+
+# The port budgets count from the mean clock arrival, which the SDC reads
+# once, so the wires are read before it as well as after it.
+if {![file exists $spef]} { error "no parasitics in $spef" }
+read_spef $spef
+set ::clock_tree_built 1
+foreach file $::env(SDC) { source $file }
+set_propagated_clock [all_clocks]
+read_spef $spef
+
+# a driver without parasitics counts only where its net has loads
+set failures {}
+set listing $::env(OUT)/annotation.rpt
+file mkdir $::env(OUT)
+report_parasitic_annotation -report_unannotated > $listing
+set channel [open $listing]
+set lines [split [read $channel] \n]
+close $channel
+if {![regexp {Found (\d+) unannotated drivers} [join $lines \n] -> count]} { error "no annotation summary in $listing" }
+foreach line [lrange $lines [expr {[lsearch -regexp $lines {unannotated drivers}] + 1}] end] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} continue
+    if {[set driver [get_pins -quiet $name]] ne ""} {
+        set net [get_nets -quiet -of_objects $driver]
+    } elseif {[get_ports -quiet $name] ne ""} {
+        set net [get_nets -quiet $name]
+    } else {
+        lappend failures "unknown driver $name in $listing"
+        continue
+    }
+    if {$net eq ""} continue
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads]} { lappend failures "net [get_full_name $net] has loads and no parasitics" }
+}
+
+foreach {stage patterns} $stages {
+    set worst ""
+    set ends 0
+    foreach pattern $patterns {
+        foreach pin [get_pins -quiet $pattern/D] {
+            if {[sta::pin_sim_logic_value $pin] in {0 1}} continue
+            set slack [get_property $pin slack_max]
+            if {$slack eq "INF"} {
+                lappend failures "[get_full_name $pin] is not timed"
+                continue
+            }
+            if {$worst eq "" || $slack < [lindex $worst 0]} { set worst [list $slack [get_full_name $pin]] }
+            incr ends
+        }
+    }
+    if {!$ends} {
+        lappend failures "stage $stage: no register matches $patterns"
+        continue
+    }
+    lassign $worst slack pin
+    puts [format "stage_%s_ps %.1f %d %s" $stage $slack $ends $pin]
+    if {$slack < $least_ps} { lappend failures [format "stage %s keeps %.1f ps, under %s ps" $stage $slack $least_ps] }
+}
+
+if {[llength $failures]} {
+    puts "FAIL: [join $failures {; }]"
+    exit 1
+}
+puts "PASS"
