@@ -187,11 +187,16 @@ to 0 ps in the flow's terms, so an end that it leaves at that limit can miss
 sign-off's by up to 5.5 ps.  The hold figures of the flow's reports are up to
 0.5 ps better than sign-off's.
 
-The smallest fix proposed, not applied, stays in the flow's own settings.
-The top's layout constraints raise the largest input delay of its input
-ports by 20 ps, which covers the 17.2 ps.  The routed repairs and final
-reports of both levels, and the ECO stage's hold repair, add 6 ps to the hold
-uncertainty, which covers the 5.5 ps.  Sign-off reads neither.
+The smallest fix proposed, not applied, stays in the flow's own settings,
+which sign-off does not read.  The top's layout constraints raise the
+largest input delay of its lane, decision and control inputs by 20 ps, which
+covers the 17.2 ps.  The final reports of both levels and the ECO stage's
+hold repair add 6 ps to the hold uncertainty, which covers the 5.5 ps.  The
+final reports timed with both changes read no end within 200 ps of the setup
+limit or 40 ps of the hold limit above sign-off, except two port ends with
+more than 189 ps of setup slack (+0.72 and +1.74 ps).  The base slice's
+hold figure then reads +6.1 ps, the ECO slice's +3.6 ps and the top's
++4.6 ps, and the top's setup figure +36.2 ps.
 
 Stage T and W margins
 ---------------------
