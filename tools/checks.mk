@@ -13,11 +13,13 @@ base_SUFFIX :=
 base_OUT := $(CHECKS)
 base_TOP_LAYOUT := $(BUILD)/pse_top/final.odb
 base_NEW_FLOPS :=
+base_STAGE_LEAST_PS := 60
 
 eco_SUFFIX := _eco
 eco_OUT := $(CHECKS)/eco
 eco_TOP_LAYOUT := $(BUILD)/pse_top/final.odb $(BUILD)/pse_top_eco/final.def
 eco_NEW_FLOPS := signoff/pse_slice_eco.toml
+eco_STAGE_LEAST_PS := 0
 
 SLICE_NAME = pse_slice$($(REVISION)_SUFFIX)
 TOP_NAME = pse_top$($(REVISION)_SUFFIX)
@@ -47,7 +49,7 @@ CHECK_OUT ?= $($(REVISION)_OUT)
 # slice chains that the top's chain record counts
 CHECK_RECORD_SLICE_CHAINS ?= $(BUILD)/pse_slice/views/pse_slice_scan.txt
 
-OWN_CHECKS := scan-shift-slice scan-shift-top flat-timing vt-share utilization channels ir-sum
+OWN_CHECKS := scan-shift-slice scan-shift-top flat-timing stage-slack vt-share utilization channels ir-sum
 FLAT_SESSIONS := func-slow func-fast shift-slow shift-fast
 
 # four-state shift simulation of a netlist from X, with the kit's cell models
@@ -96,6 +98,16 @@ flat-timing: $(CHECK_SLICE_LAYOUT) $(CHECK_TOP_LAYOUT) $(CHECK_SLICE_TIMING_VIEW
 	@MODE=summary NAME=$(TOP_NAME) SESSIONS="$(FLAT_SESSIONS)" SUMMARY=$(CHECK_OUT)/flat_timing/summary.txt BUILD_DIR=$(BUILD) \
 	TOP_REPORT=$(CHECK_TOP_REPORT) TOP_DEF=$(CHECK_TOP_DEF) SLICE_REPORT=$(CHECK_SLICE_REPORT) SLICE_DEF=$(CHECK_SLICE_DEF) \
 	FIGURES="$(FLAT_FIGURES)" $(TCLSH) checks/flat_timing.tcl
+
+# setup slack of the ends of stages T and W at SS on sign-off's parasitics;
+# the base revision keeps the reserve that the tie-break change was planned on
+stage-slack: $(CHECK_SLICE_LAYOUT)
+	@mkdir -p $(CHECK_OUT)/stage_slack
+	@DEF=$(CHECK_SLICE_DEF) SPEF=$(BUILD)/signoff/$(SLICE_NAME)/parasitics/SS.spef SDC=$(CHECK_SDC_DIR)/pse_slice_func.sdc \
+	LEAST_PS=$($(REVISION)_STAGE_LEAST_PS) OUT=$(CHECK_OUT)/stage_slack \
+	$(OPENROAD) -exit -no_splash checks/stage_slack.tcl > $(CHECK_OUT)/stage_slack/$(SLICE_NAME).log 2>&1 \
+	|| { tail -3 $(CHECK_OUT)/stage_slack/$(SLICE_NAME).log; exit 1; }
+	@grep '^stage_' $(CHECK_OUT)/stage_slack/$(SLICE_NAME).log; tail -1 $(CHECK_OUT)/stage_slack/$(SLICE_NAME).log
 
 vt-share: $(CHECK_SLICE_LAYOUT) $(CHECK_TOP_LAYOUT)
 	@$(PYTHON) checks/vt_share.py --level $(SLICE_NAME)=$(CHECK_SLICE_NETLIST) --level $(TOP_NAME)=$(CHECK_TOP_NETLIST) \
