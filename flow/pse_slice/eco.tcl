@@ -811,9 +811,10 @@ extract_wires $build/eco_route.spef
 report_stage eco_route
 
 # the new logic lengthens the tree's paths, so they are repaired on their
-# extracted wires. The hold margin is just under zero, so that only ends that
-# fail are mended and the base revision's narrow ends keep their wiring.
-set eco_hold_margin -0.001
+# extracted wires. The router's extraction reads hold up to 5.5 ps better than
+# sign-off's, so repair holds every end 6 ps above the limit; the base
+# revision's ends all stand above that and keep their wiring.
+set eco_hold_margin 6
 repair_routed $rcx_rules $eco_hold_margin $build/reports/eco.drc.rpt
 check_antennas
 foreach object [concat $held_cells $tie_held] { $object setDoNotTouch 0 }
@@ -911,7 +912,9 @@ puts $figures "new_flop_chains [expr {$chains_text eq "" ? "none" : $chains_text
 puts $figures "new_flop_leaves [dict size $joined_leaves]"
 puts $figures "new_flops_unchained $unchained"
 
-# setup at the slow corner, hold at the fast
+# setup at the slow corner, hold at the fast, with 6 ps added to the 8 ps of
+# hold uncertainty for what the router's extraction gains over sign-off's
+set_clock_uncertainty -hold 14 [all_clocks]
 puts $figures "setup_slow_ps [format %.1f [worst_slack -corner slow -max]]"
 puts $figures "hold_fast_ps [format %.1f [worst_slack -corner fast -min]]"
 

@@ -29,6 +29,10 @@ close $chains
 write_layout_files $build/layout_files.txt
 
 save_stage final
+
+# the router's extraction reads hold up to 5.5 ps better than sign-off's, so
+# the final figures add 6 ps to the 8 ps of hold uncertainty
+set_clock_uncertainty -hold 14 [all_clocks]
 report_stage final
 report_stage_ends final
 report_tree_density final

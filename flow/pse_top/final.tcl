@@ -30,4 +30,8 @@ puts $files "gds [file normalize $slice_gds]"
 close $files
 
 save_stage final
+
+# the router's extraction reads hold up to 5.5 ps better than sign-off's, so
+# the final figures add 6 ps to the 8 ps of hold uncertainty
+set_clock_uncertainty -hold 14 [all_clocks]
 report_stage final
