@@ -9,7 +9,7 @@ pse_top_MACROS := fakeregfile_64x64
 pse_top_PARAMETERS := PATHS=16
 pse_top_SYNTH_FLAVORS := L
 pse_top_SYNTH_SDC := constraints/pse_top_flow.sdc
-pse_top_SDC := constraints/pse_top_flow.sdc constraints/pse_top_func.sdc constraints/pse_top_shift.sdc
+pse_top_SDC := constraints/pse_top_layout.sdc constraints/pse_top_flow.sdc constraints/pse_top_func.sdc constraints/pse_top_shift.sdc
 pse_top_STAGES := floorplan pins power place cts groute route final
 
 # the slice enters as its abstract, its timing view at each corner, its chain

@@ -2,7 +2,7 @@ set design pse_top
 set build build/pse_top
 if {[info exists ::env(BUILD_DIR)]} { set build $::env(BUILD_DIR) }
 set macros {fakeregfile_64x64}
-set flow_sdc constraints/pse_top_flow.sdc
+set flow_sdc constraints/pse_top_layout.sdc
 set corners {slow fast}
 
 source flow/common/platform.tcl
