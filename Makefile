@@ -32,6 +32,10 @@ help:
 	@echo "  LEVEL-synth, LEVEL-STAGE    a stage and those before it (stages in flow/LEVEL/rules.mk)"
 	@echo "  LEVEL-views                 merged GDS and a timing view for each corner"
 	@echo "  LEVEL-early, LEVEL-check    sign-off's early checks and the floorplan and scan targets on the placed DEF"
+	@echo "  signoff                     every level of both revisions from a clean checkout, whole sign-off runs"
+	@echo "                              and the project's own checks (SIGNOFF_FLAGS, SIGNOFF_JOBS)"
+	@echo "  handoff                     the hand-off folder of each revision of each level"
+	@echo "  ci                          the test command"
 	@echo "THREADS=$(THREADS) by default"
 
 # A stage is redone when the content of one of its inputs changes. Its stamp
@@ -99,13 +103,16 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_views,$(level))))
 
 # continuous integration: the bench, coverage and mutants at both levels, the
-# layout of every level through detailed routing and hand-off views, the early
-# constraint checks on the placed layouts, the floorplan and scan targets,
-# routing and slack on the routed layouts, and the equivalence of the last
-# netlists with the RTL; every step runs, and the summary line counts them
+# four-state check of both revisions, the benches of every revision against
+# every revision's RTL, the layout of every level through detailed routing
+# and hand-off views, the early constraint checks on the placed layouts, the
+# floorplan and scan targets, routing and slack on the routed layouts, and the
+# equivalence of the last netlists with the RTL; every step runs, and the
+# summary line counts them
 CI_OUT := $(BUILD)/ci
-CI_STEPS := ci-function-slice ci-function-top slice-views top-views slice-early top-early \
-	slice-check top-check ci-layout-slice ci-layout-top slice-equiv top-equiv
+CI_STEPS := ci-function-slice ci-function-top sim-xcheck sim-xcheck-eco eco-bench-matrix \
+	slice-views top-views slice-early top-early slice-check top-check ci-layout-slice ci-layout-top \
+	slice-equiv top-equiv
 
 ci:
 	@passed=0; failed=0; \
@@ -126,12 +133,53 @@ ci-layout-slice: $(BUILD)/pse_slice/final.odb
 ci-layout-top: $(BUILD)/pse_top/final.odb slice-views
 	$(SIGNOFF) run signoff/pse_top.toml --only placement,macros,grid,routing,slack -j $(THREADS) --out $(CI_OUT)/pse_top_layout
 
-# sign-off of every level from a clean checkout: both revisions, then the
-# project's own checks; one whole run at a time, as each takes most of the memory
-signoff: slice-views top-views
-	$(SIGNOFF) run signoff/pse_slice.toml -j $(THREADS)
-	$(SIGNOFF) run signoff/pse_top.toml -j $(THREADS)
-	$(MAKE) slice-eco-signoff top-eco-signoff
-	$(MAKE) own-checks
+# sign-off of every level from a clean checkout: the layouts of both
+# revisions first, then the two chains of whole runs side by side, each level's
+# slice before its top, whose levels check reads the slice's run; then the
+# project's own checks on both revisions, and the ECO changes each alone
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_FLAGS ?=
+SIGNOFF_LOG := $(BUILD)/signoff_summary
 
-.PHONY: ci ci-layout-slice ci-layout-top signoff
+signoff-pse_slice: slice-views
+	$(SIGNOFF) run signoff/pse_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-pse_top: slice-views top-views
+	$(SIGNOFF) run signoff/pse_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-pse_slice_eco: slice-eco $(ECO)/synth.v $(ECO)/rtl.done $(ECO)/tb.done
+	$(SIGNOFF) run signoff/pse_slice_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-pse_top_eco: top-eco $(ECO)/rtl.done $(ECO)/tb.done
+	$(SIGNOFF) run signoff/pse_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# a chain of whole runs on built layouts; it goes on after a failed run, so
+# that every verdict is printed
+signoff-chain-%:
+	@status=0; \
+	for level in $(subst +, ,$*); do \
+	    start=$$(date +%s); \
+	    $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG)/$$level.log 2>&1 || status=1; \
+	    echo "$$level: $$(grep -h '^SIGNOFF ' $(SIGNOFF_LOG)/$$level.log | tail -1), $$(( $$(date +%s) - start )) s"; \
+	done; \
+	exit $$status
+
+SIGNOFF_CHECKS := own-checks own-checks-faults clock-tree clock-tree-eco clock-tree-fault sim-xcheck sim-xcheck-eco eco-bench-matrix eco-variants
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOG)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory slice-views top-views slice-eco top-eco $(ECO)/synth.v $(ECO)/rtl.done $(ECO)/tb.done \
+	    > $(SIGNOFF_LOG)/layout.log 2>&1 || { tail -20 $(SIGNOFF_LOG)/layout.log; echo "FAIL layout"; exit 1; }; \
+	echo "layout of both revisions: $$(( $$(date +%s) - start )) s"
+	@failed=""; \
+	$(MAKE) --no-print-directory -j 2 signoff-chain-pse_slice+pse_top signoff-chain-pse_slice_eco+pse_top_eco || failed="whole runs"; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    start=$$(date +%s); \
+	    $(MAKE) --no-print-directory $$check > $(SIGNOFF_LOG)/$$check.log 2>&1 || failed="$$failed $$check"; \
+	    echo "$$check: $$(tail -1 $(SIGNOFF_LOG)/$$check.log), $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL signoff:$$failed"; exit 1; fi; \
+	echo "PASS signoff: four whole runs and $(SIGNOFF_CHECKS)"
+
+.PHONY: ci ci-layout-slice ci-layout-top signoff $(foreach level,pse_slice pse_top pse_slice_eco pse_top_eco,signoff-$(level))
