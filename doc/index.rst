@@ -12,5 +12,6 @@ four identical slices around a top level.
    interface
    slice
    integration
+   pin_order
    verification
    design_review

@@ -9,6 +9,12 @@ place the block.  The behaviour at the ports is given in the chapter
 Interface, and the budgets and sizes are derived in the chapter
 Specification.
 
+Every figure below is measured and names the run that made it.  The runs are
+those of release 1.0 (runs, "Release 1.0 sign-off"): the whole sign-off runs
+of both levels and both revisions, and the project's own checks on the same
+layouts.  The macros have a typical timing and power view only, so a figure
+that involves a macro path, the power and the drop are estimates.
+
 Clocks
 ------
 
@@ -23,10 +29,30 @@ reset is low, and it must be a steady pattern before ``s_axi_aresetn`` is
 released.
 
 The chip clock tree must balance the clock of the AXI master with the ``clk``
-pin of the block, taking the insertion delay of the block from its Liberty
-view.  The AXI ports are then timed against ``axi_clk`` with the budgets of the
-specification.  In scan shift ``clk`` runs at 100 MHz, the divider gate is
-open, and ``axi_phase`` is ignored.
+pin of the block, taking the insertion delay of the block from the table
+below or from its Liberty view.  The AXI ports are then timed against
+``axi_clk`` with the budgets below.  In scan shift ``clk`` runs at 100 MHz,
+the divider gate is open, and ``axi_phase`` is ignored.
+
+The clock figures below are the arrivals of the rising edge at every register
+and macro clock pin, counted from the ``clk`` port without derates, flat
+through the four slices (own check ``clock-tree`` on the base revision).
+Function and shift mode give the same figures.  The ECO revision differs by
+less than 2 ps (own check ``clock-tree-eco``).
+
+===========================================  ======================  ======================
+Sinks                                        SS min / max / skew     FF min / max / skew
+===========================================  ======================  ======================
+all 26,636 sinks of the block                307 / 377 / 70 ps       183 / 228 / 45 ps
+top's own 5,260 sinks                        350 / 377 / 27 ps       206 / 224 / 18 ps
+152 macro clock pins                         319 / 377 / 59 ps       191 / 228 / 37 ps
+each slice copy, 5,344 sinks                 308 / 364 / 53 ps       184 / 228 / 41 ps
+``axi_clk`` from its gate, 129 sinks         32 / 36 / 4 ps          19 / 22 / 3 ps
+===========================================  ======================  ======================
+
+The clock reaches the ``clk`` pins of the four slices 153.6 to 157.1 ps after
+the port at SS and 92.4 to 95.7 ps at FF.  Inside a slice the tree adds 163 to
+213 ps at SS from the slice's own pin.
 
 Resets
 ------
@@ -43,102 +69,140 @@ applied before the block is used.
 Ports and drive
 ---------------
 
-The block is timed with the input and output delays, the driver and the
-load that the chapter Specification gives in its section Port budgets.  The
-chip logic on the far side of each port may use at most the delay given for
-that port, in both directions, and a heavier load or a weaker driver must be
-buffered on the chip side.  The lane registers of the block sit at its pins.
-A ready output never depends on valid in the same cycle, so the chip may drive
-valid from ready without forming a combinational loop.
+Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output loaded with
+10 fF in both modes.  The delays below are the time that the chip logic on the
+far side of a port may use, in both directions, measured from the mean
+arrival of the block's own clock at its registers.  A heavier load or a weaker
+driver must be buffered on the chip side.  The lane registers of the block sit
+at its pins.  A ready output never depends on valid in the same cycle, so the
+chip may drive valid from ready without forming a combinational loop.
+
+==================================  ===========  =====================  ========
+Ports                               Clock        Input and output       Mode
+                                                 delay
+==================================  ===========  =====================  ========
+``req*`` and ``ack*``               ``clk``      430 ps                 func
+``dec*``                            ``clk``      380 ps                 func
+``s_axi_*``                         ``axi_clk``  950 ps                 func
+``axi_phase``, ``rst_n``,           ``clk``      476 ps                 func
+``scan_en``, ``scan_*``
+``scan_in*``, ``scan_out*``         ``clk``      4 ns (40% of 10 ns)    shift
+==================================  ===========  =====================  ========
+
+The scan enable changes only between the two modes, which sign-off times each
+with ``scan_en`` held constant.  The layout constraints give a change of
+``scan_en`` ten core periods for its setup and hold it at the launching edge.
+The chip must therefore change ``scan_en`` within the 476 ps input delay after
+a rising edge of ``clk``, keep it stable from then on, and let at least ten
+periods of 952 ps (9.52 ns) pass before the next rising edge of ``clk``.  The
+100 MHz shift clock gives that when ``scan_en`` changes on a shift edge.  This
+rule is a requirement on the chip and is not checked by the block's
+testbench.
 
 Floorplan and pins
 ------------------
 
-The die is about 415 um by 330 um.  This figure is an estimate, and the
-outline is fixed from the placed cell area at RTL freeze.  Inside, the four
-slices sit 2x2 around a horizontal spine, and the pins are placed by
-interface as below.
+The die is 322.056 um by 276.480 um (89,042 um2, the whole run of
+``pse_top``), fixed at RTL freeze.  Inside, the four slices sit 2x2 around a
+horizontal spine, and the pins are placed by interface.  The pins of each
+edge lie in a short band where that edge meets the spine or one of its
+channels, so the chip routes to a small window on each side.  The chapter Pin
+order gives every group's edge, layer and place, as the floorplan stage placed
+them, and the hand-off holds the same order pin by pin.
 
-=======  ==========================================================  =========
-Edge     Ports                                                        Layer
-=======  ==========================================================  =========
-west     ``req0_*``, ``req1_*``, ``ack0_*``, ``ack1_*``, ``clk``,       M4
-         ``axi_phase``, ``rst_n``
-east     ``dec0_*``, ``dec1_*``                                       M4
-north    ``s_axi_*``                                                  M5
-south    ``scan_en``, ``scan_in[35:0]``, ``scan_out[35:0]``           M5
-=======  ==========================================================  =========
-
-The pins of each edge lie in a short band where that edge meets the spine or
-one of its channels, so the chip routes to a small window on each side.  The
-block uses M1 to M7 for signals and M8 and M9 for its supply mesh, and its
+The block uses M1 to M7 for signals and M8 and M9 for its supply mesh, and its
 LEF blocks every layer over the die.  Chip signals must route around the
 block.
 
 Supply and bumps
 ----------------
 
-The block has one VDD and one VSS net.  The chip supplies them through
-flip-chip bumps on a 40 um square grid for each rail, with the VSS grid offset
-from the VDD grid by half a pitch in both directions.  Each bump lands on the
-M9 straps of the block with a 16 um pad.  On the estimated die there are 80
-bumps of each rail.  The grid origin is fixed with the die outline.
+The block has one VDD and one VSS net at 0.7 V.  The chip supplies them
+through flip-chip bumps on a 40 um square grid for each rail, with the VSS
+grid offset from the VDD grid by half a pitch in both directions.  Each bump
+lands on the M9 straps of the block with a 16 um pad.  The die holds 56 bumps
+of each rail, whose feed points the power stage of the top writes and the
+sign-off configuration of the top reads.
+
+==========================================  ==================  ==================================
+Figure                                      Value               Run
+==========================================  ==================  ==================================
+Power on the workload, TT, 0.7 V            606.9 mW            whole run of ``pse_top``
+Power of one slice on its share             135.3 mW            whole run of ``pse_slice``
+Supply current                              867 mA              power above at 0.7 V
+Current per bump                            15.5 mA             867 mA over 56 bumps of a rail
+Static drop at the top, VDD / VSS           2.18% / 1.64%       whole run of ``pse_top``
+Static drop in a slice                      0.27%               whole run of ``pse_slice``
+Summed drop, top and slice, VDD / VSS       2.46% / 1.91%       own check ``ir-sum``
+==========================================  ==================  ==================================
 
 The static drop of the block stays within 3% of the supply on each rail,
 measured from the bump pads.  The drop in the package and the bumps is outside
-that budget and belongs to the chip.  The estimated power is 295 mW, about
-5.9 mA per bump at 0.63 V.  That figure and the drop rest on the typical-only
-macro model and on estimated activity, and are estimates until the drop
-analysis runs on the routed block.
+that budget and belongs to the chip.  The power and the drop rest on the
+typical-only macro models and on activity from a simulation without cell
+delays, so they are estimates.
 
 Scan
 ----
 
 Every flop is on one of 36 chains, which run from ``scan_in[k]`` to
-``scan_out[k]`` and are balanced to within 10% of their length.  Chain 8s+k
-runs through chain k of slice s, and chains 32 to 35 hold flops of the top
-only.  Shift runs at 100 MHz with ``scan_en`` high, and every clock gate is
-then open.  A ``scan_out`` bit may carry the inverse of the data shifted in.
-The order and length of every chain are delivered with the netlist.
+``scan_out[k]``.  Chain 8s+k runs first through chain k of slice s and then
+through flops of the top, and chains 32 to 35 hold flops of the top only.
+Shift runs at 100 MHz with ``scan_en`` high, and every clock gate is then
+open.  A ``scan_out`` bit may carry the inverse of the data shifted in.  The
+order of every chain is delivered with the netlist.
+
+==========================================  ==================  ==================
+Chains (own check ``scan-shift``)           Base                ECO
+==========================================  ==================  ==================
+slice, 8 chains                             663 to 664 flops    663 to 673 flops
+top, chains 0 to 31 through the slices      736 flops           736 to 745 flops
+top, chains 32 to 35 of the top only        733 flops           733 flops
+all flops of the block                      26,484              26,568
+==========================================  ==================  ==================
+
+The 21 registers that the ECO revision adds to each slice join chains 1 to 4
+of the slice and the clock leaves of their neighbours.
 
 Delivered views
 ---------------
 
-Each revision is delivered as the following views, all built from the
-repository by its own flow.
+Each revision of each level is delivered as one folder that ``make handoff``
+builds from the repository, with a list of its files and their checksums.
 
 =====================  ==============================================================
 View                   Content
 =====================  ==============================================================
-GDS                    merged layout of ``pse_top`` with the slices and macros
-LEF                    abstract of ``pse_top`` with pins and blockages
-Liberty                timing model of ``pse_top`` at SS, TT and FF, one file per
-                       corner
-Netlist                Verilog of ``pse_top`` and ``pse_slice`` after routing, with
-                       scan
-SPEF                   extracted parasitics of both levels, at the slow and the fast
-                       corner
-SDC                    constraints of ``pse_top`` for the modes ``func`` and
-                       ``shift``
+Database               routed OpenROAD database
+GDS                    merged layout with the slices and macros
+LEF                    abstract with pins and blockages
+Liberty                timing model at SS, TT and FF, one file per corner
+Netlist                Verilog after routing, with scan, with and without supply
+                       connections
+SPEF                   extracted parasitics at SS, TT and FF
+SDC                    constraints of the modes ``func`` and ``shift``
+Pin order              edge, group, layer, order and position of every pin
+Scan chains            order and length of every chain
+Results                the equivalence result, and sign-off's verdict and figures
 =====================  ==============================================================
-
-The equivalence and sign-off results of both levels are delivered with the
-views.  The macros have a typical timing view only, so every Liberty figure
-that involves a macro path is an estimate.
 
 Revisions
 ---------
 
-=========  ==================================================================
-Revision   Content
-=========  ==================================================================
-Base       the design as frozen, for the first customer
-ECO        the base with the tie-break change and the mark flag, for the next
-           customer
-=========  ==================================================================
+The ECO changes are made on the routed database of the base slice.  Each
+change is made and proved on its own, so either may ship alone, and the ECO
+revision that ships holds both.  The LEF, pins, floorplan, bump plan and
+constraints of every revision are those of the base, so a chip can take any
+revision in the same place.  The netlist, GDS, SPEF and Liberty differ in the
+slices only.  Firmware tells the revisions apart by bits 50:49 of the slice
+status, and the ECO changes add the loss-saturation flag in bit 48 and the
+tie-break (chapter Interface, section ECO revision).
 
-The ECO revision is made on the routed database of the base.  Its LEF, pins,
-floorplan, bump plan and constraints are those of the base, so a chip can take
-either revision in the same place.  Its netlist, GDS, SPEF and Liberty differ
-in the slices only.  The chapter Specification, section Later changes, gives
-what changes.
+=========================  ==========  =====================================================
+Revision                   Bits 50:49  Content
+=========================  ==========  =====================================================
+Base                       00          the design as frozen
+Loss-flag change alone     01          the base with the loss-saturation flag
+Tie-break change alone     10          the base with the tie-break
+ECO (shipped)              11          the base with both changes
+=========================  ==========  =====================================================

@@ -6,8 +6,8 @@ of the chapter Interface can be observed.  A self-checking testbench drives
 the ports of ``pse_top`` and compares every decision, register read and AXI
 response with a reference model.  The same testbench runs on the RTL and on the netlists of
 both levels.  Scripts of the project add the checks that the sign-off command
-does not make.  None of the items below has been run yet, so every one of
-them is planned.
+does not make.  Every item below runs in ``make signoff`` on both revisions,
+and the figures of release 1.0 are in runs ("Release 1.0 sign-off").
 
 Reference model
 ---------------
@@ -75,7 +75,19 @@ rules             eligibility edges (the rule for a connection with no outstandi
                   no eligible path, byte and cost saturation, and dropped acknowledgments)
 merge             requests to slices 0 and 1 only for 1,000 cycles, then to slices 2 and 3,
                   with acknowledgments to the others, with the throughput measured
+revision          ties on the newest loss mark, and the loss-saturation flag set and
+                  cleared, about 9,700 cycles; run only by the revision matrix below
 ================  ===========================================================================
+
+The hazard run also holds the turn-taking of stage I.  When twelve
+acknowledgments and eight requests of one connection wait together, their
+decisions must leave at least six cycles apart.
+
+Every run reads the slice status at its first status read and fails unless
+the revision field (bits 50:49) and the loss-saturation flag read as the
+revision under test.  The testbench models both ECO changes, each behind its
+own switch, and the base testbench has both switches off.  The bench patches
+of the ECO revisions only set the switches.
 
 The three figures are held to the goals of the specification: at least 2.1
 decisions and 2.1 acknowledgments per ns, and at most 17 cycles of idle
@@ -113,8 +125,9 @@ connection's operations issue at least three cycles apart and alternate.
 
 Three mutants of the top's draw survive, and the command proves a fourth
 equivalent and replaces it.  Its proof does not finish on the three in the
-time it allows, and the reasons in the table show that no input sequence can
-tell them apart from the design.
+time it allows.  The reasons in the table argue that no input sequence can
+tell them apart from the design.  They are reasoning on the RTL, not a
+finished proof, so the three stay listed as survivors.
 
 .. list-table:: Mutants that no input can tell apart
    :header-rows: 1
@@ -155,7 +168,19 @@ A short four-state simulation of ``pse_top`` starts with every flop unknown.
 their minimum lengths.  After the resets end, no control output may be unknown
 (``req*_ready``, ``ack*_ready``, ``dec*_valid``, ``s_axi_awready``,
 ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready`` and ``s_axi_rvalid``).
-The check runs on the RTL and on the final netlist with the simulator.
+The check runs with the simulator on the base RTL (``make sim-xcheck``) and
+on the RTL of the shipped ECO revision (``make sim-xcheck-eco``), in
+``make signoff`` and in CI.  It was seen to fail on a copy of the RTL whose
+``s_axi_awready`` register had no reset.
+
+Revision matrix
+---------------
+
+``make eco-bench-matrix`` runs the testbench of each revision (base, each ECO
+change alone, and both) on the RTL of each revision, in the revision run.  It
+passes only if exactly the four pairs on the diagonal pass and the twelve
+others end in the testbench's own failure, so that each revision's bench
+tells its revision from the other three.  It runs in ``make signoff`` and in CI.
 
 Scan shift simulation
 ---------------------
@@ -163,7 +188,9 @@ Scan shift simulation
 A scan shift simulation runs on the final netlist of each level, with
 ``scan_en`` high and the clock at 100 MHz.  It shifts a known pattern through
 every chain (8 in the slice, 36 at the top) and checks that each chain has
-the length and the inversion that the delivered chain list gives.
+the length and the inversion that the delivered chain list gives.  On the ECO
+revision it also holds every register that the ECO adds to a chain that
+shifts clean, in the slice and in each of the four slices of the top.
 
 Equivalence
 -----------
@@ -173,7 +200,9 @@ its RTL, and the final netlist equal to the synthesized one.  CI proves the
 last netlist of the flow equal to the RTL on every landing.  For the ECO
 revision the changed netlist is proved equal to the patched RTL, and the
 sign-off configuration of that revision checks that everything outside the
-change is unchanged.
+change is unchanged.  Each ECO change alone is also applied to the routed
+base slice and proved equal to the base RTL with its own patch
+(``make eco-variants``).
 
 Sign-off
 --------
@@ -220,10 +249,19 @@ Summed static drop of both levels   at most 3% on each rail
 Flat timing across the hierarchy    no negative slack in both modes at SS and FF, with
                                     the difference from each level's own timing written
                                     down
+Stages T and W                      setup slack at SS on sign-off's parasitics of at
+                                    least 60 ps in the base revision, positive in the ECO
+                                    revision
 Clock tree of both levels           skew and insertion delay measured and written down
-Scan shift simulation               every chain passes
+Scan shift simulation               every chain passes, and every new ECO register is
+                                    on a chain
 Four-state check                    no control output unknown after reset
+Revision matrix                     each revision's bench passes on its own RTL only
 ==================================  ====================================================
+
+Every check runs on both revisions, and ``make own-checks-faults`` and
+``make clock-tree-fault`` give each one a damaged input on which it must
+fail.
 
 A further script in CI holds the placed design and the settings of the flow
 to the floorplan and scan targets (utilization, keep-outs, pin sides, macro
