@@ -34,6 +34,7 @@ help:
 	@echo "  LEVEL-early, LEVEL-check    sign-off's early checks and the floorplan and scan targets on the placed DEF"
 	@echo "  signoff                     every level of both revisions from a clean checkout, whole sign-off runs"
 	@echo "                              and the project's own checks (SIGNOFF_FLAGS, SIGNOFF_JOBS)"
+	@echo "  release                     the four whole runs again at the release bars, after signoff"
 	@echo "  handoff                     the hand-off folder of each revision of each level"
 	@echo "  ci                          the test command"
 	@echo "THREADS=$(THREADS) by default"
@@ -182,4 +183,14 @@ signoff:
 	if [ -n "$$failed" ]; then echo "FAIL signoff:$$failed"; exit 1; fi; \
 	echo "PASS signoff: four whole runs and $(SIGNOFF_CHECKS)"
 
-.PHONY: ci ci-layout-slice ci-layout-top signoff $(foreach level,pse_slice pse_top pse_slice_eco pse_top_eco,signoff-$(level))
+# the release bars on the signed-off layouts: whole runs that compare their
+# figures with the record that make signoff wrote
+RELEASE_LOG := $(BUILD)/release_summary
+
+release:
+	@mkdir -p $(RELEASE_LOG)
+	@$(MAKE) --no-print-directory -j 2 SIGNOFF_FLAGS=--release SIGNOFF_LOG=$(RELEASE_LOG) \
+	    signoff-chain-pse_slice+pse_top signoff-chain-pse_slice_eco+pse_top_eco
+	@echo "PASS release: four whole runs at the release bars"
+
+.PHONY: ci ci-layout-slice ci-layout-top signoff release $(foreach level,pse_slice pse_top pse_slice_eco pse_top_eco,signoff-$(level))

@@ -15,3 +15,4 @@ four identical slices around a top level.
    pin_order
    verification
    design_review
+   release
