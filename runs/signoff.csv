@@ -21,49 +21,49 @@ pse_slice_eco,bench_decisions_per_ns,2.1008
 pse_slice_eco,bench_hazard_decisions_per_ns,1.7941
 pse_slice_eco,bench_idle_latency_cycles,12
 pse_slice_eco,bench_merge_decisions_per_ns,2.1008
-pse_slice_eco,cell_area_um2,4173.92
+pse_slice_eco,cell_area_um2,4174.28
 pse_slice_eco,core_area_um2,15099.7
 pse_slice_eco,die_area_um2,15862.3
 pse_slice_eco,excepted_endpoints,0
 pse_slice_eco,exceptions,2
-pse_slice_eco,hold_slack_ns,0.00909
+pse_slice_eco,hold_slack_ns,0.009214
 pse_slice_eco,period_ns,0.952
-pse_slice_eco,power_mw,135.447
-pse_slice_eco,setup_slack_ns,0.029493
-pse_slice_eco,synth_cells,20605
+pse_slice_eco,power_mw,135.448
+pse_slice_eco,setup_slack_ns,0.022752
+pse_slice_eco,synth_cells,20750
 pse_slice_eco,timed_endpoints,26466
-pse_slice_eco,wire_length_um,389817
+pse_slice_eco,wire_length_um,389856
 pse_top,bench_acks_per_ns,2.1008
 pse_top,bench_decisions_per_ns,2.1008
 pse_top,bench_hazard_decisions_per_ns,1.7941
 pse_top,bench_idle_latency_cycles,12
 pse_top,bench_merge_decisions_per_ns,2.1008
-pse_top,cell_area_um2,4669.41
+pse_top,cell_area_um2,4712.47
 pse_top,core_area_um2,13427.6
 pse_top,die_area_um2,89042
 pse_top,excepted_endpoints,0
 pse_top,exceptions,2
-pse_top,hold_slack_ns,0.013281
+pse_top,hold_slack_ns,0.013787
 pse_top,period_ns,0.952
-pse_top,power_mw,606.884
-pse_top,setup_slack_ns,0.05075
+pse_top,power_mw,606.485
+pse_top,setup_slack_ns,0.053273
 pse_top,synth_cells,22251
 pse_top,timed_endpoints,25584
-pse_top,wire_length_um,338512
+pse_top,wire_length_um,338158
 pse_top_eco,bench_acks_per_ns,2.1008
 pse_top_eco,bench_decisions_per_ns,2.1008
 pse_top_eco,bench_hazard_decisions_per_ns,1.7941
 pse_top_eco,bench_idle_latency_cycles,12
 pse_top_eco,bench_merge_decisions_per_ns,2.1008
-pse_top_eco,cell_area_um2,4669.41
+pse_top_eco,cell_area_um2,4712.47
 pse_top_eco,core_area_um2,13427.6
 pse_top_eco,die_area_um2,89042
 pse_top_eco,excepted_endpoints,0
 pse_top_eco,exceptions,2
-pse_top_eco,hold_slack_ns,0.013281
+pse_top_eco,hold_slack_ns,0.013787
 pse_top_eco,period_ns,0.952
-pse_top_eco,power_mw,607.287
-pse_top_eco,setup_slack_ns,0.050902
+pse_top_eco,power_mw,606.893
+pse_top_eco,setup_slack_ns,0.053412
 pse_top_eco,synth_cells,22251
 pse_top_eco,timed_endpoints,25584
-pse_top_eco,wire_length_um,338512
+pse_top_eco,wire_length_um,338158
