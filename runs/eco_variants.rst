@@ -42,8 +42,9 @@ revision).
 Results
 -------
 
-All figures below come from commit ``d6427b7`` at ``THREADS=4``, made by
-these targets:
+All figures below come from the clean sign-off run of release 1.0 (runs,
+"Release 1.0 sign-off"), at commit ``b2745b9`` with ``THREADS=4``, made by
+these targets, which ``make signoff`` calls:
 
 ==================  =========================================================
 Variant             Make targets
@@ -56,26 +57,29 @@ Both (shipped)      ``slice-eco``, ``slice-eco-equiv``
 ==================  =========================================================
 
 Slack is the stage's own timing on its extracted wires in the functional
-constraints, setup at the slow corner and hold at the fast corner.  The
-stage T and W reserves are the setup slack into and out of the tree's leaf
-registers.
+constraints, setup at the slow corner and hold at the fast corner.  Hold is
+read with 6 ps added to the hold uncertainty, which the router's extraction
+gains over sign-off's (runs, "Layout flow against sign-off timing"), and the
+stage repairs hold to that margin.  The stage T and W reserves are the
+stage's setup slack into the tree's leaf registers and into the registers of
+stage W.
 
 ===================================  =================  =================  =================
 Figure                               Tie-break alone    Flag alone         Both (shipped)
 ===================================  =================  =================  =================
 Revision bits 50 and 49              1, 0               0, 1               1, 1
-Cells added                          352                13                 359
-Cells moved                          50                 4                  65
-Cells resized                        112                1                  101
+Cells added                          354                13                 361
+Cells moved                          52                 4                  65
+Cells resized                        113                1                  101
 Cells removed                        18                 2                  20
-Added or moved, of 27,414 cells      1.47%              0.06%              1.55%
+Added or moved, of 27,414 cells      1.48%              0.06%              1.55%
 New flops                            20                 1                  21
 Scan chains joined                   1, 2, 3, 4         4                  1, 2, 3, 4
 Clock leaves joined                  16                 1                  16
-Setup WNS, slow                      +0.5 ps            +24.6 ps           +1.4 ps
-Hold WNS, fast                       +12.1 ps           +9.5 ps            +9.7 ps
-Stage T reserve                      +0.5 ps            +81.7 ps           +2.4 ps
-Stage W reserve                      +17.6 ps           +55.0 ps           +1.4 ps
+Setup WNS, slow                      +0.5 ps            +24.6 ps           +1.7 ps
+Hold WNS, fast, with 6 ps margin     +6.1 ps            +3.5 ps            +3.7 ps
+Stage T reserve                      +0.5 ps            +81.7 ps           +1.9 ps
+Stage W reserve                      +17.7 ps           +55.0 ps           +1.7 ps
 Router violations                    0                  0                  0
 Equivalence with patched RTL         EQUIVALENT         EQUIVALENT         EQUIVALENT
 ===================================  =================  =================  =================
@@ -84,19 +88,24 @@ Every variant stays under the specification's limit of 2% of the slice's
 cells added or moved.  Every new flop is a scan flop on an existing clock
 leaf, and the chains traced from the scan inputs after the stage hold all of
 them.  The proofs end with exit status 0, with registers free and
-``scan_en`` held at 0.  ``make eco-variants`` prints::
+``scan_en`` held at 0.  ``make eco-variants`` printed in that run::
 
-  tie_break: PASS, cells 352 added, 50 moved, 112 resized, 18 removed (1.47% of 27414),
+  tie_break: PASS, cells 354 added, 52 moved, 113 resized, 18 removed (1.48% of 27414),
     new flops 20 on chains 1,2,3,4 and 16 clock leaves, setup +0.5 ps (slow),
-    hold +12.1 ps (fast), router violations 0, equivalent
+    hold +6.1 ps (fast), router violations 0, equivalent
   loss_flag: PASS, cells 13 added, 4 moved, 1 resized, 2 removed (0.06% of 27414),
     new flops 1 on chains 4 and 1 clock leaves, setup +24.6 ps (slow),
-    hold +9.5 ps (fast), router violations 0, equivalent
+    hold +3.5 ps (fast), router violations 0, equivalent
+
+Sign-off's whole run of the shipped revision counts the change a little
+differently (360 added, 66 moved, 102 resized, 19 removed) and reads setup
++22.8 ps and hold +9.2 ps.  Its stage T and W reserves on sign-off's
+parasitics are +32.2 ps and +22.8 ps (own check ``stage-slack``).  The
+stage's own setup figures are pessimistic against sign-off by the causes
+that the flow record names.
 
 Before the status bit, the shipped revision had 358 cells added and 52 moved
-(1.50%), setup +0.6 ps and hold +9.6 ps.  Its worst setup end is now
-``u_update.bypass_data[42]`` in stage W with +1.4 ps, and the tie-break alone
-ends worst at ``u_tree.leaf_sum[51]`` with +0.5 ps.
+(1.50%), setup +0.6 ps and hold +9.6 ps, read then without the 6 ps margin.
 
 The summary was seen to fail on a damaged figures file of the flag variant
 (setup -3.0 ps and two router violations gave ``FAIL setup routing``, and a
@@ -109,5 +118,4 @@ Not run
 
 No whole sign-off run is made for the single variants.  The stage's timing at
 both corners, its detailed routing and the equivalence proof stand for them.
-The shipped revision was rebuilt in place with the status bit and proved
-again, but its whole sign-off run has not been repeated on it.
+The shipped revision has its whole sign-off runs at both levels.

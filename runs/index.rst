@@ -127,6 +127,51 @@ overflow against the real tracks, and violations are the detailed router's.
      - 
      - 
      - Own checks: first run on the final layouts
+   * - flow against sign-off, same paths
+     - sign-off
+     - slice +24.8 ps (flow), +39.9 ps (sign-off)
+     - 
+     - up to 5.5 ps better in the flow
+     - 
+     - 
+     - 
+     - Layout flow against sign-off timing
+   * - own checks on the ECO revision
+     - checks
+     - flat +0.6 ps (flow's timer)
+     - 
+     - flat +9.0 ps
+     - 
+     - 
+     - 
+     - Own checks on the ECO revision
+   * - clock trees, both revisions
+     - checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Clock trees: insertion delay and skew on the final layouts
+   * - ECO changes each alone and both
+     - final
+     - +0.5 / +24.6 / +1.7 ps (flow)
+     - 0
+     - +6.1 / +3.5 / +3.7 ps (flow, 6 ps margin)
+     - 
+     - 0
+     - 1.48% / 0.06% / 1.55% of cells
+     - Slice ECO: each change alone and both together
+   * - release 1.0, clean make signoff, both revisions
+     - sign-off
+     - slice +39.9, top +53.3, slice ECO +22.8, top ECO +53.4 ps
+     - 0
+     - +11.7, +13.8, +9.2, +13.8 ps
+     - 0
+     - 0
+     - 27,414 / 35,470 / 27,755 cells
+     - Release 1.0 sign-off
 
 Sign-off's recorded figures are in ``signoff.csv`` beside this page, written by
 ``signoff run --record``.
