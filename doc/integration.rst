@@ -38,21 +38,23 @@ The clock figures below are the arrivals of the rising edge at every register
 and macro clock pin, counted from the ``clk`` port without derates, flat
 through the four slices (own check ``clock-tree`` on the base revision).
 Function and shift mode give the same figures.  The ECO revision differs by
-less than 2 ps (own check ``clock-tree-eco``).
+less than 1 ps in each figure (own check ``clock-tree-eco``).
 
 ===========================================  ======================  ======================
 Sinks                                        SS min / max / skew     FF min / max / skew
 ===========================================  ======================  ======================
-all 26,636 sinks of the block                307 / 377 / 70 ps       183 / 228 / 45 ps
-top's own 5,260 sinks                        350 / 377 / 27 ps       206 / 224 / 18 ps
-152 macro clock pins                         319 / 377 / 59 ps       191 / 228 / 37 ps
-each slice copy, 5,344 sinks                 308 / 364 / 53 ps       184 / 228 / 41 ps
-``axi_clk`` from its gate, 129 sinks         32 / 36 / 4 ps          19 / 22 / 3 ps
+all 26,636 sinks of the block                322 / 395 / 73 ps       197 / 238 / 42 ps
+top's own 5,260 sinks                        354 / 395 / 41 ps       213 / 237 / 24 ps
+152 macro clock pins                         333 / 395 / 62 ps       205 / 238 / 34 ps
+each slice copy, 5,344 sinks                 322 / 375 / 53 ps       197 / 238 / 41 ps
+``axi_clk`` from its gate, 129 sinks         31 / 35 / 4 ps          19 / 21 / 2 ps
 ===========================================  ======================  ======================
 
-The clock reaches the ``clk`` pins of the four slices 153.6 to 157.1 ps after
-the port at SS and 92.4 to 95.7 ps at FF.  Inside a slice the tree adds 163 to
-213 ps at SS from the slice's own pin.
+The clock reaches the ``clk`` pins of the four slices 164.3 to 168.6 ps after
+the port at SS and 103.4 to 106.1 ps at FF.  Inside a slice the tree adds 163
+to 213 ps at SS from the slice's own pin.  The mean arrival at the registers,
+from which the port budgets below count, is 343.4 ps after the port at SS and
+211.1 ps at FF (own check ``flat-timing``).
 
 Resets
 ------
@@ -127,13 +129,15 @@ sign-off configuration of the top reads.
 ==========================================  ==================  ==================================
 Figure                                      Value               Run
 ==========================================  ==================  ==================================
-Power on the workload, TT, 0.7 V            606.9 mW            whole run of ``pse_top``
+Power on the workload, TT, 0.7 V            606.5 mW            whole run of ``pse_top``
+Same, ECO revision                          606.9 mW            whole run of ``pse_top_eco``
 Power of one slice on its share             135.3 mW            whole run of ``pse_slice``
-Supply current                              867 mA              power above at 0.7 V
+Supply current                              867 mA              ECO power above at 0.7 V
 Current per bump                            15.5 mA             867 mA over 56 bumps of a rail
 Static drop at the top, VDD / VSS           2.18% / 1.64%       whole run of ``pse_top``
 Static drop in a slice                      0.27%               whole run of ``pse_slice``
-Summed drop, top and slice, VDD / VSS       2.46% / 1.91%       own check ``ir-sum``
+Summed drop, top and slice, VDD / VSS       2.46% / 1.91%       own check ``ir-sum``, ECO
+                                                                revision (base 2.45%)
 ==========================================  ==================  ==================================
 
 The static drop of the block stays within 3% of the supply on each rail,

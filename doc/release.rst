@@ -24,7 +24,8 @@ Folder             Revision                    Content
 
 Each folder holds the views below, named after the folder, and a
 ``MANIFEST`` that lists every file with its size and SHA-256 sum and the
-result lines of sign-off, equivalence, pin order and scan chains.
+result lines of sign-off, equivalence, the pin order and the pin order
+chapter.
 
 =======================================  ==================================================
 File                                     Content

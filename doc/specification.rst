@@ -505,7 +505,10 @@ as the newest loss mark.  It adds that bit as a low-order bit of every
 comparison in the tree, which is about 100 to 150 gates per slice and about
 one gate level in each of the two tree levels.  Stages T and W therefore keep
 at least 60 ps of setup slack at SS in the base revision, and the patched tree
-is synthesized and timed before RTL freeze to confirm that reserve.  The 16
+is synthesized and timed before RTL freeze to confirm that reserve.  On
+sign-off's parasitics at SS the base revision keeps +101.4 ps at stage T and
++72.2 ps at stage W, and the shipped ECO revision +32.2 ps and +22.8 ps (own
+check ``stage-slack`` of release 1.0).  The 16
 new flops carry the mark bit from stage C into the tree and sit beside the
 cost units, on the clock leaves and chains of the stage C registers.
 
