@@ -45,12 +45,11 @@ Levels and units
 Level  Module         Instances                     Cells, planned    Cells, measured   Macros
 =====  =============  ============================  ================  ================  ===============================
 Slice  ``pse_slice``  ``u_slice0`` to ``u_slice3``  65,000 each       20,200 / 27,400   17 ``fakeregfile_128x64`` each
-Top    ``pse_top``    one                           25,000 own        23,000 / 34,800   8 ``fakeregfile_64x64``
+Top    ``pse_top``    one                           25,000 own        22,300 / 35,500   8 ``fakeregfile_64x64``
 =====  =============  ============================  ================  ================  ===============================
 
 Measured cells are given at synthesis and in the routed layout, with scan,
-clock tree, repair and hold buffers (runs "Slice: floorplan at 58%
-utilization" and "Top: clock tree, routing and timing sign-off").  The plan
+clock tree, repair and hold buffers (runs "Release 1.0 sign-off").  The plan
 estimated about 285,000 cells in all; the design as built has about 145,000
 routed cells and 76 macros, with ``PATHS`` at its largest value.  The plan's
 estimate was high, and no logic is added to reach it.  The
@@ -440,8 +439,15 @@ which roughly halves the drop to about 2.3%, and the 16 um pads spread each
 feed over several straps.  The share of 2.5% at the top therefore holds by
 this estimate.  In the slice the current flows only from the M7 straps to the
 rails, over short distances, and is expected to stay within the share of
-0.5%.  Both figures are estimates until the drop analysis runs on the routed
-levels.
+0.5%.
+
+The routed levels measure otherwise (runs, "Release 1.0 sign-off").  On the
+workload at TT and 0.7 V the block draws 606.5 mW, most of it in the
+register-file macros' typical-only power views (123.8 mW in each slice), so
+about 15.5 mA per bump over the 56 bumps of each rail.  The static drop is 0.27% in the slice and 2.18% (VDD)
+and 1.64% (VSS) at the top, 2.45% and 1.91% summed, within both shares.  The
+measured power rests on the macros' views and so remains an estimate, while
+the drop holds for that power.
 
 Threshold voltages
 ------------------
@@ -474,7 +480,8 @@ acknowledgment lanes get 430 ps and the ready inputs of the decision lanes get
 380 ps.  The lane registers therefore sit at the pins.  At the outputs the
 clock insertion delay, the clock-to-output of the register and the wire to the
 pin share the time left inside, so the insertion delay of the top tree at SS
-must stay below about 400 ps (estimate).
+must stay below about 400 ps (estimate).  The routed top measures 322 to
+395 ps at SS (own check ``clock-tree``).
 
 Every slice port is registered beside its pin on both sides of the boundary.
 The slice constraints give each slice data port an input or output delay of
