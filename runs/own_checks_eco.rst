@@ -139,3 +139,12 @@ Run times
 At THREADS=4, ``make own-checks`` took 136 s for both revisions, of which
 flat timing took 43 s for the base and 41 s for the ECO revision.  ``make
 own-checks-faults`` took 72 s.
+
+Release run
+-----------
+
+The figures above were taken before the revision field and the top's new
+layout constraints.  The clean run of release 1.0 repeated every check on
+both revisions after their whole sign-off runs, and all passed, with the ECO
+revision's flat timing at setup +1.8 ps and hold +8.2 ps and its summed drop
+at 2.46% and 1.91% (runs, "Release 1.0 sign-off").
