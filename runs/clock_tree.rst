@@ -133,3 +133,13 @@ slice parasitics cut after the net    68,588 loaded nets without parasitics
 in in the middle of the file             the flat top, 17,536 in the slice
 alone slice netlist removed                 missing or empty slice netlist
 ====================================  ==========================================
+
+Release run
+-----------
+
+The top was laid out again afterwards, with 20 ps less for its input ports
+in the layout constraints.  In the clean run of release 1.0 the block's
+26,636 sinks lie 321.8 to 394.5 ps after the ``clk`` port at SS (72.7 ps of
+skew) and 196.8 to 238.4 ps at FF (41.7 ps), and the slices' clock pins 164.3
+to 168.6 ps at SS.  The slice alone is unchanged.  The integration notes
+quote that run (runs, "Release 1.0 sign-off").
