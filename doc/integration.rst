@@ -79,17 +79,17 @@ driver must be buffered on the chip side.  The lane registers of the block sit
 at its pins.  A ready output never depends on valid in the same cycle, so the
 chip may drive valid from ready without forming a combinational loop.
 
-==================================  ===========  =====================  ========
-Ports                               Clock        Input and output       Mode
-                                                 delay
-==================================  ===========  =====================  ========
-``req*`` and ``ack*``               ``clk``      430 ps                 func
-``dec*``                            ``clk``      380 ps                 func
-``s_axi_*``                         ``axi_clk``  950 ps                 func
-``axi_phase``, ``rst_n``,           ``clk``      476 ps                 func
-``scan_en``, ``scan_*``
-``scan_in*``, ``scan_out*``         ``clk``      4 ns (40% of 10 ns)    shift
-==================================  ===========  =====================  ========
+==========================================  ===========  =====================  =====
+Ports                                       Clock        Input and output       Mode
+                                                         delay
+==========================================  ===========  =====================  =====
+``req*`` and ``ack*``                       ``clk``      430 ps                 func
+``dec*``                                    ``clk``      380 ps                 func
+``s_axi_*``                                 ``axi_clk``  950 ps                 func
+``axi_phase`` and ``rst_n``                 ``clk``      476 ps                 func
+``scan_en``, ``scan_in*``, ``scan_out*``    ``clk``      476 ps                 func
+``scan_in*``, ``scan_out*``                 ``clk``      4 ns (40% of 10 ns)    shift
+==========================================  ===========  =====================  =====
 
 The scan enable changes only between the two modes, which sign-off times each
 with ``scan_en`` held constant.  The layout constraints give a change of

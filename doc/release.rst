@@ -27,24 +27,22 @@ Each folder holds the views below, named after the folder, and a
 result lines of sign-off, equivalence, the pin order and the pin order
 chapter.
 
-=======================================  ==================================================
-File                                     Content
-=======================================  ==================================================
-``NAME.odb``                             routed OpenROAD database
-``NAME.def``, ``NAME.gds``               routed DEF, and merged GDS with slices and macros
-``NAME.lef``                             abstract with pins and blockages
-``NAME_slow.lib``, ``_typical``,         timing model at SS, TT and FF
-``_fast``
-``NAME.v``, ``NAME_pg.v``                netlist after routing, without and with supply
-                                         connections
-``NAME_slow.spef``, ``_typical``,        extracted parasitics at SS, TT and FF
-``_fast``
-``NAME_func.sdc``, ``NAME_shift.sdc``    constraints of each mode as timed on the layout
-``NAME_pins.txt``                        edge, group, layer, order and position of every pin
-``NAME_scan.txt``                        every scan chain in order, with its length
-``NAME_equivalence.txt``                 the equivalence result of this netlist
-``NAME_signoff.txt``                     sign-off's verdict line and figures
-=======================================  ==================================================
+====================================================  ==================================================
+File                                                  Content
+====================================================  ==================================================
+``NAME.odb``                                          routed OpenROAD database
+``NAME.def``, ``NAME.gds``                            routed DEF, and merged GDS with slices and macros
+``NAME.lef``                                          abstract with pins and blockages
+``NAME_slow.lib``, ``_typical``, ``_fast``            timing model at SS, TT and FF
+``NAME.v``, ``NAME_pg.v``                             netlist after routing, without and with supply
+                                                      connections
+``NAME_slow.spef``, ``_typical``, ``_fast``           extracted parasitics at SS, TT and FF
+``NAME_func.sdc``, ``NAME_shift.sdc``                 constraints of each mode as timed on the layout
+``NAME_pins.txt``                                     edge, group, layer, order and position of every pin
+``NAME_scan.txt``                                     every scan chain in order, with its length
+``NAME_equivalence.txt``                              the equivalence result of this netlist
+``NAME_signoff.txt``                                  sign-off's verdict line and figures
+====================================================  ==================================================
 
 The top's ECO revision keeps the routed database, netlist, DEF, LEF and
 parasitics of the base top, since only the slices change.  Its GDS and
@@ -59,19 +57,19 @@ Every view is rebuilt from a clean checkout with the commands below, at four
 threads.  The layout repeats at a fixed thread count: two builds of the slice
 at four threads gave the same final DEF, byte for byte.
 
-=========================================================  ==============================================
-Command                                                    Does
-=========================================================  ==============================================
-``make signoff THREADS=4 SIGNOFF_JOBS=7``                  every layout of both revisions, the four whole
-``SIGNOFF_FLAGS=--record``                                 sign-off runs, which write their figures to
-                                                           the record, the project's own checks and the
-                                                           ECO changes each alone
-``make release THREADS=4 SIGNOFF_JOBS=7``                  the four whole runs again at the release bars,
-                                                           against the record
-``make handoff THREADS=4``                                 the four hand-off folders and their manifests
-``make eco-variants``                                      the ECO changes each alone, with their figures
-                                                           and proofs
-=========================================================  ==============================================
+==============================================================================  ===============================================
+Command                                                                         Does
+==============================================================================  ===============================================
+``make signoff THREADS=4 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record``                every layout of both revisions, the four whole
+                                                                                sign-off runs, which write their figures to
+                                                                                the record, the project's own checks and the
+                                                                                ECO changes each alone
+``make release THREADS=4 SIGNOFF_JOBS=7``                                       the four whole runs again at the release bars,
+                                                                                against the record
+``make handoff THREADS=4``                                                      the four hand-off folders and their manifests
+``make eco-variants``                                                           the ECO changes each alone, with their figures
+                                                                                and proofs
+==============================================================================  ===============================================
 
 ``make signoff`` prints one verdict line for each whole run and each own
 check, and its summary ends in ``PASS signoff`` only when all of them pass.
