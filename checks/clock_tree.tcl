@@ -1,4 +1,5 @@
 source flow/common/platform.tcl
+source checks/annotation.tcl
 
 set level $::env(LEVEL)
 set mode $::env(MODE)
@@ -54,18 +55,8 @@ if {$level eq "top"} {
 }
 
 # parasitics on every driven net that has a load
-with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-set bare 0
-foreach line [split $annotation \n] {
-    set name [string trim $line]
-    if {$name eq "" || [string match Found* $name]} continue
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} { set pin [get_ports -quiet $name] }
-    if {$pin eq ""} { fail "unannotated driver $name not found" }
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} { incr bare }
-}
-if {$bare} { fail "$bare loaded nets without parasitics" }
+set faults [parasitics_faults]
+if {[llength $faults]} { fail [join $faults {; }] }
 
 proc arrival {pin edge} {
     set value [get_property $pin arrival_${edge}_rise]

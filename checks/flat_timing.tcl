@@ -125,6 +125,7 @@ if {$::env(MODE) eq "summary"} {
 }
 
 source flow/common/platform.tcl
+source checks/annotation.tcl
 
 set view $::env(VIEW)
 set mode $::env(MODE)
@@ -179,20 +180,7 @@ if {$view eq "flat"} {
 set failures {}
 
 # parasitics on every driven net that has a load
-with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-set bare 0
-foreach line [split $annotation \n] {
-    set name [string trim $line]
-    if {$name eq "" || [string match Found* $name]} continue
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-        lappend failures "unannotated driver $name not found"
-        continue
-    }
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} { incr bare }
-}
-if {$bare} { lappend failures "$bare loaded nets without parasitics" }
+lappend failures {*}[parasitics_faults]
 
 proc worst {min_max {to ""} {from ""}} {
     set worst ""

@@ -1,5 +1,6 @@
 set macros {fakeregfile_128x64}
 source flow/common/platform.tcl
+source checks/annotation.tcl
 
 set stages {
     T {u_tree.leaf_*}
@@ -27,30 +28,8 @@ foreach file $::env(SDC) { source $file }
 set_propagated_clock [all_clocks]
 read_spef $spef
 
-# a driver without parasitics counts only where its net has loads
-set failures {}
-set listing $::env(OUT)/annotation.rpt
-file mkdir $::env(OUT)
-report_parasitic_annotation -report_unannotated > $listing
-set channel [open $listing]
-set lines [split [read $channel] \n]
-close $channel
-if {![regexp {Found (\d+) unannotated drivers} [join $lines \n] -> count]} { error "no annotation summary in $listing" }
-foreach line [lrange $lines [expr {[lsearch -regexp $lines {unannotated drivers}] + 1}] end] {
-    set name [string trim $line]
-    if {$name eq "" || [string match Found* $name]} continue
-    if {[set driver [get_pins -quiet $name]] ne ""} {
-        set net [get_nets -quiet -of_objects $driver]
-    } elseif {[get_ports -quiet $name] ne ""} {
-        set net [get_nets -quiet $name]
-    } else {
-        lappend failures "unknown driver $name in $listing"
-        continue
-    }
-    if {$net eq ""} continue
-    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-    if {[llength $loads]} { lappend failures "net [get_full_name $net] has loads and no parasitics" }
-}
+# parasitics on every driven net that has a load
+set failures [parasitics_faults]
 
 foreach {stage patterns} $stages {
     set worst ""
