@@ -18,14 +18,14 @@ eco_base = $(if $(ECO_BASE_RULES),$1)
 # share of the slice's routed cells that an ECO may add or move, in percent
 ECO_CELL_LIMIT_PCT := 2.0
 
-.PHONY: slice-eco slice-eco-equiv slice-eco-signoff top-eco top-eco-signoff eco-variants eco-help
+.PHONY: slice-eco slice-eco-equiv top-eco eco-variants eco-help
 
 eco-help:
 	@echo "ECO revision targets:"
 	@echo "  slice-eco          the patch on the routed slice: database, DEF, GDS and a timing view for each corner"
 	@echo "  slice-eco-equiv    equivalence of the ECO slice's netlist with the patched RTL"
 	@echo "  top-eco            the top's GDS with the ECO slice"
-	@echo "  slice-eco-signoff, top-eco-signoff   sign-off of the ECO revision at each level"
+	@echo "  (sign-off of the ECO revision: signoff-pse_slice_eco, signoff-pse_top_eco)"
 	@echo "  slice-eco-VARIANT, slice-eco-equiv-VARIANT   one change alone, VARIANT in $(ECO_VARIANTS)"
 	@echo "  eco-variants       both single changes built and proved, one line each"
 
@@ -189,10 +189,3 @@ $(TOP_ECO)/final.gds: $(TOP_ECO)/final.def $(TOP_ECO)/layout_files.txt flow/comm
 	-rd file_list=$(TOP_ECO)/layout_files.txt -rd gds_file=$@ > $(TOP_ECO)/logs/gds.log 2>&1
 
 top-eco: $(TOP_ECO)/final.gds slice-eco
-
-# sign-off of the ECO revision; the bench needs the patched testbench
-slice-eco-signoff: slice-eco $(ECO)/synth.v $(ECO)/rtl.done $(ECO)/tb.done
-	$(SIGNOFF) run signoff/pse_slice_eco.toml -j $(THREADS)
-
-top-eco-signoff: top-eco $(ECO)/rtl.done $(ECO)/tb.done
-	$(SIGNOFF) run signoff/pse_top_eco.toml -j $(THREADS)
