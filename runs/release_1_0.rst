@@ -131,3 +131,10 @@ The result lines of ``pse_top_eco``, for one:
    status  complete
 
 The sign-off reports that the folders carry are those of the release runs.
+
+After the release, the own checks were given one shared parasitics check
+(commit ``0080c67``).  ``make own-checks``, ``own-checks-faults``,
+``clock-tree``, ``clock-tree-eco`` and ``clock-tree-fault`` ran again on the
+same build with the new scripts and gave the same figures and verdicts, and
+the stage slack check failed on a copy of the slice's SS parasitics cut in
+half ("16010 loaded nets without parasitics").
