@@ -19,10 +19,18 @@ include tools/tools.mk
 FLOW_LIBRARY := $(wildcard flow/common/*.tcl)
 
 # a level's rules name it in LEVELS and set its short name, RTL, macros,
-# synthesis constraints and layout stages
+# synthesis constraints and layout stages; it runs the flow scripts of FLOW
+# (the level's own by default) as DESIGN, with the settings of ENV in its
+# environment
 LEVELS :=
+level_flow = $(or $($1_FLOW),$1)
+level_design = $(or $($1_DESIGN),$1)
+
 include $(wildcard flow/*/rules.mk)
 include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
+
+# speed grades: levels of their own, built from synthesis on the ECO revision
+include $(wildcard grades/*.mk)
 
 .PHONY: FORCE help
 FORCE:
@@ -53,11 +61,11 @@ define synthesis_stage
 $(BUILD)/$1/synth.v: $(BUILD)/$1/stamps/synth
 	@mkdir -p $(BUILD)/$1/logs
 	@echo "synthesis of $1"
-	DESIGN=$1 RTL_FILES="$($1_RTL)" SDC_FILE=$($1_SYNTH_SDC) MACROS="$($1_MACROS)" \
-	PARAMETERS="$($1_PARAMETERS)" SYNTH_FLAVORS="$($1_SYNTH_FLAVORS)" \
+	DESIGN=$(call level_design,$1) RTL_FILES="$($1_RTL)" SDC_FILE=$($1_SYNTH_SDC) MACROS="$($1_MACROS)" \
+	PARAMETERS="$($1_PARAMETERS)" SYNTH_FLAVORS="$($1_SYNTH_FLAVORS)" $($1_ENV) \
 	$$(call synthesize,$(BUILD)/$1,$(BUILD)/$1/logs/synth.log)
 
-$(BUILD)/$1/stamps/synth: STAMP_WORDS = "$(SYNTHESIS_VERSION)" "$($1_PARAMETERS)" "$($1_SYNTH_FLAVORS)" "$($1_MACROS)" "$(THREADS)"
+$(BUILD)/$1/stamps/synth: STAMP_WORDS = "$(SYNTHESIS_VERSION)" "$($1_PARAMETERS)" "$($1_SYNTH_FLAVORS)" "$($1_MACROS)" "$(THREADS)" $(if $($1_ENV),"$($1_ENV)")
 $(BUILD)/$1/stamps/synth: $($1_RTL) $($1_SYNTH_SDC) tools/synth.tcl flow/common/platform.tcl FORCE
 	$$(stamp)
 
@@ -70,10 +78,11 @@ define layout_stage
 $(BUILD)/$1/$2.odb: $(BUILD)/$1/stamps/$2
 	@mkdir -p $(BUILD)/$1/logs
 	@echo "$2 of $1"
-	BUILD_DIR=$(BUILD)/$1 $$(call layout,flow/$1/$2.tcl,$(BUILD)/$1/logs/$2.log)
+	BUILD_DIR=$(BUILD)/$1 $($1_ENV) $$(call layout,flow/$(call level_flow,$1)/$2.tcl,$(BUILD)/$1/logs/$2.log)
 
-$(BUILD)/$1/stamps/$2: STAMP_WORDS = "$(LAYOUT_VERSION)" "$(THREADS)"
-$(BUILD)/$1/stamps/$2: $3 flow/$1/$2.tcl flow/$1/setup.tcl $(FLOW_LIBRARY) tools/layout.tcl $($1_SDC) $($1_$2_INPUTS) FORCE
+$(BUILD)/$1/stamps/$2: STAMP_WORDS = "$(LAYOUT_VERSION)" "$(THREADS)" $(if $($1_ENV),"$($1_ENV)")
+$(BUILD)/$1/stamps/$2: $3 flow/$(call level_flow,$1)/$2.tcl flow/$(call level_flow,$1)/setup.tcl $(FLOW_LIBRARY) tools/layout.tcl \
+		$($1_SDC) $($1_$2_INPUTS) FORCE
 	$$(stamp)
 
 $($1_SHORT)-$2: $(BUILD)/$1/$2.odb
@@ -93,11 +102,11 @@ $(BUILD)/$1/final.gds: $(BUILD)/$1/final.odb flow/common/merge_gds.py
 	$(KLAYOUT) -zz -r flow/common/merge_gds.py -rd def_file=$(BUILD)/$1/final.def \
 	-rd file_list=$(BUILD)/$1/layout_files.txt -rd gds_file=$$@ > $(BUILD)/$1/logs/gds.log 2>&1
 
-$(BUILD)/$1/views/$1_%.lib: $(BUILD)/$1/final.odb flow/$1/view.tcl tools/layout.tcl
+$(BUILD)/$1/views/$(call level_design,$1)_%.lib: $(BUILD)/$1/final.odb flow/$(call level_flow,$1)/view.tcl tools/layout.tcl
 	@mkdir -p $(BUILD)/$1/views
-	CORNER=$$* BUILD_DIR=$(BUILD)/$1 $$(call layout,flow/$1/view.tcl,$(BUILD)/$1/logs/view_$$*.log)
+	CORNER=$$* BUILD_DIR=$(BUILD)/$1 $($1_ENV) $$(call layout,flow/$(call level_flow,$1)/view.tcl,$(BUILD)/$1/logs/view_$$*.log)
 
-$($1_SHORT)-views: $(BUILD)/$1/final.gds $(foreach corner,$(CORNERS),$(BUILD)/$1/views/$1_$(corner).lib)
+$($1_SHORT)-views: $(BUILD)/$1/final.gds $(foreach corner,$(CORNERS),$(BUILD)/$1/views/$(call level_design,$1)_$(corner).lib)
 .PHONY: $($1_SHORT)-views
 endef
 

@@ -1,7 +1,11 @@
 # times in ps, loads in fF
 
 # core clock
-create_clock -name clk -period 952 [get_ports clk]
+# a speed grade sets its own period in PSE_PERIOD_PS, and the port budgets
+# follow it
+set core_period 952
+if {[info exists ::env(PSE_PERIOD_PS)]} { set core_period $::env(PSE_PERIOD_PS) }
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -27,11 +31,13 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 # every port is registered beside its pin on both sides of the slice edge. The
 # top keeps 60% of the period for its register, about 150 um of buffered spine
 # wire and its clock skew to the slice (some 250 ps), and the slice keeps the
-# remaining 381 ps for the short leg between the pin and its own register.
+# remaining 40% (381 ps at 952 ps) for the short leg between the pin and its
+# own register.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set inputs [all_inputs -no_clocks]
-set_input_delay {*}$outside -max 571 $inputs
+set port_budget [expr {round(0.6 * $core_period)}]
+set_input_delay {*}$outside -max $port_budget $inputs
 set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 571 [all_outputs]
+set_output_delay {*}$outside -max $port_budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -4,7 +4,10 @@
 set_case_analysis 0 [get_ports scan_en]
 
 # core clock
+# a speed grade sets its own period in PSE_PERIOD_PS; axi_clk and the budgets
+# of the control ports follow it
 set core_period 952
+if {[info exists ::env(PSE_PERIOD_PS)]} { set core_period $::env(PSE_PERIOD_PS) }
 create_clock -name clk -period $core_period [get_ports clk]
 
 # divided clock
