@@ -33,20 +33,24 @@ eco-help:
 # patched RTL, synthesis with the base revision's script and settings, the
 # patch against the base netlist, the ECO stage on the routed base slice and
 # the equivalence of its netlist with the patched RTL
-define eco_variant
-$1_ECO_RTL := $(patsubst $(ECO)/%,$2/%,$(pse_slice_eco_RTL))
-
-$2/stamps/rtl: STAMP_WORDS = "$(ECO_PATCHES_$1)"
-$2/stamps/rtl: $(wildcard rtl/*.sv) $(ECO_PATCHES_$1) FORCE
+# $(call patched_rtl,FOLDER,PATCHES)
+# the RTL in FOLDER/rtl with the patches applied in their order
+define patched_rtl
+$1/stamps/rtl: STAMP_WORDS = "$2"
+$1/stamps/rtl: $(wildcard rtl/*.sv) $2 FORCE
 	$$(stamp)
 
-$2/rtl.done: $2/stamps/rtl
-	rm -rf $2/rtl
-	mkdir -p $2/rtl
-	cp rtl/*.sv $2/rtl/
-	for patch in $(ECO_PATCHES_$1); do patch -p1 -s -N --fuzz=0 --no-backup-if-mismatch -d $2 < $$$$patch; done
+$1/rtl.done: $1/stamps/rtl
+	rm -rf $1/rtl
+	mkdir -p $1/rtl
+	cp rtl/*.sv $1/rtl/
+	for patch in $2; do patch -p1 -s -N --fuzz=0 --no-backup-if-mismatch -d $1 < $$$$patch; done
 	touch $$@
+endef
 
+define eco_variant
+$1_ECO_RTL := $(patsubst $(ECO)/%,$2/%,$(pse_slice_eco_RTL))
+$$(eval $$(call patched_rtl,$2,$(ECO_PATCHES_$1)))
 $$($1_ECO_RTL): $2/rtl.done ;
 
 $2/stamps/synth: STAMP_WORDS = "$$(SYNTHESIS_VERSION)" "$(pse_slice_PARAMETERS)" "$(pse_slice_SYNTH_FLAVORS)" "$(pse_slice_MACROS)" "$$(THREADS)"

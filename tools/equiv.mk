@@ -21,7 +21,7 @@ define equivalence
 $($1_SHORT)-equiv: $(BUILD)/$1/final.odb
 	rm -rf $(BUILD)/$1/equiv
 	mkdir -p $(BUILD)/$1/equiv/in
-	$(SYNTHESIS) ref --top $1 $(foreach lib,$($1_EQUIV_LIBS),--lib $(lib)) $(if $($1_EQUIV_BOXES),--lib $(wildcard $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib)) $($1_EQUIV_BOXES) --remove-port scan_out \
+	$(SYNTHESIS) ref --top $(call level_design,$1) $(foreach lib,$($1_EQUIV_LIBS),--lib $(lib)) $(if $($1_EQUIV_BOXES),--lib $(wildcard $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib)) $($1_EQUIV_BOXES) --remove-port scan_out \
 	--findings $(BUILD)/$1/equiv/ref.findings -o $(BUILD)/$1/equiv/in/ref.v $$($1_EQUIV_RTL) > $(BUILD)/$1/equiv/ref.log 2>&1
 	perl -0pe 's/,\s*scan_out\s*\)\s*;/);/; s/^(\s*)output\s+(\[\d+:\d+\]\s+)scan_out;/$$$$1wire $$$$2scan_out;/m' \
 	$(BUILD)/$1/final.v > $(BUILD)/$1/equiv/in/net.v
@@ -30,8 +30,8 @@ $($1_SHORT)-equiv: $(BUILD)/$1/final.odb
 	    "input_paths:" \
 	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
 	    "  - ['in/net.v', 'in/ref.v.boxes']" \
-	    "verilog_design1_top: '$1'" \
-	    "verilog_design2_top: '$1'" \
+	    "verilog_design1_top: '$(call level_design,$1)'" \
+	    "verilog_design2_top: '$(call level_design,$1)'" \
 	    "liberty_files: [$$(subst $$(equiv_space),$$(equiv_comma) ,$$(patsubst %,'%',$(EQUIV_CELL_LIBS) $($1_EQUIV_LIBS)))]" \
 	    "mode: replace" \
 	    "golden_x: free" \
