@@ -6,7 +6,10 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 # fill and supply pins of the new cells
-filler_placement $filler_cells
+# each threshold flavor has its own implant, so the fast cells get fillers of
+# their own flavor beside them
+set fillers [concat $filler_cells [lmap cell $filler_cells { regsub {_L$} $cell _$fast_flavor }]]
+filler_placement $fillers
 global_connect
 check_placement
 
@@ -15,7 +18,7 @@ extract_wires $build/final.spef
 
 # hand-off views
 write_verilog $build/final.v
-write_verilog -include_pwr_gnd -remove_cells [list $tap_cell {*}$filler_cells] $build/final_pg.v
+write_verilog -include_pwr_gnd -remove_cells [list $tap_cell {*}$fillers] $build/final_pg.v
 file mkdir $build/views
 write_abstract_lef -bloat_occupied_layers $build/views/$design.lef
 set chains [open $build/views/${design}_scan.txt w]

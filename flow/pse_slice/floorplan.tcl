@@ -34,6 +34,7 @@ set width_step 1.728
 set height [expr {sqrt($core_area / $aspect_ratio)}]
 set width [expr {round($height * $aspect_ratio / $width_step) * $width_step}]
 set height [expr {ceil($width / $aspect_ratio / $row_pair) * $row_pair}]
+if {[info exists core_size]} { lassign $core_size width height }
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, planned utilization %.1f%%" \
     $cell_area $macro_area $width $height [expr {100.0 * ($cell_area * $placed_area_growth + $macro_area) / $width / $height}]]
 

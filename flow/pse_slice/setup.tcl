@@ -210,3 +210,6 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_out_buffer BUFx2_ASAP7_75t_L
 set scan_band 10.0
+
+# a speed grade's own settings
+if {[info exists ::env(PSE_GRADE)]} { source flow/pse_slice/grade_$::env(PSE_GRADE).tcl }

@@ -44,6 +44,27 @@ set mouth_region [format "%.3f-%.3f" [expr {$channel_west - $channel_mouth}] [ex
 set_io_pin_constraint -pin_names [port_names {s_axi_*}] -region top:$mouth_region
 set_io_pin_constraint -pin_names [port_names {scan_*}] -region bottom:$mouth_region
 
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance $edge_strip_x
+if {[info exists pin_table]} {
+    # every pin from the table, as it was placed there
+    set tech [ord::get_db_tech]
+    set file [open $pin_table]
+    foreach line [split [read $file] \n] {
+        if {[string match #* $line] || [string trim $line] eq ""} continue
+        lassign $line port layer x0 y0 x1 y1
+        set term [$block findBTerm $port]
+        if {$term eq "NULL"} { error "pin table: no port $port" }
+        foreach pin [$term getBPins] { odb::dbBPin_destroy $pin }
+        set pin [odb::dbBPin_create $term]
+        odb::dbBox_create $pin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+        $pin setPlacementStatus PLACED
+    }
+    close $file
+    foreach term [$block getBTerms] {
+        if {[$term getSigType] in {POWER GROUND}} continue
+        if {![llength [$term getBPins]]} { error "pin table: port [$term getName] has no pin" }
+    }
+} else {
+    place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance $edge_strip_x
+}
 
 save_stage pins

@@ -112,3 +112,6 @@ proc open_top_stage {stage} {
     read_constraints
     if {[info exists ::clock_tree_built] && $::clock_tree_built} { set_propagated_clock [all_clocks] }
 }
+
+# a speed grade's own settings
+if {[info exists ::env(PSE_GRADE)]} { source flow/pse_top/grade_$::env(PSE_GRADE).tcl }
