@@ -36,14 +36,16 @@ include $(wildcard grades/*.mk)
 FORCE:
 
 help:
-	@echo "targets, for each level (slice, top):"
+	@echo "targets, for each level (slice, top, and the speed grade's slice-1150, top-1150):"
 	@echo "  LEVEL-synth, LEVEL-STAGE    a stage and those before it (stages in flow/LEVEL/rules.mk)"
 	@echo "  LEVEL-views                 merged GDS and a timing view for each corner"
 	@echo "  LEVEL-early, LEVEL-check    sign-off's early checks and the floorplan and scan targets on the placed DEF"
-	@echo "  signoff                     every level of both revisions from a clean checkout, whole sign-off runs"
+	@echo "  signoff                     every level of both revisions and of the speed grade from a clean checkout,"
+	@echo "                              whole sign-off runs"
 	@echo "                              and the project's own checks (SIGNOFF_FLAGS, SIGNOFF_JOBS)"
-	@echo "  release                     the four whole runs again at the release bars, after signoff"
-	@echo "  handoff                     the hand-off folder of each revision of each level"
+	@echo "  release                     the six whole runs again at the release bars, after signoff"
+	@echo "  handoff                     the hand-off folder of each revision and grade of each level"
+	@echo "  grade-1150-outline          the speed grade's outline and pins against release 1.0's"
 	@echo "  ci                          the test command"
 	@echo "THREADS=$(THREADS) by default"
 
@@ -117,12 +119,14 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_views,$(level))))
 # every revision's RTL, the layout of every level through detailed routing
 # and hand-off views, the early constraint checks on the placed layouts, the
 # floorplan and scan targets, routing and slack on the routed layouts, and the
-# equivalence of the last netlists with the RTL; every step runs, and the
+# equivalence of the last netlists with the RTL; for the speed grade its
+# layouts, early checks, outline and equivalence; every step runs, and the
 # summary line counts them
 CI_OUT := $(BUILD)/ci
 CI_STEPS := ci-function-slice ci-function-top sim-xcheck sim-xcheck-eco eco-bench-matrix \
 	slice-views top-views slice-early top-early slice-check top-check ci-layout-slice ci-layout-top \
-	slice-equiv top-equiv
+	slice-equiv top-equiv slice-1150-views top-1150-views slice-1150-early top-1150-early grade-1150-outline \
+	slice-1150-equiv top-1150-equiv
 
 ci:
 	@passed=0; failed=0; \
@@ -144,9 +148,10 @@ ci-layout-top: $(BUILD)/pse_top/final.odb slice-views
 	$(SIGNOFF) run signoff/pse_top.toml --only placement,macros,grid,routing,slack -j $(THREADS) --out $(CI_OUT)/pse_top_layout
 
 # sign-off of every level from a clean checkout: the layouts of both
-# revisions first, then the two chains of whole runs side by side, each level's
-# slice before its top, whose levels check reads the slice's run; then the
-# project's own checks on both revisions, and the ECO changes each alone
+# revisions and of the speed grade first, then three chains of whole runs side
+# by side, each level's slice before its top, whose levels check reads the
+# slice's run; then the project's own checks on every revision, and the ECO
+# changes each alone
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOG := $(BUILD)/signoff_summary
@@ -163,6 +168,12 @@ signoff-pse_slice_eco: slice-eco $(ECO)/synth.v $(ECO)/rtl.done $(ECO)/tb.done
 signoff-pse_top_eco: top-eco $(ECO)/rtl.done $(ECO)/tb.done
 	$(SIGNOFF) run signoff/pse_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
+signoff-pse_slice_1150: slice-1150-views $(GRADE_1150)/rtl.done $(ECO)/tb.done
+	$(SIGNOFF) run signoff/pse_slice_1150.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-pse_top_1150: slice-1150-views top-1150-views $(GRADE_1150)/rtl.done $(ECO)/tb.done
+	$(SIGNOFF) run signoff/pse_top_1150.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
 # a chain of whole runs on built layouts; it goes on after a failed run, so
 # that every verdict is printed
 signoff-chain-%:
@@ -174,23 +185,26 @@ signoff-chain-%:
 	done; \
 	exit $$status
 
-SIGNOFF_CHECKS := own-checks own-checks-faults clock-tree clock-tree-eco clock-tree-fault sim-xcheck sim-xcheck-eco eco-bench-matrix eco-variants
+SIGNOFF_CHECKS := own-checks own-checks-faults clock-tree clock-tree-eco clock-tree-fault sim-xcheck sim-xcheck-eco eco-bench-matrix eco-variants \
+	grade-1150-outline grade-1150-outline-fault
+SIGNOFF_CHAINS := signoff-chain-pse_slice+pse_top signoff-chain-pse_slice_eco+pse_top_eco signoff-chain-pse_slice_1150+pse_top_1150
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOG)
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory slice-views top-views slice-eco top-eco $(ECO)/synth.v $(ECO)/rtl.done $(ECO)/tb.done \
+	    slice-1150-views top-1150-views $(GRADE_1150)/rtl.done \
 	    > $(SIGNOFF_LOG)/layout.log 2>&1 || { tail -20 $(SIGNOFF_LOG)/layout.log; echo "FAIL layout"; exit 1; }; \
-	echo "layout of both revisions: $$(( $$(date +%s) - start )) s"
+	echo "layout of both revisions and the speed grade: $$(( $$(date +%s) - start )) s"
 	@failed=""; \
-	$(MAKE) --no-print-directory -j 2 signoff-chain-pse_slice+pse_top signoff-chain-pse_slice_eco+pse_top_eco || failed="whole runs"; \
+	$(MAKE) --no-print-directory -j 3 $(SIGNOFF_CHAINS) || failed="whole runs"; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    start=$$(date +%s); \
 	    $(MAKE) --no-print-directory $$check > $(SIGNOFF_LOG)/$$check.log 2>&1 || failed="$$failed $$check"; \
 	    echo "$$check: $$(tail -1 $(SIGNOFF_LOG)/$$check.log), $$(( $$(date +%s) - start )) s"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL signoff:$$failed"; exit 1; fi; \
-	echo "PASS signoff: four whole runs and $(SIGNOFF_CHECKS)"
+	echo "PASS signoff: six whole runs and $(SIGNOFF_CHECKS)"
 
 # the release bars on the signed-off layouts: whole runs that compare their
 # figures with the record that make signoff wrote
@@ -198,8 +212,8 @@ RELEASE_LOG := $(BUILD)/release_summary
 
 release:
 	@mkdir -p $(RELEASE_LOG)
-	@$(MAKE) --no-print-directory -j 2 SIGNOFF_FLAGS=--release SIGNOFF_LOG=$(RELEASE_LOG) \
-	    signoff-chain-pse_slice+pse_top signoff-chain-pse_slice_eco+pse_top_eco
-	@echo "PASS release: four whole runs at the release bars"
+	@$(MAKE) --no-print-directory -j 3 SIGNOFF_FLAGS=--release SIGNOFF_LOG=$(RELEASE_LOG) $(SIGNOFF_CHAINS)
+	@echo "PASS release: six whole runs at the release bars"
 
-.PHONY: ci ci-layout-slice ci-layout-top signoff release $(foreach level,pse_slice pse_top pse_slice_eco pse_top_eco,signoff-$(level))
+.PHONY: ci ci-layout-slice ci-layout-top signoff release \
+	$(foreach level,pse_slice pse_top pse_slice_eco pse_top_eco pse_slice_1150 pse_top_1150,signoff-$(level))

@@ -69,3 +69,19 @@ top-1150-early: $(BUILD)/pse_top_1150/place.odb
 $(foreach level,pse_slice_1150 pse_top_1150,$(eval $(call equivalence,$(level))))
 
 .PHONY: slice-1150-early top-1150-early
+
+# outline and pins of each level of the grade against release 1.0's
+grade-1150-outline: $(BUILD)/pse_slice/final.odb $(BUILD)/pse_top/final.odb $(BUILD)/pse_slice_1150/final.odb $(BUILD)/pse_top_1150/final.odb
+	$(PYTHON) flow/handoff/pin_order.py same --reference $(BUILD)/pse_slice/final.def --layout $(BUILD)/pse_slice_1150/final.def
+	$(PYTHON) flow/handoff/pin_order.py same --reference $(BUILD)/pse_top/final.def --layout $(BUILD)/pse_top_1150/final.def
+
+# the comparison on a copy of the grade's top with its first pin one track
+# east; it must fail
+grade-1150-outline-fault: $(BUILD)/pse_top/final.odb $(BUILD)/pse_top_1150/final.odb
+	@mkdir -p $(GRADE_1150)/faults
+	perl -0pe 's/(^PINS .*?\+ PLACED \( )(\d+)/$$1 . ($$2 + 48)/sme' $(BUILD)/pse_top_1150/final.def > $(GRADE_1150)/faults/moved_pin.def
+	@if $(PYTHON) flow/handoff/pin_order.py same --reference $(BUILD)/pse_top/final.def --layout $(GRADE_1150)/faults/moved_pin.def; then \
+	    echo "FAIL outline and pins passed a moved pin"; exit 1; fi
+	@echo "PASS outline and pins failed on a moved pin"
+
+.PHONY: grade-1150-outline grade-1150-outline-fault
