@@ -1,6 +1,6 @@
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
-HANDOFF_NAMES := pse_slice pse_top pse_slice_eco pse_top_eco
+HANDOFF_NAMES := pse_slice pse_top pse_slice_eco pse_top_eco pse_slice_1150 pse_top_1150
 HANDOFF_MODES := func shift
 
 # the layouts, views and equivalence results that the folders take are made
@@ -75,14 +75,61 @@ pse_top_eco_HANDOFF_SIGNED = pse_top_eco.v=$(BUILD)/pse_top/final.v $(SLICE_ECO)
 pse_top_eco_HANDOFF_NEEDS = $(TOP_ECO)/final.gds $(BUILD)/pse_top/final.odb \
 	$(foreach corner,$(CORNERS),$(SLICE_ECO)/views/pse_slice_$(corner).lib)
 
-# $(call handoff_layout,NAME,SCRIPT,ENVIRONMENT,LOG)
-handoff_layout = LEVEL=$($1_HANDOFF_LEVEL) DATABASE=$($1_HANDOFF_LAYOUT)/final.odb SLICE_VIEWS=$($1_HANDOFF_SLICE_VIEWS) \
-	$3 $(LAYOUT) -exit -no_splash -threads $(THREADS) flow/handoff/$2 > $4 2>&1 || { tail -5 $4; exit 1; }
+# the speed grade of 1.15 GHz: the ECO revision's function from synthesis at
+# the grade's period, in layouts of its own with release 1.0's outlines and pins
+pse_slice_1150_HANDOFF_TITLE = pse_slice, speed grade 1.15 GHz of the ECO revision
+pse_slice_1150_HANDOFF_LEVEL = pse_slice
+pse_slice_1150_HANDOFF_ENV = $(pse_slice_1150_ENV)
+pse_slice_1150_HANDOFF_LAYOUT = $(BUILD)/pse_slice_1150
+pse_slice_1150_HANDOFF_FINAL = $(BUILD)/pse_slice_1150
+pse_slice_1150_HANDOFF_LEF = $(BUILD)/pse_slice_1150/views/pse_slice.lef
+pse_slice_1150_HANDOFF_LIBS = $(foreach corner,$(CORNERS),$(BUILD)/pse_slice_1150/views/pse_slice_$(corner).lib)
+pse_slice_1150_HANDOFF_SPEFS = $(foreach corner,$(CORNERS),$(BUILD)/pse_slice_1150/views/pse_slice_$(corner).spef)
+pse_slice_1150_HANDOFF_SLICE_VIEWS =
+pse_slice_1150_HANDOFF_PLACED = $(BUILD)/pse_slice_1150/floorplan.def
+pse_slice_1150_HANDOFF_FLOW_CHAINS = $(BUILD)/pse_slice_1150/views/pse_slice_scan.txt
+pse_slice_1150_HANDOFF_EQUIV = $(BUILD)/pse_slice_1150/equiv
+pse_slice_1150_HANDOFF_EQUIV_TARGET = slice-1150-equiv
+pse_slice_1150_HANDOFF_SIGNOFF = $(BUILD)/signoff/pse_slice_1150/report.json
+pse_slice_1150_HANDOFF_SAME_PINS = $(HANDOFF_WORK)/pse_slice_eco/pse_slice_eco_pins.txt
+pse_slice_1150_HANDOFF_NEEDS = $(BUILD)/pse_slice_1150/final.gds $(pse_slice_1150_HANDOFF_LIBS)
 
-# top wires at each corner, one session a corner; the ECO revision has the same
-$(HANDOFF_WORK)/pse_top/pse_top_%.spef: $(call handoff_needs,$(BUILD)/pse_top/final.odb) flow/handoff/write_views.tcl
-	@mkdir -p $(@D)
-	$(call handoff_layout,pse_top,write_views.tcl,CORNER=$* EXTRACT=1 SPEF_FILE=$@,$(@D)/views_$*.log)
+pse_top_1150_HANDOFF_TITLE = pse_top, speed grade 1.15 GHz of the ECO revision
+pse_top_1150_HANDOFF_LEVEL = pse_top
+pse_top_1150_HANDOFF_ENV = $(pse_top_1150_ENV)
+pse_top_1150_HANDOFF_LAYOUT = $(BUILD)/pse_top_1150
+pse_top_1150_HANDOFF_FINAL = $(BUILD)/pse_top_1150
+pse_top_1150_HANDOFF_LEF = $(BUILD)/pse_top_1150/views/pse_top.lef
+pse_top_1150_HANDOFF_LIBS = $(foreach corner,$(CORNERS),$(BUILD)/pse_top_1150/views/pse_top_$(corner).lib)
+pse_top_1150_HANDOFF_SPEFS = $(foreach corner,$(CORNERS),$(HANDOFF_WORK)/pse_top_1150/pse_top_1150_$(corner).spef)
+pse_top_1150_HANDOFF_SLICE_VIEWS = $(BUILD)/pse_slice_1150/views
+pse_top_1150_HANDOFF_PLACED = $(BUILD)/pse_top_1150/pins.def
+pse_top_1150_HANDOFF_FLOW_CHAINS = $(BUILD)/pse_top_1150/reports/scan_chains.txt
+pse_top_1150_HANDOFF_EQUIV = $(BUILD)/pse_top_1150/equiv
+pse_top_1150_HANDOFF_EQUIV_TARGET = top-1150-equiv
+pse_top_1150_HANDOFF_SIGNOFF = $(BUILD)/signoff/pse_top_1150/report.json
+pse_top_1150_HANDOFF_SIGNED = $(BUILD)/pse_slice_1150/final.gds $(BUILD)/pse_slice_1150/views/pse_slice.lef \
+	$(foreach corner,$(CORNERS),$(BUILD)/pse_slice_1150/views/pse_slice_$(corner).lib)
+pse_top_1150_HANDOFF_SAME_PINS = $(HANDOFF_WORK)/pse_top_eco/pse_top_eco_pins.txt
+pse_top_1150_HANDOFF_NEEDS = $(BUILD)/pse_top_1150/final.gds $(pse_top_1150_HANDOFF_LIBS)
+
+# $(call handoff_layout,NAME,SCRIPT,ENVIRONMENT,LOG)
+# a session of release 1.0 never takes a period from the caller's
+# environment, and one of the grade gets the grade's
+handoff_layout = env -u PSE_PERIOD_PS LEVEL=$($1_HANDOFF_LEVEL) DATABASE=$($1_HANDOFF_LAYOUT)/final.odb \
+	SLICE_VIEWS=$($1_HANDOFF_SLICE_VIEWS) $($1_HANDOFF_ENV) $3 \
+	$(LAYOUT) -exit -no_splash -threads $(THREADS) flow/handoff/$2 > $4 2>&1 || { tail -5 $4; exit 1; }
+
+# $(call handoff_wires,NAME)
+# top wires at each corner, one session a corner; the ECO revision has the
+# base top's
+define handoff_wires
+$(HANDOFF_WORK)/$1/$1_%.spef: $(call handoff_needs,$($1_HANDOFF_LAYOUT)/final.odb) flow/handoff/write_views.tcl
+	@mkdir -p $$(@D)
+	$$(call handoff_layout,$1,write_views.tcl,CORNER=$$* EXTRACT=1 SPEF_FILE=$$@,$$(@D)/views_$$*.log)
+endef
+
+$(foreach name,pse_top pse_top_1150,$(eval $(call handoff_wires,$(name))))
 
 # timing views of the top with the ECO slice, on the same wires
 $(HANDOFF_WORK)/pse_top_eco/pse_top_eco_%.lib: $(HANDOFF_WORK)/pse_top/pse_top_%.spef \
@@ -96,9 +143,20 @@ $(HANDOFF_WORK)/pse_top_eco/pse_top_eco_%.lib: $(HANDOFF_WORK)/pse_top/pse_top_%
 # constraints of each mode, scan chains and pin order
 define handoff_work
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$1/$1_$(mode).sdc): $(HANDOFF_WORK)/$1/$1_%.sdc: \
-		$(call handoff_needs,$($1_HANDOFF_NEEDS)) constraints/$($1_HANDOFF_LEVEL)_%.sdc flow/handoff/write_sdc.tcl
+		$(call handoff_needs,$($1_HANDOFF_NEEDS)) constraints/$($1_HANDOFF_LEVEL)_%.sdc signoff/$1.toml flow/handoff/write_sdc.tcl
 	@mkdir -p $$(@D)
 	$$(call handoff_layout,$1,write_sdc.tcl,MODE_SDC=constraints/$($1_HANDOFF_LEVEL)_$$*.sdc SDC_FILE=$$@,$$(@D)/sdc_$$*.log)
+
+# the written constraints read back alone, and every clock's period held to
+# the locked limits of the configuration
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$1/clocks_$(mode).txt): $(HANDOFF_WORK)/$1/clocks_%.txt: \
+		$(HANDOFF_WORK)/$1/$1_%.sdc flow/handoff/read_clocks.tcl
+	$$(call handoff_layout,$1,read_clocks.tcl,SDC_FILE=$$< CLOCK_FILE=$$@,$$(@D)/clocks_$$*.log)
+
+$(HANDOFF_WORK)/$1/clocks.result: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$1/clocks_$(mode).txt) \
+		signoff/$1.toml flow/handoff/clocks.py
+	$(PYTHON) flow/handoff/clocks.py --config signoff/$1.toml --out $$@ \
+	--mode $(foreach mode,$(HANDOFF_MODES),$(mode)=$(HANDOFF_WORK)/$1/clocks_$(mode).txt)
 
 $(HANDOFF_WORK)/$1/$1_scan.txt: $(call handoff_needs,$($1_HANDOFF_NEEDS)) flow/handoff/scan_chains.tcl
 	@mkdir -p $$(@D)
@@ -106,14 +164,18 @@ $(HANDOFF_WORK)/$1/$1_scan.txt: $(call handoff_needs,$($1_HANDOFF_NEEDS)) flow/h
 	@tail -1 $$(@D)/scan.log
 
 # the table is written from the placed pins; a pin that the final layout
-# moved or lost is a failed result
-$(HANDOFF_WORK)/$1/$1_pins.txt: $(call handoff_needs,$($1_HANDOFF_NEEDS)) flow/handoff/pin_order.py
+# moved or lost is a failed result, and so is a pin of the grade that differs
+# from release 1.0's
+$(HANDOFF_WORK)/$1/$1_pins.txt: $(call handoff_needs,$($1_HANDOFF_NEEDS)) $($1_HANDOFF_SAME_PINS) flow/handoff/pin_order.py
 	@mkdir -p $$(@D)
 	@status=pass; $(PYTHON) flow/handoff/pin_order.py table --level $($1_HANDOFF_LEVEL) --placed $($1_HANDOFF_PLACED) \
 	    --final $($1_HANDOFF_FINAL)/final.def --out $$@ > $$(@D)/pins.log 2>&1 || status=fail; \
-	test -s $$@; { echo $$$$status; cat $$(@D)/pins.log; } > $$(@D)/pins.result; cat $$(@D)/pins.log
+	test -s $$@; \
+	$(if $($1_HANDOFF_SAME_PINS),$(PYTHON) flow/handoff/pin_order.py match --table $$@ --reference $($1_HANDOFF_SAME_PINS) \
+	    >> $$(@D)/pins.log 2>&1 || status=fail;) \
+	{ echo $$$$status; cat $$(@D)/pins.log; } > $$(@D)/pins.result; cat $$(@D)/pins.log
 
-handoff-work-$1: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$1/$1_$(mode).sdc) \
+handoff-work-$1: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$1/$1_$(mode).sdc) $(HANDOFF_WORK)/$1/clocks.result \
 	$(HANDOFF_WORK)/$1/$1_scan.txt $(HANDOFF_WORK)/$1/$1_pins.txt \
 	$(filter $(HANDOFF_WORK)/%,$($1_HANDOFF_SPEFS) $($1_HANDOFF_LIBS))
 .PHONY: handoff-work-$1
@@ -188,17 +250,20 @@ handoff-$1: $(call handoff_needs,$($1_HANDOFF_NEEDS)) flow/handoff/manifest.py $
 	--signoff $($1_HANDOFF_SIGNOFF) \
 	--signed $1.def=$($1_HANDOFF_FINAL)/final.def $1.gds=$($1_HANDOFF_FINAL)/final.gds \
 	$(foreach file,$($1_HANDOFF_SIGNED),$(if $(findstring =,$(file)),$(file),$(file)=$(file))) \
-	--result equivalence=$(HANDOFF_WORK)/$1/equivalence.result pins=$(HANDOFF_WORK)/$1/pins.result \
-	pin_document=$(HANDOFF_WORK)/pin_order.result
+	--result equivalence=$(HANDOFF_WORK)/$1/equivalence.result clocks=$(HANDOFF_WORK)/$1/clocks.result \
+	pins=$(HANDOFF_WORK)/$1/pins.result pin_document=$(HANDOFF_WORK)/pin_order.result
 .PHONY: handoff-$1
 endef
 
 $(foreach name,$(HANDOFF_NAMES),$(eval $(call handoff_folder,$(name))))
 
-# the pin order page of the documents, from the tables of the base levels;
-# the hand-off fails while the committed page differs from the layout's
-$(HANDOFF_WORK)/pin_order.rst: $(HANDOFF_WORK)/pse_slice/pse_slice_pins.txt $(HANDOFF_WORK)/pse_top/pse_top_pins.txt
-	$(PYTHON) flow/handoff/pin_order.py doc --slice $(word 1,$^) --top $(word 2,$^) --out $@
+# the pin order page of the documents, from the tables of the base levels,
+# which the grade's must match; the hand-off fails while the committed page
+# differs from the layout's
+$(HANDOFF_WORK)/pin_order.rst: $(HANDOFF_WORK)/pse_slice/pse_slice_pins.txt $(HANDOFF_WORK)/pse_top/pse_top_pins.txt \
+		$(HANDOFF_WORK)/pse_slice_1150/pse_slice_1150_pins.txt $(HANDOFF_WORK)/pse_top_1150/pse_top_1150_pins.txt
+	$(PYTHON) flow/handoff/pin_order.py doc --slice $(word 1,$^) --top $(word 2,$^) \
+	--grade "1.15 GHz" $(word 3,$^) $(word 4,$^) --out $@
 
 $(HANDOFF_WORK)/pin_order.result: $(HANDOFF_WORK)/pin_order.rst FORCE
 	@if cmp -s $< doc/pin_order.rst; then echo "pass doc/pin_order.rst is the layout's"; \
