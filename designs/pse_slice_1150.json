@@ -81,7 +81,7 @@
       "+test=merge"
     ],
     "instance": "dut.u_slice0",
-    "timescale": "1ns/1ps"
+    "timescale": "1ns/100fs"
   },
   "macros": [
     "fakeregfile_128x64"

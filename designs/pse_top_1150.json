@@ -87,7 +87,7 @@
       "+test=rules",
       "+test=merge"
     ],
-    "timescale": "1ns/1ps"
+    "timescale": "1ns/100fs"
   },
   "macros": [
     "fakeregfile_64x64",
