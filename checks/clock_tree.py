@@ -81,6 +81,7 @@ def main():
     parser.add_argument("--sessions", required=True, nargs="+")
     parser.add_argument("--name", default="clock_tree")
     parser.add_argument("--seconds", type=int)
+    parser.add_argument("--period-ps", type=float, required=True, help="core period of the function mode")
     arguments = parser.parse_args()
 
     failures = []
@@ -93,6 +94,11 @@ def main():
         path = arguments.out / f"{session}.figures"
         figures = read_session(path, level, mode, corner, failures)
         measured[level, mode, corner] = figures
+        period = figures.get(("clk", "period"), {}).get("period_ps")
+        if mode == "func" and period is None and figures:
+            failures.append(f"{level} {mode} {corner}: no clk period")
+        elif mode == "func" and period is not None and abs(period - arguments.period_ps) > 0.5:
+            failures.append(f"{level} {mode} {corner}: clk timed at {period:.1f} ps, not {arguments.period_ps:.0f} ps")
         for key, fields in EXPECTED[level].items():
             if any(field not in figures.get(key, {}) for field in fields):
                 continue
@@ -121,7 +127,10 @@ def main():
 
     # the specification states no bound on skew, so the spread is reported
     # and not judged
-    lines = rows + ["  skew: no bound stated in the specification, reported without one"]
+    periods = sorted({f"{figures[('clk', 'period')]['period_ps']:.0f} ps" for (level, mode, corner), figures
+                      in measured.items() if mode == "func" and "period_ps" in figures.get(("clk", "period"), {})})
+    lines = rows + ["  skew: no bound stated in the specification, reported without one",
+                    f"  clk period in func: {', '.join(periods) or 'none'}, expected {arguments.period_ps:.0f} ps"]
     figure = ", ".join(f"{label} skew {skew:.1f} ps ({session})" for label, (skew, session) in sorted(worst.items()))
     took = f", {arguments.seconds} s" if arguments.seconds is not None else ""
     if failures:

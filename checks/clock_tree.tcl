@@ -105,7 +105,7 @@ proc spread {entries origin} {
 # insertion delay from the clock port
 set port [get_ports clk]
 set origin [list [arrival $port min] [arrival $port max]]
-set lines {}
+set lines [list [format "%s %s %s clk period period_ps=%.1f" $level $mode $corner [get_property [get_clocks clk] period]]]
 dict for {group entries} $groups {
     if {![llength $entries]} { fail "no sinks in group $group" }
     lappend lines "$level $mode $corner clk $group [spread $entries $origin]"

@@ -142,6 +142,7 @@ def main():
     parser.add_argument("--eco-slice-netlist", required=True)
     parser.add_argument("--eco-slice-chains", required=True)
     parser.add_argument("--new-flops", required=True)
+    parser.add_argument("--grade-slice-netlist", required=True)
     arguments = parser.parse_args()
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -151,6 +152,7 @@ def main():
         (out / "slice_scan_enable.v").write_text(scan_enable_low(slice_netlist))
         (out / "slice_chain_skip.v").write_text(chain_skip(arguments.slice_netlist))
         (out / "slice_slvt.v").write_text(more_slvt(slice_netlist))
+        (out / "grade_slice_slvt.v").write_text(more_slvt(Path(arguments.grade_slice_netlist).read_text()))
         (out / "slice_far_row.def").write_text(far_row(Path(arguments.slice_def).read_text()))
         (out / "top_wide_channel.def").write_text(wide_channel(Path(arguments.top_def).read_text()))
 
@@ -193,6 +195,8 @@ def main():
         (f"scan_shift eco, new register {dropped} out of slice chain {chain}, at the top", "scan-shift-top",
          f"REVISION=eco {dropped_inputs}"),
     ]
+    cases.append(("vt_share grade, two of every five LVT cells of the grade's slice made SLVT", "vt-share",
+                  f"REVISION=grade CHECK_SLICE_NETLIST={out}/grade_slice_slvt.v"))
     with open(out / "cases.txt", "w") as listing:
         for label, target, overrides in cases:
             listing.write(f"{label}\t{target}\t{overrides}\n")

@@ -51,10 +51,15 @@ if {$::env(MODE) eq "summary"} {
 
     set worst {}
     set means {}
+    set periods {}
     foreach row $rows {
         lassign $row mode corner level check slack path
         if {$level eq "mean"} {
             lappend means [format "%s %s %.1f ps" $mode $corner $slack]
+            continue
+        }
+        if {$level eq "period"} {
+            dict set periods "$mode $corner $path" $slack
             continue
         }
         switch -glob -- $level {
@@ -110,6 +115,26 @@ if {$::env(MODE) eq "summary"} {
         }
     }
     lappend lines "  mean clk arrival at the registers, which the port budgets count from: [join $means {, }]"
+
+    # every function session times clk at the revision's core period
+    set timed {}
+    foreach session $::env(SESSIONS) {
+        lassign [split $session -] mode corner
+        if {$mode ne "func"} continue
+        foreach view {flat slice top} {
+            if {![dict exists $periods "$mode $corner $view"]} {
+                lappend failures "no clk period from the $view session in $mode $corner"
+                continue
+            }
+            set period [dict get $periods "$mode $corner $view"]
+            lappend timed [format "%s %s %.0f ps" $view $corner $period]
+            if {abs($period - $::env(PERIOD_PS)) > 0.5} {
+                lappend failures [format "clk timed at %.1f ps in the %s session, %s %s, not %s ps" \
+                    $period $view $mode $corner $::env(PERIOD_PS)]
+            }
+        }
+    }
+    lappend lines "  clk period in func: [join $timed {, }]"
     set figure [join [lmap {check slack} $total { format "%s %+.1f ps" $check $slack }] ", "]
     foreach failure $failures { lappend lines "  $failure" }
     if {[llength $failures]} {
@@ -157,6 +182,8 @@ if {$view eq "slice"} {
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+set period [get_property [get_clocks clk] period]
+puts [format "  clk period %.1f ps" $period]
 
 # the slices' column macros have a typical view only, as in the slice's own
 # constraints, which the top's constraints do not repeat
@@ -244,6 +271,7 @@ if {[llength $failures]} {
     puts "FAIL flat_timing $view $mode $corner: could not be timed"
     exit 1
 }
+lappend figures [list $mode $corner period clk $period $view]
 set out [open $::env(FIGURES) w]
 puts $out [join $figures \n]
 close $out

@@ -31,6 +31,10 @@ read_spef $spef
 # parasitics on every driven net that has a load
 set failures [parasitics_faults]
 
+set period [get_property [get_clocks clk] period]
+puts [format "clk period %.1f ps" $period]
+if {abs($period - $::env(PERIOD_PS)) > 0.5} { lappend failures [format "clk timed at %.1f ps, not %s ps" $period $::env(PERIOD_PS)] }
+
 foreach {stage patterns} $stages {
     set worst ""
     set ends 0
