@@ -2,27 +2,55 @@ BUILD ?= build
 TCLSH ?= tclsh
 CHECKS ?= $(BUILD)/checks
 CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_LEFS ?= $(FLOW_HOME)/platforms/asap7/lef
 
 # revisions; the ECO top keeps the base top's database, netlist and chain
-# record, and takes the ECO slice's views
+# record, and takes the ECO slice's views; the speed grade has both levels of
+# its own, timed at the period that its sign-off configurations set
 REVISION ?= base
-OWN_REVISIONS ?= base eco
-$(if $(filter $(REVISION),base eco),,$(error REVISION is base or eco, not $(REVISION)))
+OWN_REVISIONS ?= base eco grade
+$(if $(filter $(REVISION),base eco grade),,$(error REVISION is base, eco or grade, not $(REVISION)))
 
 base_SUFFIX :=
 base_OUT := $(CHECKS)
+base_TOP := pse_top
+base_TOP_SLICE := pse_slice
 base_TOP_LAYOUT := $(BUILD)/pse_top/final.odb
 base_NEW_FLOPS :=
 base_STAGE_LEAST_PS := 60
+base_PERIOD_PS := 952
+base_PERIOD_ENV := env -u PSE_PERIOD_PS
 
 eco_SUFFIX := _eco
 eco_OUT := $(CHECKS)/eco
+eco_TOP := pse_top
+eco_TOP_SLICE := pse_slice
 eco_TOP_LAYOUT := $(BUILD)/pse_top/final.odb $(BUILD)/pse_top_eco/final.def
 eco_NEW_FLOPS := signoff/pse_slice_eco.toml
 eco_STAGE_LEAST_PS := 0
+eco_PERIOD_PS := 952
+eco_PERIOD_ENV := env -u PSE_PERIOD_PS
+
+grade_SUFFIX := _1150
+grade_OUT := $(CHECKS)/grade_1150
+grade_TOP := pse_top_1150
+grade_TOP_SLICE := pse_slice_1150
+grade_TOP_LAYOUT := $(BUILD)/pse_top_1150/final.odb
+grade_NEW_FLOPS :=
+grade_STAGE_LEAST_PS := 0
+grade_PERIOD_PS = $(GRADE_1150_PERIOD_PS)
+grade_PERIOD_ENV = PSE_PERIOD_PS=$(GRADE_1150_PERIOD_PS)
+grade_VT_UNITS := --units $(foreach flavor,L SL,--lef $(CELL_LEFS)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
 
 SLICE_NAME = pse_slice$($(REVISION)_SUFFIX)
 TOP_NAME = pse_top$($(REVISION)_SUFFIX)
+
+# Every session that reads the constraints gets the revision's core period,
+# and release 1.0 takes the constraints' own, so that a period left in the
+# caller's environment cannot move it. The timing checks fail when the clock
+# they timed has another period.
+CHECK_PERIOD_PS = $(or $($(REVISION)_PERIOD_PS),$(error no core period for revision $(REVISION)))
+CHECK_PERIOD = $($(REVISION)_PERIOD_ENV)
 
 # final layouts; empty them to judge what is built without a rebuild
 CHECK_SLICE_LAYOUT ?= $(BUILD)/$(SLICE_NAME)/final.odb
@@ -30,7 +58,7 @@ CHECK_TOP_LAYOUT ?= $($(REVISION)_TOP_LAYOUT)
 CHECK_SLICE_TIMING_VIEWS ?= $(if $(CHECK_SLICE_LAYOUT),$(foreach corner,slow fast,$(BUILD)/$(SLICE_NAME)/views/pse_slice_$(corner).lib))
 
 CHECK_SLICE ?= $(BUILD)/$(SLICE_NAME)
-CHECK_TOP ?= $(BUILD)/pse_top
+CHECK_TOP ?= $(BUILD)/$($(REVISION)_TOP)
 CHECK_SLICE_NETLIST ?= $(CHECK_SLICE)/final.v
 CHECK_SLICE_SPEF ?= $(CHECK_SLICE)/final.spef
 CHECK_SLICE_CHAINS ?= $(CHECK_SLICE)/views/pse_slice_scan.txt
@@ -46,8 +74,9 @@ CHECK_TOP_REPORT ?= $(BUILD)/signoff/$(TOP_NAME)/report.json
 CHECK_NEW_FLOPS ?= $($(REVISION)_NEW_FLOPS)
 CHECK_OUT ?= $($(REVISION)_OUT)
 
-# slice chains that the top's chain record counts
-CHECK_RECORD_SLICE_CHAINS ?= $(BUILD)/pse_slice/views/pse_slice_scan.txt
+# slice chains that the top's chain record counts, those of the slice that
+# the top was built around
+CHECK_RECORD_SLICE_CHAINS ?= $(BUILD)/$($(REVISION)_TOP_SLICE)/views/pse_slice_scan.txt
 
 OWN_CHECKS := scan-shift-slice scan-shift-top flat-timing stage-slack vt-share utilization channels ir-sum
 FLAT_SESSIONS := func-slow func-fast shift-slow shift-fast
@@ -86,7 +115,7 @@ flat-timing: $(CHECK_SLICE_LAYOUT) $(CHECK_TOP_LAYOUT) $(CHECK_SLICE_TIMING_VIEW
 		mode=$${session%-*}; corner=$${session#*-}; \
 		for view in $(FLAT_VIEWS); do \
 			level=pse_top; [ $$view = slice ] && level=pse_slice; \
-			VIEW=$$view MODE=$$mode CORNER=$$corner SDC=$(CHECK_SDC_DIR)/$${level}_$$mode.sdc \
+			$(CHECK_PERIOD) VIEW=$$view MODE=$$mode CORNER=$$corner SDC=$(CHECK_SDC_DIR)/$${level}_$$mode.sdc \
 			TOP_NETLIST=$(CHECK_TOP_NETLIST) TOP_SPEF=$(CHECK_TOP_SPEF) \
 			SLICE_NETLIST=$(CHECK_SLICE_NETLIST) SLICE_SPEF=$(CHECK_SLICE_SPEF) \
 			SLICE_VIEWS=$(CHECK_SLICE_VIEWS) \
@@ -95,7 +124,7 @@ flat-timing: $(CHECK_SLICE_LAYOUT) $(CHECK_TOP_LAYOUT) $(CHECK_SLICE_TIMING_VIEW
 			> $(CHECK_OUT)/flat_timing/$$session.$$view.log 2>&1 || echo "$$view timing $$mode $$corner could not be timed"; \
 		done; \
 	done
-	@MODE=summary NAME=$(TOP_NAME) SESSIONS="$(FLAT_SESSIONS)" SUMMARY=$(CHECK_OUT)/flat_timing/summary.txt BUILD_DIR=$(BUILD) \
+	@MODE=summary NAME=$(TOP_NAME) PERIOD_PS=$(CHECK_PERIOD_PS) SESSIONS="$(FLAT_SESSIONS)" SUMMARY=$(CHECK_OUT)/flat_timing/summary.txt BUILD_DIR=$(BUILD) \
 	TOP_REPORT=$(CHECK_TOP_REPORT) TOP_DEF=$(CHECK_TOP_DEF) SLICE_REPORT=$(CHECK_SLICE_REPORT) SLICE_DEF=$(CHECK_SLICE_DEF) \
 	FIGURES="$(FLAT_FIGURES)" $(TCLSH) checks/flat_timing.tcl
 
@@ -103,15 +132,15 @@ flat-timing: $(CHECK_SLICE_LAYOUT) $(CHECK_TOP_LAYOUT) $(CHECK_SLICE_TIMING_VIEW
 # the base revision keeps the reserve that the tie-break change was planned on
 stage-slack: $(CHECK_SLICE_LAYOUT)
 	@mkdir -p $(CHECK_OUT)/stage_slack
-	@DEF=$(CHECK_SLICE_DEF) SPEF=$(BUILD)/signoff/$(SLICE_NAME)/parasitics/SS.spef SDC=$(CHECK_SDC_DIR)/pse_slice_func.sdc \
+	@$(CHECK_PERIOD) PERIOD_PS=$(CHECK_PERIOD_PS) DEF=$(CHECK_SLICE_DEF) SPEF=$(BUILD)/signoff/$(SLICE_NAME)/parasitics/SS.spef SDC=$(CHECK_SDC_DIR)/pse_slice_func.sdc \
 	LEAST_PS=$($(REVISION)_STAGE_LEAST_PS) OUT=$(CHECK_OUT)/stage_slack \
 	$(OPENROAD) -exit -no_splash checks/stage_slack.tcl > $(CHECK_OUT)/stage_slack/$(SLICE_NAME).log 2>&1 \
 	|| { tail -3 $(CHECK_OUT)/stage_slack/$(SLICE_NAME).log; exit 1; }
-	@grep '^stage_' $(CHECK_OUT)/stage_slack/$(SLICE_NAME).log; tail -1 $(CHECK_OUT)/stage_slack/$(SLICE_NAME).log
+	@grep -e '^clk period' -e '^stage_' $(CHECK_OUT)/stage_slack/$(SLICE_NAME).log; tail -1 $(CHECK_OUT)/stage_slack/$(SLICE_NAME).log
 
 vt-share: $(CHECK_SLICE_LAYOUT) $(CHECK_TOP_LAYOUT)
 	@$(PYTHON) checks/vt_share.py --level $(SLICE_NAME)=$(CHECK_SLICE_NETLIST) --level $(TOP_NAME)=$(CHECK_TOP_NETLIST) \
-	--block 'fakeregfile_\w+' --block pse_slice
+	--block 'fakeregfile_\w+' --block pse_slice $($(REVISION)_VT_UNITS)
 
 # utilization and channels as the floorplan checks of the flow measure them,
 # on the final layouts
@@ -155,7 +184,7 @@ own-checks-faults:
 	@$(PYTHON) checks/damage.py --out $(FAULTS) --slice-netlist $(CHECK_SLICE_NETLIST) --slice-chains $(CHECK_SLICE_CHAINS) \
 	--top-netlist $(CHECK_TOP_NETLIST) --slice-def $(CHECK_SLICE_DEF) --top-def $(CHECK_TOP_DEF) --sdc-dir $(CHECK_SDC_DIR) \
 	--eco-slice-netlist $(BUILD)/pse_slice_eco/final.v --eco-slice-chains $(BUILD)/pse_slice_eco/views/pse_slice_scan.txt \
-	--new-flops $(eco_NEW_FLOPS)
+	--new-flops $(eco_NEW_FLOPS) --grade-slice-netlist $(BUILD)/pse_slice_1150/final.v
 	@passed=""; \
 	while IFS=$$'\t' read -r label target overrides; do \
 		echo "$$label"; \

@@ -11,27 +11,43 @@ CLOCK_ECO_OUT ?= $(BUILD)/checks/eco/clock_tree
 CLOCK_FAULTS ?= $(BUILD)/checks/faults/clock_tree
 CLOCK_SESSIONS := $(foreach level,top slice,$(foreach mode,func shift,$(foreach corner,slow fast,$(level)-$(mode)-$(corner))))
 
+# speed grade 1.15 GHz, both levels of its own
+CLOCK_GRADE_SLICE_LAYOUT ?= $(BUILD)/pse_slice_1150/final.odb
+CLOCK_GRADE_TOP_LAYOUT ?= $(BUILD)/pse_top_1150/final.odb
+CLOCK_GRADE_SLICE ?= $(BUILD)/pse_slice_1150
+CLOCK_GRADE_TOP ?= $(BUILD)/pse_top_1150
+CLOCK_GRADE_OUT ?= $(BUILD)/checks/grade_1150/clock_tree
+
+# release 1.0 takes the constraints' own core period, a speed grade its own
+CLOCK_PERIOD_PS := 952
+clock_period_env = $(if $(filter $(CLOCK_PERIOD_PS),$1),env -u PSE_PERIOD_PS,PSE_PERIOD_PS=$1)
+
 # clock arrivals at every sink, one session for each level, mode and corner
-# $(call clock_tree,TOP FOLDER,SLICE FOLDER,OUTPUT FOLDER,NAME)
+# $(call clock_tree,TOP FOLDER,SLICE FOLDER,OUTPUT FOLDER,NAME,CORE PERIOD)
 define clock_tree
 @mkdir -p $3
 @rm -f $(foreach session,$(CLOCK_SESSIONS),$3/$(session).figures $3/$(session).log) $3/summary.txt
 @start=$$(date +%s); \
 for session in $(CLOCK_SESSIONS); do \
 	IFS=- read -r level mode corner <<< "$$session"; \
-	LEVEL=$$level MODE=$$mode CORNER=$$corner TOP_DIR=$1 SLICE_DIR=$2 FIGURES=$3/$$session.figures \
+	$(call clock_period_env,$5) LEVEL=$$level MODE=$$mode CORNER=$$corner TOP_DIR=$1 SLICE_DIR=$2 FIGURES=$3/$$session.figures \
 	$(LAYOUT) -exit -no_splash -threads $(THREADS) checks/clock_tree.tcl \
 	> $3/$$session.log 2>&1 || echo "clock tree $$level $$mode $$corner could not be measured"; \
 done; \
-$(PYTHON) checks/clock_tree.py --out $3 --name $4 --sessions $(CLOCK_SESSIONS) --seconds $$(( $$(date +%s) - start ))
+$(PYTHON) checks/clock_tree.py --out $3 --name $4 --sessions $(CLOCK_SESSIONS) --period-ps $5 \
+	--seconds $$(( $$(date +%s) - start ))
 endef
 
 clock-tree: $(CLOCK_SLICE_LAYOUT) $(CLOCK_TOP_LAYOUT)
-	$(call clock_tree,$(CLOCK_TOP),$(CLOCK_SLICE),$(CLOCK_OUT),clock_tree)
+	$(call clock_tree,$(CLOCK_TOP),$(CLOCK_SLICE),$(CLOCK_OUT),clock_tree,$(CLOCK_PERIOD_PS))
 
 # the top as built around the base slice, with the ECO slice in its four places
 clock-tree-eco: $(CLOCK_ECO_LAYOUT) $(CLOCK_TOP_LAYOUT)
-	$(call clock_tree,$(CLOCK_TOP),$(CLOCK_ECO_SLICE),$(CLOCK_ECO_OUT),clock_tree_eco)
+	$(call clock_tree,$(CLOCK_TOP),$(CLOCK_ECO_SLICE),$(CLOCK_ECO_OUT),clock_tree_eco,$(CLOCK_PERIOD_PS))
+
+# the grade's top with the grade's slice, at the grade's core period
+clock-tree-1150: $(CLOCK_GRADE_SLICE_LAYOUT) $(CLOCK_GRADE_TOP_LAYOUT)
+	$(call clock_tree,$(CLOCK_GRADE_TOP),$(CLOCK_GRADE_SLICE),$(CLOCK_GRADE_OUT),clock_tree_1150,$(GRADE_1150_PERIOD_PS))
 
 # damaged copies of the slice: parasitics cut at a net in the middle, and no
 # netlist; the measurement must fail on each
@@ -59,4 +75,4 @@ clock-tree-fault: $(CLOCK_SLICE_LAYOUT) $(CLOCK_TOP_LAYOUT)
 	if [ -n "$$passed" ]; then echo "FAIL clock_tree passed a damaged input:$$passed"; exit 1; fi; \
 	echo "PASS clock_tree failed on every damaged input: $(CLOCK_FAULT_CASES)"
 
-.PHONY: clock-tree clock-tree-eco clock-tree-fault
+.PHONY: clock-tree clock-tree-eco clock-tree-1150 clock-tree-fault
