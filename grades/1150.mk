@@ -85,3 +85,17 @@ grade-1150-outline-fault: $(BUILD)/pse_top/final.odb $(BUILD)/pse_top_1150/final
 	@echo "PASS outline and pins failed on a moved pin"
 
 .PHONY: grade-1150-outline grade-1150-outline-fault
+
+# release 1.0's routed ECO slice and top timed at the grade's period in the
+# flow's constraints, worst setup slack by group of paths
+GRADE_1150_READ := $(GRADE_1150)/read
+grade_1150_read = READ_LEVEL=$1 BUILD_DIR=$2 READ_SPEF=$2/final.spef READ_REPORT=$(GRADE_1150_READ)/$3.txt \
+	PSE_PERIOD_PS=$(GRADE_1150_PERIOD_PS) $(call layout,flow/checks/period_read.tcl,$(GRADE_1150_READ)/$3.log)
+
+grade-1150-read: $(BUILD)/pse_slice_eco/final.odb $(BUILD)/pse_top/final.odb slice-eco
+	@mkdir -p $(GRADE_1150_READ)
+	$(call grade_1150_read,pse_slice,$(BUILD)/pse_slice_eco,pse_slice_eco)
+	SLICE_VIEWS=$(BUILD)/pse_slice_eco/views $(call grade_1150_read,pse_top,$(BUILD)/pse_top,pse_top_eco)
+	@cat $(GRADE_1150_READ)/pse_slice_eco.txt $(GRADE_1150_READ)/pse_top_eco.txt
+
+.PHONY: grade-1150-read

@@ -35,7 +35,7 @@ set groups(pse_top) {
     "other"                            {*}
 }
 set start_groups {
-    pse_slice {"input ports" *}
+    pse_slice {"data inputs" {req_* ack_* cfg_* cong_* dec_credit} "reset and scan inputs" {rst_n scan_*}}
     pse_top {"dec*_ready" dec?_ready "lane inputs" {req?_* ack?_*} "AXI inputs" s_axi_* "control inputs" {axi_phase rst_n scan_*}}
 }
 
