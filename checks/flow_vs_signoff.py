@@ -56,7 +56,7 @@ def checked_session(name, checks, period, failures):
 def sign_off_figures(report, layouts, failures):
     if not os.path.exists(report):
         failures.append(f"no sign-off report {report}")
-        return {}
+        return None
     with open(report) as text:
         data = json.load(text)
     inputs = {os.path.realpath(name): digest for name, digest in data.get("inputs", {}).items()}
@@ -126,7 +126,7 @@ def main():
     for check, corner, bounds in (("setup", "SS", arguments.setup_bounds), ("hold", "FF", arguments.hold_bounds)):
         session = sessions[check]
         figure = f"{check}_slack_func_{corner}_ns"
-        if check in session["worst"]:
+        if check in session["worst"] and figures is not None:
             worst = session["worst"][check]
             if figure not in figures:
                 failures.append(f"no {figure} in {arguments.report}")
