@@ -46,6 +46,8 @@ help:
 	@echo "  release                     the six whole runs again at the release bars, after signoff"
 	@echo "  handoff                     the hand-off folder of each revision and grade of each level"
 	@echo "  grade-1150-outline          the speed grade's outline and pins against release 1.0's"
+	@echo "  clock-tree-1150             the speed grade's clock insertion delay and skew"
+	@echo "  flow-vs-signoff-1150        the layout flow's timing against sign-off's, end by end, on the speed grade"
 	@echo "  ci                          the test command"
 	@echo "THREADS=$(THREADS) by default"
 
@@ -150,8 +152,9 @@ ci-layout-top: $(BUILD)/pse_top/final.odb slice-views
 # sign-off of every level from a clean checkout: the layouts of both
 # revisions and of the speed grade first, then three chains of whole runs side
 # by side, each level's slice before its top, whose levels check reads the
-# slice's run; then the project's own checks on every revision, and the ECO
-# changes each alone
+# slice's run; then the project's own checks on every revision and the grade,
+# the ECO changes each alone, the grade's outline, clock trees and the layout
+# flow against sign-off on the grade
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOG := $(BUILD)/signoff_summary
@@ -186,7 +189,7 @@ signoff-chain-%:
 	exit $$status
 
 SIGNOFF_CHECKS := own-checks own-checks-faults clock-tree clock-tree-eco clock-tree-fault sim-xcheck sim-xcheck-eco eco-bench-matrix eco-variants \
-	grade-1150-outline grade-1150-outline-fault
+	grade-1150-outline grade-1150-outline-fault clock-tree-1150 flow-vs-signoff-1150 flow-vs-signoff-1150-fault
 SIGNOFF_CHAINS := signoff-chain-pse_slice+pse_top signoff-chain-pse_slice_eco+pse_top_eco signoff-chain-pse_slice_1150+pse_top_1150
 
 signoff:

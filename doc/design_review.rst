@@ -9,7 +9,9 @@ severity, the change that fixed it or the reason for none, and the test or run
 that covers it.  The chapters Specification and Interface already carry every
 fix.  The status column gives the outcome of the covering test or run at the
 commit that last changed this table; the testbench rows come from the
-sign-off runs of both levels, where all twelve runs pass.
+sign-off runs of both levels, where all twelve runs pass.  Rows G1 to G3 come
+from the review of the speed grade of 1.15 GHz, and their status from the
+grade's whole runs (runs, "Release 1.1 sign-off").
 
 .. list-table::
    :header-rows: 1
@@ -248,3 +250,44 @@ sign-off runs of both levels, where all twelve runs pass.
        the placer; M5 and M6 run over the macro edges.
      - routing of the slice with no router violation, sign-off routing check
      - passes: no router violation, 59.3% at final
+   * - G1
+     - At the grade's period every top path loses the whole cut in period on
+       ports with absolute budgets and on core paths, and half of it on ports
+       at 50%.  Release 1.0's top at 869 ps reads -46.8 ps from ``dec1_ready``
+       through the merge's pop to its buffer count, -33.6 ps on the lane
+       inputs and -0.1 ps on the slices' scan inputs in function mode.
+     - serious
+     - The top's inside budgets at the grade are 409, 459, 758 and 404 ps.
+       The top is synthesized at 869 ps with SLVT allowed and repaired by the
+       layout, and needs no RTL change.
+     - read of release 1.0 at 869 ps (run record "Speed grade 1.15 GHz: read
+       at 869 ps, trial and first layout"), whole run of ``pse_top_1150`` at
+       SS in both modes
+     - passes: ``dec*_ready`` +62.0 ps, lane inputs +92.9 ps, slices' scan
+       inputs +42.7 ps (worst of the top), shift +5.57 ns
+   * - G2
+     - Clock skew cannot close the three-cycle loop, because it moves slack
+       between the legs and leaves their sum.  At 869 ps release 1.0's ECO
+       slice reads -80.6 ps at stage T, -81.6 ps into the bypass and -0.8 ps
+       at stage C.
+     - critical
+     - The grade is set to 869 ps.  The slice is synthesized at that period
+       with SLVT allowed, and the layout's repair takes SLVT only on ends that
+       LVT leaves failing, up to 32% of the cells.  The clock tree keeps its
+       skew bound of 25 ps, so that no leg borrows from another.
+     - trial synthesis and placement (same run record), own checks
+       ``stage-slack`` and ``vt-share`` of the grade, whole run of
+       ``pse_slice_1150``
+     - passes: stage C +20.1 ps, T +39.7 ps, bypass +64.0 ps at SS in the
+       whole run; SLVT 5.8% of the slice's cells
+   * - G3
+     - ``axi_clk`` is ``clk`` divided by two, so it runs at 575 MHz in the
+       grade, and the chip's AXI master must follow it.  With the master's
+       950 ps kept, the inside budget falls by a quarter.
+     - high
+     - The grade states ``axi_clk`` at 575 MHz (1,738 ps), still ``clk``
+       divided by two, with the master's 950 ps outside and 758 ps inside.
+       The chapter Integration notes states the change.
+     - AXI port timing in the whole run of ``pse_top_1150``, chapter
+       Integration notes, section Speed grade 1.15 GHz
+     - passes: AXI inputs +456.5 ps, outputs +551.2 ps at SS

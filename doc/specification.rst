@@ -536,3 +536,61 @@ a sign-off report, the review table or a failing test.  The outlines that the
 limits can take from this point are the slice core of 150.336 um x 100.440 um
 (die 151.416 um x 104.760 um) and the top die of 322.056 um x 276.480 um.  The
 late changes are made as ECOs on the routed databases of this revision.
+
+Speed grade 1.15 GHz
+--------------------
+
+Release 1.1 adds a faster speed grade of the ECO revision, with both late
+changes and the revision field ``11``.  It is built from synthesis of the
+frozen RTL with both ECO patches applied, at a core period of 869 ps at SS,
+and is laid out in release 1.0's outlines, macro places, channels, pins and
+bump grid.  ``axi_clk`` stays ``clk`` divided by two, at 1,738 ps, and scan
+shift stays at 10 ns.  The period is one setting of the grade
+(``PSE_PERIOD_PS`` in its sign-off configurations), and every budget that is
+a share of the period follows it.
+
+.. table:: Budgets at 869 ps
+
+   ==================================================  ================  ================
+   Budget                                              Release 1.0       Grade
+   ==================================================  ================  ================
+   Logic and wire in a stage at SS                     about 760 ps      about 677 ps
+   Top, ``req*`` and ``ack*`` (430 ps outside)         492 ps            409 ps
+   Top, ``dec*`` (380 ps outside)                      542 ps            459 ps
+   Top, ``s_axi_*`` (950 ps outside on ``axi_clk``)    924 ps            758 ps
+   Top, ``axi_phase``, ``rst_n``, scan (50% outside)   446 ps            404 ps
+   Slice ports (60% outside, to the top's side)        381 ps            348 ps
+   ==================================================  ================  ================
+
+Every path loses 83 ps against release 1.0.  The three-cycle loop of the
+slice (stage C into the cost registers, T into the leaves, W into the bypass)
+read 163 ps short in sum when release 1.0's ECO slice was timed at 869 ps, and
+clock skew cannot recover a sum.  The grade therefore synthesizes the slice at
+869 ps with SLVT allowed, and its layout takes SLVT only for ends that LVT
+leaves failing.  The loop stays three cycles, and the clock tree keeps its
+skew bound, so that no leg borrows from another.  No RTL change was needed at
+either level.
+
+The grade's figures come from its whole runs and own checks (runs, "Release
+1.1 sign-off").
+
+.. table:: Grade figures
+
+   ==========================================  ========================  ========================
+   Figure                                      Slice                     Top
+   ==========================================  ========================  ========================
+   Setup slack, SS                             +20.1 ps                  +42.7 ps
+   Hold slack, FF                              +10.6 ps                  +11.7 ps
+   Stage C / T / bypass slack at SS            +20.1 / +39.7 / +64.0 ps
+   SLVT share of the level's cells             5.8%                      9.9%
+   Power on the workload, TT                   148.3 mW                  664.6 mW
+   Static drop, VDD (share)                    0.30% (0.4%)              2.39% (2.6%)
+   Decisions and acknowledgments per ns        2.3015                    2.3015
+   Request-to-decision latency                 12 cycles                 12 cycles
+   ==========================================  ========================  ========================
+
+The power grows by 9.6% over release 1.0's 606.5 mW, close to the ratio of
+the clocks.  The macros carry 1.65 mW (``fakeregfile_128x64``) and 1.10 mW
+(``fakeregfile_64x64``) in the drop analysis, release 1.0's figures scaled to
+the faster clock.  The drops of the two levels add to 2.69% on VDD, within
+the 3% of the supply, so the top keeps release 1.0's grid.
