@@ -7,7 +7,8 @@ the ports of ``pse_top`` and compares every decision, register read and AXI
 response with a reference model.  The same testbench runs on the RTL and on the netlists of
 both levels.  Scripts of the project add the checks that the sign-off command
 does not make.  Every item below runs in ``make signoff`` on both revisions,
-and the figures of release 1.0 are in runs ("Release 1.0 sign-off").
+the own checks on the speed grade too, and the figures are in runs ("Release 1.0 sign-off"
+and "Release 1.1 sign-off").
 
 Reference model
 ---------------
@@ -251,7 +252,7 @@ Flat timing across the hierarchy    no negative slack in both modes at SS and FF
                                     down
 Stages T and W                      setup slack at SS on sign-off's parasitics of at
                                     least 60 ps in the base revision, positive in the ECO
-                                    revision
+                                    revision and the speed grade
 Clock tree of both levels           skew and insertion delay measured and written down
 Scan shift simulation               every chain passes, and every new ECO register is
                                     on a chain
@@ -259,7 +260,7 @@ Four-state check                    no control output unknown after reset
 Revision matrix                     each revision's bench passes on its own RTL only
 ==================================  ====================================================
 
-Every check runs on both revisions, and ``make own-checks-faults`` and
+Every check runs on both revisions and on the speed grade, and ``make own-checks-faults`` and
 ``make clock-tree-fault`` give each one a damaged input on which it must
 fail.
 
@@ -267,3 +268,37 @@ A further script in CI holds the placed design and the settings of the flow
 to the floorplan and scan targets (utilization, keep-outs, pin sides, macro
 orientation, chains and routing layers).  Every result is recorded in runs/
 with the run that produced it.
+
+Speed grade 1.15 GHz
+--------------------
+
+The grade runs the same locked testbench, unchanged, on the RTL of the ECO
+revision at a core period of 869 ps (design files of ``pse_slice_1150`` and
+``pse_top_1150``), in its whole sign-off runs.  Its own checks judge it as a
+third revision, with three differences: the stage slack of stages T and W
+must be positive, as for the ECO revision; the SLVT share is also counted by
+unit, so that the share states where the SLVT cells went; and every session
+that reads the constraints takes the grade's period from its sign-off
+configuration and fails when it timed another.  ``make grade-1150-outline``
+compares the grade's die and every pin with release 1.0's at both levels, and
+``make flow-vs-signoff-1150`` compares the layout flow's timing with
+sign-off's end by end at SS and FF.  Each of these is seen to fail on a damaged
+input (a pin moved by one track, a slice with two of every five LVT cells made
+SLVT, cut parasitics, a session run at 952 ps).
+
+The testbench's clock generator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench makes ``clk`` by toggling it every half period and its own AXI
+clock by toggling it every full period, both as delays in the simulator's time
+unit.  At a time precision of 1 ps, the half of 869 ps rounds to 435 ps, so
+``clk`` runs at 870 ps while the AXI clock runs at 1,738 ps.  The two clocks
+then drift apart by 2 ps every AXI cycle, the block's divider locks to the
+wrong phase after reset, and the bench fails with "slice status reads
+revision 00" and AXI outputs that change between edges.  The bench passes at
+868 and 870 ps and at 869 ps with a time precision of 100 fs, so the fault is
+in the bench's clock generator and not in the design.  The grade's design
+files therefore run the bench at a time precision of 100 fs.  Any other
+period that is an odd number of picoseconds needs the same setting.  The
+bench itself is locked and stays unchanged, and the fault stands as a project
+row in the pending list of the sign-off configurations.
