@@ -116,18 +116,33 @@ def pin_table(level, units, die, pins):
     return rows
 
 
-def compare(placed, final):
+def compare(first, second, where_first="at the floorplan", where_second="in the final layout"):
+    """Every difference of die and pins between two read_pins results."""
+    units, die, pins = first
+    second_units, second_die, second_pins = second
     faults = []
-    for name in sorted(set(placed) | set(final)):
-        if name not in final:
-            faults.append(f"{name}: missing from the final layout")
-        elif name not in placed:
-            faults.append(f"{name}: not placed at the floorplan")
+    if (units, die) != (second_units, second_die):
+        faults.append(f"die {die} at {units} per um {where_first}, {second_die} at {second_units} {where_second}")
+    for name in sorted(set(pins) | set(second_pins)):
+        if name not in second_pins:
+            faults.append(f"{name}: not {where_second}")
+        elif name not in pins:
+            faults.append(f"{name}: not {where_first}")
         else:
             for key in ("direction", "layer", "box", "x", "y", "orientation"):
-                if placed[name][key] != final[name][key]:
-                    faults.append(f"{name}: {key} {placed[name][key]} at the floorplan, {final[name][key]} in the final layout")
+                if pins[name][key] != second_pins[name][key]:
+                    faults.append(f"{name}: {key} {pins[name][key]} {where_first}, {second_pins[name][key]} {where_second}")
     return faults
+
+
+def verdict(label, faults, failed, passed):
+    for fault in faults[:20]:
+        print(f"{label}: {fault}")
+    if faults:
+        print(f"FAIL {label}: {failed}")
+        return 1
+    print(f"{label}: {passed}")
+    return 0
 
 
 def write_table(rows, path):
@@ -293,20 +308,10 @@ def write_boxes(pins, source, path):
 
 
 def same_place(reference, layout):
-    units, die, pins = read_pins(reference)
-    layout_units, layout_die, layout_pins = read_pins(layout)
-    faults = [fault.replace("at the floorplan", "in the reference").replace("in the final layout", "in the layout")
-              .replace("not placed at the floorplan", "not in the reference")
-              for fault in compare(pins, layout_pins)]
-    if (units, die) != (layout_units, layout_die):
-        faults.insert(0, f"die {die} at {units} per um in the reference, {layout_die} at {layout_units} in the layout")
-    for fault in faults[:20]:
-        print(f"outline and pins: {fault}")
-    if faults:
-        print(f"FAIL outline and pins: {len(faults)} differences between {reference} and {layout}")
-        return 1
-    print(f"outline and pins: die and {len(pins)} pins of {layout} the same as in {reference}")
-    return 0
+    first = read_pins(reference)
+    faults = compare(first, read_pins(layout), "in the reference", "in the layout")
+    return verdict("outline and pins", faults, f"{len(faults)} differences between {reference} and {layout}",
+                   f"die and {len(first[2])} pins of {layout} the same as in {reference}")
 
 
 def main():
@@ -346,21 +351,13 @@ def main():
     if arguments.command == "same":
         return same_place(arguments.reference, arguments.layout)
 
-    units, die, placed = read_pins(arguments.placed)
-    final_units, final_die, final = read_pins(arguments.final)
-    rows = pin_table(arguments.level, units, die, placed)
+    placed = read_pins(arguments.placed)
+    rows = pin_table(arguments.level, *placed)
     write_table(rows, arguments.out)
-    faults = compare(placed, final)
-    if (units, die) != (final_units, final_die):
-        faults.insert(0, f"die {die} at {units} per um at the floorplan, {final_die} at {final_units} in the final layout")
-    for fault in faults[:20]:
-        print(f"pin order: {fault}")
-    if faults:
-        print(f"FAIL pin order of {arguments.level}: {len(faults)} differences between {arguments.placed} and {arguments.final}")
-        return 1
-    print(f"pin order of {arguments.level}: {len(rows)} pins, the same in {arguments.final}")
-    return 0
-
+    faults = compare(placed, read_pins(arguments.final))
+    return verdict(f"pin order of {arguments.level}", faults,
+                   f"{len(faults)} differences between {arguments.placed} and {arguments.final}",
+                   f"{len(rows)} pins, the same in {arguments.final}")
 
 if __name__ == "__main__":
     sys.exit(main())
