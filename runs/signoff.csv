@@ -16,6 +16,23 @@ pse_slice,setup_slack_ns,0.039868
 pse_slice,synth_cells,20197
 pse_slice,timed_endpoints,26382
 pse_slice,wire_length_um,383747
+pse_slice_1150,bench_acks_per_ns,2.3015
+pse_slice_1150,bench_decisions_per_ns,2.3015
+pse_slice_1150,bench_hazard_decisions_per_ns,1.9655
+pse_slice_1150,bench_idle_latency_cycles,12
+pse_slice_1150,bench_merge_decisions_per_ns,2.3015
+pse_slice_1150,cell_area_um2,4220.69
+pse_slice_1150,core_area_um2,15099.7
+pse_slice_1150,die_area_um2,15862.3
+pse_slice_1150,excepted_endpoints,0
+pse_slice_1150,exceptions,2
+pse_slice_1150,hold_slack_ns,0.010602
+pse_slice_1150,period_ns,0.869
+pse_slice_1150,power_mw,148.272
+pse_slice_1150,setup_slack_ns,0.020062
+pse_slice_1150,synth_cells,20544
+pse_slice_1150,timed_endpoints,26466
+pse_slice_1150,wire_length_um,408193
 pse_slice_eco,bench_acks_per_ns,2.1008
 pse_slice_eco,bench_decisions_per_ns,2.1008
 pse_slice_eco,bench_hazard_decisions_per_ns,1.7941
@@ -50,6 +67,23 @@ pse_top,setup_slack_ns,0.053273
 pse_top,synth_cells,22251
 pse_top,timed_endpoints,25584
 pse_top,wire_length_um,338158
+pse_top_1150,bench_acks_per_ns,2.3015
+pse_top_1150,bench_decisions_per_ns,2.3015
+pse_top_1150,bench_hazard_decisions_per_ns,1.9655
+pse_top_1150,bench_idle_latency_cycles,12
+pse_top_1150,bench_merge_decisions_per_ns,2.3015
+pse_top_1150,cell_area_um2,4686.86
+pse_top_1150,core_area_um2,13427.6
+pse_top_1150,die_area_um2,89042
+pse_top_1150,excepted_endpoints,0
+pse_top_1150,exceptions,2
+pse_top_1150,hold_slack_ns,0.011667
+pse_top_1150,period_ns,0.869
+pse_top_1150,power_mw,664.582
+pse_top_1150,setup_slack_ns,0.042673
+pse_top_1150,synth_cells,22934
+pse_top_1150,timed_endpoints,25584
+pse_top_1150,wire_length_um,329807
 pse_top_eco,bench_acks_per_ns,2.1008
 pse_top_eco,bench_decisions_per_ns,2.1008
 pse_top_eco,bench_hazard_decisions_per_ns,1.7941
