@@ -210,3 +210,89 @@ Loss-flag change alone     01          the base with the loss-saturation flag
 Tie-break change alone     10          the base with the tie-break
 ECO (shipped)              11          the base with both changes
 =========================  ==========  =====================================================
+
+Speed grade 1.15 GHz
+--------------------
+
+Release 1.1 adds a speed grade of the ECO revision, ``pse_top_1150`` with four
+``pse_slice_1150``, that runs ``clk`` at 1.15 GHz (869 ps).  It is a drop-in
+for release 1.0: its die, pin order, pin places, slice places, channels and
+bump grid equal release 1.0's (``make grade-1150-outline`` compares the die
+and every pin of both levels with release 1.0's and fails on any
+difference), its function is the ECO revision's (revision field ``11``), and
+its resets, scan chains and port drive follow the sections above.  The
+figures below come from the grade's whole runs and own checks in the clean
+run of release 1.1 (runs, "Release 1.1 sign-off").
+
+Clocks of the grade
+~~~~~~~~~~~~~~~~~~~
+
+``axi_clk`` stays ``clk`` divided by two inside the block, so it runs at
+575 MHz (1,738 ps) in the grade.  The chip's AXI master must run at 575 MHz
+from the same source as ``clk``, edge-aligned as above, and ``axi_phase``
+keeps its meaning.  The master keeps its 950 ps of the AXI period, which
+leaves the block 758 ps inside instead of 924 ps.  In scan shift ``clk``
+still runs at 100 MHz.
+
+==========================================  ===========  =====================  =====
+Ports                                       Clock        Input and output       Mode
+                                                         delay
+==========================================  ===========  =====================  =====
+``req*`` and ``ack*``                       ``clk``      430 ps                 func
+``dec*``                                    ``clk``      380 ps                 func
+``s_axi_*``                                 ``axi_clk``  950 ps (of 1,738 ps)   func
+``axi_phase`` and ``rst_n``                 ``clk``      434.5 ps               func
+``scan_en``, ``scan_in*``, ``scan_out*``    ``clk``      434.5 ps               func
+``scan_in*``, ``scan_out*``                 ``clk``      4 ns (40% of 10 ns)    shift
+==========================================  ===========  =====================  =====
+
+The chip keeps its side of every lane and AXI path.  The block's side is
+83 ps shorter on the ``clk`` ports and 166 ps shorter on the AXI ports, and
+the whole run of ``pse_top_1150`` meets every budget (worst setup slack
++42.7 ps at SS, on the slices' scan inputs).  The rule on ``scan_en`` holds
+with ten periods of 869 ps (8.69 ns).
+
+The grade's clock figures are counted as above, flat through the four grade
+slices (own check ``clock-tree-1150``).  Function and shift mode give the
+same figures.
+
+===========================================  ======================  ======================
+Sinks                                        SS min / max / skew     FF min / max / skew
+===========================================  ======================  ======================
+all 26,720 sinks of the block                291 / 359 / 68 ps       176 / 222 / 46 ps
+top's own 5,260 sinks                        322 / 359 / 37 ps       191 / 216 / 25 ps
+152 macro clock pins                         300 / 358 / 58 ps       182 / 222 / 39 ps
+each slice copy, 5,365 sinks                 291 / 349 / 54 ps       176 / 222 / 40 ps
+``axi_clk`` from its gate, 129 sinks         33 / 36 / 4 ps          19 / 21 / 3 ps
+===========================================  ======================  ======================
+
+The clock reaches the ``clk`` pins of the four slices 136.2 to 145.9 ps after
+the port at SS and 83.4 to 92.4 ps at FF, and inside a slice the tree adds
+160 to 211 ps at SS.  The mean arrival at the registers, from which the port
+budgets count, is 312.9 ps at SS and 191.2 ps at FF (own check
+``flat-timing`` on the grade), and sign-off's clock latency of the top is
+340 ps (whole run of ``pse_top_1150``), against 381 ps in release 1.0.
+
+Power and supply of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========================================  ==================  ==================================
+Figure                                      Value               Run
+==========================================  ==================  ==================================
+Power on the workload, TT, 0.7 V            664.6 mW            whole run of ``pse_top_1150``
+Power of one slice on its share             148.3 mW            whole run of ``pse_slice_1150``
+Supply current                              949 mA              power above at 0.7 V
+Current per bump                            17.0 mA             949 mA over 56 bumps of a rail
+Static drop at the top, VDD / VSS           2.39% / 1.99%       whole run of ``pse_top_1150``
+Static drop in a slice                      0.30%               whole run of ``pse_slice_1150``
+Summed drop, top and slice, VDD / VSS       2.69% / 2.28%       own check ``ir-sum`` on the grade
+==========================================  ==================  ==================================
+
+The grade takes 9.5% more power than the ECO revision of release 1.0
+(606.9 mW), close to the ratio of the clocks, and 1.5 mA more a bump.  Its
+drop stays within the 2.6% share of the top and the 0.4% of the slice that
+the specification gives the grade, and their sum within 3% of the supply on
+each rail, so the grade keeps release 1.0's supply grid and bump grid.  The
+same reservations hold: the power and the drop rest on the macros'
+typical-only views and on activity without cell delays, so they are
+estimates.

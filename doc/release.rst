@@ -73,3 +73,52 @@ Command                                                                         
 
 ``make signoff`` prints one verdict line for each whole run and each own
 check, and its summary ends in ``PASS signoff`` only when all of them pass.
+
+Release 1.1
+===========
+
+Release 1.1 adds the speed grade 1.15 GHz of the ECO revision to release
+1.0's four folders, which stay as they are and keep building from the same
+checkout.  The grade has the ECO revision's function (both changes, revision
+field ``11``), built from synthesis at a core period of 869 ps with SLVT
+allowed, and laid out in release 1.0's outlines, pins, slice places and bump
+grid, so that a chip takes either grade in the same place (chapter
+Integration notes, section Speed grade 1.15 GHz).  The figures of the
+release and the commit they come from are in runs ("Release 1.1 sign-off").
+
+==================  ==========================  ===================================================
+Folder              Revision                    Content
+==================  ==========================  ===================================================
+``pse_slice_1150``  ECO slice, 1.15 GHz         the grade's hardened slice, placed four times in
+                                                the grade's top
+``pse_top_1150``    ECO block, 1.15 GHz         the grade's block with four grade slices
+==================  ==========================  ===================================================
+
+Each folder holds the same views as release 1.0's, named after the folder,
+with its own routed database, netlist, DEF, GDS, parasitics and Liberty at
+SS, TT and FF, all made at 869 ps.  The constraints of each mode are those of
+release 1.0 at the grade's period: the ``func`` constraints of a grade folder
+give ``clk`` at 869 ps and ``axi_clk`` at 1,738 ps, and ``shift`` keeps
+10 ns, and the hand-off reads each written constraint file back and holds its
+clock periods to the grade's locked limits.  The grade's pin tables are held
+row for row to the ECO revision's, and the pin order chapter states the
+grade's pins only when they match.
+
+The grade's layout differs from the ECO revision in its cells: the slice's
+core keeps 150.336 um x 100.440 um with the same macro row and fences, and
+the top places release 1.0's pins from a table taken from its routed top.  No
+RTL change was made for the grade.
+
+Rebuilding release 1.1
+----------------------
+
+``make signoff``, ``make release`` and ``make handoff`` cover the grade with
+the commands above: ``make signoff`` lays out the grade after both revisions
+and runs its two whole runs beside release 1.0's four, in three chains of a
+slice and its top, then the own checks on both revisions and on the grade,
+the grade's outline against release 1.0's, its clock tree figures and the
+layout flow's timing against sign-off's on the grade.  ``make release`` runs
+all six whole runs again at the release bars, and ``make handoff`` builds all
+six folders.  The grade alone is built with ``make slice-1150-views
+top-1150-views``, and its whole runs with ``make signoff-pse_slice_1150
+signoff-pse_top_1150``.
