@@ -172,6 +172,69 @@ overflow against the real tracks, and violations are the detailed router's.
      - 0
      - 27,414 / 35,470 / 27,755 cells
      - Release 1.0 sign-off
+   * - speed grade, release 1.0's ECO slice and top read at 869 ps
+     - read
+     - slice -81.6 ps (bypass), top -46.8 ps (``dec*_ready``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Speed grade 1.15 GHz: read at 869 ps, trial and first layout
+   * - speed grade, trial synthesis and placement at 869 ps
+     - place
+     - slice +34.8 ps, top +16.6 ps (ideal clocks)
+     - 0
+     - 
+     - 
+     - 
+     - 20,561 / 22,946 cells from synthesis, SLVT 15.2% / 4.1%
+     - Speed grade 1.15 GHz: read at 869 ps, trial and first layout
+   * - speed grade slice, first layout
+     - final
+     - +15.1 ps
+     - 0
+     - +6.1 ps
+     - 0
+     - 0
+     - 28,632 cells, SLVT 5.8%, 59.87%
+     - Speed grade 1.15 GHz: read at 869 ps, trial and first layout
+   * - speed grade top, first layout
+     - final
+     - +26.8 ps
+     - 0
+     - +4.5 ps
+     - 0
+     - 0
+     - 35,360 cells, SLVT 9.9%
+     - Speed grade 1.15 GHz: read at 869 ps, trial and first layout
+   * - own checks on the speed grade
+     - checks
+     - flat +15.1 ps (flow's timer)
+     - 
+     - flat +8.3 ps
+     - 
+     - 
+     - 
+     - Own checks on the speed grade 1.15 GHz
+   * - speed grade, layout flow against sign-off, end by end
+     - checks
+     - flow below sign-off by 5.0 ps (slice) and 15.9 ps (top) at the worst end
+     - 
+     - flow below sign-off by 4.5 ps and 7.2 ps
+     - 
+     - 
+     - 
+     - Layout flow against sign-off timing, speed grade 1.15 GHz
+   * - release 1.1, clean make signoff, both revisions and the speed grade
+     - sign-off
+     - slice +39.9, top +53.3, slice ECO +22.8, top ECO +53.4, grade slice +20.1, grade top +42.7 ps
+     - 0
+     - +11.7, +13.8, +9.2, +13.8, +10.6, +11.7 ps
+     - 0
+     - 0
+     - 27,414 / 35,470 / 27,755 / 35,470 / 28,632 / 35,360 cells
+     - Release 1.1 sign-off
 
 Sign-off's recorded figures are in ``signoff.csv`` beside this page, written by
 ``signoff run --record``.
