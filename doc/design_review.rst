@@ -278,8 +278,9 @@ grade's whole runs (runs, "Release 1.1 sign-off").
      - trial synthesis and placement (same run record), own checks
        ``stage-slack`` and ``vt-share`` of the grade, whole run of
        ``pse_slice_1150``
-     - passes: stage C +20.1 ps, T +39.7 ps, bypass +64.0 ps at SS in the
-       whole run; SLVT 5.8% of the slice's cells
+     - passes: stage C +20.1 ps (worst of the whole run), T +39.7 ps,
+       bypass +64.0 ps at SS on sign-off's parasitics (own check
+       ``stage-slack``); SLVT 5.8% of the slice's cells
    * - G3
      - ``axi_clk`` is ``clk`` divided by two, so it runs at 575 MHz in the
        grade, and the chip's AXI master must follow it.  With the master's
