@@ -188,14 +188,10 @@ def table_faults(rows, reference):
 
 
 def match(table, reference):
-    faults = table_faults(read_table(table), read_table(reference))
-    for fault in faults[:20]:
-        print(f"pin order: {fault}")
-    if faults:
-        print(f"FAIL pin order: {len(faults)} differences between {table} and {reference}")
-        return 1
-    print(f"pin order: {len(read_table(table))} pins, the same as in {reference}")
-    return 0
+    rows = read_table(table)
+    faults = table_faults(rows, read_table(reference))
+    return verdict("pin order", faults, f"{len(faults)} differences between {table} and {reference}",
+                   f"{len(rows)} pins, the same as in {reference}")
 
 
 def port_rows(rows):
