@@ -171,3 +171,12 @@ The result lines of ``pse_top_1150``:
    pin_document  pass  doc/pin_order.rst is the layout's
 
 The sign-off reports that the folders carry are those of the release runs.
+
+Continuous integration
+----------------------
+
+The test command, run by ``.ci/run`` on a clean clone of commit ``e20134e``
+with an empty ``HOME`` and ``build/``, passed all 22 steps in 1,727 s
+(28.8 minutes), against 1,338 s before the grade's seven steps (its two
+layouts through routing and views, both early checks, the outline against
+release 1.0's and both equivalence proofs) were added.
