@@ -116,6 +116,21 @@ def pin_table(level, units, die, pins):
     return rows
 
 
+def differences(first, second, keys, where_first, where_second):
+    """Every difference between two tables keyed by port name."""
+    faults = []
+    for name in sorted(set(first) | set(second)):
+        if name not in second:
+            faults.append(f"{name}: not {where_second}")
+        elif name not in first:
+            faults.append(f"{name}: not {where_first}")
+        else:
+            for key in keys:
+                if first[name][key] != second[name][key]:
+                    faults.append(f"{name}: {key} {first[name][key]} {where_first}, {second[name][key]} {where_second}")
+    return faults
+
+
 def compare(first, second, where_first="at the floorplan", where_second="in the final layout"):
     """Every difference of die and pins between two read_pins results."""
     units, die, pins = first
@@ -123,16 +138,8 @@ def compare(first, second, where_first="at the floorplan", where_second="in the 
     faults = []
     if (units, die) != (second_units, second_die):
         faults.append(f"die {die} at {units} per um {where_first}, {second_die} at {second_units} {where_second}")
-    for name in sorted(set(pins) | set(second_pins)):
-        if name not in second_pins:
-            faults.append(f"{name}: not {where_second}")
-        elif name not in pins:
-            faults.append(f"{name}: not {where_first}")
-        else:
-            for key in ("direction", "layer", "box", "x", "y", "orientation"):
-                if pins[name][key] != second_pins[name][key]:
-                    faults.append(f"{name}: {key} {pins[name][key]} {where_first}, {second_pins[name][key]} {where_second}")
-    return faults
+    keys = ("direction", "layer", "box", "x", "y", "orientation")
+    return faults + differences(pins, second_pins, keys, where_first, where_second)
 
 
 def verdict(label, faults, failed, passed):
@@ -172,19 +179,8 @@ def read_table(path):
 
 
 def table_faults(rows, reference):
-    faults = []
-    ports = {row["port"]: row for row in rows}
-    reference_ports = {row["port"]: row for row in reference}
-    for name in sorted(set(ports) | set(reference_ports)):
-        if name not in ports:
-            faults.append(f"{name}: missing")
-        elif name not in reference_ports:
-            faults.append(f"{name}: not in the reference")
-        else:
-            for key in HEADER[1:]:
-                if ports[name][key] != reference_ports[name][key]:
-                    faults.append(f"{name}: {key} {ports[name][key]}, {reference_ports[name][key]} in the reference")
-    return faults
+    return differences({row["port"]: row for row in rows}, {row["port"]: row for row in reference},
+                       HEADER[1:], "in the table", "in the reference")
 
 
 def match(table, reference):

@@ -1,14 +1,7 @@
-source flow/$::env(LEVEL)/setup.tcl
-
 # the constraints as written, read back alone, and the period of every clock
 # as the timer derives it, generated clocks included
-set corners {slow}
-read_kit $corners
-if {[info exists slice_master]} {
-    read_lef $slice_views/$slice_master.lef
-    read_slice_views
-}
-read_db $::env(DATABASE)
+set handoff_corners {slow}
+source flow/handoff/open_layout.tcl
 
 read_sdc $::env(SDC_FILE)
 set out [open $::env(CLOCK_FILE) w]

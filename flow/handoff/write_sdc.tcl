@@ -1,14 +1,7 @@
-source flow/$::env(LEVEL)/setup.tcl
-
 # the constraints of one mode as the timer holds them on the routed layout,
 # with the port budgets resolved against its clock tree
-set corners {slow}
-read_kit $corners
-if {[info exists slice_master]} {
-    read_lef $slice_views/$slice_master.lef
-    read_slice_views
-}
-read_db $::env(DATABASE)
+set handoff_corners {slow}
+source flow/handoff/open_layout.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)

@@ -1,14 +1,7 @@
-source flow/$::env(LEVEL)/setup.tcl
-
 # one corner a session, as the flow writes its own views
 set corner $::env(CORNER)
-set corners [list $corner]
-read_kit $corners
-if {[info exists slice_master]} {
-    read_lef $slice_views/$slice_master.lef
-    read_slice_views
-}
-read_db $::env(DATABASE)
+set handoff_corners [list $corner]
+source flow/handoff/open_layout.tcl
 
 # extracted wires of this corner, or those written before for it
 set spef $::env(SPEF_FILE)
