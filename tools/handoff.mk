@@ -124,7 +124,7 @@ handoff_layout = env -u PSE_PERIOD_PS LEVEL=$($1_HANDOFF_LEVEL) DATABASE=$($1_HA
 # top wires at each corner, one session a corner; the ECO revision has the
 # base top's
 define handoff_wires
-$(HANDOFF_WORK)/$1/$1_%.spef: $(call handoff_needs,$($1_HANDOFF_LAYOUT)/final.odb) flow/handoff/write_views.tcl
+$(HANDOFF_WORK)/$1/$1_%.spef: $(call handoff_needs,$($1_HANDOFF_LAYOUT)/final.odb) flow/handoff/write_views.tcl flow/handoff/open_layout.tcl
 	@mkdir -p $$(@D)
 	$$(call handoff_layout,$1,write_views.tcl,CORNER=$$* EXTRACT=1 SPEF_FILE=$$@,$$(@D)/views_$$*.log)
 endef
@@ -134,7 +134,7 @@ $(foreach name,pse_top pse_top_1150,$(eval $(call handoff_wires,$(name))))
 # timing views of the top with the ECO slice, on the same wires
 $(HANDOFF_WORK)/pse_top_eco/pse_top_eco_%.lib: $(HANDOFF_WORK)/pse_top/pse_top_%.spef \
 		$(call handoff_needs,$(BUILD)/pse_top/final.odb $(SLICE_ECO)/views/pse_slice_%.lib) \
-		constraints/pse_top_func.sdc flow/handoff/write_views.tcl
+		constraints/pse_top_func.sdc flow/handoff/write_views.tcl flow/handoff/open_layout.tcl
 	@mkdir -p $(@D)
 	$(call handoff_layout,pse_top_eco,write_views.tcl,CORNER=$* SPEF_FILE=$< LIBERTY_FILE=$@ \
 	VIEW_SDC=constraints/pse_top_func.sdc,$(@D)/views_$*.log)
@@ -143,14 +143,14 @@ $(HANDOFF_WORK)/pse_top_eco/pse_top_eco_%.lib: $(HANDOFF_WORK)/pse_top/pse_top_%
 # constraints of each mode, scan chains and pin order
 define handoff_work
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$1/$1_$(mode).sdc): $(HANDOFF_WORK)/$1/$1_%.sdc: \
-		$(call handoff_needs,$($1_HANDOFF_NEEDS)) constraints/$($1_HANDOFF_LEVEL)_%.sdc signoff/$1.toml flow/handoff/write_sdc.tcl
+		$(call handoff_needs,$($1_HANDOFF_NEEDS)) constraints/$($1_HANDOFF_LEVEL)_%.sdc signoff/$1.toml flow/handoff/write_sdc.tcl flow/handoff/open_layout.tcl
 	@mkdir -p $$(@D)
 	$$(call handoff_layout,$1,write_sdc.tcl,MODE_SDC=constraints/$($1_HANDOFF_LEVEL)_$$*.sdc SDC_FILE=$$@,$$(@D)/sdc_$$*.log)
 
 # the written constraints read back alone, and every clock's period held to
 # the locked limits of the configuration
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$1/clocks_$(mode).txt): $(HANDOFF_WORK)/$1/clocks_%.txt: \
-		$(HANDOFF_WORK)/$1/$1_%.sdc flow/handoff/read_clocks.tcl
+		$(HANDOFF_WORK)/$1/$1_%.sdc flow/handoff/read_clocks.tcl flow/handoff/open_layout.tcl
 	$$(call handoff_layout,$1,read_clocks.tcl,SDC_FILE=$$< CLOCK_FILE=$$@,$$(@D)/clocks_$$*.log)
 
 $(HANDOFF_WORK)/$1/clocks.result: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$1/clocks_$(mode).txt) \
