@@ -99,3 +99,8 @@ grade-1150-read: $(BUILD)/pse_slice_eco/final.odb $(BUILD)/pse_top/final.odb sli
 	@cat $(GRADE_1150_READ)/pse_slice_eco.txt $(GRADE_1150_READ)/pse_top_eco.txt
 
 .PHONY: grade-1150-read
+
+# the grade's placed slice, cells and macros alone
+doc/images/pse_slice_1150_place.png: $(BUILD)/pse_slice_1150/place.odb flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/pse_slice_1150/place.def IMAGE=$@ RESOLUTION=0.25 \
+	MACROS="$(pse_slice_1150_MACROS)" $(OPENROAD) -exit -no_splash flow/common/picture.tcl > $(BUILD)/pse_slice_1150/logs/picture.log 2>&1

@@ -180,3 +180,14 @@ with an empty ``HOME`` and ``build/``, passed all 22 steps in 1,727 s
 (28.8 minutes), against 1,338 s before the grade's seven steps (its two
 layouts through routing and views, both early checks, the outline against
 release 1.0's and both equivalence proofs) were added.
+
+Layout picture
+--------------
+
+.. image:: ../doc/images/pse_slice_1150_place.png
+   :width: 480
+   :alt: the grade's placed slice: macro row below, fenced cost columns and tree above
+
+The grade's placed slice, drawn by ``make doc/images/pse_slice_1150_place.png``
+from the placed layout of the clean run: cells and macros only, with release
+1.0's macro row, column fences and tree fence.
