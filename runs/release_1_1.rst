@@ -172,6 +172,14 @@ The result lines of ``pse_top_1150``:
 
 The sign-off reports that the folders carry are those of the release runs.
 
+After the release, the hand-off sessions were given one shared opening of
+the routed layout and the pin order script one keyed comparison (commits
+``5c979a0`` and ``97fec46``).  ``make handoff`` rebuilt the views,
+constraints and clock read-backs of all six folders with them on the same
+build in 75 s, and every result of every manifest passed again.  The clock
+read-back of the grade's top failed, as it must, on a copy whose ``clk``
+read 952 ps ("func: clk has period 952 ps, the limits 869 ps").
+
 Continuous integration
 ----------------------
 
