@@ -188,6 +188,8 @@ with an empty ``HOME`` and ``build/``, passed all 22 steps in 1,727 s
 (28.8 minutes), against 1,338 s before the grade's seven steps (its two
 layouts through routing and views, both early checks, the outline against
 release 1.0's and both equivalence proofs) were added.
+After the hand-off and pin order scripts were reworked, the same command on
+a clean clone of commit ``a4969af`` passed all 22 steps again in 1,672 s.
 
 Layout picture
 --------------
