@@ -22,6 +22,9 @@ set_port_buffer -none
 # design
 set rtl_options {}
 foreach parameter $::env(PARAMETERS) { lappend rtl_options -parameter $parameter }
+if {[info exists ::env(RTL_DEFINES)]} {
+    foreach define $::env(RTL_DEFINES) { lappend rtl_options -define $define }
+}
 foreach box $::env(BLACKBOXES) { lappend rtl_options -blackbox $box }
 read_rtl -top $top -ignore_assertions {*}$rtl_options {*}$::env(RTL_FILES)
 
