@@ -23,6 +23,8 @@ FLOW_LIBRARY := $(wildcard flow/common/*.tcl)
 # (the level's own by default) as DESIGN, with the settings of ENV in its
 # environment
 LEVELS :=
+# levels that are synthesized and not laid out
+SYNTHESIS_LEVELS :=
 level_flow = $(or $($1_FLOW),$1)
 level_design = $(or $($1_DESIGN),$1)
 
@@ -31,6 +33,10 @@ include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 
 # speed grades: levels of their own, built from synthesis on the ECO revision
 include $(wildcard grades/*.mk)
+
+# derivatives: levels of their own, built from synthesis on the ECO revision
+# with a setting of their own
+include $(wildcard derivative/*.mk)
 
 .PHONY: FORCE help
 FORCE:
@@ -96,7 +102,7 @@ endef
 # $(call layout_chain,LEVEL,INPUT,STAGES)
 layout_chain = $(if $3,$(eval $(call layout_stage,$1,$(firstword $3),$2))$(call layout_chain,$1,$(BUILD)/$1/$(firstword $3).odb,$(wordlist 2,99,$3)))
 
-$(foreach level,$(LEVELS),$(eval $(call synthesis_stage,$(level))))
+$(foreach level,$(LEVELS) $(SYNTHESIS_LEVELS),$(eval $(call synthesis_stage,$(level))))
 $(foreach level,$(LEVELS),$(call layout_chain,$(level),$(BUILD)/$(level)/synth.v,$($(level)_STAGES)))
 
 # $(call handoff_views,LEVEL)

@@ -31,9 +31,17 @@ set macro_height [expr {double([$macro_master getHeight]) / $dbu}]
 # height in pairs of rows, width on a common step of the site and of the M5 and M7 tracks
 set row_pair 0.54
 set width_step 1.728
-set height [expr {sqrt($core_area / $aspect_ratio)}]
-set width [expr {round($height * $aspect_ratio / $width_step) * $width_step}]
-set height [expr {ceil($width / $aspect_ratio / $row_pair) * $row_pair}]
+if {[info exists die_aspect_ratio]} {
+    # the die, margins included, takes the aspect ratio
+    set linear [expr {2 * $die_aspect_ratio * $core_margin_y - 2 * $core_margin_x}]
+    set height [expr {(sqrt($linear * $linear + 4 * $die_aspect_ratio * $core_area) - $linear) / 2 / $die_aspect_ratio}]
+    set width [expr {round(($die_aspect_ratio * ($height + 2 * $core_margin_y) - 2 * $core_margin_x) / $width_step) * $width_step}]
+    set height [expr {ceil((($width + 2 * $core_margin_x) / $die_aspect_ratio - 2 * $core_margin_y) / $row_pair) * $row_pair}]
+} else {
+    set height [expr {sqrt($core_area / $aspect_ratio)}]
+    set width [expr {round($height * $aspect_ratio / $width_step) * $width_step}]
+    set height [expr {ceil($width / $aspect_ratio / $row_pair) * $row_pair}]
+}
 if {[info exists core_size]} { lassign $core_size width height }
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, planned utilization %.1f%%" \
     $cell_area $macro_area $width $height [expr {100.0 * ($cell_area * $placed_area_growth + $macro_area) / $width / $height}]]

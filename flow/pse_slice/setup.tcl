@@ -213,3 +213,6 @@ set scan_band 10.0
 
 # a speed grade's own settings
 if {[info exists ::env(PSE_GRADE)]} { source flow/pse_slice/grade_$::env(PSE_GRADE).tcl }
+
+# a derivative's own settings
+if {[info exists ::env(PSE_DERIVATIVE)]} { source flow/pse_slice/derivative_$::env(PSE_DERIVATIVE).tcl }

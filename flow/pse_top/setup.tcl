@@ -115,3 +115,6 @@ proc open_top_stage {stage} {
 
 # a speed grade's own settings
 if {[info exists ::env(PSE_GRADE)]} { source flow/pse_top/grade_$::env(PSE_GRADE).tcl }
+
+# a derivative's own settings
+if {[info exists ::env(PSE_DERIVATIVE)]} { source flow/pse_top/derivative_$::env(PSE_DERIVATIVE).tcl }

@@ -1,0 +1,1 @@
+# derivative at 8 paths
