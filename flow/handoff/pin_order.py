@@ -2,6 +2,7 @@ import argparse
 import fnmatch
 import re
 import sys
+import textwrap
 from pathlib import Path
 
 # port groups as the floorplan scripts place them
@@ -190,6 +191,88 @@ def match(table, reference):
                    f"{len(rows)} pins, the same as in {reference}")
 
 
+def port_matches(name, pattern):
+    # NAME[LOW..HIGH] names those bits of a bus, any other pattern the whole port name
+    ranged = re.fullmatch(r"(.*)\[(\d+)\.\.(\d+)\]", pattern)
+    if not ranged:
+        return fnmatch.fnmatchcase(name, pattern)
+    bus, bit = bus_of(name)
+    return bit is not None and fnmatch.fnmatchcase(bus, ranged.group(1)) \
+        and int(ranged.group(2)) <= bit <= int(ranged.group(3))
+
+
+def port_runs(names):
+    # bits of a bus in runs of consecutive bits, as cong_level[64:127]
+    buses = {}
+    for name in names:
+        bus, bit = bus_of(name)
+        buses.setdefault(bus, []).append(bit)
+    runs = []
+    for bus, bits in buses.items():
+        if None in bits:
+            runs.append(bus)
+            continue
+        bits.sort()
+        start = bits[0]
+        for previous, bit in zip(bits, bits[1:] + [None]):
+            if bit == previous + 1:
+                continue
+            runs.append(f"{bus}[{start}]" if start == previous else f"{bus}[{start}:{previous}]")
+            start = bit
+    return runs
+
+
+def order_against(rows, reference):
+    """Ports that only one of two tables has, ports on another edge, and the order of the shared pins on each edge."""
+    ports = {row["port"]: row for row in rows}
+    reference_ports = {row["port"]: row for row in reference}
+    shared = [name for name in ports if name in reference_ports]
+    added = sorted(name for name in ports if name not in reference_ports)
+    absent = [row["port"] for row in reference if row["port"] not in ports]
+    moved = differences({name: ports[name] for name in shared}, {name: reference_ports[name] for name in shared},
+                        ("edge",), "in the table", "in the reference")
+    edges = {}
+    for edge in EDGE_ORDER:
+        names = [name for name in shared if ports[name]["edge"] == edge == reference_ports[name]["edge"]]
+        table_order = sorted(names, key=lambda name: ports[name]["order"])
+        reference_order = sorted(names, key=lambda name: reference_ports[name]["order"])
+        misplaced = [place for place, (first, second) in enumerate(zip(table_order, reference_order), 1) if first != second]
+        edges[edge] = {
+            "pins": sum(row["edge"] == edge for row in rows),
+            "reference": sum(row["edge"] == edge for row in reference),
+            "table_order": table_order,
+            "reference_order": reference_order,
+            "misplaced": misplaced,
+        }
+    return added, absent, moved, edges
+
+
+def same_order(table, reference, allowed):
+    added, absent, moved, edges = order_against(read_table(table), read_table(reference))
+    faults = [f"{run}: not in the reference" for run in port_runs(added)] + moved
+    for edge, entry in edges.items():
+        if not entry["pins"] and not entry["reference"]:
+            continue
+        shared = len(entry["table_order"])
+        print(f"sides and order: {edge} edge {entry['pins']} pins, {entry['reference']} in the reference, "
+              f"{shared} shared, {shared - len(entry['misplaced'])} of these at their place in the reference's order")
+        if entry["misplaced"]:
+            faults.append(f"{edge}: {len(entry['misplaced'])} of {shared} shared pins out of the reference's order")
+        for place in entry["misplaced"][:5]:
+            faults.append(f"{edge}: place {place} of the shared pins holds {entry['table_order'][place - 1]} in the table, "
+                          f"{entry['reference_order'][place - 1]} in the reference")
+    allowed_absent = [name for name in absent if any(port_matches(name, pattern) for pattern in allowed)]
+    if absent:
+        print(f"sides and order: absent from the table: {', '.join(port_runs(absent))}")
+    if allowed_absent:
+        print(f"sides and order: allowed by {' '.join(allowed)}: {', '.join(port_runs(allowed_absent))}")
+    faults += [f"{run}: not in the table, and no pattern allows it"
+               for run in port_runs([name for name in absent if name not in allowed_absent])]
+    return verdict("sides and order", faults, f"{len(faults)} faults in {table} against {reference}",
+                   f"{sum(entry['pins'] for entry in edges.values())} pins on the edges and in the order of {reference}, "
+                   f"{len(allowed_absent)} of its pins absent as allowed")
+
+
 def port_rows(rows):
     # one row for each port of a group on one edge, in the order of its first pin
     result = {}
@@ -231,7 +314,7 @@ def rst_table(header, lines):
     return "\n".join(text)
 
 
-def level_section(title, level, rows):
+def level_section(title, subject, rows, underline="-"):
     edges = sorted({row["edge"] for row in rows}, key=EDGE_ORDER.index)
     counts = ", ".join(f"{sum(row['edge'] == edge for row in rows)} on the {edge} edge" for edge in edges)
     if len(edges) == 1:
@@ -244,9 +327,9 @@ def level_section(title, level, rows):
     ]
     body = [
         title,
-        "-" * len(title),
+        underline * len(title),
         "",
-        f"``{level}`` has {len(rows)} signal pins, {counts}.",
+        f"{subject} has {len(rows)} signal pins, {counts}.",
         "",
         rst_table(["Edge", "Group", "Ports", "Pins", "Layer", "Order", "Position (um)"], lines),
         "",
@@ -254,7 +337,24 @@ def level_section(title, level, rows):
     return body
 
 
-def write_doc(slice_table, top_table, grades, path):
+def order_text(level, rows, reference):
+    # what the pins of one level of a derivative keep of release 1.0's, as the order check sees it
+    added, absent, moved, edges = order_against(rows, reference)
+    misplaced = [(edge, len(entry["misplaced"]), len(entry["table_order"])) for edge, entry in edges.items() if entry["misplaced"]]
+    kept = not (added or moved or misplaced)
+    sentences = [f"The pins of the {level} {'keep' if kept else 'do not keep'} release 1.0's sides and order."]
+    if moved:
+        sentences.append(f"{len(moved)} of them {'stands' if len(moved) == 1 else 'stand'} on another edge than in release 1.0.")
+    for edge, count, shared in misplaced:
+        sentences.append(f"On the {edge} edge, {count} of the {shared} pins that both have stand out of release 1.0's order.")
+    if added:
+        sentences.append(f"Release 1.0 has no {', '.join(f'``{run}``' for run in port_runs(added))}.")
+    if absent:
+        sentences.append(f"The {level} has no {', '.join(f'``{run}``' for run in port_runs(absent))}, which release 1.0 has.")
+    return kept, sentences
+
+
+def write_doc(slice_table, top_table, grades, derivative, path):
     text = [
         ".. generated by flow/handoff/pin_order.py from the pin tables of the hand-off; do not edit",
         "",
@@ -285,8 +385,27 @@ def write_doc(slice_table, top_table, grades, path):
             "pins at both levels, and its pin tables match the ones below row for row.",
             "",
         ]
-    text += level_section("Slice", "pse_slice", read_table(slice_table))
-    text += level_section("Top", "pse_top", read_table(top_table))
+    text += level_section("Slice", "``pse_slice``", read_table(slice_table))
+    text += level_section("Top", "``pse_top``", read_table(top_table))
+    if derivative:
+        title, derivative_slice, derivative_top = derivative
+        slice_rows = read_table(derivative_slice)
+        top_rows = read_table(derivative_top)
+        heading = f"Derivative at {title}"
+        slice_kept, slice_text = order_text("derivative's slice", slice_rows, read_table(slice_table))
+        top_kept, top_text = order_text("derivative's top", top_rows, read_table(top_table))
+        sentences = [f"The derivative at {title} is laid out in outlines of its own, and its pins are",
+                     "placed afresh at both levels, as the tables below give them."]
+        if slice_kept and top_kept:
+            sentences.append("Every pin stands on the edge that release 1.0 gives its port, and the pins that a "
+                             "level shares with release 1.0 keep their order along each edge.")
+            slice_text = slice_text[1:]
+            top_text = top_text[1:]
+        text += [heading, "-" * len(heading), ""]
+        text += textwrap.wrap("  ".join(sentences + slice_text + top_text), width=78)
+        text.append("")
+        text += level_section(f"Slice at {title}", "The derivative's slice", slice_rows, "~")
+        text += level_section(f"Top at {title}", "The derivative's top", top_rows, "~")
     Path(path).write_text("\n".join(text))
 
 
@@ -326,17 +445,26 @@ def main():
     doc.add_argument("--top", required=True)
     doc.add_argument("--grade", nargs=3, action="append", default=[], metavar=("TITLE", "SLICE", "TOP"),
                      help="pin tables of a speed grade, which must match the others")
+    doc.add_argument("--derivative", nargs=3, metavar=("TITLE", "SLICE", "TOP"),
+                     help="pin tables of a derivative, held to the sides and order of the others")
     doc.add_argument("--out", required=True)
     match_command = commands.add_parser("match")
     match_command.add_argument("--table", required=True)
     match_command.add_argument("--reference", required=True)
+    order = commands.add_parser("order")
+    order.add_argument("--table", required=True)
+    order.add_argument("--reference", required=True)
+    order.add_argument("--absent", nargs="*", default=[], metavar="PATTERN",
+                       help="ports of the reference that the table may lack, as a name pattern or BUS[LOW..HIGH]")
     arguments = parser.parse_args()
 
     if arguments.command == "doc":
-        write_doc(arguments.slice, arguments.top, arguments.grade, arguments.out)
+        write_doc(arguments.slice, arguments.top, arguments.grade, arguments.derivative, arguments.out)
         return 0
     if arguments.command == "match":
         return match(arguments.table, arguments.reference)
+    if arguments.command == "order":
+        return same_order(arguments.table, arguments.reference, arguments.absent)
     if arguments.command == "boxes":
         write_boxes(read_pins(arguments.def_file)[2], arguments.source, arguments.out)
         return 0

@@ -41,8 +41,27 @@ share_edge right $spine_bottom $spine_top $east_groups
 # gather at the channel's mouth; the die edge strip takes the few that do not
 # fit across the channel itself
 set mouth_region [format "%.3f-%.3f" [expr {$channel_west - $channel_mouth}] [expr {$channel_east + $channel_mouth}]]
-set_io_pin_constraint -pin_names [port_names {s_axi_*}] -region top:$mouth_region
-set_io_pin_constraint -pin_names [port_names {scan_*}] -region bottom:$mouth_region
+if {[info exists mouth_order_table]} {
+    # a derivative keeps the order of these pins from a table of release 1.0's
+    set file [open $mouth_order_table]
+    set along {}
+    foreach line [split [read $file] \n] {
+        if {[string match #* $line] || [string trim $line] eq ""} continue
+        lassign $line port layer x0 y0 x1 y1
+        dict set along $port [expr {($x0 + $x1) / 2}]
+    }
+    close $file
+    foreach {patterns edge} {{s_axi_*} top {scan_*} bottom} {
+        set ports [lsort -command [list apply {{along first second} {
+            expr {[dict get $along $first] - [dict get $along $second]}
+        }} $along] [port_names $patterns]]
+        set_io_pin_constraint -pin_names $ports -region $edge:$mouth_region
+        set_io_pin_constraint -pin_names $ports -group -order
+    }
+} else {
+    set_io_pin_constraint -pin_names [port_names {s_axi_*}] -region top:$mouth_region
+    set_io_pin_constraint -pin_names [port_names {scan_*}] -region bottom:$mouth_region
+}
 
 if {[info exists pin_table]} {
     # every pin from the table, as it was placed there
