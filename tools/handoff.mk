@@ -1,6 +1,6 @@
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
-HANDOFF_NAMES := pse_slice pse_top pse_slice_eco pse_top_eco pse_slice_1150 pse_top_1150
+HANDOFF_NAMES := pse_slice pse_top pse_slice_eco pse_top_eco pse_slice_1150 pse_top_1150 pse_slice_p8 pse_top_p8
 HANDOFF_MODES := func shift
 
 # the layouts, views and equivalence results that the folders take are made
@@ -113,6 +113,48 @@ pse_top_1150_HANDOFF_SIGNED = $(BUILD)/pse_slice_1150/final.gds $(BUILD)/pse_sli
 pse_top_1150_HANDOFF_SAME_PINS = $(HANDOFF_WORK)/pse_top_eco/pse_top_eco_pins.txt
 pse_top_1150_HANDOFF_NEEDS = $(BUILD)/pse_top_1150/final.gds $(pse_top_1150_HANDOFF_LIBS)
 
+# the derivative at 8 paths: the ECO revision's function at 8 paths per
+# connection from synthesis, in outlines and pins of its own; its pins must
+# keep release 1.0's sides and order, and the slice lacks the upper half of
+# the congestion input
+pse_slice_p8_HANDOFF_TITLE = pse_slice, derivative at 8 paths of the ECO revision
+pse_slice_p8_HANDOFF_LEVEL = pse_slice
+pse_slice_p8_HANDOFF_ENV = $(pse_slice_p8_ENV)
+pse_slice_p8_HANDOFF_LAYOUT = $(BUILD)/pse_slice_p8
+pse_slice_p8_HANDOFF_FINAL = $(BUILD)/pse_slice_p8
+pse_slice_p8_HANDOFF_LEF = $(BUILD)/pse_slice_p8/views/pse_slice.lef
+pse_slice_p8_HANDOFF_LIBS = $(foreach corner,$(CORNERS),$(BUILD)/pse_slice_p8/views/pse_slice_$(corner).lib)
+pse_slice_p8_HANDOFF_SPEFS = $(foreach corner,$(CORNERS),$(BUILD)/pse_slice_p8/views/pse_slice_$(corner).spef)
+pse_slice_p8_HANDOFF_SLICE_VIEWS =
+pse_slice_p8_HANDOFF_PLACED = $(BUILD)/pse_slice_p8/floorplan.def
+pse_slice_p8_HANDOFF_FLOW_CHAINS = $(BUILD)/pse_slice_p8/views/pse_slice_scan.txt
+pse_slice_p8_HANDOFF_EQUIV = $(BUILD)/pse_slice_p8/equiv
+pse_slice_p8_HANDOFF_EQUIV_TARGET = slice-p8-equiv
+pse_slice_p8_HANDOFF_SIGNOFF = $(BUILD)/signoff/pse_slice_p8/report.json
+pse_slice_p8_HANDOFF_SAME_ORDER = $(HANDOFF_WORK)/pse_slice/pse_slice_pins.txt
+pse_slice_p8_HANDOFF_ABSENT = cong_level[64..127]
+pse_slice_p8_HANDOFF_NEEDS = $(BUILD)/pse_slice_p8/final.gds $(pse_slice_p8_HANDOFF_LIBS)
+
+pse_top_p8_HANDOFF_TITLE = pse_top, derivative at 8 paths of the ECO revision
+pse_top_p8_HANDOFF_LEVEL = pse_top
+pse_top_p8_HANDOFF_ENV = $(pse_top_p8_ENV)
+pse_top_p8_HANDOFF_LAYOUT = $(BUILD)/pse_top_p8
+pse_top_p8_HANDOFF_FINAL = $(BUILD)/pse_top_p8
+pse_top_p8_HANDOFF_LEF = $(BUILD)/pse_top_p8/views/pse_top.lef
+pse_top_p8_HANDOFF_LIBS = $(foreach corner,$(CORNERS),$(BUILD)/pse_top_p8/views/pse_top_$(corner).lib)
+pse_top_p8_HANDOFF_SPEFS = $(foreach corner,$(CORNERS),$(HANDOFF_WORK)/pse_top_p8/pse_top_p8_$(corner).spef)
+pse_top_p8_HANDOFF_SLICE_VIEWS = $(BUILD)/pse_slice_p8/views
+pse_top_p8_HANDOFF_PLACED = $(BUILD)/pse_top_p8/pins.def
+pse_top_p8_HANDOFF_FLOW_CHAINS = $(BUILD)/pse_top_p8/reports/scan_chains.txt
+pse_top_p8_HANDOFF_EQUIV = $(BUILD)/pse_top_p8/equiv
+pse_top_p8_HANDOFF_EQUIV_TARGET = top-p8-equiv
+pse_top_p8_HANDOFF_SIGNOFF = $(BUILD)/signoff/pse_top_p8/report.json
+pse_top_p8_HANDOFF_SIGNED = $(BUILD)/pse_slice_p8/final.gds $(BUILD)/pse_slice_p8/views/pse_slice.lef \
+	$(foreach corner,$(CORNERS),$(BUILD)/pse_slice_p8/views/pse_slice_$(corner).lib)
+pse_top_p8_HANDOFF_SAME_ORDER = $(HANDOFF_WORK)/pse_top/pse_top_pins.txt
+pse_top_p8_HANDOFF_ABSENT =
+pse_top_p8_HANDOFF_NEEDS = $(BUILD)/pse_top_p8/final.gds $(pse_top_p8_HANDOFF_LIBS)
+
 # $(call handoff_layout,NAME,SCRIPT,ENVIRONMENT,LOG)
 # a session of release 1.0 never takes a period from the caller's
 # environment, and one of the grade gets the grade's
@@ -129,7 +171,7 @@ $(HANDOFF_WORK)/$1/$1_%.spef: $(call handoff_needs,$($1_HANDOFF_LAYOUT)/final.od
 	$$(call handoff_layout,$1,write_views.tcl,CORNER=$$* EXTRACT=1 SPEF_FILE=$$@,$$(@D)/views_$$*.log)
 endef
 
-$(foreach name,pse_top pse_top_1150,$(eval $(call handoff_wires,$(name))))
+$(foreach name,pse_top pse_top_1150 pse_top_p8,$(eval $(call handoff_wires,$(name))))
 
 # timing views of the top with the ECO slice, on the same wires
 $(HANDOFF_WORK)/pse_top_eco/pse_top_eco_%.lib: $(HANDOFF_WORK)/pse_top/pse_top_%.spef \
@@ -138,6 +180,8 @@ $(HANDOFF_WORK)/pse_top_eco/pse_top_eco_%.lib: $(HANDOFF_WORK)/pse_top/pse_top_%
 	@mkdir -p $(@D)
 	$(call handoff_layout,pse_top_eco,write_views.tcl,CORNER=$* SPEF_FILE=$< LIBERTY_FILE=$@ \
 	VIEW_SDC=constraints/pse_top_func.sdc,$(@D)/views_$*.log)
+
+handoff_absent = $(if $($1_HANDOFF_ABSENT),--absent $(foreach pattern,$($1_HANDOFF_ABSENT),'$(pattern)'))
 
 # $(call handoff_work,NAME)
 # constraints of each mode, scan chains and pin order
@@ -175,8 +219,18 @@ $(HANDOFF_WORK)/$1/$1_pins.txt: $(call handoff_needs,$($1_HANDOFF_NEEDS)) $($1_H
 	    >> $$(@D)/pins.log 2>&1 || status=fail;) \
 	{ echo $$$$status; cat $$(@D)/pins.log; } > $$(@D)/pins.result; cat $$(@D)/pins.log
 
+# a derivative's table against release 1.0's: the same edge for every port,
+# the same order along each edge, and no port that release 1.0 lacks; a
+# port of release 1.0 may be absent only where a pattern names it
+$(HANDOFF_WORK)/$1/order.result: $(HANDOFF_WORK)/$1/$1_pins.txt $($1_HANDOFF_SAME_ORDER) flow/handoff/pin_order.py
+	@status=pass; $(PYTHON) flow/handoff/pin_order.py order --table $$< --reference $($1_HANDOFF_SAME_ORDER) \
+	    $(call handoff_absent,$1) \
+	    > $$(@D)/order.log 2>&1 || status=fail; \
+	{ echo $$$$status; cat $$(@D)/order.log; } > $$@; cat $$(@D)/order.log
+
 handoff-work-$1: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$1/$1_$(mode).sdc) $(HANDOFF_WORK)/$1/clocks.result \
 	$(HANDOFF_WORK)/$1/$1_scan.txt $(HANDOFF_WORK)/$1/$1_pins.txt \
+	$(if $($1_HANDOFF_SAME_ORDER),$(HANDOFF_WORK)/$1/order.result) \
 	$(filter $(HANDOFF_WORK)/%,$($1_HANDOFF_SPEFS) $($1_HANDOFF_LIBS))
 .PHONY: handoff-work-$1
 endef
@@ -251,22 +305,29 @@ handoff-$1: $(call handoff_needs,$($1_HANDOFF_NEEDS)) flow/handoff/manifest.py $
 	--signed $1.def=$($1_HANDOFF_FINAL)/final.def $1.gds=$($1_HANDOFF_FINAL)/final.gds \
 	$(foreach file,$($1_HANDOFF_SIGNED),$(if $(findstring =,$(file)),$(file),$(file)=$(file))) \
 	--result equivalence=$(HANDOFF_WORK)/$1/equivalence.result clocks=$(HANDOFF_WORK)/$1/clocks.result \
-	pins=$(HANDOFF_WORK)/$1/pins.result pin_document=$(HANDOFF_WORK)/pin_order.result
+	pins=$(HANDOFF_WORK)/$1/pins.result pin_document=$(HANDOFF_WORK)/pin_order.result \
+	$(if $($1_HANDOFF_SAME_ORDER),pin_order=$(HANDOFF_WORK)/$1/order.result)
 .PHONY: handoff-$1
 endef
 
 $(foreach name,$(HANDOFF_NAMES),$(eval $(call handoff_folder,$(name))))
 
 # the pin order page of the documents, from the tables of the base levels,
-# which the grade's must match; the hand-off fails while the committed page
-# differs from the layout's
+# which the grade's must match, and the derivative's own tables; the hand-off
+# fails while the committed page differs from the layout's
 $(HANDOFF_WORK)/pin_order.rst: $(HANDOFF_WORK)/pse_slice/pse_slice_pins.txt $(HANDOFF_WORK)/pse_top/pse_top_pins.txt \
-		$(HANDOFF_WORK)/pse_slice_1150/pse_slice_1150_pins.txt $(HANDOFF_WORK)/pse_top_1150/pse_top_1150_pins.txt
+		$(HANDOFF_WORK)/pse_slice_1150/pse_slice_1150_pins.txt $(HANDOFF_WORK)/pse_top_1150/pse_top_1150_pins.txt \
+		$(HANDOFF_WORK)/pse_slice_p8/pse_slice_p8_pins.txt $(HANDOFF_WORK)/pse_top_p8/pse_top_p8_pins.txt
 	$(PYTHON) flow/handoff/pin_order.py doc --slice $(word 1,$^) --top $(word 2,$^) \
-	--grade "1.15 GHz" $(word 3,$^) $(word 4,$^) --out $@
+	--grade "1.15 GHz" $(word 3,$^) $(word 4,$^) --derivative "8 paths" $(word 5,$^) $(word 6,$^) --out $@
 
-$(HANDOFF_WORK)/pin_order.result: $(HANDOFF_WORK)/pin_order.rst FORCE
-	@if cmp -s $< doc/pin_order.rst; then echo "pass doc/pin_order.rst is the layout's"; \
+# a page that cannot be made from the tables is a failed result, so that each
+# folder is still made and its manifest says why
+$(HANDOFF_WORK)/pin_order.result: FORCE
+	@mkdir -p $(@D)
+	@if ! $(MAKE) --no-print-directory $(HANDOFF_WORK)/pin_order.rst > $(HANDOFF_WORK)/pin_order.log 2>&1; then \
+	    echo "fail the pin order page could not be made from the layout's pin tables:"; tail -2 $(HANDOFF_WORK)/pin_order.log; \
+	elif cmp -s $(HANDOFF_WORK)/pin_order.rst doc/pin_order.rst; then echo "pass doc/pin_order.rst is the layout's"; \
 	else echo "fail doc/pin_order.rst differs from the layout's pin order (make pin-order-doc)"; fi > $@
 
 pin-order-doc: $(HANDOFF_WORK)/pin_order.rst
@@ -283,3 +344,45 @@ handoff:
 	echo "hand-off complete: $(HANDOFF_NAMES)"
 
 .PHONY: handoff pin-order-doc
+
+# the derivative's pin order check at both levels alone
+P8_PIN_ORDER := $(foreach name,pse_slice_p8 pse_top_p8,$(HANDOFF_WORK)/$(name)/order.result)
+
+p8-pin-order: $(P8_PIN_ORDER)
+	@failed=""; \
+	for result in $^; do read -r status < $$result; [ "$$status" = pass ] || failed="$$failed $$result"; done; \
+	if [ -n "$$failed" ]; then echo "FAIL pin order of the derivative:$$failed"; exit 1; fi; \
+	echo "PASS pin order of the derivative at both levels"
+
+# the check must fail on each of three faults, and for that fault: two
+# neighbouring pins of different groups swapped in a copy of the derivative
+# slice's final DEF, its clk pin moved to the south edge in another copy, and
+# the absent congestion bits without the pattern that allows them
+P8_PIN_FAULTS := $(HANDOFF_WORK)/p8_pin_faults
+P8_PIN_REFERENCE := $(pse_slice_p8_HANDOFF_SAME_ORDER)
+p8_pin_fault_table = $(PYTHON) flow/handoff/pin_order.py table --level pse_slice --placed $1 --final $1 --out $2 > /dev/null
+p8_pin_swap = my %at = $$pins =~ /^\s*- (req_credit|ack_valid) .*?\+ (?:PLACED|FIXED) \( (-?\d+ -?\d+) \)/gms; $$pins =~ s/^(\s*- (req_credit|ack_valid) .*?\+ (?:PLACED|FIXED) \( )(-?\d+ -?\d+)/$$1 . $$at{$$2 eq "req_credit" ? "ack_valid" : "req_credit"}/gmse;
+p8_pin_move = $$pins =~ s/(^\s*- clk .*?\+ (?:PLACED|FIXED) \( -?\d+ )(-?\d+)/$${1}42/sm;
+p8_pin_edit = perl -0pe 's{^PINS .*?^END PINS}{my $$pins = $$&; $($1) $$pins}sme' $(BUILD)/pse_slice_p8/final.def > $2
+
+p8-pin-order-fault: $(HANDOFF_WORK)/pse_slice_p8/pse_slice_p8_pins.txt $(P8_PIN_REFERENCE) flow/handoff/pin_order.py
+	@mkdir -p $(P8_PIN_FAULTS)
+	$(call p8_pin_edit,p8_pin_swap,$(P8_PIN_FAULTS)/swapped.def)
+	$(call p8_pin_edit,p8_pin_move,$(P8_PIN_FAULTS)/moved.def)
+	$(call p8_pin_fault_table,$(P8_PIN_FAULTS)/swapped.def,$(P8_PIN_FAULTS)/swapped_pins.txt)
+	$(call p8_pin_fault_table,$(P8_PIN_FAULTS)/moved.def,$(P8_PIN_FAULTS)/moved_pins.txt)
+	@check() { \
+	    if $(PYTHON) flow/handoff/pin_order.py order --reference $(P8_PIN_REFERENCE) "$$@" > $(P8_PIN_FAULTS)/$$fault.log 2>&1; then \
+	        echo "FAIL sides and order passed the $$fault case"; return 1; fi; \
+	    if ! grep -qE -- "$$expect" $(P8_PIN_FAULTS)/$$fault.log; then \
+	        echo "FAIL sides and order failed the $$fault case without: $$expect"; cat $(P8_PIN_FAULTS)/$$fault.log; return 1; fi; \
+	    echo "$$fault: $$(grep -E -- "$$expect" $(P8_PIN_FAULTS)/$$fault.log | head -1)"; }; \
+	fault=swapped expect="north: 2 of [0-9]+ shared pins out of the reference's order"; \
+	check --table $(P8_PIN_FAULTS)/swapped_pins.txt $(call handoff_absent,pse_slice_p8); \
+	fault=moved expect="clk: edge south in the table, north in the reference"; \
+	check --table $(P8_PIN_FAULTS)/moved_pins.txt $(call handoff_absent,pse_slice_p8); \
+	fault=unallowed expect="cong_level\[64:127\]: not in the table, and no pattern allows it"; \
+	check --table $(HANDOFF_WORK)/pse_slice_p8/pse_slice_p8_pins.txt; \
+	echo "PASS sides and order failed on a swap, a moved pin and an absent port that no pattern allows"
+
+.PHONY: p8-pin-order p8-pin-order-fault
