@@ -42,18 +42,22 @@ include $(wildcard derivative/*.mk)
 FORCE:
 
 help:
-	@echo "targets, for each level (slice, top, and the speed grade's slice-1150, top-1150):"
+	@echo "targets, for each level (slice, top, the speed grade's slice-1150, top-1150, the derivative's slice-p8, top-p8):"
 	@echo "  LEVEL-synth, LEVEL-STAGE    a stage and those before it (stages in flow/LEVEL/rules.mk)"
 	@echo "  LEVEL-views                 merged GDS and a timing view for each corner"
 	@echo "  LEVEL-early, LEVEL-check    sign-off's early checks and the floorplan and scan targets on the placed DEF"
-	@echo "  signoff                     every level of both revisions and of the speed grade from a clean checkout,"
+	@echo "  signoff                     every level of both revisions, the speed grade and the derivative from a clean checkout,"
 	@echo "                              whole sign-off runs"
 	@echo "                              and the project's own checks (SIGNOFF_FLAGS, SIGNOFF_JOBS)"
-	@echo "  release                     the six whole runs again at the release bars, after signoff"
-	@echo "  handoff                     the hand-off folder of each revision and grade of each level"
+	@echo "  release                     the eight whole runs again at the release bars, after signoff"
+	@echo "  handoff                     the hand-off folder of each revision, grade and derivative of each level"
 	@echo "  grade-1150-outline          the speed grade's outline and pins against release 1.0's"
 	@echo "  clock-tree-1150             the speed grade's clock insertion delay and skew"
 	@echo "  flow-vs-signoff-1150        the layout flow's timing against sign-off's, end by end, on the speed grade"
+	@echo "  p8-bench                    the twelve bench runs at 8 paths (P8_BENCH=p8_first: the ECO RTL with the setting alone)"
+	@echo "  p8-pin-order                the derivative's pins against release 1.0's sides and order, at both levels"
+	@echo "  p8-pin-order-fault          that check on a swapped pin, a moved pin and an absent port; passes only when it fails"
+	@echo "  p8-at-16-equiv              the derivative's RTL at 16 paths against the ECO revision's, at both levels"
 	@echo "  ci                          the test command"
 	@echo "THREADS=$(THREADS) by default"
 
@@ -128,23 +132,44 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_views,$(level))))
 # and hand-off views, the early constraint checks on the placed layouts, the
 # floorplan and scan targets, routing and slack on the routed layouts, and the
 # equivalence of the last netlists with the RTL; for the speed grade its
-# layouts, early checks, outline and equivalence; every step runs, and the
-# summary line counts them
+# layouts, early checks, outline and equivalence; for the derivative its
+# bench, four-state check, the RTL patch at 16 paths, layouts, early checks,
+# routing and slack, equivalence and pin order. The patched RTL and benches
+# that several lanes read are made first; the lanes of release 1.0, the grade
+# and the derivative then run side by side, each step after step, and the
+# steps that compare with release 1.0's layouts come last. Every step runs,
+# and the summary line counts them.
 CI_OUT := $(BUILD)/ci
-CI_STEPS := ci-function-slice ci-function-top sim-xcheck sim-xcheck-eco eco-bench-matrix \
+CI_PREPARE := $(ECO)/rtl.done $(ECO)/tb.done $(GRADE_1150)/rtl.done $(P8)/rtl.done $(P8)/tb.done
+CI_LANES := release grade derivative
+CI_LANE_release := ci-function-slice ci-function-top sim-xcheck sim-xcheck-eco eco-bench-matrix \
 	slice-views top-views slice-early top-early slice-check top-check ci-layout-slice ci-layout-top \
-	slice-equiv top-equiv slice-1150-views top-1150-views slice-1150-early top-1150-early grade-1150-outline \
-	slice-1150-equiv top-1150-equiv
+	slice-equiv top-equiv
+CI_LANE_grade := slice-1150-views top-1150-views slice-1150-early top-1150-early slice-1150-equiv top-1150-equiv
+CI_LANE_derivative := $(P8_CI_STEPS)
+CI_LANE_last := grade-1150-outline $(P8_CI_LAST_STEPS)
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    echo "== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "step $$step failed"; fi; \
-	done; \
+	@mkdir -p $(CI_OUT)/steps
+	@rm -f $(CI_OUT)/*.result
+	@$(MAKE) --no-print-directory $(CI_PREPARE) > $(CI_OUT)/prepare.log 2>&1 \
+	    || { tail -20 $(CI_OUT)/prepare.log; echo "ci: the patched RTL and benches could not be made"; exit 1; }
+	@$(MAKE) --no-print-directory -j $(words $(CI_LANES)) $(addprefix ci-lane-,$(CI_LANES)) || true
+	@$(MAKE) --no-print-directory ci-lane-last || true
+	@passed=$$(cat $(CI_OUT)/*.result | grep -c ' pass ' || true); failed=$$(cat $(CI_OUT)/*.result | grep -c ' fail ' || true); \
+	expected=$(words $(foreach lane,$(CI_LANES) last,$(CI_LANE_$(lane)))); \
 	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	test $$failed -eq 0 -a $$passed -eq $$expected
+
+# the steps of one lane, one after the other, each with its own log
+ci-lane-%:
+	@for step in $(CI_LANE_$*); do \
+	    start=$$(date +%s); log=$(CI_OUT)/steps/$$step.log; \
+	    if $(MAKE) --no-print-directory $$step > $$log 2>&1; then verdict=pass; else verdict=fail; fi; \
+	    echo "$$step $$verdict $$(( $$(date +%s) - start )) s" >> $(CI_OUT)/$*.result; \
+	    echo "== $$step ($*): $$verdict, $$(( $$(date +%s) - start )) s"; \
+	    if [ $$verdict = fail ]; then tail -30 $$log | sed 's/^/   /'; fi; \
+	done
 
 ci-function-%:
 	$(SIGNOFF) run signoff/pse_$*.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/pse_$*_function
@@ -156,11 +181,12 @@ ci-layout-top: $(BUILD)/pse_top/final.odb slice-views
 	$(SIGNOFF) run signoff/pse_top.toml --only placement,macros,grid,routing,slack -j $(THREADS) --out $(CI_OUT)/pse_top_layout
 
 # sign-off of every level from a clean checkout: the layouts of both
-# revisions and of the speed grade first, then three chains of whole runs side
-# by side, each level's slice before its top, whose levels check reads the
-# slice's run; then the project's own checks on every revision and the grade,
-# the ECO changes each alone, the grade's outline, clock trees and the layout
-# flow against sign-off on the grade
+# revisions, the speed grade and the derivative first, then four chains of
+# whole runs side by side, each level's slice before its top, whose levels
+# check reads the slice's run; then the project's own checks on every
+# revision, the grade and the derivative, the ECO changes each alone, the
+# grade's outline, clock trees, the layout flow against sign-off on the grade
+# and the derivative's pin order
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOG := $(BUILD)/signoff_summary
@@ -195,25 +221,27 @@ signoff-chain-%:
 	exit $$status
 
 SIGNOFF_CHECKS := own-checks own-checks-faults clock-tree clock-tree-eco clock-tree-fault sim-xcheck sim-xcheck-eco eco-bench-matrix eco-variants \
-	grade-1150-outline grade-1150-outline-fault clock-tree-1150 flow-vs-signoff-1150 flow-vs-signoff-1150-fault
-SIGNOFF_CHAINS := signoff-chain-pse_slice+pse_top signoff-chain-pse_slice_eco+pse_top_eco signoff-chain-pse_slice_1150+pse_top_1150
+	grade-1150-outline grade-1150-outline-fault clock-tree-1150 flow-vs-signoff-1150 flow-vs-signoff-1150-fault \
+	p8-pin-order p8-pin-order-fault
+SIGNOFF_CHAINS := signoff-chain-pse_slice+pse_top signoff-chain-pse_slice_eco+pse_top_eco signoff-chain-pse_slice_1150+pse_top_1150 \
+	signoff-chain-pse_slice_p8+pse_top_p8
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOG)
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory slice-views top-views slice-eco top-eco $(ECO)/synth.v $(ECO)/rtl.done $(ECO)/tb.done \
-	    slice-1150-views top-1150-views $(GRADE_1150)/rtl.done \
+	    slice-1150-views top-1150-views $(GRADE_1150)/rtl.done slice-p8-views top-p8-views $(P8)/rtl.done $(P8)/tb.done \
 	    > $(SIGNOFF_LOG)/layout.log 2>&1 || { tail -20 $(SIGNOFF_LOG)/layout.log; echo "FAIL layout"; exit 1; }; \
-	echo "layout of both revisions and the speed grade: $$(( $$(date +%s) - start )) s"
+	echo "layout of both revisions, the speed grade and the derivative: $$(( $$(date +%s) - start )) s"
 	@failed=""; \
-	$(MAKE) --no-print-directory -j 3 $(SIGNOFF_CHAINS) || failed="whole runs"; \
+	$(MAKE) --no-print-directory -j $(words $(SIGNOFF_CHAINS)) $(SIGNOFF_CHAINS) || failed="whole runs"; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    start=$$(date +%s); \
 	    $(MAKE) --no-print-directory $$check > $(SIGNOFF_LOG)/$$check.log 2>&1 || failed="$$failed $$check"; \
 	    echo "$$check: $$(tail -1 $(SIGNOFF_LOG)/$$check.log), $$(( $$(date +%s) - start )) s"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL signoff:$$failed"; exit 1; fi; \
-	echo "PASS signoff: six whole runs and $(SIGNOFF_CHECKS)"
+	echo "PASS signoff: eight whole runs and $(SIGNOFF_CHECKS)"
 
 # the release bars on the signed-off layouts: whole runs that compare their
 # figures with the record that make signoff wrote
@@ -221,8 +249,8 @@ RELEASE_LOG := $(BUILD)/release_summary
 
 release:
 	@mkdir -p $(RELEASE_LOG)
-	@$(MAKE) --no-print-directory -j 3 SIGNOFF_FLAGS=--release SIGNOFF_LOG=$(RELEASE_LOG) $(SIGNOFF_CHAINS)
-	@echo "PASS release: six whole runs at the release bars"
+	@$(MAKE) --no-print-directory -j $(words $(SIGNOFF_CHAINS)) SIGNOFF_FLAGS=--release SIGNOFF_LOG=$(RELEASE_LOG) $(SIGNOFF_CHAINS)
+	@echo "PASS release: eight whole runs at the release bars"
 
 .PHONY: ci ci-layout-slice ci-layout-top signoff release \
 	$(foreach level,pse_slice pse_top pse_slice_eco pse_top_eco pse_slice_1150 pse_top_1150,signoff-$(level))

@@ -105,6 +105,7 @@ $(BUILD)/pse_top_p8/%.odb $(BUILD)/pse_top_p8/views/%.lib: export SLICE_VIEWS :=
 $(BUILD)/pse_top_p8/%.odb $(BUILD)/pse_top_p8/views/%.lib: export SLICE_GDS := $(P8_SLICE_GDS)
 $(foreach stage,$(pse_top_p8_STAGES),$(eval pse_top_p8_$(stage)_INPUTS := flow/pse_top/derivative_p8.tcl \
 	$(P8_SLICE_VIEWS)/pse_slice.lef $(foreach corner,slow fast,$(P8_SLICE_VIEWS)/pse_slice_$(corner).lib)))
+pse_top_p8_pins_INPUTS += flow/pse_top/pins_1_0.txt
 pse_top_p8_power_INPUTS += flow/pse_top/bumps.tcl
 pse_top_p8_place_INPUTS += flow/pse_top/scan.tcl $(P8_SLICE_VIEWS)/pse_slice_scan.txt
 $(BUILD)/pse_top_p8/final.gds: $(P8_SLICE_GDS)
@@ -148,3 +149,25 @@ $(foreach level,p8_at_16_slice p8_at_16_top,$(eval $(call equivalence,$(level)))
 
 p8-at-16-equiv: p8-at-16-slice-equiv p8-at-16-top-equiv
 .PHONY: p8-at-16-equiv
+
+# the derivative's layout at the flow's stages for continuous integration
+ci-function-slice_p8 ci-function-top_p8: $(P8)/rtl.done $(P8)/tb.done
+
+ci-layout-slice-p8: $(BUILD)/pse_slice_p8/final.odb
+	$(SIGNOFF) run signoff/pse_slice_p8.toml --only placement,macros,grid,routing,slack -j $(THREADS) --out $(CI_OUT)/pse_slice_p8_layout
+
+ci-layout-top-p8: $(BUILD)/pse_top_p8/final.odb slice-p8-views
+	$(SIGNOFF) run signoff/pse_top_p8.toml --only placement,macros,grid,routing,slack -j $(THREADS) --out $(CI_OUT)/pse_top_p8_layout
+
+P8_CI_STEPS := ci-function-slice_p8 ci-function-top_p8 p8-at-16-equiv slice-p8-views top-p8-views \
+	slice-p8-early top-p8-early ci-layout-slice-p8 ci-layout-top-p8 slice-p8-equiv top-p8-equiv
+P8_CI_LAST_STEPS := p8-pin-order p8-pin-order-fault
+
+# sign-off of the derivative's levels, the slice before the top
+signoff-pse_slice_p8: slice-p8-views $(P8)/rtl.done $(P8)/tb.done
+	$(SIGNOFF) run signoff/pse_slice_p8.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-pse_top_p8: slice-p8-views top-p8-views $(P8)/rtl.done $(P8)/tb.done
+	$(SIGNOFF) run signoff/pse_top_p8.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+.PHONY: ci-layout-slice-p8 ci-layout-top-p8 signoff-pse_slice_p8 signoff-pse_top_p8
