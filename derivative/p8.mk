@@ -171,3 +171,8 @@ signoff-pse_top_p8: slice-p8-views top-p8-views $(P8)/rtl.done $(P8)/tb.done
 	$(SIGNOFF) run signoff/pse_top_p8.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 .PHONY: ci-layout-slice-p8 ci-layout-top-p8 signoff-pse_slice_p8 signoff-pse_top_p8
+
+# the derivative's placed slice, cells and macros alone
+doc/images/pse_slice_p8_place.png: $(BUILD)/pse_slice_p8/place.odb flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/pse_slice_p8/place.def IMAGE=$@ RESOLUTION=0.2 \
+	MACROS="$(pse_slice_p8_MACROS)" $(OPENROAD) -exit -no_splash flow/common/picture.tcl > $(BUILD)/pse_slice_p8/logs/picture.log 2>&1
