@@ -6,10 +6,11 @@ CELL_LEFS ?= $(FLOW_HOME)/platforms/asap7/lef
 
 # revisions; the ECO top keeps the base top's database, netlist and chain
 # record, and takes the ECO slice's views; the speed grade has both levels of
-# its own, timed at the period that its sign-off configurations set
+# its own, timed at the period that its sign-off configurations set; the
+# derivative at 8 paths has both levels of its own, at release 1.0's period
 REVISION ?= base
-OWN_REVISIONS ?= base eco grade
-$(if $(filter $(REVISION),base eco grade),,$(error REVISION is base, eco or grade, not $(REVISION)))
+OWN_REVISIONS ?= base eco grade p8
+$(if $(filter $(REVISION),base eco grade p8),,$(error REVISION is base, eco, grade or p8, not $(REVISION)))
 
 base_SUFFIX :=
 base_OUT := $(CHECKS)
@@ -42,6 +43,19 @@ grade_PERIOD_PS = $(GRADE_1150_PERIOD_PS)
 grade_PERIOD_ENV = PSE_PERIOD_PS=$(GRADE_1150_PERIOD_PS)
 grade_VT_UNITS := --units $(foreach flavor,L SL,--lef $(CELL_LEFS)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
 
+p8_SUFFIX := _p8
+p8_OUT := $(CHECKS)/p8
+p8_TOP := pse_top_p8
+p8_TOP_SLICE := pse_slice_p8
+p8_TOP_LAYOUT := $(BUILD)/pse_top_p8/final.odb
+p8_NEW_FLOPS :=
+p8_STAGE_LEAST_PS := 0
+p8_PERIOD_PS := 952
+p8_PERIOD_ENV := env -u PSE_PERIOD_PS
+p8_FLOW_ENV := PSE_DERIVATIVE=p8
+# synthesis is LVT alone, but the layout's setup repair may take SLVT
+p8_VT_UNITS := $(grade_VT_UNITS)
+
 SLICE_NAME = pse_slice$($(REVISION)_SUFFIX)
 TOP_NAME = pse_top$($(REVISION)_SUFFIX)
 
@@ -73,6 +87,7 @@ CHECK_SLICE_REPORT ?= $(BUILD)/signoff/$(SLICE_NAME)/report.json
 CHECK_TOP_REPORT ?= $(BUILD)/signoff/$(TOP_NAME)/report.json
 CHECK_NEW_FLOPS ?= $($(REVISION)_NEW_FLOPS)
 CHECK_OUT ?= $($(REVISION)_OUT)
+CHECK_STAGE_SPEF ?= $(BUILD)/signoff/$(SLICE_NAME)/parasitics/SS.spef
 
 # slice chains that the top's chain record counts, those of the slice that
 # the top was built around
@@ -132,7 +147,7 @@ flat-timing: $(CHECK_SLICE_LAYOUT) $(CHECK_TOP_LAYOUT) $(CHECK_SLICE_TIMING_VIEW
 # the base revision keeps the reserve that the tie-break change was planned on
 stage-slack: $(CHECK_SLICE_LAYOUT)
 	@mkdir -p $(CHECK_OUT)/stage_slack
-	@$(CHECK_PERIOD) PERIOD_PS=$(CHECK_PERIOD_PS) DEF=$(CHECK_SLICE_DEF) SPEF=$(BUILD)/signoff/$(SLICE_NAME)/parasitics/SS.spef SDC=$(CHECK_SDC_DIR)/pse_slice_func.sdc \
+	@$(CHECK_PERIOD) PERIOD_PS=$(CHECK_PERIOD_PS) DEF=$(CHECK_SLICE_DEF) SPEF=$(CHECK_STAGE_SPEF) SDC=$(CHECK_SDC_DIR)/pse_slice_func.sdc \
 	LEAST_PS=$($(REVISION)_STAGE_LEAST_PS) OUT=$(CHECK_OUT)/stage_slack \
 	$(OPENROAD) -exit -no_splash checks/stage_slack.tcl > $(CHECK_OUT)/stage_slack/$(SLICE_NAME).log 2>&1 \
 	|| { tail -3 $(CHECK_OUT)/stage_slack/$(SLICE_NAME).log; exit 1; }
@@ -146,7 +161,7 @@ vt-share: $(CHECK_SLICE_LAYOUT) $(CHECK_TOP_LAYOUT)
 # on the final layouts
 utilization: $(CHECK_SLICE_LAYOUT)
 	@mkdir -p $(CHECK_OUT)/floorplan
-	@DEF_FILE=$(CHECK_SLICE_DEF) $(OPENROAD) -exit -no_splash flow/checks/pse_slice_targets.tcl \
+	@$($(REVISION)_FLOW_ENV) DEF_FILE=$(CHECK_SLICE_DEF) $(OPENROAD) -exit -no_splash flow/checks/pse_slice_targets.tcl \
 	> $(CHECK_OUT)/floorplan/$(SLICE_NAME).log 2>&1 || true
 	@$(PYTHON) checks/floorplan_figures.py utilization --name $(SLICE_NAME) --log $(CHECK_OUT)/floorplan/$(SLICE_NAME).log
 
@@ -175,22 +190,35 @@ own-checks:
 	echo "PASS own checks: $(words $(OWN_CHECKS)) checks on each of $(OWN_REVISIONS)"
 
 # each check on a damaged copy of its input under $(CHECKS)/faults, where it
-# must fail
+# must fail; where a case gives the reason, its log must hold it, so that a
+# crash on the way is no failure of the check
 FAULTS := $(CHECKS)/faults
 FAULT_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) CHECK_SLICE_LAYOUT= CHECK_TOP_LAYOUT= CHECK_OUT=$(FAULTS)
+FAULT_REVISIONS ?= $(OWN_REVISIONS)
 
 own-checks-faults:
 	@mkdir -p $(FAULTS)
-	@$(PYTHON) checks/damage.py --out $(FAULTS) --slice-netlist $(CHECK_SLICE_NETLIST) --slice-chains $(CHECK_SLICE_CHAINS) \
-	--top-netlist $(CHECK_TOP_NETLIST) --slice-def $(CHECK_SLICE_DEF) --top-def $(CHECK_TOP_DEF) --sdc-dir $(CHECK_SDC_DIR) \
+	@$(PYTHON) checks/damage.py --out $(FAULTS) --revisions $(FAULT_REVISIONS) --sdc-dir $(CHECK_SDC_DIR) \
+	--slice-netlist $(CHECK_SLICE_NETLIST) --slice-chains $(CHECK_SLICE_CHAINS) \
+	--top-netlist $(CHECK_TOP_NETLIST) --slice-def $(CHECK_SLICE_DEF) --top-def $(CHECK_TOP_DEF) \
 	--eco-slice-netlist $(BUILD)/pse_slice_eco/final.v --eco-slice-chains $(BUILD)/pse_slice_eco/views/pse_slice_scan.txt \
-	--new-flops $(eco_NEW_FLOPS) --grade-slice-netlist $(BUILD)/pse_slice_1150/final.v
-	@passed=""; \
-	while IFS=$$'\t' read -r label target overrides; do \
+	--new-flops $(eco_NEW_FLOPS) --grade-slice-netlist $(BUILD)/pse_slice_1150/final.v \
+	--p8-slice-netlist $(BUILD)/pse_slice_p8/final.v --p8-slice-def $(BUILD)/pse_slice_p8/final.def \
+	--p8-slice-spef $(BUILD)/pse_slice_p8/final.spef --p8-top-def $(BUILD)/pse_top_p8/final.def --p8-rtl $(BUILD)/p8/rtl
+	@passed=""; other=""; number=0; \
+	while IFS=$$'\t' read -r label target overrides reason; do \
+		number=$$((number + 1)); \
+		log=$(FAULTS)/case_$$number.log; \
 		echo "$$label"; \
-		if $(FAULT_MAKE) $$target $$overrides; then passed="$$passed $$label"; fi; \
+		status=0; $(FAULT_MAKE) $$target $$overrides < /dev/null > $$log 2>&1 || status=$$?; \
+		cat $$log; \
+		if [ $$status -eq 0 ]; then passed="$$passed $$label"; \
+		elif [ -n "$$reason" ] && ! grep -qE -- "$$reason" $$log; then \
+			echo "  no line gives the reason: $$reason"; other="$$other $$label"; \
+		fi; \
 	done < $(FAULTS)/cases.txt; \
 	if [ -n "$$passed" ]; then echo "FAIL own checks passed a damaged input:$$passed"; exit 1; fi; \
+	if [ -n "$$other" ]; then echo "FAIL own checks failed for another reason:$$other"; exit 1; fi; \
 	echo "PASS own checks failed on every damaged input"
 
 .PHONY: $(OWN_CHECKS) own-checks own-checks-faults

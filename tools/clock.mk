@@ -18,6 +18,13 @@ CLOCK_GRADE_SLICE ?= $(BUILD)/pse_slice_1150
 CLOCK_GRADE_TOP ?= $(BUILD)/pse_top_1150
 CLOCK_GRADE_OUT ?= $(BUILD)/checks/grade_1150/clock_tree
 
+# derivative at 8 paths, both levels of its own, at release 1.0's period
+CLOCK_P8_SLICE_LAYOUT ?= $(BUILD)/pse_slice_p8/final.odb
+CLOCK_P8_TOP_LAYOUT ?= $(BUILD)/pse_top_p8/final.odb
+CLOCK_P8_SLICE ?= $(BUILD)/pse_slice_p8
+CLOCK_P8_TOP ?= $(BUILD)/pse_top_p8
+CLOCK_P8_OUT ?= $(BUILD)/checks/p8/clock_tree
+
 # release 1.0 takes the constraints' own core period, a speed grade its own
 CLOCK_PERIOD_PS := 952
 clock_period_env = $(if $(filter $(CLOCK_PERIOD_PS),$1),env -u PSE_PERIOD_PS,PSE_PERIOD_PS=$1)
@@ -49,6 +56,10 @@ clock-tree-eco: $(CLOCK_ECO_LAYOUT) $(CLOCK_TOP_LAYOUT)
 clock-tree-1150: $(CLOCK_GRADE_SLICE_LAYOUT) $(CLOCK_GRADE_TOP_LAYOUT)
 	$(call clock_tree,$(CLOCK_GRADE_TOP),$(CLOCK_GRADE_SLICE),$(CLOCK_GRADE_OUT),clock_tree_1150,$(GRADE_1150_PERIOD_PS))
 
+# the derivative's top with its own slice
+clock-tree-p8: $(CLOCK_P8_SLICE_LAYOUT) $(CLOCK_P8_TOP_LAYOUT)
+	$(call clock_tree,$(CLOCK_P8_TOP),$(CLOCK_P8_SLICE),$(CLOCK_P8_OUT),clock_tree_p8,$(CLOCK_PERIOD_PS))
+
 # damaged copies of the slice: parasitics cut at a net in the middle, and no
 # netlist; the measurement must fail on each
 CLOCK_FAULT_CASES := short_parasitics no_netlist
@@ -75,4 +86,4 @@ clock-tree-fault: $(CLOCK_SLICE_LAYOUT) $(CLOCK_TOP_LAYOUT)
 	if [ -n "$$passed" ]; then echo "FAIL clock_tree passed a damaged input:$$passed"; exit 1; fi; \
 	echo "PASS clock_tree failed on every damaged input: $(CLOCK_FAULT_CASES)"
 
-.PHONY: clock-tree clock-tree-eco clock-tree-1150 clock-tree-fault
+.PHONY: clock-tree clock-tree-eco clock-tree-1150 clock-tree-p8 clock-tree-fault

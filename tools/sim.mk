@@ -82,11 +82,11 @@ sim-poppy-random-start:
 	@$(call sim_judge,$(SIM_BUILD)/poppy-$(TEST)-random.log)
 
 # four states from unknown: no control output is unknown after reset, on
-# the base RTL and on the shipped ECO revision's
-# $(call xcheck,RTL FILES,LOG)
+# the base RTL, on the shipped ECO revision's and on the derivative's
+# $(call xcheck,RTL FILES,LOG,DEFINES)
 define xcheck
 	@mkdir -p $(SIM_BUILD)
-	poppy sim $(POPPY_FLAGS) $(SIM_MODELS) $1 tb/pse_xcheck_tb.sv --top pse_xcheck_tb +period_ns=$(SIM_PERIOD) \
+	poppy sim $(POPPY_FLAGS) $(addprefix -D,$3)$(if $3, )$(SIM_MODELS) $1 tb/pse_xcheck_tb.sv --top pse_xcheck_tb +period_ns=$(SIM_PERIOD) \
 	> $2 2>&1 || true
 	@grep -E '^(MISMATCH|BENCH)' $2 | head -40
 	@$(call sim_judge,$2)
@@ -98,4 +98,12 @@ sim-xcheck: $(SIM_RTL) tb/pse_xcheck_tb.sv $(SIM_INCLUDE)
 sim-xcheck-eco: $(BUILD)/eco/rtl.done tb/pse_xcheck_tb.sv $(SIM_INCLUDE)
 	$(call xcheck,$(sort $(wildcard $(BUILD)/eco/rtl/*.sv)),$(SIM_BUILD)/xcheck-eco.log)
 
-.PHONY: sim sim-all sim-random-start sim-poppy sim-poppy-all sim-poppy-random-start sim-xcheck sim-xcheck-eco
+# the derivative's RTL takes its paths per connection from a define, which
+# the bench's instance of the top leaves at its default
+XCHECK_P8_RTL ?= $(BUILD)/p8/rtl
+XCHECK_P8_LOG ?= $(SIM_BUILD)/xcheck-p8.log
+
+sim-xcheck-p8: $(BUILD)/p8/rtl.done tb/pse_xcheck_tb.sv $(SIM_INCLUDE)
+	$(call xcheck,$(sort $(wildcard $(XCHECK_P8_RTL)/*.sv)),$(XCHECK_P8_LOG),$(or $(P8_DEFINES),$(error no defines of the derivative)))
+
+.PHONY: sim sim-all sim-random-start sim-poppy sim-poppy-all sim-poppy-random-start sim-xcheck sim-xcheck-eco sim-xcheck-p8
