@@ -55,6 +55,7 @@ help:
 	@echo "  clock-tree-1150             the speed grade's clock insertion delay and skew"
 	@echo "  flow-vs-signoff-1150        the layout flow's timing against sign-off's, end by end, on the speed grade"
 	@echo "  p8-bench                    the twelve bench runs at 8 paths (P8_BENCH=p8_first: the ECO RTL with the setting alone)"
+	@echo "  clock-tree-p8               the derivative's clock insertion delay and skew"
 	@echo "  p8-pin-order                the derivative's pins against release 1.0's sides and order, at both levels"
 	@echo "  p8-pin-order-fault          that check on a swapped pin, a moved pin and an absent port; passes only when it fails"
 	@echo "  p8-at-16-equiv              the derivative's RTL at 16 paths against the ECO revision's, at both levels"
@@ -222,7 +223,7 @@ signoff-chain-%:
 
 SIGNOFF_CHECKS := own-checks own-checks-faults clock-tree clock-tree-eco clock-tree-fault sim-xcheck sim-xcheck-eco eco-bench-matrix eco-variants \
 	grade-1150-outline grade-1150-outline-fault clock-tree-1150 flow-vs-signoff-1150 flow-vs-signoff-1150-fault \
-	p8-pin-order p8-pin-order-fault
+	p8-pin-order p8-pin-order-fault clock-tree-p8 sim-xcheck-p8 p8-at-16-equiv
 SIGNOFF_CHAINS := signoff-chain-pse_slice+pse_top signoff-chain-pse_slice_eco+pse_top_eco signoff-chain-pse_slice_1150+pse_top_1150 \
 	signoff-chain-pse_slice_p8+pse_top_p8
 

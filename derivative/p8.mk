@@ -79,6 +79,9 @@ $(BUILD)/pse_slice_p8/views/pse_slice.lef $(BUILD)/pse_slice_p8/views/pse_slice_
 slice-p8-early: $(BUILD)/pse_slice_p8/place.odb
 	$(SIGNOFF) run signoff/pse_slice_p8.toml --early $(BUILD)/pse_slice_p8/place.def
 
+slice-p8-check: $(BUILD)/pse_slice_p8/place.odb
+	DEF_FILE=$(BUILD)/pse_slice_p8/place.def $(pse_slice_p8_ENV) $(OPENROAD) -exit -no_splash flow/checks/pse_slice_targets.tcl
+
 # top, with the derivative's slice views
 LEVELS += pse_top_p8
 pse_top_p8_SHORT := top-p8
@@ -113,9 +116,18 @@ $(BUILD)/pse_top_p8/final.gds: $(P8_SLICE_GDS)
 top-p8-early: $(BUILD)/pse_top_p8/place.odb
 	$(SIGNOFF) run signoff/pse_top_p8.toml --early $(BUILD)/pse_top_p8/place.def
 
+top-p8-check: $(BUILD)/pse_top_p8/place.odb
+	@mkdir -p $(BUILD)/pse_top_p8/logs
+	@status=0; for check in top_floorplan top_layers top_scan; do \
+	    CHECK_DEF=$(BUILD)/pse_top_p8/place.def SLICE_VIEWS=$(P8_SLICE_VIEWS) $(pse_top_p8_ENV) \
+	    $(OPENROAD) -no_init -exit flow/checks/$$check.tcl > $(BUILD)/pse_top_p8/logs/$$check.log 2>&1 \
+	    && tail -1 $(BUILD)/pse_top_p8/logs/$$check.log \
+	    || { grep FAIL $(BUILD)/pse_top_p8/logs/$$check.log | head -20; echo "$$check failed"; status=1; }; \
+	done; exit $$status
+
 $(foreach level,pse_slice_p8 pse_top_p8,$(eval $(call equivalence,$(level))))
 
-.PHONY: slice-p8-early top-p8-early
+.PHONY: slice-p8-early top-p8-early slice-p8-check top-p8-check
 
 # the derivative's RTL at 16 paths, synthesized and proved equal to the ECO
 # revision's RTL, so that its patch would leave releases 1.0 and 1.1 as they
@@ -159,8 +171,8 @@ ci-layout-slice-p8: $(BUILD)/pse_slice_p8/final.odb
 ci-layout-top-p8: $(BUILD)/pse_top_p8/final.odb slice-p8-views
 	$(SIGNOFF) run signoff/pse_top_p8.toml --only placement,macros,grid,routing,slack -j $(THREADS) --out $(CI_OUT)/pse_top_p8_layout
 
-P8_CI_STEPS := ci-function-slice_p8 ci-function-top_p8 p8-at-16-equiv slice-p8-views top-p8-views \
-	slice-p8-early top-p8-early ci-layout-slice-p8 ci-layout-top-p8 slice-p8-equiv top-p8-equiv
+P8_CI_STEPS := ci-function-slice_p8 ci-function-top_p8 sim-xcheck-p8 p8-at-16-equiv slice-p8-views top-p8-views \
+	slice-p8-early top-p8-early slice-p8-check top-p8-check ci-layout-slice-p8 ci-layout-top-p8 slice-p8-equiv top-p8-equiv
 P8_CI_LAST_STEPS := p8-pin-order p8-pin-order-fault
 
 # sign-off of the derivative's levels, the slice before the top

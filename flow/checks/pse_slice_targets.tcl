@@ -41,8 +41,13 @@ foreach inst [$block getInsts] {
 set measured [expr {100.0 * $cell_area / $core_area}]
 judge utilization [expr {abs($measured - 100 * $utilization) <= $utilization_tolerance}] \
     [format "%.1f%% of the core, target %.0f%% within %.0f points" $measured [expr {100 * $utilization}] $utilization_tolerance]
-set aspect [expr {double([$core dx]) / [$core dy]}]
-judge aspect [expr {abs($aspect - $aspect_ratio) <= 0.02}] [format "core %.3f x %.3f um, %.3f to 1" [um [$core dx]] [um [$core dy]] $aspect]
+if {[info exists die_aspect_ratio]} {
+    set aspect [expr {double([$die dx]) / [$die dy]}]
+    judge aspect [expr {abs($aspect - $die_aspect_ratio) <= 0.02}] [format "die %.3f x %.3f um, %.3f to 1" [um [$die dx]] [um [$die dy]] $aspect]
+} else {
+    set aspect [expr {double([$core dx]) / [$core dy]}]
+    judge aspect [expr {abs($aspect - $aspect_ratio) <= 0.02}] [format "core %.3f x %.3f um, %.3f to 1" [um [$core dx]] [um [$core dy]] $aspect]
+}
 
 # macro row: places west to east, each a macro on the south core edge or a
 # stack of them; pairs of places back to back, the rate macro alone in the

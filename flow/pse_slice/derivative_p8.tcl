@@ -9,6 +9,13 @@ set die_aspect_ratio 1.5
 set macro_count 9
 set tree_columns {3 4}
 
+# The core is 22 um less deep than release 1.0's, so fences and tree are
+# lower, to keep a band in front of the pin edge for the issue logic and the
+# port buffers. A cost unit's fence keeps release 1.0's area, since its pin
+# channel is wider, and the tree has two live leaves instead of four.
+set fence_height 16.0
+set tree_height 12.0
+
 # the congestion input is half as wide, so each group's share of the edge
 # follows its pin count, in release 1.0's order from west to east
 set pin_groups {

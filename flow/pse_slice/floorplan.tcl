@@ -142,10 +142,13 @@ foreach place $channel_places { puts $out "channel [join $place { }]" }
 close $out
 
 # taps
-# rows stop the channel of a stack's edge short of a macro's side, so that the
-# channels hold no rows: their short rails would hang far from the straps
+# rows stop the channel of a place's edges short of a macro's side, so that
+# the channels hold no rows: their short rails would hang far from the straps.
+# The halo covers half of the widest channel, whose places are stacks where
+# the row has them.
+set place_height [expr {$end_stacks ? $stack_height : 1}]
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-    -halo_width_x [expr {$stack_height * $edge_width + 0.1}] -halo_width_y $macro_halo
+    -halo_width_x [expr {$place_height * $edge_width + 0.1}] -halo_width_y $macro_halo
 
 # pins on the spine edge
 # each group spreads its ports over its share of the north edge, west to east,
