@@ -5,7 +5,7 @@ Orpharion-PSE chooses a fabric path for every packet of up to 512
 connections.  This chapter gives everything that can be observed at the
 ports and through the registers.  A testbench or a reference model can be
 written from it alone.  ``PATHS`` is the number of path columns per slice
-(8 to 16, 16 in this revision).  All clocks, resets and handshakes are
+(8 to 16; 16 in releases 1.0 and 1.1, 8 in the derivative of release 1.2).  All clocks, resets and handshakes are
 sampled on the rising edge of ``clk`` unless the text names ``axi_clk``.
 
 Ports of ``pse_top``
@@ -497,3 +497,30 @@ tie-break change alone             10
 both changes (the shipped ECO)     11
 =================================  ==========
 
+
+Derivative at 8 paths
+---------------------
+
+The derivative of release 1.2 is the ECO revision with both changes and
+``PATHS`` = 8.  Every rule of this chapter holds for it with ``PATHS`` = 8,
+and the ports of ``pse_top``, the words, the hash, the queues and the
+throughput and latency are those of release 1.0.  What firmware and a
+testbench see differently is listed below.
+
+===============================================  =====================================
+Item                                             At 8 paths
+===============================================  =====================================
+``ID`` register                                  0x5053_0408
+Slice status bits 63:56                          8
+Slice status bits 50:49                          11
+Path index of a decision                         0 to 7, 0 when no path is eligible
+Acknowledgment with path index 8 to 15           dropped, counted in ``ACK_DROP_COUNT``
+Table access to path columns 8 to 15             ``SLVERR``, changes nothing, reads 0
+Congestion averages                              paths 0 to 7
+Share shift ``S``                                5
+Slice port ``cong_level``                        ``cong_level[63:0]``, 8 bits a path
+===============================================  =====================================
+
+An acknowledgment that is dropped still counts in ``ACK_COUNT``, and it
+changes no table entry, no mark history and no congestion average, whatever
+its marks.

@@ -49,9 +49,9 @@ Ports
    * - ``cfg_rvalid``, ``cfg_rdata[63:0]``
      - out
      - one pulse for each access, reads and writes alike; read data for a read, zero for a write
-   * - ``cong_level[127:0]``
+   * - ``cong_level[8*PATHS-1:0]``
      - in
-     - congestion level ``G`` of path ``p`` in bits ``8p+7:8p``
+     - congestion level ``G`` of path ``p`` in bits ``8p+7:8p``; 128 bits at 16 paths, 64 in the derivative
 
 Credits
 -------
