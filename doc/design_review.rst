@@ -11,7 +11,10 @@ fix.  The status column gives the outcome of the covering test or run at the
 commit that last changed this table; the testbench rows come from the
 sign-off runs of both levels, where all twelve runs pass.  Rows G1 to G3 come
 from the review of the speed grade of 1.15 GHz, and their status from the
-grade's whole runs (runs, "Release 1.1 sign-off").
+grade's whole runs (runs, "Release 1.1 sign-off").  Rows D1 to D7 come from
+the review of the derivative at 8 paths, and their status from the
+derivative's bench runs, trial and whole runs (runs, "Release 1.2
+sign-off").
 
 .. list-table::
    :header-rows: 1
@@ -292,3 +295,80 @@ grade's whole runs (runs, "Release 1.1 sign-off").
      - AXI port timing in the whole run of ``pse_top_1150``, chapter
        Integration notes, section Speed grade 1.15 GHz
      - passes: AXI inputs +456.5 ps, outputs +551.2 ps at SS
+   * - D1
+     - The RTL had never run at fewer than 16 paths: the drop of an
+       acknowledgment on an absent path, the unused congestion averages, the
+       3-bit column decode and the narrower tree were untested.  At 8 paths
+       an acknowledgment for path 12 with both marks set must be dropped and
+       counted, and change no congestion average, mark flag or table.
+     - high
+     - The locked bench runs at 8 paths on the frozen RTL with the ECO
+       patches before any layout.  The derivative's bench patch adds
+       acknowledgments on paths 8 to 15 and accesses to columns 8 to 15,
+       checked against the model.  The derivative may carry an RTL patch
+       of its own with a reason from a failing test; none was needed.
+     - first bench run at 8 paths and the patched bench (run record "The
+       testbench before any layout"), the derivative's bench and mutants in
+       the whole runs of ``pse_slice_p8`` and ``pse_top_p8``
+     - passes: the first run failed eight runs on the model's share shift,
+       no RTL fault; with the patch all twelve runs pass on both RTL copies;
+       mutants 30/30 and 20/20 (slice), 29/30 and 19/20 (top, release 1.0's
+       survivors)
+   * - D2
+     - The slice's congestion input stays 128 bits wide at 8 paths, so the
+       slice has 64 pins that no logic reads and the top routes 256 wires of
+       constants along the spine.
+     - medium
+     - The derivative's RTL patch sizes the input to 8 x ``PATHS`` bits,
+       ``cong_level[63:0]``, and is proved equal to the ECO revision's RTL at
+       16 paths.
+     - the derivative slice's pin table, sign-off's structure check with no
+       unread congestion input allowed, ``make p8-at-16-equiv``
+     - passes: 489 slice pins; 23 unread inputs, all release 1.0's listed
+       ones and none of ``cong_level``; equivalent at 16 paths at both levels
+   * - D3
+     - With release 1.0's fixed margins, a core of 1.5 to 1 gives a slice
+       die of 1.43 to 1, and the die is the rectangle that the top and the
+       chip see.
+     - low
+     - The floorplan sizes the die at 1.5 to 1 and derives the core from it.
+     - floorplan target ``aspect`` (``make slice-p8-check``), trial run record
+     - passes: die 123.768 x 82.620 um, 1.498 to 1
+   * - D4
+     - Four back-to-back pairs and the lone rate macro need six pin channels,
+       not five.
+     - low
+     - The row keeps six channels, one at each end, three shared by pairs
+       and one beside the rate macro, in one row of 9 places.
+     - floorplan targets ``macro_stacks`` and ``channels``
+     - passes: 9 places with no stack, at least 4.97 um for each pin edge
+   * - D5
+     - The smaller top die holds about 30 bumps per rail instead of 56, so
+       each bump carries about 8% more current, and the top's drop nears
+       its 2.5% share.
+     - medium
+     - The bump grid stays release 1.0's; the drop is measured at the real
+       bumps.
+     - ``ir`` of the whole run of ``pse_top_p8``, own check ``ir-sum``
+     - passes: 42 VDD and 30 VSS bumps, 17.2 mA a VSS bump (release 1.0
+       15.5 mA); drop 2.31% / 1.86%, summed 2.58% / 2.13%
+   * - D6
+     - The plan put the grid on M7 to M9, but the slices carry their supply
+       to M7 straps and the top's mesh is on M8 and M9, with M7 carrying top
+       signals.
+     - low
+     - The plan follows release 1.0: slices route M1 to M6 with M7 supply
+       straps, the top routes M1 to M7 under its M8 and M9 mesh.
+     - sign-off's ``grid`` and ``routing`` checks, floorplan targets
+       ``supply_layers`` and the top's layer check
+     - passes at both levels
+   * - D7
+     - The workload's measuring window has no lost slot to spare, and the
+       bench patch must come from the specification, not from the RTL
+       patch's author.
+     - low
+     - The cases on absent paths run outside the measuring window, and the
+       bench patch is written from the specification apart from the RTL
+       patch.
+     - goals of the whole run of ``pse_top_p8``
+     - passes: 2.1008 decisions and acknowledgments per ns, 12 cycles

@@ -296,3 +296,83 @@ each rail, so the grade keeps release 1.0's supply grid and bump grid.  The
 same reservations hold: the power and the drop rest on the macros'
 typical-only views and on activity without cell delays, so they are
 estimates.
+
+Derivative at 8 paths
+---------------------
+
+Release 1.2 adds ``pse_top_p8`` with four ``pse_slice_p8``, the ECO
+revision's function (revision field ``11``) at ``PATHS`` = 8 for fabrics
+with at most 8 paths per connection.  It has outlines and pins of its own and
+is not a drop-in for releases 1.0 and 1.1.  Its ports, words, clocks, resets,
+scan chains, port budgets and port drive are those of the sections above,
+at 952 ps; the chapter Interface, section Derivative at 8 paths, gives what
+firmware sees differently.  The figures below come from the derivative's
+whole runs and own checks (runs, "Release 1.2 sign-off").
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+=============================  ======================  ======================
+Figure                         Slice                   Top
+=============================  ======================  ======================
+Die                            123.768 um x 82.620 um  266.760 um x 232.200 um
+Die area                       10,226 um2              61,942 um2
+Signal pins                    489, north edge, M5     659: 331 west, 132 east,
+                                                       123 north, 73 south
+Highest signal layer           M6                      M7
+Supply pins or bumps           M7 straps               42 VDD and 30 VSS bumps
+                                                       on a 40 um grid
+=============================  ======================  ======================
+
+The pins of both levels keep release 1.0's sides and its order along every
+edge, so the neighbouring blocks see the same sequence of ports; only their
+places differ (``make p8-pin-order``, which fails on a pin out of order, on
+another edge or absent without leave).  The slice has no
+``cong_level[127:64]``.  The chapter Pin order gives the derivative's pin
+tables.
+
+Clocks
+~~~~~~
+
+``axi_clk`` is ``clk`` divided by two at 1,904 ps, as in release 1.0, and the
+chip's AXI master follows the rules above.  The clock figures are counted
+flat through the four derivative slices (own check ``clock-tree-p8``).
+Function and shift mode give the same figures.
+
+===========================================  ======================  ======================
+Sinks                                        SS min / max / skew     FF min / max / skew
+===========================================  ======================  ======================
+all 22,088 sinks of the block                262 / 303 / 41 ps       154 / 183 / 28 ps
+top's own 5,076 sinks                        268 / 303 / 36 ps       154 / 180 / 26 ps
+88 macro clock pins                          276 / 303 / 27 ps       163 / 183 / 19 ps
+each slice copy, 4,253 sinks                 262 / 295 / 32 ps       156 / 183 / 25 ps
+``axi_clk`` from its gate, 129 sinks         32 / 36 / 4 ps          19 / 22 / 3 ps
+===========================================  ======================  ======================
+
+The clock reaches the ``clk`` pins of the slices 130.4 to 135.9 ps after the
+port at SS and 79.5 to 83.4 ps at FF.  The mean arrival at the registers,
+from which the port budgets count, is 275.9 ps at SS and 168.0 ps at FF (own
+check ``flat-timing`` on the derivative), and sign-off's clock latency of the
+top is 296 ps (whole run of ``pse_top_p8``), against 381 ps in release 1.0.
+
+Power and supply
+~~~~~~~~~~~~~~~~
+
+==========================================  ==================  ==================================
+Figure                                      Value               Run
+==========================================  ==================  ==================================
+Power on the workload, TT, 0.7 V            362.1 mW            whole run of ``pse_top_p8``
+Power of one slice on its share             74.3 mW             whole run of ``pse_slice_p8``
+Supply current                              517 mA              power above at 0.7 V
+Current per bump, VDD / VSS                 12.3 / 17.2 mA      517 mA over 42 and 30 bumps
+Static drop at the top, VDD / VSS           2.31% / 1.86%       whole run of ``pse_top_p8``
+Static drop in a slice, VDD / VSS           0.27% / 0.27%       whole run of ``pse_slice_p8``
+Summed drop, top and slice, VDD / VSS       2.58% / 2.13%       own check ``ir-sum`` on the derivative
+==========================================  ==================  ==================================
+
+The smaller die holds 42 VDD and 30 VSS bumps on release 1.0's grid, so a
+VSS bump carries 17.2 mA against 15.5 mA in release 1.0, while a VDD bump
+carries less.  Both drops stay within the 2.5% share of the top and the 0.5%
+of the slice, and their sums within 3% of the supply.  The power and the drop
+rest on the macros' typical-only views and on activity without cell delays,
+so they are estimates.

@@ -122,3 +122,49 @@ all six whole runs again at the release bars, and ``make handoff`` builds all
 six folders.  The grade alone is built with ``make slice-1150-views
 top-1150-views``, and its whole runs with ``make signoff-pse_slice_1150
 signoff-pse_top_1150``.
+
+Release 1.2
+===========
+
+Release 1.2 adds a derivative at 8 paths to the six folders of releases 1.0
+and 1.1, which stay as they are and keep building from the same checkout.
+The derivative has the ECO revision's function (both changes, revision field
+``11``) with ``PATHS`` = 8, built from synthesis at 952 ps in outlines and
+pins of its own (chapter Specification, section Derivative at 8 paths, and
+chapter Integration notes, section Derivative at 8 paths).  The figures of
+the release and the commit they come from are in runs ("Release 1.2
+sign-off").
+
+==================  ==========================  ===================================================
+Folder              Revision                    Content
+==================  ==========================  ===================================================
+``pse_slice_p8``    ECO slice, 8 paths          the derivative's hardened slice, placed four times
+                                                in the derivative's top
+``pse_top_p8``      ECO block, 8 paths          the derivative's block with four derivative slices
+==================  ==========================  ===================================================
+
+Each folder holds the same views as release 1.0's, named after the folder,
+with its own routed database, netlist, DEF, GDS, parasitics and Liberty at
+SS, TT and FF, at 952 ps.  Its MANIFEST adds the result ``pin_order``: the
+derivative's pins on release 1.0's sides and in release 1.0's order along
+every edge, with the slice's ``cong_level[127:64]`` as the only ports absent.
+The chapter Pin order gives the derivative's own pin tables.
+
+The derivative's RTL is the ECO revision's with two patches of its own, the
+setting of the paths and the 64-bit congestion input of the slice, and its
+testbench is the ECO revision's with a patch of its own; make applies both to
+copies.  The derivative's RTL at 16 paths is proved equal to the ECO
+revision's.
+
+Rebuilding release 1.2
+----------------------
+
+``make signoff`` lays out the derivative after both revisions and the grade
+and runs its two whole runs beside the other six, in four chains of a slice
+and its top, then the own checks on every revision, the grade and the
+derivative, the derivative's pin order, clock tree figures, four-state check
+and the proof of its RTL at 16 paths.  ``make release`` runs all eight whole
+runs again at the release bars, and ``make handoff`` builds all eight
+folders.  The derivative alone is built with ``make slice-p8-views
+top-p8-views``, its bench with ``make p8-bench``, and its whole runs with
+``make signoff-pse_slice_p8 signoff-pse_top_p8``.

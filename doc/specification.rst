@@ -55,8 +55,9 @@ routed cells and 76 macros, with ``PATHS`` at its largest value.  The plan's
 estimate was high, and no logic is added to reach it.  The
 slice is hardened once, and its abstract is placed four times in the top.  The
 parameter ``PATHS`` sets the number of path columns per slice.  It is 16 in
-this revision and may be set from 8 to 16.  A slice has ``PATHS`` + 1 macros,
-so at 8 it keeps 9 macros and loses about 40% of its cells.
+releases 1.0 and 1.1 and may be set from 8 to 16.  A slice has ``PATHS`` + 1
+macros, so at 8 it keeps 9 macros.  The derivative of release 1.2 is built at
+8 (section Derivative at 8 paths).
 
 .. table:: Units of the top
 
@@ -594,3 +595,122 @@ the clocks.  The macros carry 1.65 mW (``fakeregfile_128x64``) and 1.10 mW
 (``fakeregfile_64x64``) in the drop analysis, release 1.0's figures scaled to
 the faster clock.  The drops of the two levels add to 2.69% on VDD, within
 the 3% of the supply, so the top keeps release 1.0's grid.
+
+Derivative at 8 paths
+---------------------
+
+Release 1.2 adds a derivative for fabrics with at most 8 paths per
+connection: the ECO revision with both late changes (revision field ``11``)
+and ``PATHS`` = 8, synthesized afresh at 952 ps and laid out in outlines of
+its own.  Its clocks, modes, resets, corners, port budgets, top ports and
+scan chains are release 1.0's.  Releases 1.0 and 1.1 keep building and
+signing off from the same checkout.
+
+``PATHS`` is one setting of the derivative, the define ``PSE_PATHS`` in its
+design files, which every tool takes from there.  The RTL is the frozen RTL
+with the ECO patches and two patches of the derivative, applied by make to a
+copy: the first gives ``PATHS`` of ``pse_top`` and ``pse_slice`` from the
+define, and the second sizes the slice's congestion input to 8 bits a path,
+``cong_level[63:0]``, so that no slice pin and no spine wire carries a
+constant.  At ``PSE_PATHS`` = 16 both levels of the patched RTL are proved
+equal to the ECO revision's RTL (``make p8-at-16-equiv``).  The testbench
+found no RTL fault at 8 paths, so the patches hold nothing else (runs, "The
+testbench before any layout").
+
+Size
+~~~~
+
+.. table:: Cells at 8 paths
+
+   =====  ===============================  ================  ================
+   Level  Figure                           Release 1.0 ECO   Derivative
+   =====  ===============================  ================  ================
+   Slice  synthesized cells                20,750            15,154
+   Slice  routed cells                     27,755            19,654
+   Top    synthesized cells                22,251            21,244
+   Top    routed cells                     35,470            35,039
+   =====  ===============================  ================  ================
+
+The plan expected the slice to lose about 40% of its cells.  It loses 27% at
+synthesis, because only the columns, the cost units and the congestion input
+halve, while the issue logic, the update with its decision queue and the
+configuration path are sized by the slice and not by the paths.  The top
+loses less than 5%, since only half of its congestion averages go.  The
+tree keeps its four leaves in the RTL, and the 132 registers of the two
+leaves that see no path at 8 hold zero; synthesis keeps them for the
+register-by-register checks.
+
+Floorplan of the slice
+~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's die, the rectangle that the top and the chip see, is 1.5 to 1.
+Its size follows from the synthesized cell area with scan flops at 59%
+utilization, macros included, with release 1.0's measured growth and
+margins.
+
+=====================  ====================================  ======================
+Figure                 Derivation                            Value
+=====================  ====================================  ======================
+Macro area             9 x 8.36 um x 33.6 um                 2,528 um2
+Cell area, synthesis   15,150 cells with scan flops          2,628 um2
+Cell growth            release 1.0's, synthesis to final     1.20
+Core area              (2,528 + 1.20 x 2,628) / 0.59         about 9,600 um2
+Core outline           die 1.5 to 1 less the margins         122.7 um x 78.3 um
+Die                    core with margins of 0.54 and 2.16    123.8 um x 82.6 um
+=====================  ====================================  ======================
+
+The 9 macros stand in one row along the back edge, in back-to-back pairs
+(R0, then MY) with the rate macro alone in the middle, so no place needs a
+stack.  The spare width of the row goes into the six pin channels, 4.97 um
+for each macro edge, and a strip of rows at the east edge reaches the core's
+foot.  The cost units stand in fences of 16 um in front of their macros and
+the tree in 12 um behind the two columns beside the rate macro, lower than
+in release 1.0, because the core is 22 um less deep and the issue logic and
+port buffers need a band in front of the pin edge.  The 489 pins lie on the
+north edge on M5, in release 1.0's groups and order from west to east, each
+group's share of the edge following its pin count.  The routed slice is at
+58.3% utilization with no router violation (runs, "Trial, outline and first
+layouts").
+
+Floorplan of the top
+~~~~~~~~~~~~~~~~~~~~
+
+The top keeps the 2x2 arrangement, the orientations, the 8 um plain channels,
+the edge strips and the order of units in the spine.  The die is 266.8 um x
+232.2 um.  The spine stays 45.4 um high: its rows hold 8,491 um2 less the
+queue macros, and the routed cells fill 56.0% of them, below the 60% at which
+the plan lets the spine grow.  The 659 top pins keep release 1.0's sides and
+order on every edge, the AXI4-Lite and scan pins from the table of release
+1.0's routed top.  Slices route M1 to M6 and carry their supply to M7 straps,
+and the top routes M1 to M7 under its M8 and M9 mesh, fed from bumps on
+release 1.0's 40 um grid: 42 for VDD and 30 for VSS on the smaller die.
+
+Scan
+~~~~
+
+A slice has 8 chains of 529 or 530 flops.  The top has 36 chains of 611 or
+612 flops: chains 0 to 31 pass through the slices and take 81 or 82 of the
+top's flops each, and chains 32 to 35 hold top flops alone.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The macros carry 1.5 mW and 1.0 mW in the drop analysis, and the 3% of the
+supply is shared as 0.5% in the slice and 2.5% at the top.
+
+.. table:: Derivative figures (whole runs, runs "Release 1.2 sign-off")
+
+   ==========================================  ========================  ========================
+   Figure                                      Slice                     Top
+   ==========================================  ========================  ========================
+   Setup slack, SS                             +51.1 ps                  +70.1 ps
+   Hold slack, FF                              +12.3 ps                  +13.1 ps
+   Power on the workload, TT                   74.3 mW                   362.1 mW
+   Static drop, VDD / VSS (share)              0.27% / 0.27% (0.5%)      2.31% / 1.86% (2.5%)
+   Decisions and acknowledgments per ns        2.1008                    2.1008
+   Request-to-decision latency                 12 cycles                 12 cycles
+   ==========================================  ========================  ========================
+
+The block takes 40% less power than release 1.0's ECO revision, most of it
+the register-file macros' typical-only views.  The drops of the two levels
+add to 2.58% on VDD and 2.13% on VSS, within 3% on each rail.

@@ -93,8 +93,9 @@ of the ECO revisions only set the switches.
 The three figures are held to the goals of the specification: at least 2.1
 decisions and 2.1 acknowledgments per ns, and at most 17 cycles of idle
 latency.  An acknowledgment with a path index of ``PATHS`` or more exists only
-when ``PATHS`` is below 16, so the rules run reaches the drop case only in
-such a build.  The chapter Design review names the run that covers each of
+when ``PATHS`` is below 16, so the locked testbench sends none; the
+derivative's bench patch adds them to the rules, rtt, axi and reset_core
+runs (section Derivative at 8 paths).  The chapter Design review names the run that covers each of
 its cases.
 
 Mutants
@@ -302,3 +303,78 @@ files therefore run the bench at a time precision of 100 fs.  Any other
 period that is an odd number of picoseconds needs the same setting.  The
 bench itself is locked and stays unchanged, and the fault stands as a project
 row in the pending list of the sign-off configurations.
+
+Derivative at 8 paths
+---------------------
+
+The derivative runs the locked testbench with the ECO revision's bench patch
+and a patch of its own (``derivative/p8/tb.patch``), applied by make to a
+copy.  The patch takes the bench's ``PATHS`` from the derivative's define and
+has no fallback, so a build without the setting does not compile.  It sets
+the model's share shift to the specification's 5 at 8 paths, moves the cases
+that named paths or columns 8 and above below 8, and adds the cases that
+only 8 paths have.  It removes no check, and the twelve runs keep their names.
+The new cases run outside the workload's measuring window.
+
+.. list-table:: Cases of the derivative
+   :header-rows: 1
+   :widths: 50 14 36
+
+   * - Case
+     - Runs
+     - Checked against
+   * - acknowledgments on paths 8 to 15, with every combination of marks,
+       are dropped and counted in ``ACK_DROP_COUNT`` and ``ACK_COUNT``
+     - rtt, rules, axi, reset_core
+     - the model's counters, reads of both registers, clears and reset
+   * - dropped acknowledgments change no table entry and no loss flag
+     - rtt
+     - every entry of four watched connections read back
+   * - dropped acknowledgments change no congestion average
+     - rtt
+     - decisions that probe each path against its neighbour at shift 0
+   * - reads and writes of path columns 8 to 15
+     - axi
+     - ``SLVERR``, zero read data and unchanged entries and flag
+   * - slice status bits 63:56 and ``ID`` bits 7:0 read 8
+     - all
+     - the first status read of every run
+   * - every decision's path index is below 8
+     - all
+     - every decision in the model
+
+The first run of the locked bench with only its ``PATHS`` at 8 failed eight of
+the twelve runs on the model's share shift and found no fault of the RTL
+(runs, "The testbench before any layout").  Each new check was seen to fail
+on a damaged copy of the RTL or of the model, among them the fold of an
+acknowledgment on path 12 onto path 4 that the design review describes.
+
+The derivative's slice catches 30 of 30 and 20 of 20 mutants, and sign-off
+proves three more equivalent, on inputs of the tree's root that no path
+reaches at 8.  Its top catches 29 of 30 and 19 of 20.  The two survivors are
+``replace[61]`` stuck at 0 and ``clear_index[3]`` inverted, whose reasons in
+the table of the section Mutants rest on the bridge's spacing and on the
+order of the clear and hold at any number of paths.  The third survivor of
+release 1.0, ``p1_valid`` stuck at 1, was not drawn.
+
+The own checks judge the derivative as a fourth revision (``REVISION=p8``),
+with its own layouts at 952 ps, the stage slack of stages T and W held
+positive, and the SLVT share counted by unit, since the layout's repair may
+take SLVT cells although synthesis maps to LVT alone.  ``make sim-xcheck-p8``
+runs the four-state check on the derivative's RTL, ``make p8-at-16-equiv``
+proves the derivative's RTL at 16 paths equal to the ECO revision's, and
+``make p8-pin-order`` holds both levels' pins to release 1.0's sides and
+order.  Each is seen to fail on a damaged input: a broken chain, a cut
+parasitics file, a clock at 600 ps, moved slices, an AND gate turned into an
+OR gate in the netlist at 16 paths, and two swapped pins, a pin on another
+edge and an absent port.
+
+Weaknesses of the derivative's bench:
+
+* The congestion probe compares each path with its neighbour, so a fault
+  that changes both paths of a pair alike in one round would pass it.
+* The 32-bit wrap of the drop counter is not reached, no drop arrives while
+  ``ack_ready`` is low, during a core reset or in the first cycle after it,
+  and writes to columns 8 to 15 are made outside traffic only.
+* The table effects of drops are checked on four watched connections, and
+  the random run draws only paths below 8.

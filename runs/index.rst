@@ -235,6 +235,69 @@ overflow against the real tracks, and violations are the detailed router's.
      - 0
      - 27,414 / 35,470 / 27,755 / 35,470 / 28,632 / 35,360 cells
      - Release 1.1 sign-off
+   * - derivative, first bench run at 8 paths, locked bench with its paths at 8
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - eight of twelve runs fail on the model's share shift, no RTL fault
+     - The testbench before any layout
+   * - derivative, bench with its own patch
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - twelve of twelve runs pass on both RTL copies
+     - The testbench before any layout
+   * - derivative, trial synthesis and first slice layout
+     - final
+     - +43.0 ps
+     - 0
+     - +6.1 ps
+     - 0
+     - 0
+     - 3,072 / 9,606 um2
+     - Trial, outline and first layouts
+   * - derivative, first top layout
+     - final
+     - +34.2 ps
+     - 0
+     - +4.7 ps
+     - 0
+     - 0
+     - 4,757 um2 of cells
+     - Trial, outline and first layouts
+   * - derivative top, AXI4-Lite and scan pins in release 1.0's order
+     - final
+     - +38.9 ps
+     - 0
+     - +3.9 ps
+     - 0
+     - 0
+     - 4,759 um2 of cells
+     - Trial, outline and first layouts
+   * - derivative slice, rows at the core's foot and lower fences and tree
+     - final
+     - +39.3 ps
+     - 0
+     - +6.5 ps
+     - 0
+     - 0
+     - 3,070 / 9,606 um2, tree bins 63.2% at placement
+     - Trial, outline and first layouts
+   * - derivative top on that slice
+     - final
+     - +57.6 ps
+     - 0
+     - +3.7 ps
+     - 0
+     - 0
+     - 4,737 um2 of cells
+     - Trial, outline and first layouts
 
 Sign-off's recorded figures are in ``signoff.csv`` beside this page, written by
 ``signoff run --record``.

@@ -231,6 +231,60 @@ and no congestion input, so all 64 bits of ``cong_level`` are read (finding
 D2).  The top's figures are of the layout before its AXI4-Lite and scan pins
 took release 1.0's order; the whole runs give those of the final layouts.
 
+Rows at the core's foot, fences and tree
+----------------------------------------
+
+The utilization check of the own checks read the first slice's DEF at 105%
+of a core only 43.5 um deep.  A DEF gives the core as the outline of its
+rows, and the first slice had no row below the top of the macro row.  The
+taps' halo beside each macro was sized as stacks of two times the channel of
+one edge, 9.94 um, which in release 1.0 covers half of the widest channel.
+Without stacks the widest channel holds two edges of single macros, and the
+halo swallowed the strip of rows at the east edge that keeps the core's
+outline.  The halo now covers half of the widest channel, one edge a side
+when the row has no stacks, which leaves release 1.0's halo as it was
+(commit 056a7f3).
+
+With those rows in place, the tree's bins read 72.5% at placement against
+the limit of 70%, and the worst bin of the slice 95.9%, at the pin edge.
+Widening the tree's region over five places made it worse (91.0%), because
+the fences of 20 um and the tree of 20 um reached within 3.7 um of the pin
+edge, where the issue logic and the port buffers sit.  The core is 22 um
+less deep than release 1.0's, so the cost units' fences are now 16 um high,
+which keeps release 1.0's area per fence over the wider pin channels, and the
+tree's region 12 um, for two live leaves instead of four.
+
+.. list-table:: Slice at placement
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - First layout
+     - Rows at the foot
+     - Lower fences and tree
+   * - setup slack, ideal clocks
+     - +71.0 ps
+     - +65.4 ps
+     - +69.3 ps
+   * - worst bin of the slice
+     - 99.2%
+     - 95.9%
+     - 74.9%
+   * - worst bin with tree registers
+     - 65.2%
+     - 72.5%
+     - 63.2%
+   * - utilization of the core
+     - 56.2%
+     - 56.2%
+     - 56.0%
+
+The routed slice then ends at +39.3 ps of setup (stage C +39.3, T +54.0, W
++67.8 ps in the flow's figures), +6.5 ps of hold, 19,654 cells and 58.3%
+utilization, with no router violation, and every floorplan and scan target
+passes (``make slice-p8-check``).  The top, laid out again on this slice,
+ends at +57.6 ps and +3.7 ps with 35,039 cells.
+
 The derivative's patch at 16 paths
 ----------------------------------
 
