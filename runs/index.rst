@@ -280,6 +280,15 @@ overflow against the real tracks, and violations are the detailed router's.
      - 0
      - 4,759 um2 of cells
      - Trial, outline and first layouts
+   * - derivative slice, rows at the core's foot, tree over five places
+     - place
+     - +12.5 ps
+     - 0
+     - 
+     - 
+     - 
+     - tree bins 91.0% against 70%, rejected
+     - Trial, outline and first layouts
    * - derivative slice, rows at the core's foot and lower fences and tree
      - final
      - +39.3 ps
