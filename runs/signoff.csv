@@ -50,6 +50,23 @@ pse_slice_eco,setup_slack_ns,0.022752
 pse_slice_eco,synth_cells,20750
 pse_slice_eco,timed_endpoints,26466
 pse_slice_eco,wire_length_um,389856
+pse_slice_p8,bench_acks_per_ns,2.1008
+pse_slice_p8,bench_decisions_per_ns,2.1008
+pse_slice_p8,bench_hazard_decisions_per_ns,1.7794
+pse_slice_p8,bench_idle_latency_cycles,12
+pse_slice_p8,bench_merge_decisions_per_ns,2.1008
+pse_slice_p8,cell_area_um2,3043.05
+pse_slice_p8,core_area_um2,9606.47
+pse_slice_p8,die_area_um2,10225.7
+pse_slice_p8,excepted_endpoints,0
+pse_slice_p8,exceptions,2
+pse_slice_p8,hold_slack_ns,0.012291
+pse_slice_p8,period_ns,0.952
+pse_slice_p8,power_mw,74.3303
+pse_slice_p8,setup_slack_ns,0.05108
+pse_slice_p8,synth_cells,15154
+pse_slice_p8,timed_endpoints,19546
+pse_slice_p8,wire_length_um,209778
 pse_top,bench_acks_per_ns,2.1008
 pse_top,bench_decisions_per_ns,2.1008
 pse_top,bench_hazard_decisions_per_ns,1.7941
@@ -101,3 +118,20 @@ pse_top_eco,setup_slack_ns,0.053412
 pse_top_eco,synth_cells,22251
 pse_top_eco,timed_endpoints,25584
 pse_top_eco,wire_length_um,338158
+pse_top_p8,bench_acks_per_ns,2.1008
+pse_top_p8,bench_decisions_per_ns,2.1008
+pse_top_p8,bench_hazard_decisions_per_ns,1.7794
+pse_top_p8,bench_idle_latency_cycles,12
+pse_top_p8,bench_merge_decisions_per_ns,2.1008
+pse_top_p8,cell_area_um2,4662.44
+pse_top_p8,core_area_um2,11038.8
+pse_top_p8,die_area_um2,61941.7
+pse_top_p8,excepted_endpoints,0
+pse_top_p8,exceptions,2
+pse_top_p8,hold_slack_ns,0.01306
+pse_top_p8,period_ns,0.952
+pse_top_p8,power_mw,362.139
+pse_top_p8,setup_slack_ns,0.070058
+pse_top_p8,synth_cells,21244
+pse_top_p8,timed_endpoints,24336
+pse_top_p8,wire_length_um,302415
