@@ -9,7 +9,6 @@ $(if $(filter $(P8_PATHS),$(call p8_json,pse_top_p8,["defines"]["PSE_PATHS"])),,
 	$(error the derivative's design files set different paths per connection))
 P8_DEFINES := PSE_PATHS=$(P8_PATHS)
 
-
 # the RTL: frozen, the ECO patches, then the derivative's own; the first
 # copy has only the setting of the paths, as the bench's first run at 8
 # paths had it
@@ -20,7 +19,7 @@ $(eval $(call patched_rtl,$(P8_FIRST),$(ECO_PATCHES_both) $(P8_SETTING_PATCH)))
 
 # the bench: the locked bench with the ECO revision's patch, then the
 # derivative's
-P8_BENCH_PATCHES := eco/tb.patch $(wildcard derivative/p8/tb.patch)
+P8_BENCH_PATCHES := eco/tb.patch derivative/p8/tb.patch
 $(P8)/tb.done: $(ECO_BENCH_FILES) $(P8_BENCH_PATCHES)
 	rm -rf $(P8)/tb
 	mkdir -p $(P8)/tb

@@ -247,7 +247,8 @@ when the row has no stacks, which leaves release 1.0's halo as it was
 
 With those rows in place, the tree's bins read 72.5% at placement against
 the limit of 70%, and the worst bin of the slice 95.9%, at the pin edge.
-Widening the tree's region over five places made it worse (91.0%), because
+Widening the tree's region over five places made it worse (91.0%, and
++12.5 ps of setup at placement), because
 the fences of 20 um and the tree of 20 um reached within 3.7 um of the pin
 edge, where the issue logic and the port buffers sit.  The core is 22 um
 less deep than release 1.0's, so the cost units' fences are now 16 um high,
