@@ -307,6 +307,24 @@ overflow against the real tracks, and violations are the detailed router's.
      - 0
      - 4,737 um2 of cells
      - Trial, outline and first layouts
+   * - derivative, own checks as a fourth revision
+     - sign-off
+     - flat +39.3 ps, stage T +97.6, W +122.9 ps
+     - 0
+     - flat +9.7 ps
+     - 
+     - 
+     - SLVT 0.0%, utilization 58.3%, summed drop 2.58% / 2.13%
+     - Release 1.2 sign-off
+   * - release 1.2, clean make signoff, both revisions, the speed grade and the derivative
+     - sign-off
+     - as release 1.1; derivative slice +51.1, top +70.1 ps
+     - 0
+     - as release 1.1; derivative +12.3, +13.1 ps
+     - 0
+     - 0
+     - derivative 19,654 / 35,039 cells
+     - Release 1.2 sign-off
 
 Sign-off's recorded figures are in ``signoff.csv`` beside this page, written by
 ``signoff run --record``.
