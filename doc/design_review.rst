@@ -306,7 +306,9 @@ sign-off").
        patches before any layout.  The derivative's bench patch adds
        acknowledgments on paths 8 to 15 and accesses to columns 8 to 15,
        checked against the model.  The derivative may carry an RTL patch
-       of its own with a reason from a failing test; none was needed.
+       of its own with a reason from a failing test; no failing test gave
+       one, so its RTL patches hold only the setting of the paths and the
+       congestion input of D2.
      - first bench run at 8 paths and the patched bench (run record "The
        testbench before any layout"), the derivative's bench and mutants in
        the whole runs of ``pse_slice_p8`` and ``pse_top_p8``

@@ -355,7 +355,8 @@ reaches at 8.  Its top catches 29 of 30 and 19 of 20.  The two survivors are
 ``replace[61]`` stuck at 0 and ``clear_index[3]`` inverted, whose reasons in
 the table of the section Mutants rest on the bridge's spacing and on the
 order of the clear and hold at any number of paths.  The third survivor of
-release 1.0, ``p1_valid`` stuck at 1, was not drawn.
+release 1.0, ``p1_valid`` stuck at 1, is not among the derivative's
+survivors; the runs do not say whether it was drawn.
 
 The own checks judge the derivative as a fourth revision (``REVISION=p8``),
 with its own layouts at 952 ps, the stage slack of stages T and W held

@@ -77,8 +77,8 @@ Clock latency                              147 ps                296 ps
 
 The derivative's top leaves two of release 1.0's three surviving mutants,
 rate ``replace[61]`` stuck at 0 and ``clear_index[3]`` inverted, which the
-verification plan argues cannot be told apart at the ports; the third was
-not drawn.  The slice's structure check lists the same 23 unread inputs as
+verification plan argues cannot be told apart at the ports; the third,
+``p1_valid`` stuck at 1, is not among its survivors.  The slice's structure check lists the same 23 unread inputs as
 release 1.0's slice and no congestion input.
 
 Own checks
