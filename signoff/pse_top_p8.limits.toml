@@ -76,3 +76,7 @@ min = 2.1
 [[goal]]
 figure = "bench_idle_latency_cycles"
 max = 17
+
+[[goal]]
+figure = "die_area_um2"
+max = 61942
