@@ -72,7 +72,7 @@ $2/patch.txt: $(call eco_base,$(BUILD)/pse_slice/synth.v) $2/synth.v tools/eco_p
 	MACROS="$(pse_slice_MACROS)" $(LAYOUT) -exit -no_splash -threads $$(THREADS) tools/eco_patch.tcl > $2/logs/patch.log 2>&1
 	@tail -1 $2/logs/patch.log
 
-$3/final.odb: $(call eco_base,$(BUILD)/pse_slice/final.odb) $2/patch.txt flow/pse_slice/eco.tcl flow/pse_slice/setup.tcl \
+$3/final.odb: $(call eco_base,$(BUILD)/pse_slice/final.odb) $2/patch.txt flow/pse_slice/eco.tcl flow/pse_slice/eco_netlist.tcl flow/pse_slice/setup.tcl \
 		$(FLOW_LIBRARY) tools/layout.tcl $(pse_slice_SDC)
 	@mkdir -p $3/logs
 	@echo "ECO of pse_slice ($1)"
