@@ -38,6 +38,10 @@ include $(wildcard grades/*.mk)
 # with a setting of their own
 include $(wildcard derivative/*.mk)
 
+# spare cells and the metal-only ECO revision: levels of their own, laid out
+# from the base revision's netlist
+include $(wildcard spare/*.mk)
+
 .PHONY: FORCE help
 FORCE:
 
@@ -107,7 +111,18 @@ endef
 # $(call layout_chain,LEVEL,INPUT,STAGES)
 layout_chain = $(if $3,$(eval $(call layout_stage,$1,$(firstword $3),$2))$(call layout_chain,$1,$(BUILD)/$1/$(firstword $3).odb,$(wordlist 2,99,$3)))
 
-$(foreach level,$(LEVELS) $(SYNTHESIS_LEVELS),$(eval $(call synthesis_stage,$(level))))
+# $(call synthesis_copy,LEVEL)
+# a level that is laid out from another level's netlist
+define synthesis_copy
+$(BUILD)/$1/synth.v: $($1_SYNTH_FROM)
+	@mkdir -p $(BUILD)/$1/logs
+	cp $$< $$@
+
+$($1_SHORT)-synth: $(BUILD)/$1/synth.v
+.PHONY: $($1_SHORT)-synth
+endef
+
+$(foreach level,$(LEVELS) $(SYNTHESIS_LEVELS),$(eval $(call $(if $($(level)_SYNTH_FROM),synthesis_copy,synthesis_stage),$(level))))
 $(foreach level,$(LEVELS),$(call layout_chain,$(level),$(BUILD)/$(level)/synth.v,$($(level)_STAGES)))
 
 # $(call handoff_views,LEVEL)

@@ -216,3 +216,6 @@ if {[info exists ::env(PSE_GRADE)]} { source flow/pse_slice/grade_$::env(PSE_GRA
 
 # a derivative's own settings
 if {[info exists ::env(PSE_DERIVATIVE)]} { source flow/pse_slice/derivative_$::env(PSE_DERIVATIVE).tcl }
+
+# spare cells of the spare base
+if {[info exists ::env(PSE_SPARE)]} { source flow/pse_slice/spare.tcl }

@@ -118,3 +118,6 @@ if {[info exists ::env(PSE_GRADE)]} { source flow/pse_top/grade_$::env(PSE_GRADE
 
 # a derivative's own settings
 if {[info exists ::env(PSE_DERIVATIVE)]} { source flow/pse_top/derivative_$::env(PSE_DERIVATIVE).tcl }
+
+# spare cells of the spare base
+if {[info exists ::env(PSE_SPARE)]} { source flow/pse_top/spare.tcl }
