@@ -1,6 +1,7 @@
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
-HANDOFF_NAMES := pse_slice pse_top pse_slice_eco pse_top_eco pse_slice_1150 pse_top_1150 pse_slice_p8 pse_top_p8
+HANDOFF_NAMES := pse_slice pse_top pse_slice_eco pse_top_eco pse_slice_1150 pse_top_1150 pse_slice_p8 pse_top_p8 \
+	pse_slice_spare pse_top_spare pse_slice_metal pse_top_metal
 HANDOFF_MODES := func shift
 
 # the layouts, views and equivalence results that the folders take are made
@@ -155,6 +156,82 @@ pse_top_p8_HANDOFF_SAME_ORDER = $(HANDOFF_WORK)/pse_top/pse_top_pins.txt
 pse_top_p8_HANDOFF_ABSENT =
 pse_top_p8_HANDOFF_NEEDS = $(BUILD)/pse_top_p8/final.gds $(pse_top_p8_HANDOFF_LIBS)
 
+# release 1.3: the spare base at both levels, and the metal-only ECO
+# revision, whose top keeps the spare top's database, netlist and wires and
+# takes the metal slice's views; both keep release 1.0's pins
+pse_slice_spare_HANDOFF_TITLE = pse_slice, base revision with spare cells
+pse_slice_spare_HANDOFF_LEVEL = pse_slice
+pse_slice_spare_HANDOFF_ENV = $(pse_slice_spare_ENV)
+pse_slice_spare_HANDOFF_LAYOUT = $(BUILD)/pse_slice_spare
+pse_slice_spare_HANDOFF_FINAL = $(BUILD)/pse_slice_spare
+pse_slice_spare_HANDOFF_LEF = $(BUILD)/pse_slice_spare/views/pse_slice.lef
+pse_slice_spare_HANDOFF_LIBS = $(foreach corner,$(CORNERS),$(BUILD)/pse_slice_spare/views/pse_slice_$(corner).lib)
+pse_slice_spare_HANDOFF_SPEFS = $(foreach corner,$(CORNERS),$(BUILD)/pse_slice_spare/views/pse_slice_$(corner).spef)
+pse_slice_spare_HANDOFF_SLICE_VIEWS =
+pse_slice_spare_HANDOFF_PLACED = $(BUILD)/pse_slice_spare/floorplan.def
+pse_slice_spare_HANDOFF_FLOW_CHAINS = $(BUILD)/pse_slice_spare/views/pse_slice_scan.txt
+pse_slice_spare_HANDOFF_EQUIV = $(BUILD)/pse_slice_spare/equiv
+pse_slice_spare_HANDOFF_EQUIV_TARGET = slice-spare-equiv
+pse_slice_spare_HANDOFF_SIGNOFF = $(BUILD)/signoff/pse_slice_spare/report.json
+pse_slice_spare_HANDOFF_SAME_PINS = $(HANDOFF_WORK)/pse_slice/pse_slice_pins.txt
+pse_slice_spare_HANDOFF_NEEDS = $(BUILD)/pse_slice_spare/final.gds $(pse_slice_spare_HANDOFF_LIBS)
+
+pse_top_spare_HANDOFF_TITLE = pse_top, base revision with spare cells
+pse_top_spare_HANDOFF_LEVEL = pse_top
+pse_top_spare_HANDOFF_ENV = $(pse_top_spare_ENV)
+pse_top_spare_HANDOFF_LAYOUT = $(BUILD)/pse_top_spare
+pse_top_spare_HANDOFF_FINAL = $(BUILD)/pse_top_spare
+pse_top_spare_HANDOFF_LEF = $(BUILD)/pse_top_spare/views/pse_top.lef
+pse_top_spare_HANDOFF_LIBS = $(foreach corner,$(CORNERS),$(BUILD)/pse_top_spare/views/pse_top_$(corner).lib)
+pse_top_spare_HANDOFF_SPEFS = $(foreach corner,$(CORNERS),$(HANDOFF_WORK)/pse_top_spare/pse_top_spare_$(corner).spef)
+pse_top_spare_HANDOFF_SLICE_VIEWS = $(BUILD)/pse_slice_spare/views
+pse_top_spare_HANDOFF_PLACED = $(BUILD)/pse_top_spare/pins.def
+pse_top_spare_HANDOFF_FLOW_CHAINS = $(BUILD)/pse_top_spare/reports/scan_chains.txt
+pse_top_spare_HANDOFF_EQUIV = $(BUILD)/pse_top_spare/equiv
+pse_top_spare_HANDOFF_EQUIV_TARGET = top-spare-equiv
+pse_top_spare_HANDOFF_SIGNOFF = $(BUILD)/signoff/pse_top_spare/report.json
+pse_top_spare_HANDOFF_SIGNED = $(BUILD)/pse_slice_spare/final.gds $(BUILD)/pse_slice_spare/views/pse_slice.lef \
+	$(foreach corner,$(CORNERS),$(BUILD)/pse_slice_spare/views/pse_slice_$(corner).lib)
+pse_top_spare_HANDOFF_SAME_PINS = $(HANDOFF_WORK)/pse_top/pse_top_pins.txt
+pse_top_spare_HANDOFF_NEEDS = $(BUILD)/pse_top_spare/final.gds $(pse_top_spare_HANDOFF_LIBS)
+
+pse_slice_metal_HANDOFF_TITLE = pse_slice, ECO revision as a metal-only change on the spare base
+pse_slice_metal_HANDOFF_LEVEL = pse_slice
+pse_slice_metal_HANDOFF_ENV = $(pse_slice_spare_ENV)
+pse_slice_metal_HANDOFF_LAYOUT = $(BUILD)/pse_slice_metal
+pse_slice_metal_HANDOFF_FINAL = $(BUILD)/pse_slice_metal
+pse_slice_metal_HANDOFF_LEF = $(BUILD)/pse_slice_metal/views/pse_slice.lef
+pse_slice_metal_HANDOFF_LIBS = $(foreach corner,$(CORNERS),$(BUILD)/pse_slice_metal/views/pse_slice_$(corner).lib)
+pse_slice_metal_HANDOFF_SPEFS = $(foreach corner,$(CORNERS),$(BUILD)/pse_slice_metal/views/pse_slice_$(corner).spef)
+pse_slice_metal_HANDOFF_SLICE_VIEWS =
+pse_slice_metal_HANDOFF_PLACED = $(BUILD)/pse_slice_spare/floorplan.def
+pse_slice_metal_HANDOFF_FLOW_CHAINS = $(BUILD)/pse_slice_metal/views/pse_slice_scan.txt
+pse_slice_metal_HANDOFF_EQUIV = $(BUILD)/pse_slice_metal/equiv
+pse_slice_metal_HANDOFF_EQUIV_TARGET = slice-metal-equiv
+pse_slice_metal_HANDOFF_SIGNOFF = $(BUILD)/signoff/pse_slice_metal/report.json
+pse_slice_metal_HANDOFF_SAME_PINS = $(HANDOFF_WORK)/pse_slice/pse_slice_pins.txt
+pse_slice_metal_HANDOFF_NEEDS = $(BUILD)/pse_slice_metal/final.gds $(pse_slice_metal_HANDOFF_LIBS)
+
+pse_top_metal_HANDOFF_TITLE = pse_top, ECO revision as a metal-only change on the spare base
+pse_top_metal_HANDOFF_LEVEL = pse_top
+pse_top_metal_HANDOFF_ENV = $(pse_top_spare_ENV)
+pse_top_metal_HANDOFF_LAYOUT = $(BUILD)/pse_top_spare
+pse_top_metal_HANDOFF_FINAL = $(BUILD)/pse_top_metal
+pse_top_metal_HANDOFF_LEF = $(BUILD)/pse_top_spare/views/pse_top.lef
+pse_top_metal_HANDOFF_LIBS = $(foreach corner,$(CORNERS),$(HANDOFF_WORK)/pse_top_metal/pse_top_metal_$(corner).lib)
+pse_top_metal_HANDOFF_SPEFS = $(pse_top_spare_HANDOFF_SPEFS)
+pse_top_metal_HANDOFF_SLICE_VIEWS = $(BUILD)/pse_slice_metal/views
+pse_top_metal_HANDOFF_PLACED = $(BUILD)/pse_top_spare/pins.def
+pse_top_metal_HANDOFF_FLOW_CHAINS =
+pse_top_metal_HANDOFF_EQUIV = $(BUILD)/pse_top_spare/equiv
+pse_top_metal_HANDOFF_EQUIV_TARGET = top-spare-equiv
+pse_top_metal_HANDOFF_SIGNOFF = $(BUILD)/signoff/pse_top_metal/report.json
+pse_top_metal_HANDOFF_SIGNED = pse_top_metal.v=$(BUILD)/pse_top_spare/final.v $(BUILD)/pse_slice_metal/final.gds $(BUILD)/pse_slice_metal/views/pse_slice.lef \
+	$(foreach corner,$(CORNERS),$(BUILD)/pse_slice_metal/views/pse_slice_$(corner).lib)
+pse_top_metal_HANDOFF_SAME_PINS = $(HANDOFF_WORK)/pse_top/pse_top_pins.txt
+pse_top_metal_HANDOFF_NEEDS = $(BUILD)/pse_top_metal/final.gds $(BUILD)/pse_top_spare/final.odb \
+	$(foreach corner,$(CORNERS),$(BUILD)/pse_slice_metal/views/pse_slice_$(corner).lib)
+
 # $(call handoff_layout,NAME,SCRIPT,ENVIRONMENT,LOG)
 # a session of release 1.0 never takes a period from the caller's
 # environment, and one of the grade gets the grade's
@@ -171,15 +248,21 @@ $(HANDOFF_WORK)/$1/$1_%.spef: $(call handoff_needs,$($1_HANDOFF_LAYOUT)/final.od
 	$$(call handoff_layout,$1,write_views.tcl,CORNER=$$* EXTRACT=1 SPEF_FILE=$$@,$$(@D)/views_$$*.log)
 endef
 
-$(foreach name,pse_top pse_top_1150 pse_top_p8,$(eval $(call handoff_wires,$(name))))
+$(foreach name,pse_top pse_top_1150 pse_top_p8 pse_top_spare,$(eval $(call handoff_wires,$(name))))
 
-# timing views of the top with the ECO slice, on the same wires
-$(HANDOFF_WORK)/pse_top_eco/pse_top_eco_%.lib: $(HANDOFF_WORK)/pse_top/pse_top_%.spef \
-		$(call handoff_needs,$(BUILD)/pse_top/final.odb $(SLICE_ECO)/views/pse_slice_%.lib) \
+# timing views of a top with the slice of another revision, on the same wires
+# $(call handoff_top_views,NAME,BASE,SLICE LAYOUT)
+define handoff_top_views
+$(HANDOFF_WORK)/$1/$1_%.lib: $(HANDOFF_WORK)/$2/$2_%.spef \
+		$(call handoff_needs,$(BUILD)/$2/final.odb $3/views/pse_slice_%.lib) \
 		constraints/pse_top_func.sdc flow/handoff/write_views.tcl flow/handoff/open_layout.tcl
-	@mkdir -p $(@D)
-	$(call handoff_layout,pse_top_eco,write_views.tcl,CORNER=$* SPEF_FILE=$< LIBERTY_FILE=$@ \
-	VIEW_SDC=constraints/pse_top_func.sdc,$(@D)/views_$*.log)
+	@mkdir -p $$(@D)
+	$$(call handoff_layout,$1,write_views.tcl,CORNER=$$* SPEF_FILE=$$< LIBERTY_FILE=$$@ \
+	VIEW_SDC=constraints/pse_top_func.sdc,$$(@D)/views_$$*.log)
+endef
+
+$(eval $(call handoff_top_views,pse_top_eco,pse_top,$(SLICE_ECO)))
+$(eval $(call handoff_top_views,pse_top_metal,pse_top_spare,$(BUILD)/pse_slice_metal))
 
 handoff_absent = $(if $($1_HANDOFF_ABSENT),--absent $(foreach pattern,$($1_HANDOFF_ABSENT),'$(pattern)'))
 
@@ -261,17 +344,18 @@ endef
 # the top's ECO revision has the base top's netlist, so the base top's proof
 # holds for it while the patched RTL differs from the base in no file of the
 # top's own and the ECO slice keeps the base slice's abstract, and with it
-# its ports.
+# its ports; the same holds for the metal revision and the spare top.
 HANDOFF_TOP_OWN_RTL = $(notdir $(filter-out rtl/pse_slice.sv,$(pse_top_RTL)))
 
-handoff_top_eco_equivalence = \
-	@result=$(HANDOFF_WORK)/pse_top_eco/equivalence.result; \
+# $(call handoff_kept_top_equivalence,NAME,BASE TOP,BASE SLICE,SLICE,REVISION,TOP)
+handoff_kept_top_equivalence = \
+	@result=$(HANDOFF_WORK)/$1/equivalence.result; \
 	changed=$$(for file in $(HANDOFF_TOP_OWN_RTL); do cmp -s rtl/$$file $(ECO)/rtl/$$file || echo $$file; done); \
 	if [ -n "$$changed" ]; then echo "fail the ECO RTL in $(ECO)/rtl differs from the top's own RTL in:" $$changed > $$result; \
-	elif ! cmp -s $(BUILD)/pse_slice/views/pse_slice.lef $(SLICE_ECO)/views/pse_slice.lef; then \
-	    echo "fail the ECO slice's abstract differs from the base slice's" > $$result; \
-	else { read -r status text; echo "$$status the base top's result, whose netlist this revision keeps: $$text"; } \
-	    < $(HANDOFF_WORK)/pse_top/equivalence.result > $$result; fi
+	elif ! cmp -s $3/views/pse_slice.lef $4/views/pse_slice.lef; then \
+	    echo "fail the $5 slice's abstract differs from the one that the top was built around" > $$result; \
+	else { read -r status text; echo "$$status the $6 result, whose netlist this revision keeps: $$text"; } \
+	    < $(HANDOFF_WORK)/$2/equivalence.result > $$result; fi
 
 # $(call handoff_copy,SOURCE,NAME IN THE FOLDER)
 # a part that does not exist is left out, and the manifest reports it
@@ -282,8 +366,9 @@ define handoff_folder
 handoff-$1: HANDOFF_NAME = $1
 handoff-$1: $(call handoff_needs,$($1_HANDOFF_NEEDS)) flow/handoff/manifest.py $(HANDOFF_WORK)/pin_order.result
 	@$(MAKE) --no-print-directory -k handoff-work-$1 || echo "some parts of $1 could not be made"
-	$(if $(filter pse_top_eco,$1),$$(call handoff_equivalence,pse_top),$$(call handoff_equivalence,$1))
-	$(if $(filter pse_top_eco,$1),$$(handoff_top_eco_equivalence))
+	$(if $(filter pse_top_eco pse_top_metal,$1),$$(call handoff_equivalence,$(if $(filter pse_top_eco,$1),pse_top,pse_top_spare)),$$(call handoff_equivalence,$1))
+	$(if $(filter pse_top_eco,$1),$$(call handoff_kept_top_equivalence,pse_top_eco,pse_top,$(BUILD)/pse_slice,$(SLICE_ECO),ECO,base top's))
+	$(if $(filter pse_top_metal,$1),$$(call handoff_kept_top_equivalence,pse_top_metal,pse_top_spare,$(BUILD)/pse_slice_spare,$(BUILD)/pse_slice_metal,metal,spare top's))
 	rm -rf $(HANDOFF)/$1
 	mkdir -p $(HANDOFF)/$1
 	@$$(call handoff_copy,$($1_HANDOFF_LAYOUT)/final.odb,$1.odb)

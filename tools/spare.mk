@@ -114,10 +114,13 @@ spare-pool-first: $(METAL_FIRST)_tie_break/patch.txt $(METAL_FIRST)_loss_flag/pa
 
 # the directed pool of the spare base, from the metal-only patches of both
 # changes and each alone
+SPARE_POOL_TCL ?= flow/pse_slice/spare_pool.tcl
+SPARE_POOL_RST ?= doc/spare_pool.inc
+
 spare-pool: $(METAL)/patch.txt $(foreach variant,$(METAL_VARIANTS),$(BUILD)/metal_$(variant)/patch.txt) flow/common/spare_cone.py \
 		$(SPARE_BASE_LAYOUT)/reports/final.figures
 	$(spare_cone) inert-pool --patch both $(METAL)/patch.txt $(foreach variant,$(METAL_VARIANTS),--patch $(subst _,-,$(variant)) $(BUILD)/metal_$(variant)/patch.txt) \
 	    --types $(SPARE_TYPES) --liberty $(SPARE_LIBS) --lef $(SPARE_LEF) --figures $(SPARE_BASE_LAYOUT)/reports/final.figures \
-	    --tcl flow/pse_slice/spare_pool.tcl --rst doc/spare_pool.inc
+	    --tcl $(SPARE_POOL_TCL) --rst $(SPARE_POOL_RST)
 
 .PHONY: metal-cone-equiv metal-cone-equiv-fault spare-pool spare-pool-first
