@@ -46,14 +46,16 @@ include $(wildcard spare/*.mk)
 FORCE:
 
 help:
-	@echo "targets, for each level (slice, top, the speed grade's slice-1150, top-1150, the derivative's slice-p8, top-p8):"
+	@echo "targets, for each level (slice, top, the speed grade's slice-1150, top-1150, the derivative's slice-p8, top-p8,"
+	@echo "  the spare base's slice-spare, top-spare):"
 	@echo "  LEVEL-synth, LEVEL-STAGE    a stage and those before it (stages in flow/LEVEL/rules.mk)"
 	@echo "  LEVEL-views                 merged GDS and a timing view for each corner"
 	@echo "  LEVEL-early, LEVEL-check    sign-off's early checks and the floorplan and scan targets on the placed DEF"
-	@echo "  signoff                     every level of both revisions, the speed grade and the derivative from a clean checkout,"
+	@echo "  signoff                     every level of both revisions, the speed grade, the derivative, the spare base and"
+	@echo "                              the metal revision from a clean checkout,"
 	@echo "                              whole sign-off runs"
 	@echo "                              and the project's own checks (SIGNOFF_FLAGS, SIGNOFF_JOBS)"
-	@echo "  release                     the eight whole runs again at the release bars, after signoff"
+	@echo "  release                     the twelve whole runs again at the release bars, after signoff (RELEASE_CHAINS)"
 	@echo "  handoff                     the hand-off folder of each revision, grade and derivative of each level"
 	@echo "  grade-1150-outline          the speed grade's outline and pins against release 1.0's"
 	@echo "  clock-tree-1150             the speed grade's clock insertion delay and skew"
@@ -63,6 +65,10 @@ help:
 	@echo "  p8-pin-order                the derivative's pins against release 1.0's sides and order, at both levels"
 	@echo "  p8-pin-order-fault          that check on a swapped pin, a moved pin and an absent port; passes only when it fails"
 	@echo "  p8-at-16-equiv              the derivative's RTL at 16 paths against the ECO revision's, at both levels"
+	@echo "  slice-metal, top-metal      the metal-only ECO revision on the spare base, with its views and GDS"
+	@echo "  metal-variants              each change alone as a metal-only change, built and proved (also in eco-variants)"
+	@echo "  base-layers-slice, -top     the base layers of the spare base and the metal revision compared by XOR"
+	@echo "  spare-pool                  the directed spare pool and its table, from the metal-only patches"
 	@echo "  ci                          the test command"
 	@echo "THREADS=$(THREADS) by default"
 
@@ -157,12 +163,13 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_views,$(level))))
 # and the summary line counts them.
 CI_OUT := $(BUILD)/ci
 CI_PREPARE := $(ECO)/rtl.done $(ECO)/tb.done $(GRADE_1150)/rtl.done $(P8)/rtl.done $(P8)/tb.done
-CI_LANES := release grade derivative
+CI_LANES := release grade derivative spare
 CI_LANE_release := ci-function-slice ci-function-top sim-xcheck sim-xcheck-eco eco-bench-matrix \
 	slice-views top-views slice-early top-early slice-check top-check ci-layout-slice ci-layout-top \
 	slice-equiv top-equiv
 CI_LANE_grade := slice-1150-views top-1150-views slice-1150-early top-1150-early slice-1150-equiv top-1150-equiv
 CI_LANE_derivative := $(P8_CI_STEPS)
+CI_LANE_spare := $(CI_SPARE_STEPS)
 CI_LANE_last := grade-1150-outline $(P8_CI_LAST_STEPS)
 
 ci:
@@ -238,17 +245,17 @@ signoff-chain-%:
 
 SIGNOFF_CHECKS := own-checks own-checks-faults clock-tree clock-tree-eco clock-tree-fault sim-xcheck sim-xcheck-eco eco-bench-matrix eco-variants \
 	grade-1150-outline grade-1150-outline-fault clock-tree-1150 flow-vs-signoff-1150 flow-vs-signoff-1150-fault \
-	p8-pin-order p8-pin-order-fault clock-tree-p8 sim-xcheck-p8 p8-at-16-equiv
+	p8-pin-order p8-pin-order-fault clock-tree-p8 sim-xcheck-p8 p8-at-16-equiv $(SPARE_SIGNOFF_CHECKS)
 SIGNOFF_CHAINS := signoff-chain-pse_slice+pse_top signoff-chain-pse_slice_eco+pse_top_eco signoff-chain-pse_slice_1150+pse_top_1150 \
-	signoff-chain-pse_slice_p8+pse_top_p8
+	signoff-chain-pse_slice_p8+pse_top_p8 $(SPARE_SIGNOFF_CHAINS)
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOG)
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory slice-views top-views slice-eco top-eco $(ECO)/synth.v $(ECO)/rtl.done $(ECO)/tb.done \
 	    slice-1150-views top-1150-views $(GRADE_1150)/rtl.done slice-p8-views top-p8-views $(P8)/rtl.done $(P8)/tb.done \
-	    > $(SIGNOFF_LOG)/layout.log 2>&1 || { tail -20 $(SIGNOFF_LOG)/layout.log; echo "FAIL layout"; exit 1; }; \
-	echo "layout of both revisions, the speed grade and the derivative: $$(( $$(date +%s) - start )) s"
+	    $(SPARE_LAYOUTS) > $(SIGNOFF_LOG)/layout.log 2>&1 || { tail -20 $(SIGNOFF_LOG)/layout.log; echo "FAIL layout"; exit 1; }; \
+	echo "layout of both revisions, the speed grade, the derivative and release 1.3's revisions: $$(( $$(date +%s) - start )) s"
 	@failed=""; \
 	$(MAKE) --no-print-directory -j $(words $(SIGNOFF_CHAINS)) $(SIGNOFF_CHAINS) || failed="whole runs"; \
 	for check in $(SIGNOFF_CHECKS); do \
@@ -257,16 +264,18 @@ signoff:
 	    echo "$$check: $$(tail -1 $(SIGNOFF_LOG)/$$check.log), $$(( $$(date +%s) - start )) s"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL signoff:$$failed"; exit 1; fi; \
-	echo "PASS signoff: eight whole runs and $(SIGNOFF_CHECKS)"
+	echo "PASS signoff: $(words $(subst +, ,$(SIGNOFF_CHAINS))) whole runs and $(SIGNOFF_CHECKS)"
 
 # the release bars on the signed-off layouts: whole runs that compare their
 # figures with the record that make signoff wrote
 RELEASE_LOG := $(BUILD)/release_summary
 
+RELEASE_CHAINS ?= $(SIGNOFF_CHAINS)
+
 release:
 	@mkdir -p $(RELEASE_LOG)
-	@$(MAKE) --no-print-directory -j $(words $(SIGNOFF_CHAINS)) SIGNOFF_FLAGS=--release SIGNOFF_LOG=$(RELEASE_LOG) $(SIGNOFF_CHAINS)
-	@echo "PASS release: eight whole runs at the release bars"
+	@$(MAKE) --no-print-directory -j $(words $(RELEASE_CHAINS)) SIGNOFF_FLAGS=--release SIGNOFF_LOG=$(RELEASE_LOG) $(RELEASE_CHAINS)
+	@echo "PASS release: $(words $(subst +, ,$(RELEASE_CHAINS))) whole runs at the release bars"
 
 .PHONY: ci ci-layout-slice ci-layout-top signoff release \
 	$(foreach level,pse_slice pse_top pse_slice_eco pse_top_eco pse_slice_1150 pse_top_1150,signoff-$(level))

@@ -227,3 +227,32 @@ metal-variants:
 eco-variants: metal-variants
 
 .PHONY: metal-variants
+
+# sign-off: the layouts, two chains of whole runs and the checks of release 1.3
+SPARE_LAYOUTS := slice-spare-views top-spare-views slice-metal top-metal
+SPARE_SIGNOFF_CHAINS := signoff-chain-pse_slice_spare+pse_top_spare signoff-chain-pse_slice_metal+pse_top_metal
+SPARE_SIGNOFF_CHECKS := clock-tree-spare clock-tree-metal metal-cone-equiv metal-cone-equiv-fault spare-pool-same \
+	base-layers-slice base-layers-top base-layers-fault
+
+# the committed pool against the one that the metal-only patches give now
+spare-pool-same: $(METAL)/patch.txt $(foreach variant,tie_break loss_flag,$(BUILD)/metal_$(variant)/patch.txt)
+	@mkdir -p $(METAL)/pool
+	@$(MAKE) --no-print-directory spare-pool SPARE_POOL_TCL=$(METAL)/pool/spare_pool.tcl SPARE_POOL_RST=$(METAL)/pool/spare_pool.inc > $(METAL)/pool/pool.log
+	@cmp flow/pse_slice/spare_pool.tcl $(METAL)/pool/spare_pool.tcl && cmp doc/spare_pool.inc $(METAL)/pool/spare_pool.inc \
+	    && echo "PASS spare pool: the committed pool and table are those that the metal-only patches give" \
+	    || { echo "FAIL spare pool: flow/pse_slice/spare_pool.tcl or doc/spare_pool.inc differ from make spare-pool"; exit 1; }
+
+# continuous integration: the spare base and the metal revision through
+# detailed routing, early checks, routing and slack, the frozen comparison,
+# equivalence at both levels and the base layers
+ci-layout-slice-spare: $(BUILD)/pse_slice_spare/final.odb
+	$(SIGNOFF) run signoff/pse_slice_spare.toml --only placement,macros,grid,routing,slack -j $(THREADS) --out $(CI_OUT)/pse_slice_spare_layout
+
+ci-layout-slice-metal: $(SLICE_METAL)/final.gds
+	$(SIGNOFF) run signoff/pse_slice_metal.toml --only placement,routing,slack,frozen -j $(THREADS) --out $(CI_OUT)/pse_slice_metal_layout
+
+CI_SPARE_STEPS := slice-spare-views slice-spare-early slice-spare-check slice-metal top-spare-views top-spare-early top-metal \
+	ci-layout-slice-spare ci-layout-slice-metal slice-spare-equiv slice-metal-equiv top-spare-equiv metal-cone-equiv \
+	base-layers-slice base-layers-top
+
+.PHONY: spare-pool-same ci-layout-slice-spare ci-layout-slice-metal
