@@ -256,3 +256,45 @@ CI_SPARE_STEPS := slice-spare-views slice-spare-early slice-spare-check slice-me
 	base-layers-slice base-layers-top
 
 .PHONY: spare-pool-same ci-layout-slice-spare ci-layout-slice-metal
+
+# the placed spare slice
+doc/images/pse_slice_spare_place.png: $(BUILD)/pse_slice_spare/place.odb flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/pse_slice_spare/place.def IMAGE=$@ RESOLUTION=0.2 \
+	MACROS="$(pse_slice_MACROS)" $(OPENROAD) -exit -no_splash flow/common/picture.tcl > $(BUILD)/pse_slice_spare/logs/picture.log 2>&1
+
+# base layers of the metal revision against the spare base, at both levels
+BASE_LAYERS_FAULT := $(BUILD)/base_layers_fault
+
+# $(call base_layers,REFERENCE,REVISION,REPORT)
+base_layers = $(KLAYOUT) -zz -r checks/base_layers.py -rd ref=$1 -rd new=$2 -rd report=$3 -rd threads=2
+
+base-layers-slice: $(BUILD)/pse_slice_spare/final.gds $(SLICE_METAL)/final.gds checks/base_layers.py
+	@mkdir -p $(SLICE_METAL)/logs
+	$(call base_layers,$(BUILD)/pse_slice_spare/final.gds,$(SLICE_METAL)/final.gds,$(SLICE_METAL)/reports/base_layers.rpt) \
+	    > $(SLICE_METAL)/logs/base_layers.log 2>&1 || { tail -1 $(SLICE_METAL)/logs/base_layers.log; exit 1; }
+	@tail -1 $(SLICE_METAL)/reports/base_layers.rpt
+
+base-layers-top: $(BUILD)/pse_top_spare/final.gds $(TOP_METAL)/final.gds checks/base_layers.py
+	@mkdir -p $(TOP_METAL)/logs $(TOP_METAL)/reports
+	$(call base_layers,$(BUILD)/pse_top_spare/final.gds,$(TOP_METAL)/final.gds,$(TOP_METAL)/reports/base_layers.rpt) \
+	    > $(TOP_METAL)/logs/base_layers.log 2>&1 || { tail -1 $(TOP_METAL)/logs/base_layers.log; exit 1; }
+	@tail -1 $(TOP_METAL)/reports/base_layers.rpt
+
+# one cell of the metal slice moved by four sites must fail on the base
+# layers with an area, and not end in an error
+base-layers-fault: $(SLICE_METAL)/final.gds $(SLICE_METAL)/final.def $(SLICE_METAL)/layout_files.txt \
+		checks/base_layers.py checks/move_cell.py flow/common/merge_gds.py
+	@mkdir -p $(BASE_LAYERS_FAULT)
+	$(PYTHON) checks/move_cell.py --def $(SLICE_METAL)/final.def --out $(BASE_LAYERS_FAULT)/moved.def --sites 4
+	$(KLAYOUT) -zz -r flow/common/merge_gds.py -rd def_file=$(BASE_LAYERS_FAULT)/moved.def \
+	-rd file_list=$(SLICE_METAL)/layout_files.txt -rd gds_file=$(BASE_LAYERS_FAULT)/moved.gds > $(BASE_LAYERS_FAULT)/gds.log 2>&1
+	@status=0; \
+	$(call base_layers,$(SLICE_METAL)/final.gds,$(BASE_LAYERS_FAULT)/moved.gds,$(BASE_LAYERS_FAULT)/base_layers.rpt) \
+	    > $(BASE_LAYERS_FAULT)/base_layers.log 2>&1 || status=$$?; \
+	verdict=$$(tail -1 $(BASE_LAYERS_FAULT)/base_layers.log); \
+	if [ $$status -ne 1 ] || ! grep -qE '^base layers: FAIL, [0-9.e+-]+ um2 differ \(layer ' <<< "$$verdict" \
+	        || grep -qE '^base layers: FAIL, 0\.000 um2' <<< "$$verdict"; then \
+	    echo "FAIL base layers on a moved cell, status $$status: $$verdict"; exit 1; fi; \
+	echo "PASS base layers failed on a moved cell: $$verdict"
+
+.PHONY: base-layers-slice base-layers-top base-layers-fault
