@@ -12,9 +12,9 @@ def = "$layout/final.def"
 gds = "$layout/final.gds"
 
 [frozen]
-start = "$base/final.def"
-keep = ["base_layers", "ports", "netlist", "pins", "pin_order", "outline", "clock_tree"]
-reason = "the metal-only change stays inside the slices, so the top keeps the spare top's routed database, held here against it, and takes the metal slice's views and GDS"
+start = "$base/final.v"
+keep = ["ports", "netlist", "clock_tree"]
+reason = "the metal-only change stays inside the slices, so the top keeps the spare top's routed database, held here against the spare top's netlist, and takes the metal slice's views and GDS; the top's base layers are compared with the spare top's by the project's XOR"
 
 [[mode]]
 name = "func"
