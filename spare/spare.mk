@@ -114,6 +114,9 @@ $(BUILD)/pse_top_spare/final.gds: $(SPARE_SLICE_GDS)
 top-spare-early: $(BUILD)/pse_top_spare/place.odb
 	$(SIGNOFF) run signoff/pse_top_spare.toml --early $(BUILD)/pse_top_spare/place.def
 
+# both levels proved equal to the frozen RTL
+$(foreach level,pse_slice_spare pse_top_spare,$(eval $(call equivalence,$(level))))
+
 .PHONY: slice-spare-early slice-spare-check top-spare-early
 
 # the metal-only ECO revision on the routed spare slice, both changes and
