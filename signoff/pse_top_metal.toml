@@ -37,7 +37,7 @@ name = "pse_slice"
 lef = "$slice/views/pse_slice.lef"
 gds = "$slice/final.gds"
 lib = { slow = "$slice/views/pse_slice_slow.lib", typical = "$slice/views/pse_slice_typical.lib", fast = "$slice/views/pse_slice_fast.lib" }
-report = "build/signoff/pse_slice_eco/report.json"
+report = "build/signoff/pse_slice_metal/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }
