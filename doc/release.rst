@@ -168,3 +168,51 @@ runs again at the release bars, and ``make handoff`` builds all eight
 folders.  The derivative alone is built with ``make slice-p8-views
 top-p8-views``, its bench with ``make p8-bench``, and its whole runs with
 ``make signoff-pse_slice_p8 signoff-pse_top_p8``.
+
+Release 1.3
+===========
+
+Release 1.3 adds the base revision laid out again with spare cells, and the
+ECO revision made on it as a change of metal and vias alone, to the eight
+folders of releases 1.0 to 1.2, which stay as they are and keep building
+from the same checkout.  Both revisions of release 1.3 share every mask below
+M1, so a chip can take the base revision and turn into the ECO revision by
+its metal and via masks alone (chapter Specification, section Spare cells
+and a metal-only ECO revision, and chapter Integration notes, section Spare
+base and metal revision).  The figures of the release and the commit they
+come from are in runs ("Release 1.3 sign-off").
+
+=====================  ==============================  ===================================================
+Folder                 Revision                        Content
+=====================  ==============================  ===================================================
+``pse_slice_spare``    base slice with spare cells     the spare base's hardened slice, placed four times
+                                                       in the spare top
+``pse_top_spare``      base block with spare cells     the spare base's block with four spare slices
+``pse_slice_metal``    ECO slice, metal-only           the metal revision's hardened slice, on the spare
+                                                       slice's base layers
+``pse_top_metal``      ECO block, metal-only           the spare top's database with four metal slices
+=====================  ==============================  ===================================================
+
+Each folder holds the same views as release 1.0's, named after the folder,
+at 952 ps, with release 1.0's outlines and pins; its MANIFEST's ``pins``
+result holds the pin table against release 1.0's.  The metal revision's top
+keeps the spare top's database, netlist, DEF and parasitics, and its
+equivalence result is the spare top's, as the ECO top of release 1.0 keeps
+the base top's.  The metal slice's new registers are spare flops under their
+spare names; the metal stage lists them with the registers of the RTL that
+they hold (``reports/metal.flops`` of the slice's build), for scan and test.
+
+Rebuilding release 1.3
+----------------------
+
+``make signoff`` lays out the spare base and the metal revision with the
+other levels and runs their four whole runs beside the other eight, in six
+chains of a slice and its top, then the own checks on every revision, the
+metal-only variants of each change, the base-layer XOR at both levels and its
+damaged input, the proofs of the spare cones and the check of the committed
+spare pool.  ``make release`` runs all twelve whole runs again at the release
+bars (``RELEASE_CHAINS`` names fewer), and ``make handoff`` builds all twelve
+folders.  Release 1.3 alone is built with ``make slice-metal top-metal``, its
+pool with ``make spare-pool``, and its whole runs with ``make
+signoff-chain-pse_slice_spare+pse_top_spare
+signoff-chain-pse_slice_metal+pse_top_metal``.

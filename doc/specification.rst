@@ -714,3 +714,92 @@ supply is shared as 0.5% in the slice and 2.5% at the top.
 The block takes 40% less power than release 1.0's ECO revision, most of it
 the register-file macros' typical-only views.  The drops of the two levels
 add to 2.58% on VDD and 2.13% on VSS, within 3% on each rail.
+
+Spare cells and a metal-only ECO revision
+-----------------------------------------
+
+Release 1.3 makes the two revisions share every base-layer mask.  The base
+revision is laid out again with spare cells at both levels (``pse_slice_spare``,
+``pse_top_spare``), and the ECO revision with both changes (revision field
+``11``) is made on it as a change of metal and vias alone
+(``pse_slice_metal``, ``pse_top_metal``).  Both keep the frozen RTL, the
+base netlist's function, the ECO patches, the clocks, release 1.0's limits
+and its outlines and pin orders, so that either revision drops into the same
+place on the chip.
+
+Spare base
+~~~~~~~~~~
+
+The spare base repeats release 1.0's floorplan, pins, grid and stages.  Its
+netlist holds the tie-break's comparison logic inert: the strict comparators,
+the wins gates and the 20 mark registers are synthesized as the ECO revision
+has them, and every load of a mark register sits behind a NAND2 that reads
+the register and its complement, so that it sees a clear mark.  Each wins
+gate then equals its base comparison, and the netlist proves equal to the
+frozen RTL.  The comparison logic is placed, sized and timed by the normal
+flow, since its inputs carry no constant, and the spare base holds 20 ps of
+setup reserve on stages T and W during its repairs for the flag's gates.  The
+cells that the metal-only change connects to (49) are held from repair, so
+that the change finds them as the netlist has them.
+
+The spare cells are created after the first global placement and before the
+scan chains are stitched.  They stand in islands of abutting cells on legal
+sites, placed FIXED, with every input on the island's tie-low cell.  Gates and
+ties are dont_touch.  Flops are the design's own scan flop, SDFHx1, with the
+clock and the scan enable, so that the stitching puts them on chains and the
+clock tree takes them as sinks.  The fill then runs as in release 1.0.
+
+The directed pool stands by the update and status logic, where the loss flag
+and the revision bits land.  It is the most that the metal-only patch of
+either change or of both needs of each type, and a quarter more.
+
+.. include:: spare_pool.inc
+
+A general reserve of fixed islands covers the rest of the standard-cell area
+on a regular grid.  Each island holds two INVx1, two BUFx2 (one of them the
+hold buffer, since the platform bars the HB cells), two NAND2x1, two NOR2x1,
+an AOI21x1, an OAI21x1, an XOR2x1, an SDFHx1, a TIEHIx1 and its TIELOx1, 14
+cells in 1.44 um2.  The slice takes 32 islands: the utilization tolerance
+leaves 107 um2 above the base's 59.3% of the 15,100 um2 core, of which the
+inert comparison logic takes about 34 um2 and 23 um2 are kept for the spread
+of repair between runs, and the spare budget of 50 um2 less the directed pool
+gives 32.  The top takes 20 islands, 1% of its cells, seven of them by the
+queue macros' pin channels and the merge.
+
+A first attempt stood the tie-break's whole cone in spare types by the tree
+and the cost units' fences, and did not fit (runs, "Spare base: the first
+attempt").  Its cones, synthesized with the spare types alone, give 589 gates
+for the 326 logic cells of release 1.0's patch, and counting the comparison
+path once for each drive, a buffer for each driver that the all-layer change
+resized and a quarter more gives 139.0 um2, over the 107 um2 of the
+tolerance.  On a trial spare base with that pool the metal-only patch left
+stage T 623 ps short, because fixed spares of small drive stand far from the
+comparators that they read, and the base drivers that they load cannot grow.
+
+.. include:: spare_pool_first.inc
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+The metal-only stage (``flow/pse_slice/metal.tcl``) works on the routed
+spare slice.  It first gives every mark register's loads back to the
+register, which leaves the 40 hold gates with open outputs.  The patched RTL
+is synthesized with the base script, the changed cones are taken against the
+spare base's netlist as in release 1.0's ECO stage, and they are synthesized
+again with the spare types as the only cells.  Each new cell takes the
+nearest free spare of its type to the cells that it connects to, and a larger
+drive where one stands within 5 um more and the cell drives a wide net.  The
+spare's ties are removed and its connections made, and the cells that the
+patch takes out keep their places with open outputs.  No cell is added,
+moved, resized or removed and the fill stays, so the stage removes no fill,
+sweeps no idle cell, legalizes nothing and repairs nothing.  Only the changed
+nets are routed again.  Each change alone is made the same way
+(``make metal-variants``).
+
+The metal revision's top keeps the spare top's database and takes the metal
+slice's abstract and GDS, since both changes stay inside the slice.  The
+sign-off configuration of the metal slice holds its base layers, ports, pins,
+pin order, outline and clock tree against the spare slice with no exception,
+and that of the metal top holds its ports, netlist and clock tree against the
+spare top's netlist.  A script of the project compares the layers below M1 of
+the two revisions' GDS by XOR at both levels.

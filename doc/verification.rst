@@ -355,8 +355,8 @@ reaches at 8.  Its top catches 29 of 30 and 19 of 20.  The two survivors are
 ``replace[61]`` stuck at 0 and ``clear_index[3]`` inverted, whose reasons in
 the table of the section Mutants rest on the bridge's spacing and on the
 order of the clear and hold at any number of paths.  The third survivor of
-release 1.0, ``p1_valid`` stuck at 1, is not among the derivative's
-survivors; the runs do not say whether it was drawn.
+release 1.0, ``p1_valid`` stuck at 1, is drawn in the derivative's top as
+well, and sign-off proves it equivalent there.
 
 The own checks judge the derivative as a fourth revision (``REVISION=p8``),
 with its own layouts at 952 ps, the stage slack of stages T and W held
@@ -370,12 +370,88 @@ parasitics file, a clock at 600 ps, moved slices, an AND gate turned into an
 OR gate in the netlist at 16 paths, and two swapped pins, a pin on another
 edge and an absent port.
 
+Release 1.3 adds four cases to the derivative's bench patch, each checked
+against the model and outside the workload's measuring window.  The congestion
+probe now measures every average on its own.  Each path q gets two probe
+connections.  In each, path q has one mark and an RTT of 65,534 or 65,538,
+less 64 and less four times the model's average.  It stands beside a path
+whose cost saturates at 65,535 and whose newest mark is clear, so that path
+wins a tie.  Path q must win the first decision and lose the second, so an
+average that is one off in either direction fails, whatever the other paths
+hold.  ``ACK_DROP_COUNT`` is 32 bits wide and wraps.  Its wrap takes 2**32
+drops, over 2 x 10**9 cycles at two drops a cycle, which is far beyond the 40 s
+that all runs get together.  The count is therefore taken across 2**16, where a
+16-bit counter would wrap or saturate.
+
+.. list-table:: Cases of the derivative added in release 1.3
+   :header-rows: 1
+   :widths: 46 12 42
+
+   * - Case
+     - Run
+     - Seen to fail on
+   * - every average of paths 0 to 7 probed on its own, at distinct averages
+       from 63 to 228 at shift 2, before any drop, after drops on paths 8 to 15
+       with ECN, loss and both marks, and after drops without marks, each drop
+       also sent beside a kept acknowledgment on the other lane in the same
+       cycle, in both lane orders
+     - rtt
+     - an RTL that applies a drop to every path alike, and one that loses a
+       kept acknowledgment on lane 1 from the average when lane 0 carries a
+       drop in the same cycle (the second passed all twelve runs of release
+       1.2), and a probe set one unit off on path 3
+   * - 65,537 drops on both lanes over every slice and absent path, with the
+       count read at 65,534 and 65,537 and during 3,000 more, after the
+       latency measurement
+     - latency
+     - a drop counter that wraps at 16 bits (reads 1) or saturates at 65,535
+   * - drops among acknowledgments that fill their queue while both decision
+       lanes are held, with at least one cycle in which a drop waits on a lane
+       that is not ready while a decision waits and requests are stopped (257
+       lane cycles)
+     - backpressure
+     - an RTL that counts a drop in every cycle in which it waits, and a run
+       with the decision lanes left ready (no such cycle)
+   * - drops taken in every cycle up to a core reset and offered from the
+       first cycle after it, on both lanes and beside kept acknowledgments;
+       ``ACK_DROP_COUNT`` reads 0 before the tables are cleared and then
+       exactly the drops taken after the reset
+     - reset_core
+     - a drop counter that core reset does not clear, one that misses the
+       drops taken in the first 256 cycles after a reset, and the counter
+       that counts waiting drops
+   * - the counter's wrap at 2**32
+     - none
+     - not reached
+
+Each fault was made in a scratch copy of the RTL or of the bench and never
+committed.  The twelve runs of release 1.2 were run on five of the RTL faults.
+They catch the drop applied to every path, in the rules and axi runs, and pass
+on the lost kept acknowledgment, the 16-bit counter, the count of waiting
+drops and the missed drops after a reset.  The counter that core reset does
+not clear is also caught by release 1.2's own reset_core case.  The runs on
+the derivative's RTL pass in the simulator that sign-off uses and in the
+team's simulator, with the same cycle and acknowledgment counts.  The runs now
+take 216,926 cycles, 25.5% more than release 1.2's 172,791, and from 1.7 to
+2.7 s together on a shared machine.  The latency run grows from 2,731 to
+38,283 cycles.  Sign-off's function checks give the same mutant results as
+release 1.2: 30 of 30 and 20 of 20 in the slice, and 29 of 30 and 19 of 20 in
+the top, with ``replace[61]`` and ``clear_index[3]`` surviving.  ``p1_valid``
+stuck at 1 is drawn in the top and proved equivalent.
+
 Weaknesses of the derivative's bench:
 
-* The congestion probe compares each path with its neighbour, so a fault
-  that changes both paths of a pair alike in one round would pass it.
-* The 32-bit wrap of the drop counter is not reached, no drop arrives while
-  ``ack_ready`` is low, during a core reset or in the first cycle after it,
-  and writes to columns 8 to 15 are made outside traffic only.
-* The table effects of drops are checked on four watched connections, and
-  the random run draws only paths below 8.
+* The counter's 32-bit wrap is not reached.  The carry is checked only across
+  bit 16, and that holds for ``ACK_COUNT`` too.
+* The probe of the averages sets its costs from the model's averages, so an
+  error that the model and the RTL share would pass it.  It runs only at shift
+  2, on the refreshed copy that the slices see, and at three points of one
+  run.
+* The columns 8 to 15 have no average to compare.  What is checked for them is
+  that no average of paths 0 to 7 moves and that no decision names them.
+* A drop taken at the edge that first samples ``rst_n`` low is lost, and the
+  count that follows cannot show whether it was counted.  No drop arrives
+  around an AXI reset or the two resets together.
+* The table effects of drops are checked on watched connections only, writes
+  to columns 8 to 15 are made outside traffic only, and the random run draws
+  only paths below 8.

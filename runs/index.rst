@@ -325,6 +325,60 @@ overflow against the real tracks, and violations are the detailed router's.
      - 0
      - derivative 19,654 / 35,039 cells
      - Release 1.2 sign-off
+   * - release 1.3, spare pool of the first attempt
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 589 spare gates for 326 cells; pool 1,417 cells, 139.0 um2 (budget 107.1)
+     - Spare base: the first attempt
+   * - slice, trial spare base with the first attempt's pool
+     - final
+     - +35.3 ps
+     - 0
+     - +5.9 ps
+     - 0
+     - 0
+     - 4,324 / 15,100 um2, utilization 60.26%
+     - Spare base: the first attempt
+   * - slice, metal-only patch on the trial spare base
+     - final
+     - -623.1 ps (stage T)
+     - -125,421 ps
+     - +6.2 ps
+     - 
+     - 0
+     - 610 spares used, none added or moved
+     - Spare base: the first attempt
+   * - slice, spare base with inert comparison logic
+     - final
+     - +30.5 ps
+     - 0
+     - +5.9 ps
+     - 0
+     - 0
+     - 4,237 / 15,100 um2, utilization 59.68%, 477 spares
+     - Spare base: the second attempt, with inert comparison logic
+   * - slice, metal-only ECO on the spare base
+     - final
+     - +27.4 ps
+     - 0
+     - +5.9 ps
+     - 
+     - 0
+     - 18 spares used, none added or moved, 69 nets routed again
+     - Spare base: the second attempt, with inert comparison logic
+   * - top, spare base around the spare slices
+     - final
+     - +59.2 ps
+     - 0
+     - +2.8 ps
+     - 0
+     - 0
+     - 4,769 um2 of cells, 280 spares
+     - Spare base: the second attempt, with inert comparison logic
 
 Sign-off's recorded figures are in ``signoff.csv`` beside this page, written by
 ``signoff run --record``.
