@@ -7,10 +7,12 @@ CELL_LEFS ?= $(FLOW_HOME)/platforms/asap7/lef
 # revisions; the ECO top keeps the base top's database, netlist and chain
 # record, and takes the ECO slice's views; the speed grade has both levels of
 # its own, timed at the period that its sign-off configurations set; the
-# derivative at 8 paths has both levels of its own, at release 1.0's period
+# derivative at 8 paths has both levels of its own, at release 1.0's period;
+# the spare base has both levels of its own, and the metal revision's top
+# keeps the spare top's database and takes the metal slice's views
 REVISION ?= base
-OWN_REVISIONS ?= base eco grade p8
-$(if $(filter $(REVISION),base eco grade p8),,$(error REVISION is base, eco, grade or p8, not $(REVISION)))
+OWN_REVISIONS ?= base eco grade p8 spare metal
+$(if $(filter $(REVISION),base eco grade p8 spare metal),,$(error REVISION is base, eco, grade, p8, spare or metal, not $(REVISION)))
 
 base_SUFFIX :=
 base_OUT := $(CHECKS)
@@ -56,6 +58,36 @@ p8_FLOW_ENV := PSE_DERIVATIVE=p8
 # synthesis is LVT alone, but the layout's setup repair may take SLVT
 p8_VT_UNITS := $(grade_VT_UNITS)
 
+spare_SUFFIX := _spare
+spare_OUT := $(CHECKS)/spare
+spare_TOP := pse_top_spare
+spare_TOP_SLICE := pse_slice_spare
+spare_TOP_LAYOUT := $(BUILD)/pse_top_spare/final.odb
+spare_NEW_FLOPS :=
+spare_NEW_FLOP_LIST :=
+# the loop keeps a reserve for what the metal-only change adds to it
+spare_STAGE_LEAST_PS := 20
+spare_PERIOD_PS := 952
+spare_PERIOD_ENV := env -u PSE_PERIOD_PS
+spare_FLOW_ENV := PSE_SPARE=1
+spare_VT_UNITS := $(grade_VT_UNITS)
+
+# The metal revision's new registers are spare flops that were already on
+# chains, and the frozen table names none of them, so they come from the
+# metal stage's own list.
+metal_SUFFIX := _metal
+metal_OUT := $(CHECKS)/metal
+metal_TOP := pse_top_spare
+metal_TOP_SLICE := pse_slice_spare
+metal_TOP_LAYOUT := $(BUILD)/pse_top_spare/final.odb $(BUILD)/pse_top_metal/final.def
+metal_NEW_FLOPS :=
+metal_NEW_FLOP_LIST := $(BUILD)/pse_slice_metal/reports/metal.flops
+metal_STAGE_LEAST_PS := 0
+metal_PERIOD_PS := 952
+metal_PERIOD_ENV := env -u PSE_PERIOD_PS
+metal_FLOW_ENV := PSE_SPARE=1
+metal_VT_UNITS := $(grade_VT_UNITS)
+
 SLICE_NAME = pse_slice$($(REVISION)_SUFFIX)
 TOP_NAME = pse_top$($(REVISION)_SUFFIX)
 
@@ -86,6 +118,7 @@ CHECK_SDC_DIR ?= constraints
 CHECK_SLICE_REPORT ?= $(BUILD)/signoff/$(SLICE_NAME)/report.json
 CHECK_TOP_REPORT ?= $(BUILD)/signoff/$(TOP_NAME)/report.json
 CHECK_NEW_FLOPS ?= $($(REVISION)_NEW_FLOPS)
+CHECK_NEW_FLOP_LIST ?= $($(REVISION)_NEW_FLOP_LIST)
 CHECK_OUT ?= $($(REVISION)_OUT)
 CHECK_STAGE_SPEF ?= $(BUILD)/signoff/$(SLICE_NAME)/parasitics/SS.spef
 
@@ -98,12 +131,14 @@ FLAT_SESSIONS := func-slow func-fast shift-slow shift-fast
 
 # four-state shift simulation of a netlist from X, with the kit's cell models
 # $(call scan_shift,NAME,FOLDER,ARGUMENTS OF THE PREPARATION)
+scan_new_flops = $(if $(CHECK_NEW_FLOPS),--new-flops $(CHECK_NEW_FLOPS)) $(if $(CHECK_NEW_FLOP_LIST),--new-flop-list $(CHECK_NEW_FLOP_LIST))
+
 define scan_shift
 @mkdir -p $2
-@$(PYTHON) checks/scan_shift.py prepare --name $1 --out $2 --kit $(CELL_MODELS) $3 $(if $(CHECK_NEW_FLOPS),--new-flops $(CHECK_NEW_FLOPS))
+@$(PYTHON) checks/scan_shift.py prepare --name $1 --out $2 --kit $(CELL_MODELS) $3 $(scan_new_flops)
 @status=0; (cd $2 && $(SIMULATOR) sim -f files.f --top scan_shift_tb -nospecify --timescale 1ns/1ps \
 	> sim.log 2>&1) || status=$$?; \
-	$(PYTHON) checks/scan_shift.py judge --out $2 --name $1 --status $$status $(if $(CHECK_NEW_FLOPS),--new-flops $(CHECK_NEW_FLOPS))
+	$(PYTHON) checks/scan_shift.py judge --out $2 --name $1 --status $$status $(scan_new_flops)
 endef
 
 scan-shift-slice: $(CHECK_SLICE_LAYOUT)
@@ -191,7 +226,9 @@ own-checks:
 
 # each check on a damaged copy of its input under $(CHECKS)/faults, where it
 # must fail; where a case gives the reason, its log must hold it, so that a
-# crash on the way is no failure of the check
+# crash on the way is no failure of the check. The spare base's reserve case
+# takes its uncertainty from the spare stage slack check's own log, which
+# must be newer than that check's inputs.
 FAULTS := $(CHECKS)/faults
 FAULT_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) CHECK_SLICE_LAYOUT= CHECK_TOP_LAYOUT= CHECK_OUT=$(FAULTS)
 FAULT_REVISIONS ?= $(OWN_REVISIONS)
@@ -204,7 +241,13 @@ own-checks-faults:
 	--eco-slice-netlist $(BUILD)/pse_slice_eco/final.v --eco-slice-chains $(BUILD)/pse_slice_eco/views/pse_slice_scan.txt \
 	--new-flops $(eco_NEW_FLOPS) --grade-slice-netlist $(BUILD)/pse_slice_1150/final.v \
 	--p8-slice-netlist $(BUILD)/pse_slice_p8/final.v --p8-slice-def $(BUILD)/pse_slice_p8/final.def \
-	--p8-slice-spef $(BUILD)/pse_slice_p8/final.spef --p8-top-def $(BUILD)/pse_top_p8/final.def --p8-rtl $(BUILD)/p8/rtl
+	--p8-slice-spef $(BUILD)/pse_slice_p8/final.spef --p8-top-def $(BUILD)/pse_top_p8/final.def --p8-rtl $(BUILD)/p8/rtl \
+	--spare-slice-netlist $(BUILD)/pse_slice_spare/final.v --spare-slice-def $(BUILD)/pse_slice_spare/final.def \
+	--spare-top-def $(BUILD)/pse_top_spare/final.def --spare-stage-log $(spare_OUT)/stage_slack/pse_slice_spare.log \
+	--spare-stage-spef $(BUILD)/signoff/pse_slice_spare/parasitics/SS.spef \
+	--metal-slice-netlist $(BUILD)/pse_slice_metal/final.v --metal-slice-chains $(BUILD)/pse_slice_metal/views/pse_slice_scan.txt \
+	--metal-flop-list $(metal_NEW_FLOP_LIST) --metal-slice-def $(BUILD)/pse_slice_metal/final.def \
+	--metal-slice-spef $(BUILD)/pse_slice_metal/final.spef --metal-top-def $(BUILD)/pse_top_metal/final.def
 	@passed=""; other=""; number=0; \
 	while IFS=$$'\t' read -r label target overrides reason; do \
 		number=$$((number + 1)); \

@@ -25,6 +25,17 @@ CLOCK_P8_SLICE ?= $(BUILD)/pse_slice_p8
 CLOCK_P8_TOP ?= $(BUILD)/pse_top_p8
 CLOCK_P8_OUT ?= $(BUILD)/checks/p8/clock_tree
 
+# spare base, both levels of its own; the metal revision's top keeps the
+# spare top's database and takes the metal slice
+CLOCK_SPARE_SLICE_LAYOUT ?= $(BUILD)/pse_slice_spare/final.odb
+CLOCK_SPARE_TOP_LAYOUT ?= $(BUILD)/pse_top_spare/final.odb
+CLOCK_METAL_SLICE_LAYOUT ?= $(BUILD)/pse_slice_metal/final.odb
+CLOCK_SPARE_SLICE ?= $(BUILD)/pse_slice_spare
+CLOCK_SPARE_TOP ?= $(BUILD)/pse_top_spare
+CLOCK_METAL_SLICE ?= $(BUILD)/pse_slice_metal
+CLOCK_SPARE_OUT ?= $(BUILD)/checks/spare/clock_tree
+CLOCK_METAL_OUT ?= $(BUILD)/checks/metal/clock_tree
+
 # release 1.0 takes the constraints' own core period, a speed grade its own
 CLOCK_PERIOD_PS := 952
 clock_period_env = $(if $(filter $(CLOCK_PERIOD_PS),$1),env -u PSE_PERIOD_PS,PSE_PERIOD_PS=$1)
@@ -60,6 +71,13 @@ clock-tree-1150: $(CLOCK_GRADE_SLICE_LAYOUT) $(CLOCK_GRADE_TOP_LAYOUT)
 clock-tree-p8: $(CLOCK_P8_SLICE_LAYOUT) $(CLOCK_P8_TOP_LAYOUT)
 	$(call clock_tree,$(CLOCK_P8_TOP),$(CLOCK_P8_SLICE),$(CLOCK_P8_OUT),clock_tree_p8,$(CLOCK_PERIOD_PS))
 
+# the spare top with the spare slice, and with the metal slice in its places
+clock-tree-spare: $(CLOCK_SPARE_SLICE_LAYOUT) $(CLOCK_SPARE_TOP_LAYOUT)
+	$(call clock_tree,$(CLOCK_SPARE_TOP),$(CLOCK_SPARE_SLICE),$(CLOCK_SPARE_OUT),clock_tree_spare,$(CLOCK_PERIOD_PS))
+
+clock-tree-metal: $(CLOCK_METAL_SLICE_LAYOUT) $(CLOCK_SPARE_TOP_LAYOUT)
+	$(call clock_tree,$(CLOCK_SPARE_TOP),$(CLOCK_METAL_SLICE),$(CLOCK_METAL_OUT),clock_tree_metal,$(CLOCK_PERIOD_PS))
+
 # damaged copies of the slice: parasitics cut at a net in the middle, and no
 # netlist; the measurement must fail on each
 CLOCK_FAULT_CASES := short_parasitics no_netlist
@@ -86,4 +104,4 @@ clock-tree-fault: $(CLOCK_SLICE_LAYOUT) $(CLOCK_TOP_LAYOUT)
 	if [ -n "$$passed" ]; then echo "FAIL clock_tree passed a damaged input:$$passed"; exit 1; fi; \
 	echo "PASS clock_tree failed on every damaged input: $(CLOCK_FAULT_CASES)"
 
-.PHONY: clock-tree clock-tree-eco clock-tree-1150 clock-tree-p8 clock-tree-fault
+.PHONY: clock-tree clock-tree-eco clock-tree-1150 clock-tree-p8 clock-tree-spare clock-tree-metal clock-tree-fault
