@@ -2,13 +2,14 @@
 import argparse
 import hashlib
 import json
+import math
 import re
 import shutil
 import sys
 from pathlib import Path
 
 sys.dont_write_bytecode = True
-from scan_shift import Netlist, new_flops, read_lengths  # noqa: E402
+from scan_shift import Netlist, new_flop_list, new_flops, read_lengths  # noqa: E402
 
 
 def digest(path):
@@ -64,8 +65,12 @@ def instance_text(name):
 # that every chain still shifts clean at its listed length
 def new_flop_dropped(path, chains_path, config):
     netlist = Netlist(path)
-    text = Path(path).read_text()
     name, index = sorted(new_flops(netlist, config).items())[0]
+    return flop_dropped(netlist, path, chains_path, name, index)
+
+
+def flop_dropped(netlist, path, chains_path, name, index):
+    text = Path(path).read_text()
     lengths = read_lengths(chains_path)
     chain = None
     for number in lengths:
@@ -85,6 +90,31 @@ def new_flop_dropped(path, chains_path, config):
     lengths[chain] -= 1
     listing = "".join(f"{number} {length}\n" for number, length in sorted(lengths.items()))
     return text, listing, name, chain
+
+
+# the first used spare flop of a metal stage's list on another chain, or on
+# the clock leaf of another flop
+def wrong_chain(path, chains):
+    lines = Path(path).read_text().splitlines()
+    first = re.match(r"^(\S+\s+)(\d+)(\s.*)$", lines[0])
+    if not first:
+        raise ValueError(f"the first line of {path} gives no chain")
+    chain = (int(first.group(2)) + 1) % chains
+    lines[0] = f"{first.group(1)}{chain}{first.group(3)}"
+    return "\n".join(lines) + "\n", first.group(1).strip(), chain
+
+
+def wrong_leaf(netlist, path):
+    lines = Path(path).read_text().splitlines()
+    first = re.match(r"^(\S+\s+\S+\s+)(\S+)(\s.*)$", lines[0])
+    if not first:
+        raise ValueError(f"the first line of {path} gives no clock leaf")
+    for cell, _, pins in netlist.instances:
+        leaf = (pins.get("CLK") or [None])[0]
+        if cell.startswith("SDFH") and leaf and leaf.startswith("clknet_leaf") and leaf != first.group(2):
+            lines[0] = f"{first.group(1)}{leaf}{first.group(3)}"
+            return "\n".join(lines) + "\n", first.group(1).split()[0], leaf
+    raise ValueError(f"no other clock leaf than {first.group(2)}")
 
 
 # two of every five LVT cells become SLVT
@@ -164,6 +194,34 @@ def short_slice_period(folder, out, period):
     function = replace_once(function, r"^source constraints/pse_slice_flow\.sdc$", lambda match: flow,
                             "source of the flow's constraints")
     (out / "pse_slice_func.sdc").write_text(function)
+
+
+# the slice's setup uncertainty raised, at its own core period
+def more_uncertainty(folder, out, added_ps):
+    out.mkdir(parents=True, exist_ok=True)
+    flow = (Path(folder) / "pse_slice_flow.sdc").read_text()
+    flow = replace_once(flow, r"^set_clock_uncertainty -setup (\d+) ",
+                        lambda match: f"set_clock_uncertainty -setup {int(match.group(1)) + added_ps} ",
+                        "setup uncertainty")
+    function = (Path(folder) / "pse_slice_func.sdc").read_text()
+    function = replace_once(function, r"^source constraints/pse_slice_flow\.sdc$", lambda match: flow,
+                            "source of the flow's constraints")
+    (out / "pse_slice_func.sdc").write_text(function)
+
+
+# the worst stage slack of a stage slack log that is newer than its inputs
+def worst_stage(log, inputs):
+    path = Path(log)
+    if not path.exists():
+        raise ValueError(f"no stage slack log {log}; the stage slack check runs first")
+    stale = [name for name in inputs if Path(name).stat().st_mtime > path.stat().st_mtime]
+    if stale:
+        raise ValueError(f"{log} is older than {', '.join(stale)}; the stage slack check runs first")
+    text = path.read_text()
+    slacks = [float(value) for value in re.findall(r"^stage_\w+_ps (-?\d+(?:\.\d+)?) \d+ ", text, re.M)]
+    if not slacks or not re.search(r"^PASS$", text, re.M):
+        raise ValueError(f"{log} holds no passing stage slack figures")
+    return min(slacks)
 
 
 # drops at each level within its share, whose sum on VDD is over the limit
@@ -283,12 +341,131 @@ def p8_cases(arguments, out):
     ]
 
 
+def spare_cases(arguments, out):
+    slice_netlist = Path(arguments.spare_slice_netlist).read_text()
+    (out / "spare_slice_chain_skip.v").write_text(chain_skip(arguments.spare_slice_netlist))
+    (out / "spare_slice_slvt.v").write_text(more_slvt(slice_netlist))
+    (out / "spare_slice_far_row.def").write_text(far_row(Path(arguments.spare_slice_def).read_text()))
+    (out / "spare_top_wide_channel.def").write_text(wide_channel(Path(arguments.spare_top_def).read_text()))
+    short_slice_period(arguments.sdc_dir, out / "spare_slice_constraints", 600)
+
+    # The uncertainty is raised until the worst stage keeps 9 to 10 ps, under
+    # the spare base's reserve but over zero, where a check at zero would
+    # pass. The amount comes from the check's own run on the same layout and
+    # parasitics, since the stages' slack moves with every layout.
+    inputs = [arguments.spare_slice_def, arguments.spare_stage_spef] + \
+        [str(Path(arguments.sdc_dir) / name) for name in ("pse_slice_func.sdc", "pse_slice_flow.sdc")]
+    worst = worst_stage(arguments.spare_stage_log, inputs)
+    if worst < 20:
+        raise ValueError(f"the spare base's worst stage keeps {worst:.1f} ps, already under its reserve")
+    added = math.ceil(worst - 10)
+    more_uncertainty(arguments.sdc_dir, out / "spare_slice_uncertainty", added)
+
+    drop_report(out / "spare_slice_report.json", arguments.spare_slice_def, {"VDD": 0.5, "VSS": 0.4})
+    drop_report(out / "spare_top_report.json", arguments.spare_top_def, {"VDD": 2.6, "VSS": 1.9})
+    return [
+        ("scan_shift spare, slice chain 3 one flop short", "scan-shift-slice",
+         f"REVISION=spare CHECK_SLICE_NETLIST={out}/spare_slice_chain_skip.v",
+         "FAIL scan_shift pse_slice_spare: chain 3 "),
+        ("scan_shift spare, slice chain 3 one flop short at the top", "scan-shift-top",
+         f"REVISION=spare CHECK_SLICE_NETLIST={out}/spare_slice_chain_skip.v",
+         "FAIL scan_shift pse_top_spare: pse_slice chain 3 "),
+        ("stage_slack spare, slice clk at 600 ps", "stage-slack",
+         f"REVISION=spare CHECK_SDC_DIR={out}/spare_slice_constraints", "clk timed at 600.0 ps, not 952 ps; stage T keeps -"),
+        (f"stage_slack spare, slice setup uncertainty {added} ps more", "stage-slack",
+         f"REVISION=spare CHECK_SDC_DIR={out}/spare_slice_uncertainty", "FAIL: stage [A-Za-z_]+ keeps [0-9][0-9.]* ps, under 20 ps"),
+        ("vt_share spare, two of every five LVT cells of the slice made SLVT", "vt-share",
+         f"REVISION=spare CHECK_SLICE_NETLIST={out}/spare_slice_slvt.v", "FAIL vt_share pse_slice_spare: "),
+        ("utilization spare, a slice row far north of the die", "utilization",
+         f"REVISION=spare CHECK_SLICE_DEF={out}/spare_slice_far_row.def", "FAIL utilization pse_slice_spare: "),
+        ("channels spare, east slices 2 um further east", "channels",
+         f"REVISION=spare CHECK_TOP_DEF={out}/spare_top_wide_channel.def", "FAIL channels pse_top_spare: 9.992 um"),
+        ("ir_sum spare, VDD 0.5% in the slice and 2.6% at the top", "ir-sum",
+         f"REVISION=spare CHECK_SLICE_REPORT={out}/spare_slice_report.json CHECK_TOP_REPORT={out}/spare_top_report.json",
+         "FAIL ir_sum: VDD .*= 3.10%"),
+    ]
+
+
+def metal_cases(arguments, out):
+    netlist = Netlist(arguments.metal_slice_netlist)
+    listed = new_flop_list(netlist, arguments.metal_flop_list)
+    name = sorted(listed)[0]
+    chains = len(read_lengths(arguments.metal_slice_chains))
+    dropped, listing, _, chain = flop_dropped(netlist, arguments.metal_slice_netlist, arguments.metal_slice_chains,
+                                              name, listed[name][0])
+    (out / "metal_slice_dropped.v").write_text(dropped)
+    (out / "metal_slice_dropped_scan.txt").write_text(listing)
+    dropped_inputs = f"CHECK_SLICE_NETLIST={out}/metal_slice_dropped.v CHECK_SLICE_CHAINS={out}/metal_slice_dropped_scan.txt"
+    text, _, other = wrong_chain(arguments.metal_flop_list, chains)
+    (out / "metal_wrong_chain.flops").write_text(text)
+    text, _, leaf = wrong_leaf(netlist, arguments.metal_flop_list)
+    (out / "metal_wrong_leaf.flops").write_text(text)
+    (out / "metal_empty.flops").write_text("")
+
+    slice_netlist = Path(arguments.metal_slice_netlist).read_text()
+    (out / "metal_slice_slvt.v").write_text(more_slvt(slice_netlist))
+    (out / "metal_slice_far_row.def").write_text(far_row(Path(arguments.metal_slice_def).read_text()))
+    (out / "metal_top_wide_channel.def").write_text(wide_channel(Path(arguments.metal_top_def).read_text()))
+    short_slice_period(arguments.sdc_dir, out / "metal_slice_constraints", 600)
+    constraints = short_top_period(arguments.sdc_dir, out / "constraints")
+
+    # the clock tree reads final.v and final.spef from one folder
+    short = out / "metal_short_parasitics"
+    short.mkdir(exist_ok=True)
+    (short / "final.spef").write_text(short_parasitics(arguments.metal_slice_spef))
+    link = short / "final.v"
+    link.unlink(missing_ok=True)
+    link.symlink_to(Path(arguments.metal_slice_netlist).resolve())
+
+    drop_report(out / "metal_slice_report.json", arguments.metal_slice_def, {"VDD": 0.5, "VSS": 0.4})
+    drop_report(out / "metal_top_report.json", arguments.metal_top_def, {"VDD": 2.6, "VSS": 1.9})
+    return [
+        (f"scan_shift metal, used spare flop {name} out of slice chain {chain}", "scan-shift-slice",
+         f"REVISION=metal {dropped_inputs}", f"FAIL scan_shift pse_slice_metal: new register {name} is on 0 chains"),
+        (f"scan_shift metal, used spare flop {name} out of slice chain {chain}, at the top", "scan-shift-top",
+         f"REVISION=metal {dropped_inputs}", f"FAIL scan_shift pse_top_metal: new register {name} is on 0 chains"),
+        (f"scan_shift metal, the list puts {name} on chain {other}", "scan-shift-slice",
+         f"REVISION=metal CHECK_NEW_FLOP_LIST={out}/metal_wrong_chain.flops",
+         f"FAIL scan_shift pse_slice_metal: new register {name} .* is on chain {chain}, its list gives {other}"),
+        (f"scan_shift metal, the list puts {name} on chain {other}, at the top", "scan-shift-top",
+         f"REVISION=metal CHECK_NEW_FLOP_LIST={out}/metal_wrong_chain.flops",
+         f"FAIL scan_shift pse_top_metal: new register {name} .* is on pse_slice chain {chain}, its list gives {other}"),
+        (f"scan_shift metal, the list puts {name} on clock leaf {leaf}", "scan-shift-slice",
+         f"REVISION=metal CHECK_NEW_FLOP_LIST={out}/metal_wrong_leaf.flops",
+         f"FAIL scan_shift pse_slice_metal: .* {name} is clocked by \\S+, the list gives {leaf}"),
+        ("scan_shift metal, an empty list of used spare flops", "scan-shift-slice",
+         f"REVISION=metal CHECK_NEW_FLOP_LIST={out}/metal_empty.flops", "FAIL scan_shift pse_slice_metal: .* lists no used spare flop"),
+        ("flat_timing metal, clk at 600 ps at the top", "flat-timing", f"REVISION=metal CHECK_SDC_DIR={constraints}",
+         "clk timed at 600.0 ps"),
+        ("stage_slack metal, slice clk at 600 ps", "stage-slack",
+         f"REVISION=metal CHECK_SDC_DIR={out}/metal_slice_constraints", "clk timed at 600.0 ps, not 952 ps; stage T keeps -"),
+        ("stage_slack metal, slice parasitics cut short", "stage-slack",
+         f"REVISION=metal CHECK_STAGE_SPEF={short}/final.spef", "FAIL: [0-9]+ loaded nets without parasitics"),
+        ("vt_share metal, two of every five LVT cells of the slice made SLVT", "vt-share",
+         f"REVISION=metal CHECK_SLICE_NETLIST={out}/metal_slice_slvt.v", "FAIL vt_share pse_slice_metal: "),
+        ("utilization metal, a slice row far north of the die", "utilization",
+         f"REVISION=metal CHECK_SLICE_DEF={out}/metal_slice_far_row.def", "FAIL utilization pse_slice_metal: "),
+        ("channels metal, east slices 2 um further east", "channels",
+         f"REVISION=metal CHECK_TOP_DEF={out}/metal_top_wide_channel.def", "FAIL channels pse_top_metal: 9.992 um"),
+        ("ir_sum metal, VDD 0.5% in the slice and 2.6% at the top", "ir-sum",
+         f"REVISION=metal CHECK_SLICE_REPORT={out}/metal_slice_report.json CHECK_TOP_REPORT={out}/metal_top_report.json",
+         "FAIL ir_sum: VDD .*= 3.10%"),
+        ("clock_tree metal, slice parasitics cut short", "clock-tree-metal",
+         f"CLOCK_METAL_SLICE_LAYOUT= CLOCK_SPARE_TOP_LAYOUT= CLOCK_METAL_SLICE={short} CLOCK_METAL_OUT={out}/metal_clock_tree",
+         "not measured: FAIL clock_tree slice func slow: [0-9]+ loaded nets without parasitics"),
+    ]
+
+
 # the cases of each revision and the arguments that they need
 REVISIONS = {
     "base": (base_cases, ["slice_netlist", "slice_chains", "top_netlist", "slice_def", "top_def"]),
     "eco": (eco_cases, ["eco_slice_netlist", "eco_slice_chains", "new_flops"]),
     "grade": (grade_cases, ["grade_slice_netlist"]),
     "p8": (p8_cases, ["p8_slice_netlist", "p8_slice_def", "p8_slice_spef", "p8_top_def", "p8_rtl"]),
+    "spare": (spare_cases, ["spare_slice_netlist", "spare_slice_def", "spare_top_def", "spare_stage_log",
+                            "spare_stage_spef"]),
+    "metal": (metal_cases, ["metal_slice_netlist", "metal_slice_chains", "metal_flop_list", "metal_slice_def",
+                            "metal_slice_spef", "metal_top_def"]),
 }
 
 

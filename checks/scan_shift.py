@@ -306,6 +306,67 @@ def new_flops(netlist, config):
     return found
 
 
+# words of a line in Tcl list form, braces grouping
+def list_words(line):
+    words = []
+    position = 0
+    while position < len(line):
+        if line[position].isspace():
+            position += 1
+            continue
+        if line[position] == "{":
+            depth = 0
+            for end in range(position, len(line)):
+                depth += {"{": 1, "}": -1}.get(line[end], 0)
+                if depth == 0:
+                    break
+            if depth != 0 or (end + 1 < len(line) and not line[end + 1].isspace()):
+                raise ValueError(f"unbalanced braces in '{line}'")
+            words.append(line[position + 1:end])
+            position = end + 1
+        else:
+            end = position
+            while end < len(line) and not line[end].isspace():
+                if line[end] in "{}":
+                    raise ValueError(f"unbalanced braces in '{line}'")
+                end += 1
+            words.append(line[position:end])
+            position = end
+    return words
+
+
+# used spare flops of a metal-only stage, one a line: instance, chain, clock
+# leaf and the register that it holds; where the stage found no chain (none),
+# the trace alone places the flop
+def new_flop_list(netlist, path):
+    flops = {name: index for index, (cell, name, _) in enumerate(netlist.instances) if cell.startswith("SDFH")}
+    found = {}
+    for line in Path(path).read_text().splitlines():
+        if not line.strip():
+            continue
+        try:
+            words = list_words(line)
+        except ValueError as error:
+            raise ValueError(f"{path}: {error}")
+        if len(words) != 4:
+            raise ValueError(f"{path}: unparsed line '{line}'")
+        name, chain, leaf, register = words
+        if name in found:
+            raise ValueError(f"{path} lists {name} twice")
+        if name not in flops:
+            raise ValueError(f"{path} names {name}, no scan flop of {netlist.module}")
+        index = flops[name]
+        clock = netlist.pin_net(index, "CLK")
+        if clock != leaf:
+            raise ValueError(f"{path}: {name} is clocked by {clock}, the list gives {leaf}")
+        if not chain.isdigit() and chain != "none":
+            raise ValueError(f"{path}: chain {chain} of {name} is neither a number nor none")
+        found[name] = (index, int(chain) if chain.isdigit() else None, register)
+    if not found:
+        raise ValueError(f"{path} lists no used spare flop")
+    return found
+
+
 def prepare(arguments):
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -366,20 +427,29 @@ def prepare(arguments):
     if ports != len(records):
         failures.append(f"{ports} scan inputs against {len(records)} chains in the record")
 
-    # each new register on a chain, in every block instance at the top
+    # each new register on a chain, in every block instance at the top, and
+    # a listed spare flop on the chain that the list gives
     carried = {}
-    if arguments.new_flops:
+    if arguments.new_flops or arguments.new_flop_list:
         holder = block_netlist if block else netlist
-        for name, index in sorted(new_flops(holder, arguments.new_flops).items()):
+        if arguments.new_flop_list:
+            listed = new_flop_list(holder, arguments.new_flop_list)
+        else:
+            listed = {name: (index, None, name) for name, index in new_flops(holder, arguments.new_flops).items()}
+        for name, (index, listed_chain, register) in sorted(listed.items()):
             if block:
                 bits = [bit for bit, flops in block_flops.items() if index in flops]
                 places = [chain for chain, (_, passed) in members.items() if any(bit in bits for _, bit in passed)]
                 wanted = len(arguments.block_instance)
             else:
-                places = [chain for chain, (flops, _) in members.items() if index in flops]
+                bits = [chain for chain, (flops, _) in members.items() if index in flops]
+                places = bits
                 wanted = 1
             if len(places) != wanted:
                 failures.append(f"new register {name} is on {len(places)} chains of the record, not {wanted}")
+            elif listed_chain is not None and bits != [listed_chain]:
+                where = f"{block} chain" if block else "chain"
+                failures.append(f"new register {name} ({register}) is on {where} {bits[0]}, its list gives {listed_chain}")
             carried[name] = places
 
     if failures:
@@ -395,7 +465,7 @@ def prepare(arguments):
     with open(out / "expected.txt", "w") as expected:
         for chain, (length, inverted) in sorted(chains.items()):
             expected.write(f"{chain} {length} {inverted}\n")
-    if arguments.new_flops:
+    if arguments.new_flops or arguments.new_flop_list:
         with open(out / "new_flops.txt", "w") as listing:
             for name, places in carried.items():
                 listing.write(f"{name} {' '.join(map(str, places))}\n")
@@ -437,7 +507,7 @@ def judge(arguments):
               f"{inverted} of them inverting, {PATTERN_BITS} bits each")
 
     # new registers shift through only on chains that shift clean
-    if arguments.new_flops:
+    if arguments.new_flops or arguments.new_flop_list:
         carried = {}
         for line in (out / "new_flops.txt").read_text().splitlines():
             register, *places = line.split()
@@ -450,6 +520,9 @@ def judge(arguments):
                 failures.append(f"new register {register} does not shift through chains {broken or places}")
         used = sorted({chain for places in carried.values() for chain in places})
         figure += f"; {len(carried)} new registers on chains {', '.join(map(str, used))}"
+        if arguments.new_flop_list:
+            figure += " (" + ", ".join(f"{flop} on {' '.join(map(str, places))}"
+                                       for flop, places in sorted(carried.items())) + ")"
     if failures:
         for failure in failures[:20]:
             print(f"  {failure}")
@@ -472,6 +545,7 @@ def main():
     setup.add_argument("--block-instance", action="append", default=[])
     setup.add_argument("--record-block-chains")
     setup.add_argument("--new-flops")
+    setup.add_argument("--new-flop-list")
     setup.add_argument("--model", action="append", default=[])
     setup.add_argument("--kit", required=True)
     setup.add_argument("--out", required=True)
@@ -481,8 +555,12 @@ def main():
     verdict.add_argument("--name", required=True)
     verdict.add_argument("--status", type=int, required=True)
     verdict.add_argument("--new-flops")
+    verdict.add_argument("--new-flop-list")
 
     arguments = parser.parse_args()
+    if arguments.new_flops and arguments.new_flop_list:
+        print(f"FAIL scan_shift {arguments.name}: new registers from --new-flops or --new-flop-list, not both")
+        return 1
     if arguments.command == "prepare":
         try:
             # top chain 8s+k runs through chain k of slice s; the chains above

@@ -17,8 +17,10 @@ CLOCK_TREE = re.compile(r"^(clkbuf_|clkload|clock_macro_buffer_|cts_|delaybuf)")
 REPAIR = re.compile(r"^(rebuffer|hold|fanout|load_slew|max_length|max_cap|wire|split)\d+$")
 PORT_BUFFER = re.compile(r"^(input\d+|output\d+|scan_out_buffer_\d+)$")
 TIE = re.compile(r"^TIE(HI|LO)")
+SPARE = re.compile(r"^spare_")
 ANONYMOUS = re.compile(r"^(_\d+_|remap\d+)$")
-SPECIAL_ROWS = ["level's own registers", "clock tree", "repair buffers", "port buffers", "tie cells", "unattributed"]
+SPECIAL_ROWS = ["level's own registers", "clock tree", "repair buffers", "port buffers", "tie cells", "spare cells",
+                "unattributed"]
 
 
 def count(path, blocks):
@@ -86,6 +88,8 @@ def units(path, blocks, outputs):
             kinds.append(("row", "tie cells"))
         elif CLOCK_TREE.match(name):
             kinds.append(("row", "clock tree"))
+        elif SPARE.match(name):
+            kinds.append(("row", "spare cells"))
         elif REPAIR.match(name):
             kinds.append(("passed", "repair buffers"))
         elif PORT_BUFFER.match(name):
