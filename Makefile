@@ -42,6 +42,9 @@ include $(wildcard derivative/*.mk)
 # from the base revision's netlist
 include $(wildcard spare/*.mk)
 
+# formal proofs that the top's surviving mutants are never seen at its ports
+include $(wildcard formal/*.mk)
+
 .PHONY: FORCE help
 FORCE:
 
@@ -69,6 +72,8 @@ help:
 	@echo "  metal-variants              each change alone as a metal-only change, built and proved (also in eco-variants)"
 	@echo "  base-layers-slice, -top     the base layers of the spare base and the metal revision compared by XOR"
 	@echo "  spare-pool                  the directed spare pool and its table, from the metal-only patches"
+	@echo "  formal-mutants              the proofs that the top's three surviving mutants are never seen (FORMAL_TIMEOUT)"
+	@echo "  formal-mutants-fault        each proof method on a bad input; passes only when each ends in a counterexample"
 	@echo "  ci                          the test command"
 	@echo "THREADS=$(THREADS) by default"
 

@@ -1,0 +1,21 @@
+bind formal_slice_miter formal_clear_index_rule u_clear_index_rule (
+  .clk                  (clk),
+  .gold_issue_reset_n   (gold.u_issue.reset_n),
+  .gold_update_reset_n  (gold.u_update.reset_n),
+  .gold_clearing        (gold.u_update.clearing),
+  .gold_table_ready     (gold.u_update.table_ready),
+  .gold_r_valid         (gold.u_update.r_valid),
+  .gold_c_valid         (gold.u_update.c_request || gold.u_update.c_ack || gold.u_update.c_read || gold.u_update.c_write),
+  .gold_t_valid         (gold.u_update.t_request || gold.u_update.t_ack || gold.u_update.t_read || gold.u_update.t_write),
+  .gold_w_valid         (gold.u_update.w_valid),
+  .gold_clear_index     (gold.u_update.clear_index),
+  .gate_clear_index     (gate.u_update.clear_index),
+  .gold_p1_index        (gold.u_update.p1_index),
+  .gate_p1_index        (gate.u_update.p1_index),
+  .gold_p2_index        (gold.u_update.p2_index),
+  .gate_p2_index        (gate.u_update.p2_index),
+  .gold_p1_valid        (gold.u_update.p1_valid),
+  .gold_p2_valid        (gold.u_update.p2_valid),
+  .gold_write_data      (gold.u_update.column_write_data),
+  .gold_rate_write_data (gold.u_update.rate_write_data)
+);
