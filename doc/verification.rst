@@ -128,8 +128,8 @@ connection's operations issue at least three cycles apart and alternate.
 Three mutants of the top's draw survive, and the command proves a fourth
 equivalent and replaces it.  Its proof does not finish on the three in the
 time it allows.  The reasons in the table argue that no input sequence can
-tell them apart from the design.  They are reasoning on the RTL, not a
-finished proof, so the three stay listed as survivors.
+tell them apart from the design, and the proofs of the section "Formal
+proofs of the survivors" below show it at the slice's pins.
 
 .. list-table:: Mutants that no input can tell apart
    :header-rows: 1
@@ -161,6 +161,79 @@ finished proof, so the three stay listed as survivors.
        exactly once, and reaches index 127 in the same cycle as before.  It
        writes zero to every entry and raises the tables' ready in the same
        cycle, and no operation issues before that.
+
+Formal proofs of the survivors
+------------------------------
+
+All three survivors lie in the slice.  ``make formal-mutants`` proves, for
+each, that the mutated slice and the original drive the same value on every
+output pin and every macro pin in every cycle, for every input sequence that
+the top can give the slice.  The method, the facts each proof rests on and the
+files are described in ``formal/README.rst``; the proofs use the open formal
+tools (SymbiYosys with Yosys's ``read_slang``), on z3.
+
+- Each comparison puts the original and the mutated slice side by side, from
+  the state in which every register and memory word is zero.  The top's reset
+  pipeline drives ``rst_n``, held low for the specification's 16 cycles at
+  every reset, and ``scan_en`` is 0.  Every other input is free in every
+  cycle.  The macros return a free word at each read, the same for both
+  copies.  Every register except those that the mutation changes is asserted
+  equal, which makes the proof inductive.  It is proved by k-induction
+  (smtbmc, z3).
+- The facts that a comparison rests on are proved on the original slice alone
+  by PDR, with witnesses replayed on z3 (never on Yices, which can pass a
+  false property over a 64-bit sum).  Each is proved from the zero start and
+  again from any power-up state once the reset has reached the slice's units.
+  The spacing of configuration accesses that the rate mutant's comparison
+  assumes (a pulse only if ``cfg_ready`` was high two cycles before, and at
+  least 8 cycles after the previous one) is proved at the top, on the register
+  file, bridge, clock divider and reset pipeline, with two clocks.
+
+.. list-table:: Proofs of ``make -j 6 formal-mutants``
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Mutant
+     - Proofs
+     - Result
+   * - ``u_update.p1_valid`` stuck at 1
+     - comparison (k-induction, depth 4); idle write stages hold zeros (PDR,
+       any start)
+     - both proved (367 s and 17 s)
+   * - ``u_rate.replace[61]`` stuck at 0
+     - comparison (k-induction, depth 2); no rate access in stage C while bit
+       61 is replaced (PDR, zero and any start); access spacing at the top
+       (PDR, two clocks)
+     - all four proved (167, 46, 253 and 5 s)
+   * - ``u_update.clear_index[3]`` inverted
+     - comparison with the clear order followed (k-induction, depth 2); every
+       read after a clear follows a finished run of clear writes over its
+       index, on each copy (PDR, zero and any start)
+     - all five proved (157, 121, 143, 146 and 430 s)
+
+No proof found an input sequence that tells a survivor apart, so no case is
+missing from the locked bench for them.  ``make formal-mutants-fault`` runs
+each method on a bad input and passes only when each ends in a counterexample:
+the comparison on a mutant that the bench catches (``dec_valid`` differs in
+cycle 23), the clear comparison with the clear's write address compared
+(cycle 2), and the single-copy facts and the spacing on copies that issue
+before the clear, space accesses 4 cycles apart, launch twice in one start
+pulse or stop the clear at index 126.  All six gave their counterexample in
+the same run.
+
+What the proofs do not cover, and is argued from the RTL only:
+
+- The top's ports.  The proofs stop at the slice's pins; the top holds four
+  copies of the same slice and joins them only at their pins, and its other
+  units are the same in both designs.
+- Other power-up states.  The comparisons start from all zeros.  From another
+  state the copies can differ on ``dec_data`` while ``dec_valid`` is low
+  before the reset has reached the slice, since the bypass registers have no
+  reset.
+- Scan shift, where function is not defined.
+
+The three mutants are still counted as survivors in sign-off's mutant
+figures, which come from the testbench.
 
 Four-state check
 ----------------
