@@ -50,6 +50,23 @@ pse_slice_eco,setup_slack_ns,0.022752
 pse_slice_eco,synth_cells,20750
 pse_slice_eco,timed_endpoints,26466
 pse_slice_eco,wire_length_um,389856
+pse_slice_metal,bench_acks_per_ns,2.1008
+pse_slice_metal,bench_decisions_per_ns,2.1008
+pse_slice_metal,bench_hazard_decisions_per_ns,1.7941
+pse_slice_metal,bench_idle_latency_cycles,12
+pse_slice_metal,bench_merge_decisions_per_ns,2.1008
+pse_slice_metal,cell_area_um2,4191.56
+pse_slice_metal,core_area_um2,15099.7
+pse_slice_metal,die_area_um2,15862.3
+pse_slice_metal,excepted_endpoints,0
+pse_slice_metal,exceptions,2
+pse_slice_metal,hold_slack_ns,0.011544
+pse_slice_metal,period_ns,0.952
+pse_slice_metal,power_mw,135.427
+pse_slice_metal,setup_slack_ns,0.040503
+pse_slice_metal,synth_cells,20750
+pse_slice_metal,timed_endpoints,26532
+pse_slice_metal,wire_length_um,384165
 pse_slice_p8,bench_acks_per_ns,2.1008
 pse_slice_p8,bench_decisions_per_ns,2.1008
 pse_slice_p8,bench_hazard_decisions_per_ns,1.7794
@@ -67,6 +84,23 @@ pse_slice_p8,setup_slack_ns,0.05108
 pse_slice_p8,synth_cells,15154
 pse_slice_p8,timed_endpoints,19546
 pse_slice_p8,wire_length_um,209778
+pse_slice_spare,bench_acks_per_ns,2.1008
+pse_slice_spare,bench_decisions_per_ns,2.1008
+pse_slice_spare,bench_hazard_decisions_per_ns,1.7941
+pse_slice_spare,bench_idle_latency_cycles,12
+pse_slice_spare,bench_merge_decisions_per_ns,2.1008
+pse_slice_spare,cell_area_um2,4191.56
+pse_slice_spare,core_area_um2,15099.7
+pse_slice_spare,die_area_um2,15862.3
+pse_slice_spare,excepted_endpoints,0
+pse_slice_spare,exceptions,2
+pse_slice_spare,hold_slack_ns,0.011557
+pse_slice_spare,period_ns,0.952
+pse_slice_spare,power_mw,135.426
+pse_slice_spare,setup_slack_ns,0.043239
+pse_slice_spare,synth_cells,20197
+pse_slice_spare,timed_endpoints,26530
+pse_slice_spare,wire_length_um,383859
 pse_top,bench_acks_per_ns,2.1008
 pse_top,bench_decisions_per_ns,2.1008
 pse_top,bench_hazard_decisions_per_ns,1.7941
@@ -118,6 +152,23 @@ pse_top_eco,setup_slack_ns,0.053412
 pse_top_eco,synth_cells,22251
 pse_top_eco,timed_endpoints,25584
 pse_top_eco,wire_length_um,338158
+pse_top_metal,bench_acks_per_ns,2.1008
+pse_top_metal,bench_decisions_per_ns,2.1008
+pse_top_metal,bench_hazard_decisions_per_ns,1.7941
+pse_top_metal,bench_idle_latency_cycles,12
+pse_top_metal,bench_merge_decisions_per_ns,2.1008
+pse_top_metal,cell_area_um2,4690.05
+pse_top_metal,core_area_um2,13427.6
+pse_top_metal,die_area_um2,89042
+pse_top_metal,excepted_endpoints,0
+pse_top_metal,exceptions,2
+pse_top_metal,hold_slack_ns,0.013721
+pse_top_metal,period_ns,0.952
+pse_top_metal,power_mw,606.919
+pse_top_metal,setup_slack_ns,0.067209
+pse_top_metal,synth_cells,22251
+pse_top_metal,timed_endpoints,25624
+pse_top_metal,wire_length_um,339985
 pse_top_p8,bench_acks_per_ns,2.1008
 pse_top_p8,bench_decisions_per_ns,2.1008
 pse_top_p8,bench_hazard_decisions_per_ns,1.7794
@@ -135,3 +186,20 @@ pse_top_p8,setup_slack_ns,0.070058
 pse_top_p8,synth_cells,21244
 pse_top_p8,timed_endpoints,24336
 pse_top_p8,wire_length_um,302415
+pse_top_spare,bench_acks_per_ns,2.1008
+pse_top_spare,bench_decisions_per_ns,2.1008
+pse_top_spare,bench_hazard_decisions_per_ns,1.7941
+pse_top_spare,bench_idle_latency_cycles,12
+pse_top_spare,bench_merge_decisions_per_ns,2.1008
+pse_top_spare,cell_area_um2,4690.05
+pse_top_spare,core_area_um2,13427.6
+pse_top_spare,die_area_um2,89042
+pse_top_spare,excepted_endpoints,0
+pse_top_spare,exceptions,2
+pse_top_spare,hold_slack_ns,0.013721
+pse_top_spare,period_ns,0.952
+pse_top_spare,power_mw,606.913
+pse_top_spare,setup_slack_ns,0.067209
+pse_top_spare,synth_cells,22251
+pse_top_spare,timed_endpoints,25624
+pse_top_spare,wire_length_um,339985
