@@ -14,7 +14,9 @@ from the review of the speed grade of 1.15 GHz, and their status from the
 grade's whole runs (runs, "Release 1.1 sign-off").  Rows D1 to D7 come from
 the review of the derivative at 8 paths, and their status from the
 derivative's bench runs, trial and whole runs (runs, "Release 1.2
-sign-off").
+sign-off").  Rows S1 to S6 come from the review of the spare cells and the
+metal-only ECO revision, and their status from the two attempts' run records
+and the whole runs of release 1.3 (runs, "Release 1.3 sign-off").
 
 .. list-table::
    :header-rows: 1
@@ -374,3 +376,76 @@ sign-off").
        patch.
      - goals of the whole run of ``pse_top_p8``
      - passes: 2.1008 decisions and acknowledgments per ns, 12 cycles
+   * - S1
+     - A metal-only change can neither resize the base drivers that the
+       strict comparators load nor place the wins gates at the comparators'
+       outputs, while the all-layer tie-break already took 69 ps of stage T
+       and 49 ps of stage W with 101 cells resized, so a 60 ps reserve leaves
+       stages T and W negative.
+     - high
+     - A trial of the metal-only patch on a trial spare base; since it missed
+       by 623 ps, the comparison logic is laid out inert in the spare base,
+       timed through the mark registers, and the metal change connects the
+       marks and builds the flag from spares.
+     - run records "Spare base: the first attempt" and "Spare base: the
+       second attempt", own check ``stage-slack`` of the metal revision at SS
+     - passes on the second attempt: the trial's stage T -623.1 ps; the
+       metal revision's stage T +83.6 ps and W +125.3 ps at SS in the clean
+       run of release 1.3
+   * - S2
+     - The directed pool was counted from the all-layer cell count, while a
+       wins term takes about five spare gates for two library cells, and the
+       second drives, the buffers for upsized drivers and the flag's gates
+       were not counted.
+     - high
+     - Both cones synthesized with the spare types alone; the comparison
+       path counted per drive, a buffer per resized driver, the flag's pool
+       by the status logic, a quarter more.
+     - the pool tables of the chapter Specification (``make spare-pool``,
+       ``spare-pool-first``), spares used by the metal revision
+     - passes: the first attempt's count came to 1,417 cells and 139.0 um2;
+       the spare base's pool of 26 cells covers the 18 that the metal
+       revision uses
+   * - S3
+     - The pool's area was taken from cell sizes that the platform bars, and
+       the pool reaches the utilization tolerance inside the locked die.
+     - medium
+     - The pool is budgeted from LEF areas against the 107 um2 that the
+       tolerance leaves, directed pool first; where it does not fit, the
+       inert-logic attempt is taken.
+     - own check ``utilization`` on the spare base, the first attempt's pool
+       derivation
+     - passes: the first attempt's pool alone reached 60.21%; the spare
+       base reads 59.7% (59.68% in sign-off's placement check), within the
+       target's two points
+   * - S4
+     - Release 1.0's ECO stage removes and places fill, sweeps idle cells,
+       legalizes and repairs, and each of these breaks the base layers.
+     - low
+     - The metal-only stage is a script of its own that does none of them.
+     - sign-off's ``frozen`` (base layers) on ``pse_slice_metal`` and
+       ``pse_top_metal``, the base-layer XOR at both levels
+     - passes: no cell added, moved, resized or removed; XOR 0.000 um2 at
+       both levels
+   * - S5
+     - The scan check takes the ECO's new registers from the frozen table's
+       exceptions, and the metal revision has none.
+     - low
+     - The check takes the used spare flops from the metal stage's own list.
+     - own check ``scan-shift-slice`` of the metal revision, and its damaged
+       list
+     - passes: 8 chains of 670 to 671 flops in the slice and 36 of 742 to
+       744 at the top, the flag's spare flop ``spare_flag_1_2`` on chain 4 of
+       each slice; an empty list, a flop off its chain or on another chain
+       and a wrong leaf each fail
+   * - S6
+     - Scan chains are stitched right after the first placement, and flops
+       that are not FIXED move later; a dont_touch flop stops the tree
+       builder.
+     - low
+     - Spare flops are created before the stitching, FIXED and not
+       dont_touch.
+     - sign-off's ``clocks`` and ``frozen`` (clock tree) on the metal
+       revision, own check ``scan-shift-slice`` of the spare base
+     - passes: the spare flops are sinks and chain members in the spare
+       base, and the flag's register keeps its chain and leaf

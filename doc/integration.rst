@@ -376,3 +376,93 @@ carries less.  Both drops stay within the 2.5% share of the top and the 0.5%
 of the slice, and their sums within 3% of the supply.  The power and the drop
 rest on the macros' typical-only views and on activity without cell delays,
 so they are estimates.
+
+Spare base and metal revision
+-----------------------------
+
+Release 1.3 adds the base revision laid out again with spare cells,
+``pse_top_spare`` with four ``pse_slice_spare``, and the ECO revision made on
+it by metal and vias alone, ``pse_top_metal`` with four ``pse_slice_metal``
+(chapter Specification, section Spare cells and a metal-only ECO revision).
+Both keep release 1.0's die, pin order, pin places, slice places, channels,
+bump grid, clocks, resets, port budgets and port drive, so either drops into
+the place of release 1.0's block, and firmware tells them apart by the
+revision field as in the section Revisions (``00`` and ``11``).  The figures
+below come from the whole runs and own checks of the clean run of release
+1.3 (runs, "Release 1.3 sign-off").
+
+Shared masks
+~~~~~~~~~~~~
+
+The two revisions share every mask below M1: wells, fins, gates, gate cuts,
+active, implants, the local interconnect (LIG, LISD) and V0.  They differ on
+M1 to M6 and the vias between them in the slices only; the top's own cells
+and wires are the same database in both.  The metal-only stage adds, moves,
+resizes and removes no cell and keeps the fill, connects 18 spare cells of
+each slice (17 gates and one scan flop) and routes 69 nets again.  The
+project's XOR of the layers below M1 of the two revisions' GDS finds
+0.000 um2 of difference over 12 layers of the slice and 13 of the top
+(``make base-layers-slice base-layers-top``); the same comparison on a copy
+with one cell moved by four sites finds 0.179 um2 on 12 layers.  Sign-off's
+``frozen`` check of the metal slice holds the base layers, ports, pins, pin
+order, outline and clock tree against the spare base with no change.
+
+A chip that takes the spare base can thus become the ECO revision by a new
+set of metal and via masks alone.  The metal revision's new register is the
+spare flop ``spare_flag_1_2`` of each slice, which holds the loss flag
+(``u_status.loss_saturated`` of the RTL); it stays on chain 4 of its slice
+(chains 4, 12, 20 and 28 of the top) and on its own clock leaf, and is
+listed with its RTL name in the delivered scan chain order.
+
+Clocks
+~~~~~~
+
+The clock figures are counted as in the section Clocks, flat through the four
+slices (own checks ``clock-tree-spare`` and ``clock-tree-metal``).  Function
+and shift mode give the same figures, and the metal revision differs from
+the spare base by at most 0.1 ps in each figure.
+
+===========================================  ======================  ======================
+Sinks                                        SS min / max / skew     FF min / max / skew
+===========================================  ======================  ======================
+all 26,872 sinks of the block                300 / 355 / 55 ps       180 / 221 / 41 ps
+top's own 5,280 sinks                        314 / 354 / 41 ps       187 / 217 / 30 ps
+152 macro clock pins                         312 / 355 / 43 ps       187 / 221 / 34 ps
+each slice copy, 5,398 sinks                 300 / 355 / 49 ps       180 / 221 / 35 ps
+``axi_clk`` from its gate, 129 sinks         32 / 36 / 4 ps          19 / 22 / 3 ps
+===========================================  ======================  ======================
+
+The 34 spare flops of each slice and the inert logic's 20 mark registers are
+sinks of the tree, so each slice has 54 sinks more than release 1.0's, and
+the top's 20 spare flops give it 20 more.  The clock reaches the ``clk`` pins of the slices 136.2 to
+146.5 ps after the port at SS and 83.3 to 91.7 ps at FF, and inside a slice
+the tree adds 170 to 215 ps at SS.  The mean arrival at the registers, from
+which the port budgets count, is 320.3 ps at SS and 194.9 ps at FF (own check
+``flat-timing`` on the spare base), and sign-off's clock latency of the top
+is 344 ps in both revisions, against 381 ps in release 1.0.
+
+Power and supply
+~~~~~~~~~~~~~~~~
+
+==========================================  ==================  ==================================
+Figure                                      Value               Run
+==========================================  ==================  ==================================
+Power on the workload, TT, 0.7 V            606.9 mW            whole runs of ``pse_top_spare``
+                                                                and ``pse_top_metal``
+Power of one slice on its share             135.4 mW            whole runs of ``pse_slice_spare``
+                                                                and ``pse_slice_metal``
+Supply current                              867 mA              power above at 0.7 V
+Current per bump                            15.5 mA             867 mA over 56 bumps of a rail
+Static drop at the top, VDD / VSS           2.18% / 1.64%       whole runs of both tops
+Static drop in a slice, VDD / VSS           0.28% / 0.38%       whole runs of both slices
+Summed drop, top and slice, VDD / VSS       2.46% / 2.02%       own check ``ir-sum`` on both
+                                                                revisions
+==========================================  ==================  ==================================
+
+The spare cells draw leakage only, with their inputs tied, and the two
+revisions take the power of release 1.0's ECO revision within 0.1 mW.  The
+slice's VSS drop rises from 0.27% to 0.38%, at the macro clock buffers, and
+stays within the 0.5% share of the slice.  Both sums stay within 3% of the
+supply on each rail, so release 1.3 keeps release 1.0's grid and bumps.  The
+power and the drop rest on the macros' typical-only views and on activity
+without cell delays, so they are estimates.

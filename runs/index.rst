@@ -379,6 +379,33 @@ overflow against the real tracks, and violations are the detailed router's.
      - 0
      - 4,769 um2 of cells, 280 spares
      - Spare base: the second attempt, with inert comparison logic
+   * - mutant survivors of the top, formal proofs at the slice's pins
+     - formal
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 11 of 11 proved (k-induction and PDR on z3), 6 of 6 bad inputs give a counterexample
+     - Verification plan, "Formal proofs of the survivors"
+   * - spare base and metal revision, own checks as fifth and sixth revisions
+     - sign-off
+     - flat +30.5 / +27.4 ps, stage T +83.6, W +125.4 / +125.3 ps
+     - 0
+     - flat +8.8 ps
+     - 
+     - 
+     - SLVT 0.0% / 4.8%, utilization 59.7%, summed drop 2.46% / 2.02%, XOR 0.000 um2
+     - Release 1.3 sign-off
+   * - release 1.3, clean make signoff, all twelve configurations
+     - sign-off
+     - as release 1.2; spare slice +43.2, top +67.2; metal slice +40.5, top +67.2 ps
+     - 0
+     - as release 1.2; spare +11.6, +13.7; metal +11.5, +13.7 ps
+     - 0
+     - 0
+     - 27,736 / 35,084 cells in both revisions
+     - Release 1.3 sign-off
 
 Sign-off's recorded figures are in ``signoff.csv`` beside this page, written by
 ``signoff run --record``.
