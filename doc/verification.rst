@@ -199,17 +199,17 @@ tools (SymbiYosys with Yosys's ``read_slang``), on z3.
    * - ``u_update.p1_valid`` stuck at 1
      - comparison (k-induction, depth 4); idle write stages hold zeros (PDR,
        any start)
-     - both proved (367 s and 17 s)
+     - both proved (550 s and 20 s)
    * - ``u_rate.replace[61]`` stuck at 0
      - comparison (k-induction, depth 2); no rate access in stage C while bit
        61 is replaced (PDR, zero and any start); access spacing at the top
        (PDR, two clocks)
-     - all four proved (167, 46, 253 and 5 s)
+     - all four proved (271, 62, 337 and 4 s)
    * - ``u_update.clear_index[3]`` inverted
      - comparison with the clear order followed (k-induction, depth 2); every
        read after a clear follows a finished run of clear writes over its
        index, on each copy (PDR, zero and any start)
-     - all five proved (157, 121, 143, 146 and 430 s)
+     - all five proved (276, 118, 182, 382 and 344 s)
 
 No proof found an input sequence that tells a survivor apart, so no case is
 missing from the locked bench for them.  ``make formal-mutants-fault`` runs

@@ -37,12 +37,12 @@ $(FORMAL)/%/equal.done: $(FORMAL)/slice.json $(FORMAL)/%/miter.done formal/equal
 # comparison of two slices; $(call formal_miter,MUTANT)
 formal_miter = --top formal_slice_miter --verilog formal/free_regfile_128x64.v \
 	$(addprefix --sv ,$(FORMAL_SLICE_RTL) rtl/pse_reset.sv $(addprefix $(FORMAL)/$1/miter/,$(notdir $(FORMAL_SLICE_RTL)))) \
-	--sv formal/reset_rule.sv --sv formal/slice_miter.sv --script formal/share_macros.ys \
+	--sv formal/reset_rule.sv --sv formal/slice_reset.sv --sv formal/slice_miter.sv --script formal/share_macros.ys \
 	--zero-start --define FORMAL_ZERO_START --include $(FORMAL)/$1/miter
 
 # one slice; $(call formal_alone,RTL)
 formal_alone = --top formal_slice_alone --verilog formal/free_regfile_128x64.v \
-	$(addprefix --sv ,$1 rtl/pse_reset.sv formal/reset_rule.sv formal/slice_alone.sv)
+	$(addprefix --sv ,$1 rtl/pse_reset.sv formal/reset_rule.sv formal/slice_reset.sv formal/slice_alone.sv)
 
 # register file and bridge; $(call formal_top,RTL)
 formal_top = --top formal_config_access --multiclock --engine 'abc pdr' \
