@@ -198,3 +198,39 @@ floorplan and scan targets, routing and slack, their equivalence at both
 levels and the metal-only patch's proof, and compared their base layers by
 XOR.  The machine was shared with the six chains of whole runs, so the time
 is not that of CI alone.
+
+Release runs
+------------
+
+``make release`` then ran release 1.3's four whole runs again with
+``--release``, in two chains against the record, on the same build and a
+checkout of commit ``ea614d3``, which adds the record of the run above.  All
+four passed in 4,286 s, every report states ``release: true``, and every
+recorded figure came out equal to the record:
+
+===================  ================================================================================  ======
+Configuration        Verdict line of ``make release``                                                  Time
+===================  ================================================================================  ======
+``pse_slice_spare``  SIGNOFF PASS pse_slice_spare: 29 passed; not applicable: frozen, antenna,         1441 s
+                     rebuilt, levels, faults
+``pse_top_spare``    SIGNOFF PASS pse_top_spare: 31 passed; not applicable: frozen, antenna, faults    2758 s
+``pse_slice_metal``  SIGNOFF PASS pse_slice_metal: 30 passed; not applicable: antenna, rebuilt,        1502 s
+                     levels, faults
+``pse_top_metal``    SIGNOFF PASS pse_top_metal: 32 passed; not applicable: antenna, faults            2777 s
+===================  ================================================================================  ======
+
+The eight whole runs of releases 1.0 to 1.2 were not run again at the
+release bars on this build; they rest on their own release runs (runs,
+"Release 1.2 sign-off" and the records it names).
+
+Hand-off
+--------
+
+``make handoff-pse_slice_spare handoff-pse_top_spare handoff-pse_slice_metal
+handoff-pse_top_metal`` then built release 1.3's four folders on the same
+build in 132 s, 19 files each, and every manifest result passed: the
+equivalence of each netlist with its RTL (exit status 0; the metal top
+carries the spare top's result, whose netlist it keeps), the clocks of the
+limits, the pin table against release 1.0's (553 pins of the slice and 659
+of the top, the same sides, order and places), the pin chapter of the
+documents, and sign-off's verdict and figures of the release runs above.
