@@ -528,3 +528,48 @@ Weaknesses of the derivative's bench:
 * The table effects of drops are checked on watched connections only, writes
   to columns 8 to 15 are made outside traffic only, and the random run draws
   only paths below 8.
+
+Spare base and metal revision
+-----------------------------
+
+Release 1.3's two revisions have no RTL of their own: the spare base has the
+frozen RTL and the metal revision the ECO revision's RTL with both changes.
+Their whole runs therefore run the locked testbench, coverage and mutants on
+the same RTL as ``pse_slice``, ``pse_top`` and their ECO runs, with the same
+results (runs, "Release 1.3 sign-off"), and the four-state check and the
+revision matrix of those RTLs stand for them.  What differs is the netlist
+and the layout, and these are checked as follows.
+
+- Equivalence.  The spare base's netlists, whose tie-break comparison logic
+  is laid out inert behind the mark hold gates, are proved equal to the frozen
+  RTL at both levels (``make slice-spare-equiv top-spare-equiv``, in CI and in
+  the hand-off), and sign-off's ``rtl`` and ``equiv`` checks pass on them.
+  The metal slice's netlist is proved equal to the ECO revision's RTL
+  (``make slice-metal-equiv``).  The metal-only patch, built from spare types
+  alone, is proved equal to the cone that it replaces, and the same proof on
+  a patch with one gate changed fails (``make metal-cone-equiv
+  metal-cone-equiv-fault``).  Each change alone, made metal-only on the spare
+  base, is proved equal to its own patched RTL (``make metal-variants``).
+- Base layers.  ``make base-layers-slice base-layers-top`` compares the
+  layers below M1 of the two revisions' GDS by XOR and passes only at zero
+  differing area; on a metal revision with one cell moved by four sites it
+  finds 0.179 um2 on 12 layers and fails (``make base-layers-fault``).
+  Sign-off's ``frozen`` check holds the metal slice's base layers, ports,
+  pins, pin order, outline and clock tree against the spare base.
+- The project's checks run on both as the fifth and sixth revisions
+  (``REVISION=spare`` and ``metal``): scan shift through every chain, with the
+  used spare flops taken from the metal stage's own list, flat timing, stage
+  slack (20 ps kept in the spare base for the metal change, at least zero in
+  the metal revision), SLVT share by unit with the spare cells apart,
+  utilization, channels, summed drop and clock tree figures.  Each new case
+  was seen to fail on its damaged input: a chain one flop short at both
+  levels, the used spare flop off its chain, on another chain or on another
+  clock leaf, an empty list, clocks at 600 ps, an added setup uncertainty,
+  cut parasitics, SLVT cells, a far row, wide channels and a high drop.
+- The committed spare pool and its table are compared with the pool that the
+  metal-only patches give now (``make spare-pool-same``), which fails on one
+  count changed.
+
+Not checked: no simulation runs on the metal revision's netlist apart from
+sign-off's gate-level runs of the testbench, and the spare cells that stay
+unused are checked only as tied, fixed cells, not for function.
