@@ -197,7 +197,9 @@ revision through detailed routing at both levels, ran their early checks,
 floorplan and scan targets, routing and slack, their equivalence at both
 levels and the metal-only patch's proof, and compared their base layers by
 XOR.  The machine was shared with the six chains of whole runs, so the time
-is not that of CI alone.
+is not that of CI alone.  Run again alone on a clean checkout of commit
+``63f3162`` (which adds only records, documents and the formal proofs), the
+same 53 steps passed in 27 min 25 s; the release 1.0 lane was the longest.
 
 Release runs
 ------------
