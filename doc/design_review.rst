@@ -390,7 +390,7 @@ and the whole runs of release 1.3 (runs, "Release 1.3 sign-off").
      - run records "Spare base: the first attempt" and "Spare base: the
        second attempt", own check ``stage-slack`` of the metal revision at SS
      - passes on the second attempt: the trial's stage T -623.1 ps; the
-       metal revision's stage T +83.6 ps and W +125.3 ps at SS in the clean
+       metal revision's stage T +83.6 ps and W +77.4 ps at SS in the clean
        run of release 1.3
    * - S2
      - The directed pool was counted from the all-layer cell count, while a

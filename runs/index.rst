@@ -390,7 +390,7 @@ overflow against the real tracks, and violations are the detailed router's.
      - Verification plan, "Formal proofs of the survivors"
    * - spare base and metal revision, own checks as fifth and sixth revisions
      - sign-off
-     - flat +30.5 / +27.4 ps, stage T +83.6, W +125.4 / +125.3 ps
+     - flat +30.5 / +27.4 ps, stage T +83.6, W +77.6 / +77.4 ps
      - 0
      - flat +8.8 ps
      - 

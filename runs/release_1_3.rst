@@ -142,6 +142,8 @@ The own checks on the spare base and the metal revision:
    PASS flat_timing pse_top_spare: setup +30.5 ps, hold +8.8 ps
    stage_T_ps 83.6 232 u_tree.leaf_sum[11]$_DFF_P_/D
    stage_W_ps 125.4 281 u_update.p1_data[48]$_DFF_P_/D
+   stage_W_bypass_ps 81.3 273 u_update.bypass_data[48]$_DFF_P_/D
+   stage_W_queue_ps 77.6 331 u_update.u_decision.entry[2][24]$_DFFE_PP_/D
    PASS vt_share pse_slice_spare: 0 of 27,736 cells SLVT, 0.0% (limit 32%), LVT 27,736, RVT 0
    PASS vt_share pse_top_spare: 1,691 of 35,084 cells SLVT, 4.8% (limit 32%), LVT 33,393, RVT 0
    PASS utilization pse_slice_spare: 59.7% of the core, target 58% within 2 points
@@ -156,6 +158,8 @@ The own checks on the spare base and the metal revision:
    PASS flat_timing pse_top_metal: setup +27.4 ps, hold +8.8 ps
    stage_T_ps 83.6 232 u_tree.leaf_sum[11]$_DFF_P_/D
    stage_W_ps 125.3 281 u_update.p1_data[48]$_DFF_P_/D
+   stage_W_bypass_ps 81.2 273 u_update.bypass_data[48]$_DFF_P_/D
+   stage_W_queue_ps 77.4 331 u_update.u_decision.entry[2][24]$_DFFE_PP_/D
    PASS vt_share pse_slice_metal: 0 of 27,736 cells SLVT, 0.0% (limit 32%), LVT 27,736, RVT 0
    PASS vt_share pse_top_metal: 1,691 of 35,084 cells SLVT, 4.8% (limit 32%), LVT 33,393, RVT 0
    PASS utilization pse_slice_metal: 59.7% of the core, target 58% within 2 points
@@ -163,9 +167,11 @@ The own checks on the spare base and the metal revision:
      0.38% + pse_top_metal 1.64% = 2.02% of the supply (limit 3% a rail)
 
 The stage slack is the worst of the paths into the leaf registers (stage T)
-and out of them into the write stage (stage W), at SS on extracted wires; the
-spare base must keep 20 ps in both for what the metal-only change adds, the
-metal revision at least zero.  Flat timing finds both revisions' worst setup
+and of the three groups of stage W (into the write stage, the bypass and the
+decision queue), at SS on extracted wires: T +83.6 ps and W +77.6 ps on the
+spare base, +83.6 and +77.4 ps on the metal revision.  The spare base must
+keep 20 ps in each for what the metal-only change adds, the metal revision at
+least zero.  Flat timing finds both revisions' worst setup
 path inside a slice, on the status logic's decision counter, 12.7 ps (spare
 base) and 13.1 ps (metal revision) below the slice's own sign-off run (the base
 revision's read 15.1 ps below in release 1.2's record); its worst hold lies at an
