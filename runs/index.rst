@@ -309,7 +309,7 @@ overflow against the real tracks, and violations are the detailed router's.
      - Trial, outline and first layouts
    * - derivative, own checks as a fourth revision
      - sign-off
-     - flat +39.3 ps, stage T +97.6, W +122.9 ps
+     - flat +39.3 ps, stage T +97.6, W +81.3 ps (worst of its three groups)
      - 0
      - flat +9.7 ps
      - 
