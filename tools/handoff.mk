@@ -211,6 +211,9 @@ pse_slice_metal_HANDOFF_EQUIV_TARGET = slice-metal-equiv
 pse_slice_metal_HANDOFF_SIGNOFF = $(BUILD)/signoff/pse_slice_metal/report.json
 pse_slice_metal_HANDOFF_SAME_PINS = $(HANDOFF_WORK)/pse_slice/pse_slice_pins.txt
 pse_slice_metal_HANDOFF_NEEDS = $(BUILD)/pse_slice_metal/final.gds $(pse_slice_metal_HANDOFF_LIBS)
+# the used spare flops with their chain, clock leaf and the RTL register that
+# each holds, as the metal stage lists them
+pse_slice_metal_HANDOFF_EXTRA = pse_slice_metal_spare_flops.txt=$(BUILD)/pse_slice_metal/reports/metal.flops
 
 pse_top_metal_HANDOFF_TITLE = pse_top, ECO revision as a metal-only change on the spare base
 pse_top_metal_HANDOFF_LEVEL = pse_top
@@ -229,6 +232,7 @@ pse_top_metal_HANDOFF_SIGNOFF = $(BUILD)/signoff/pse_top_metal/report.json
 pse_top_metal_HANDOFF_SIGNED = pse_top_metal.v=$(BUILD)/pse_top_spare/final.v $(BUILD)/pse_slice_metal/final.gds $(BUILD)/pse_slice_metal/views/pse_slice.lef \
 	$(foreach corner,$(CORNERS),$(BUILD)/pse_slice_metal/views/pse_slice_$(corner).lib)
 pse_top_metal_HANDOFF_SAME_PINS = $(HANDOFF_WORK)/pse_top/pse_top_pins.txt
+pse_top_metal_HANDOFF_EXTRA = pse_top_metal_spare_flops.txt=$(BUILD)/pse_slice_metal/reports/metal.flops
 pse_top_metal_HANDOFF_NEEDS = $(BUILD)/pse_top_metal/final.gds $(BUILD)/pse_top_spare/final.odb \
 	$(foreach corner,$(CORNERS),$(BUILD)/pse_slice_metal/views/pse_slice_$(corner).lib)
 
@@ -383,9 +387,11 @@ handoff-$1: $(call handoff_needs,$($1_HANDOFF_NEEDS)) flow/handoff/manifest.py $
 	@$$(call handoff_copy,$(HANDOFF_WORK)/$1/$1_pins.txt,$1_pins.txt)
 	@$$(call handoff_copy,$(HANDOFF_WORK)/$1/$1_scan.txt,$1_scan.txt)
 	@$$(call handoff_copy,$(HANDOFF_WORK)/$1/equivalence.result,$1_equivalence.txt)
+	@$(foreach part,$($1_HANDOFF_EXTRA),$$(call handoff_copy,$(lastword $(subst =, ,$(part))),$(firstword $(subst =, ,$(part))));)
 	$(PYTHON) flow/handoff/manifest.py --folder $(HANDOFF)/$1 --title "$($1_HANDOFF_TITLE)" \
 	--expect $1.odb $1.def $1.gds $1.lef $1.v $1_pg.v $(foreach corner,$(CORNERS),$1_$(corner).lib $1_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),$1_$(mode).sdc) $1_pins.txt $1_scan.txt $1_equivalence.txt \
+	$(foreach part,$($1_HANDOFF_EXTRA),$(firstword $(subst =, ,$(part)))) \
 	--signoff $($1_HANDOFF_SIGNOFF) \
 	--signed $1.def=$($1_HANDOFF_FINAL)/final.def $1.gds=$($1_HANDOFF_FINAL)/final.gds \
 	$(foreach file,$($1_HANDOFF_SIGNED),$(if $(findstring =,$(file)),$(file),$(file)=$(file))) \
