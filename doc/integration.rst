@@ -411,8 +411,10 @@ A chip that takes the spare base can thus become the ECO revision by a new
 set of metal and via masks alone.  The metal revision's new register is the
 spare flop ``spare_flag_1_2`` of each slice, which holds the loss flag
 (``u_status.loss_saturated`` of the RTL); it stays on chain 4 of its slice
-(chains 4, 12, 20 and 28 of the top) and on its own clock leaf, and is
-listed with its RTL name in the delivered scan chain order.
+(chains 4, 12, 20 and 28 of the top) and on its own clock leaf.  The scan
+chain order names it by its spare name, and the metal revision's hand-off
+folders hold a list of the used spare flops with their chain, clock leaf and
+the RTL register that each holds (``*_spare_flops.txt``).
 
 Clocks
 ~~~~~~
@@ -434,8 +436,9 @@ each slice copy, 5,398 sinks                 300 / 355 / 49 ps       180 / 221 /
 
 The 34 spare flops of each slice and the inert logic's 20 mark registers are
 sinks of the tree, so each slice has 54 sinks more than release 1.0's, and
-the top's 20 spare flops give it 20 more.  The clock reaches the ``clk`` pins of the slices 136.2 to
-146.5 ps after the port at SS and 83.3 to 91.7 ps at FF, and inside a slice
+the top's 20 spare flops give it 20 more.  The clock reaches the ``clk``
+pins of the slices 136.2 to 146.5 ps after the port at SS and 83.3 to
+91.7 ps at FF, and inside a slice
 the tree adds 170 to 215 ps at SS.  The mean arrival at the registers, from
 which the port budgets count, is 320.3 ps at SS and 194.9 ps at FF (own check
 ``flat-timing`` on the spare base), and sign-off's clock latency of the top

@@ -199,8 +199,11 @@ result holds the pin table against release 1.0's.  The metal revision's top
 keeps the spare top's database, netlist, DEF and parasitics, and its
 equivalence result is the spare top's, as the ECO top of release 1.0 keeps
 the base top's.  The metal slice's new registers are spare flops under their
-spare names; the metal stage lists them with the registers of the RTL that
-they hold (``reports/metal.flops`` of the slice's build), for scan and test.
+spare names; the metal stage lists them with their chain, clock leaf and
+the register of the RTL that each holds, and both metal folders carry that
+list as ``pse_slice_metal_spare_flops.txt`` and
+``pse_top_metal_spare_flops.txt`` (one line a flop of each slice), for scan
+and test.
 
 Rebuilding release 1.3
 ----------------------

@@ -242,3 +242,7 @@ carries the spare top's result, whose netlist it keeps), the clocks of the
 limits, the pin table against release 1.0's (553 pins of the slice and 659
 of the top, the same sides, order and places), the pin chapter of the
 documents, and sign-off's verdict and figures of the release runs above.
+Both metal folders were then built again with the list of used spare flops
+(``tools/handoff.mk`` of commit ``b5b0914``), 20 files each, every
+result passing; the same folder with the list's source missing fails its
+manifest (1 file missing).
