@@ -406,6 +406,15 @@ overflow against the real tracks, and violations are the detailed router's.
      - 0
      - 27,736 / 35,084 cells in both revisions
      - Release 1.3 sign-off
+   * - release 1.3, make release and make handoff on the clean build
+     - sign-off
+     - as the clean run, at the release bars
+     - 0
+     - as the clean run
+     - 0
+     - 0
+     - four whole runs PASS with release true; four folders, every result passing
+     - Release 1.3 sign-off
 
 Sign-off's recorded figures are in ``signoff.csv`` beside this page, written by
 ``signoff run --record``.

@@ -90,8 +90,10 @@ The metal slice's synthesis count is the ECO revision's RTL, which sign-off
 synthesizes on its own; its placed cells are the spare base's, since the
 metal-only stage adds none.  The spare top's worst setup path lies in the
 congestion average, and the metal top keeps the spare top's netlist, so both
-read the same top paths.  The top keeps two survivors of the testbench's
-mutants, as release 1.0's top does (verification plan, section Mutants).
+read the same top paths.  The top keeps the three survivors of the
+testbench's mutants that release 1.0's top keeps, two of the draw over all
+modules and one of the control draw (verification plan, sections Mutants and
+Formal proofs of the survivors).
 
 Own checks
 ----------
