@@ -9,7 +9,7 @@ import sys
 from pathlib import Path
 
 sys.dont_write_bytecode = True
-from scan_shift import Netlist, new_flop_list, new_flops, read_lengths  # noqa: E402
+from scan_shift import Netlist, new_flops, read_lengths, stage_list  # noqa: E402
 
 
 def digest(path):
@@ -388,7 +388,7 @@ def spare_cases(arguments, out):
 
 def metal_cases(arguments, out):
     netlist = Netlist(arguments.metal_slice_netlist)
-    listed = new_flop_list(netlist, arguments.metal_flop_list)
+    listed = stage_list(netlist, arguments.metal_flop_list, True)
     name = sorted(listed)[0]
     chains = len(read_lengths(arguments.metal_slice_chains))
     dropped, listing, _, chain = flop_dropped(netlist, arguments.metal_slice_netlist, arguments.metal_slice_chains,
@@ -401,6 +401,8 @@ def metal_cases(arguments, out):
     text, _, leaf = wrong_leaf(netlist, arguments.metal_flop_list)
     (out / "metal_wrong_leaf.flops").write_text(text)
     (out / "metal_empty.flops").write_text("")
+    (out / "metal_empty.registers").write_text("")
+    connected = len(stage_list(netlist, arguments.metal_connected_list, False))
 
     slice_netlist = Path(arguments.metal_slice_netlist).read_text()
     (out / "metal_slice_slvt.v").write_text(more_slvt(slice_netlist))
@@ -434,7 +436,11 @@ def metal_cases(arguments, out):
          f"REVISION=metal CHECK_NEW_FLOP_LIST={out}/metal_wrong_leaf.flops",
          f"FAIL scan_shift pse_slice_metal: .* {name} is clocked by \\S+, the list gives {leaf}"),
         ("scan_shift metal, an empty list of used spare flops", "scan-shift-slice",
-         f"REVISION=metal CHECK_NEW_FLOP_LIST={out}/metal_empty.flops", "FAIL scan_shift pse_slice_metal: .* lists no used spare flop"),
+         f"REVISION=metal CHECK_NEW_FLOP_LIST={out}/metal_empty.flops",
+         f"FAIL scan_shift pse_slice_metal: .* lists 0 used spare flops, the stage used {len(listed)}"),
+        ("scan_shift metal, an empty list of connected registers", "scan-shift-slice",
+         f"REVISION=metal CHECK_CONNECTED_LIST={out}/metal_empty.registers",
+         f"FAIL scan_shift pse_slice_metal: .* gives 0 connected registers, the stage connected {connected}"),
         ("flat_timing metal, clk at 600 ps at the top", "flat-timing", f"REVISION=metal CHECK_SDC_DIR={constraints}",
          "clk timed at 600.0 ps"),
         ("stage_slack metal, slice clk at 600 ps", "stage-slack",
@@ -456,6 +462,46 @@ def metal_cases(arguments, out):
     ]
 
 
+# the flag alone with its list of used spare flops emptied
+def loss_flag_cases(arguments, out):
+    netlist = Netlist(arguments.metal_loss_flag_slice_netlist)
+    used = len(stage_list(netlist, arguments.metal_loss_flag_flop_list, True))
+    (out / "metal_loss_flag_empty.flops").write_text("")
+    return [
+        ("scan_shift metal_loss_flag, an empty list of used spare flops", "scan-shift-slice",
+         f"REVISION=metal_loss_flag CHECK_NEW_FLOP_LIST={out}/metal_loss_flag_empty.flops",
+         f"FAIL scan_shift pse_slice_metal_loss_flag: .* lists 0 used spare flops, the stage used {used}"),
+    ]
+
+
+# the tie-break alone with an unused spare flop listed as used, and with a
+# connected register on another chain
+def tie_break_cases(arguments, out):
+    netlist = Netlist(arguments.metal_tie_break_slice_netlist)
+    if stage_list(netlist, arguments.metal_tie_break_flop_list, True):
+        raise ValueError(f"{arguments.metal_tie_break_flop_list} lists a used spare flop")
+    for index, (cell, name, pins) in enumerate(netlist.instances):
+        if cell.startswith("SDFH") and name.startswith("spare_"):
+            spare = name
+            leaf = netlist.pin_net(index, "CLK")
+            break
+    else:
+        raise ValueError(f"{netlist.module} holds no spare flop")
+    (out / "metal_tie_break_unused.flops").write_text(f"{spare} none {leaf} {{unused}}\n")
+    chains = len(read_lengths(arguments.metal_tie_break_slice_chains))
+    text, name, other = wrong_chain(arguments.metal_tie_break_connected_list, chains)
+    (out / "metal_tie_break_wrong_chain.registers").write_text(text)
+    name = name.strip("{}")
+    return [
+        (f"scan_shift metal_tie_break, the unused spare flop {spare} listed as used", "scan-shift-slice",
+         f"REVISION=metal_tie_break CHECK_NEW_FLOP_LIST={out}/metal_tie_break_unused.flops",
+         "FAIL scan_shift pse_slice_metal_tie_break: .* lists 1 used spare flops, the stage used 0"),
+        (f"scan_shift metal_tie_break, the list puts {name} on chain {other}", "scan-shift-slice",
+         f"REVISION=metal_tie_break CHECK_CONNECTED_LIST={out}/metal_tie_break_wrong_chain.registers",
+         f"FAIL scan_shift pse_slice_metal_tie_break: new register {re.escape(name)} .* its list gives {other}"),
+    ]
+
+
 # the cases of each revision and the arguments that they need
 REVISIONS = {
     "base": (base_cases, ["slice_netlist", "slice_chains", "top_netlist", "slice_def", "top_def"]),
@@ -465,7 +511,12 @@ REVISIONS = {
     "spare": (spare_cases, ["spare_slice_netlist", "spare_slice_def", "spare_top_def", "spare_stage_log",
                             "spare_stage_spef"]),
     "metal": (metal_cases, ["metal_slice_netlist", "metal_slice_chains", "metal_flop_list", "metal_slice_def",
-                            "metal_slice_spef", "metal_top_def"]),
+                            "metal_slice_spef", "metal_top_def", "metal_connected_list", "metal_stage_figures"]),
+    "metal_loss_flag": (loss_flag_cases, ["metal_loss_flag_slice_netlist", "metal_loss_flag_slice_chains", "metal_loss_flag_flop_list",
+                                          "metal_loss_flag_connected_list", "metal_loss_flag_stage_figures"]),
+    "metal_tie_break": (tie_break_cases, ["metal_tie_break_slice_netlist", "metal_tie_break_slice_chains",
+                                          "metal_tie_break_flop_list", "metal_tie_break_connected_list",
+                                          "metal_tie_break_stage_figures"]),
 }
 
 

@@ -335,10 +335,11 @@ def list_words(line):
     return words
 
 
-# used spare flops of a metal-only stage, one a line: instance, chain, clock
-# leaf and the register that it holds; where the stage found no chain (none),
-# the trace alone places the flop
-def new_flop_list(netlist, path):
+# registers of a metal-only stage, one a line: instance, chain, clock leaf
+# and the register that it holds; where the stage found no chain (none), the
+# trace alone places the flop. The used spare flops are spares, and the
+# registers that the stage connected were on chains in the spare base.
+def stage_list(netlist, path, spares):
     flops = {name: index for index, (cell, name, _) in enumerate(netlist.instances) if cell.startswith("SDFH")}
     found = {}
     for line in Path(path).read_text().splitlines():
@@ -355,6 +356,9 @@ def new_flop_list(netlist, path):
             raise ValueError(f"{path} lists {name} twice")
         if name not in flops:
             raise ValueError(f"{path} names {name}, no scan flop of {netlist.module}")
+        if name.startswith("spare_") != spares:
+            kind = "a spare" if not spares else "no spare"
+            raise ValueError(f"{path} names {name}, which is {kind}")
         index = flops[name]
         clock = netlist.pin_net(index, "CLK")
         if clock != leaf:
@@ -362,9 +366,38 @@ def new_flop_list(netlist, path):
         if not chain.isdigit() and chain != "none":
             raise ValueError(f"{path}: chain {chain} of {name} is neither a number nor none")
         found[name] = (index, int(chain) if chain.isdigit() else None, register)
-    if not found:
-        raise ValueError(f"{path} lists no used spare flop")
     return found
+
+
+# the stage's own counts of used spare flops and connected registers
+def stage_counts(path):
+    figures = {}
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if len(words) == 2:
+            figures[words[0]] = words[1]
+    counts = {}
+    for key in ("spare_flops_used", "registers_connected"):
+        if key not in figures or not figures[key].isdigit():
+            raise ValueError(f"{path} gives no count {key}")
+        counts[key] = int(figures[key])
+    return counts
+
+
+# both lists of a metal-only stage, each as long as the stage's own count
+def metal_lists(netlist, arguments):
+    counts = stage_counts(arguments.stage_figures)
+    spares = stage_list(netlist, arguments.new_flop_list, True)
+    connected = stage_list(netlist, arguments.connected_list, False) if arguments.connected_list else {}
+    if len(spares) != counts["spare_flops_used"]:
+        raise ValueError(f"{arguments.new_flop_list} lists {len(spares)} used spare flops, "
+                         f"the stage used {counts['spare_flops_used']}")
+    if len(connected) != counts["registers_connected"]:
+        raise ValueError(f"{arguments.connected_list or 'no list'} gives {len(connected)} connected registers, "
+                         f"the stage connected {counts['registers_connected']}")
+    if not spares and not connected:
+        raise ValueError(f"{arguments.new_flop_list} and {arguments.connected_list} list no new register")
+    return {**spares, **connected}
 
 
 def prepare(arguments):
@@ -433,7 +466,7 @@ def prepare(arguments):
     if arguments.new_flops or arguments.new_flop_list:
         holder = block_netlist if block else netlist
         if arguments.new_flop_list:
-            listed = new_flop_list(holder, arguments.new_flop_list)
+            listed = metal_lists(holder, arguments)
         else:
             listed = {name: (index, None, name) for name, index in new_flops(holder, arguments.new_flops).items()}
         for name, (index, listed_chain, register) in sorted(listed.items()):
@@ -521,8 +554,9 @@ def judge(arguments):
         used = sorted({chain for places in carried.values() for chain in places})
         figure += f"; {len(carried)} new registers on chains {', '.join(map(str, used))}"
         if arguments.new_flop_list:
-            figure += " (" + ", ".join(f"{flop} on {' '.join(map(str, places))}"
-                                       for flop, places in sorted(carried.items())) + ")"
+            spares = [(flop, places) for flop, places in sorted(carried.items()) if flop.startswith("spare_")]
+            if spares:
+                figure += " (spare " + ", ".join(f"{flop} on {' '.join(map(str, places))}" for flop, places in spares) + ")"
     if failures:
         for failure in failures[:20]:
             print(f"  {failure}")
@@ -546,6 +580,8 @@ def main():
     setup.add_argument("--record-block-chains")
     setup.add_argument("--new-flops")
     setup.add_argument("--new-flop-list")
+    setup.add_argument("--connected-list")
+    setup.add_argument("--stage-figures")
     setup.add_argument("--model", action="append", default=[])
     setup.add_argument("--kit", required=True)
     setup.add_argument("--out", required=True)
@@ -556,10 +592,15 @@ def main():
     verdict.add_argument("--status", type=int, required=True)
     verdict.add_argument("--new-flops")
     verdict.add_argument("--new-flop-list")
+    verdict.add_argument("--connected-list")
+    verdict.add_argument("--stage-figures")
 
     arguments = parser.parse_args()
     if arguments.new_flops and arguments.new_flop_list:
         print(f"FAIL scan_shift {arguments.name}: new registers from --new-flops or --new-flop-list, not both")
+        return 1
+    if arguments.new_flop_list and not arguments.stage_figures:
+        print(f"FAIL scan_shift {arguments.name}: --new-flop-list needs the stage's figures (--stage-figures)")
         return 1
     if arguments.command == "prepare":
         try:

@@ -47,11 +47,15 @@ proc touch {net} {
 # the mark registers' loads leave the gates that held the marks clear and go
 # back to the registers, whose gates then stand with open outputs
 set unmasked 0
+set connected {}
 if {$::env(METAL_UNMASK)} {
     foreach gate [$block getInsts] {
         if {![regexp {^mark_hold[0-9]+$} [$gate getName]]} continue
         set held [[$gate findITerm Y] getNet]
         set mark [[$gate findITerm A] getNet]
+        foreach term [$mark getITerms] {
+            if {[$term isOutputSignal]} { lappend connected [[$term getInst] getName] }
+        }
         foreach term [$held getITerms] {
             if {[$term getInst] eq $gate} continue
             $term disconnect
@@ -63,6 +67,7 @@ if {$::env(METAL_UNMASK)} {
         incr unmasked
     }
     if {$unmasked != 20} { error "metal: $unmasked mark registers held clear, not 20" }
+    if {[llength [lsort -unique $connected]] != $unmasked} { error "metal: [llength [lsort -unique $connected]] mark registers drive $unmasked gates" }
 }
 puts "metal: $unmasked mark registers connected"
 
@@ -358,6 +363,23 @@ dict for {name item} $used {
 close $flop_report
 close $spare_report
 
+# the mark registers that the stage connected
+set register_report [open $build/reports/metal.registers w]
+set registers_unchained 0
+foreach name [lsort $connected] {
+    set inst [$block findInst $name]
+    if {![[$inst getMaster] isSequential]} { error "metal: mark driver $name is no register" }
+    set chain [expr {[dict exists $chain_of $name] ? [dict get $chain_of $name] : "none"}]
+    if {$chain eq "none"} { incr registers_unchained }
+    set register [string map {\\ {}} $name]
+    puts $register_report [list $register $chain [[[$inst findITerm CLK] getNet] getName] $register]
+}
+close $register_report
+set flops_used 0
+dict for {name item} $used {
+    if {[[[$block findInst $name] getMaster] isSequential]} { incr flops_used }
+}
+
 set figures [open $build/reports/metal.figures w]
 puts $figures "base_cells [dict size $base_cells]"
 puts $figures "cells_added $cells_added"
@@ -366,7 +388,9 @@ puts $figures "cells_changed $cells_changed"
 puts $figures "spare_cells $spares"
 puts $figures "spares_used [dict size $used]"
 dict for {master count} [lsort -stride 2 -index 0 $used_by_type] { puts $figures "spares_used_$master $count" }
-puts $figures "spare_flops_used [llength [split [string trim [read_file $build/reports/metal.flops]] \n]]"
+puts $figures "spare_flops_used $flops_used"
+puts $figures "registers_connected [llength $connected]"
+puts $figures "registers_unchained $registers_unchained"
 puts $figures "spare_flops_unchained $unchained"
 puts $figures "spare_flop_leaves [dict size $leaves]"
 puts $figures "nets_rerouted $rerouted"
