@@ -11,8 +11,10 @@ CELL_LEFS ?= $(FLOW_HOME)/platforms/asap7/lef
 # the spare base has both levels of its own, and the metal revision's top
 # keeps the spare top's database and takes the metal slice's views
 REVISION ?= base
-OWN_REVISIONS ?= base eco grade p8 spare metal
-$(if $(filter $(REVISION),base eco grade p8 spare metal),,$(error REVISION is base, eco, grade, p8, spare or metal, not $(REVISION)))
+SINGLE_REVISIONS := metal_loss_flag metal_tie_break
+OWN_REVISIONS ?= base eco grade p8 spare metal $(SINGLE_REVISIONS)
+$(if $(filter $(REVISION),base eco grade p8 spare metal $(SINGLE_REVISIONS)),,\
+	$(error REVISION is base, eco, grade, p8, spare, metal or one of $(SINGLE_REVISIONS), not $(REVISION)))
 
 base_SUFFIX :=
 base_OUT := $(CHECKS)
@@ -72,9 +74,9 @@ spare_PERIOD_ENV := env -u PSE_PERIOD_PS
 spare_FLOW_ENV := PSE_SPARE=1
 spare_VT_UNITS := $(grade_VT_UNITS)
 
-# The metal revision's new registers are spare flops that were already on
-# chains, and the frozen table names none of them, so they come from the
-# metal stage's own list.
+# The metal revision's new registers are spare flops and mark registers that
+# were already on chains, and the frozen table names none of them, so they
+# come from the metal stage's own lists, each as long as the stage's count.
 metal_SUFFIX := _metal
 metal_OUT := $(CHECKS)/metal
 metal_TOP := pse_top_spare
@@ -82,11 +84,33 @@ metal_TOP_SLICE := pse_slice_spare
 metal_TOP_LAYOUT := $(BUILD)/pse_top_spare/final.odb $(BUILD)/pse_top_metal/final.def
 metal_NEW_FLOPS :=
 metal_NEW_FLOP_LIST := $(BUILD)/pse_slice_metal/reports/metal.flops
+metal_CONNECTED_LIST := $(BUILD)/pse_slice_metal/reports/metal.registers
+metal_STAGE_FIGURES := $(BUILD)/pse_slice_metal/reports/metal.figures
 metal_STAGE_LEAST_PS := 0
 metal_PERIOD_PS := 952
 metal_PERIOD_ENV := env -u PSE_PERIOD_PS
 metal_FLOW_ENV := PSE_SPARE=1
 metal_VT_UNITS := $(grade_VT_UNITS)
+
+# each change alone, made metal-only on the spare base as the metal revision
+# $(call single_revision,REVISION)
+define single_revision
+$1_SUFFIX := _$1
+$1_OUT := $(CHECKS)/$1
+$1_TOP := pse_top_spare
+$1_TOP_SLICE := pse_slice_spare
+$1_TOP_LAYOUT := $(BUILD)/pse_top_spare/final.odb $(BUILD)/pse_top_$1/final.def
+$1_NEW_FLOPS :=
+$1_NEW_FLOP_LIST := $(BUILD)/pse_slice_$1/reports/metal.flops
+$1_CONNECTED_LIST := $(BUILD)/pse_slice_$1/reports/metal.registers
+$1_STAGE_FIGURES := $(BUILD)/pse_slice_$1/reports/metal.figures
+$1_STAGE_LEAST_PS := 0
+$1_PERIOD_PS := 952
+$1_PERIOD_ENV := env -u PSE_PERIOD_PS
+$1_FLOW_ENV := PSE_SPARE=1
+$1_VT_UNITS := $(grade_VT_UNITS)
+endef
+$(foreach revision,$(SINGLE_REVISIONS),$(eval $(call single_revision,$(revision))))
 
 SLICE_NAME = pse_slice$($(REVISION)_SUFFIX)
 TOP_NAME = pse_top$($(REVISION)_SUFFIX)
@@ -119,6 +143,8 @@ CHECK_SLICE_REPORT ?= $(BUILD)/signoff/$(SLICE_NAME)/report.json
 CHECK_TOP_REPORT ?= $(BUILD)/signoff/$(TOP_NAME)/report.json
 CHECK_NEW_FLOPS ?= $($(REVISION)_NEW_FLOPS)
 CHECK_NEW_FLOP_LIST ?= $($(REVISION)_NEW_FLOP_LIST)
+CHECK_CONNECTED_LIST ?= $($(REVISION)_CONNECTED_LIST)
+CHECK_STAGE_FIGURES ?= $($(REVISION)_STAGE_FIGURES)
 CHECK_OUT ?= $($(REVISION)_OUT)
 CHECK_STAGE_SPEF ?= $(BUILD)/signoff/$(SLICE_NAME)/parasitics/SS.spef
 
@@ -131,7 +157,8 @@ FLAT_SESSIONS := func-slow func-fast shift-slow shift-fast
 
 # four-state shift simulation of a netlist from X, with the kit's cell models
 # $(call scan_shift,NAME,FOLDER,ARGUMENTS OF THE PREPARATION)
-scan_new_flops = $(if $(CHECK_NEW_FLOPS),--new-flops $(CHECK_NEW_FLOPS)) $(if $(CHECK_NEW_FLOP_LIST),--new-flop-list $(CHECK_NEW_FLOP_LIST))
+scan_new_flops = $(if $(CHECK_NEW_FLOPS),--new-flops $(CHECK_NEW_FLOPS)) $(if $(CHECK_NEW_FLOP_LIST),--new-flop-list $(CHECK_NEW_FLOP_LIST) \
+	--connected-list $(CHECK_CONNECTED_LIST) --stage-figures $(CHECK_STAGE_FIGURES))
 
 define scan_shift
 @mkdir -p $2
@@ -247,7 +274,12 @@ own-checks-faults:
 	--spare-stage-spef $(BUILD)/signoff/pse_slice_spare/parasitics/SS.spef \
 	--metal-slice-netlist $(BUILD)/pse_slice_metal/final.v --metal-slice-chains $(BUILD)/pse_slice_metal/views/pse_slice_scan.txt \
 	--metal-flop-list $(metal_NEW_FLOP_LIST) --metal-slice-def $(BUILD)/pse_slice_metal/final.def \
-	--metal-slice-spef $(BUILD)/pse_slice_metal/final.spef --metal-top-def $(BUILD)/pse_top_metal/final.def
+	--metal-slice-spef $(BUILD)/pse_slice_metal/final.spef --metal-top-def $(BUILD)/pse_top_metal/final.def \
+	--metal-connected-list $(metal_CONNECTED_LIST) --metal-stage-figures $(metal_STAGE_FIGURES) \
+	$(foreach revision,$(SINGLE_REVISIONS),--$(subst _,-,$(revision))-slice-netlist $(BUILD)/pse_slice_$(revision)/final.v \
+	--$(subst _,-,$(revision))-slice-chains $(BUILD)/pse_slice_$(revision)/views/pse_slice_scan.txt \
+	--$(subst _,-,$(revision))-flop-list $($(revision)_NEW_FLOP_LIST) --$(subst _,-,$(revision))-connected-list $($(revision)_CONNECTED_LIST) \
+	--$(subst _,-,$(revision))-stage-figures $($(revision)_STAGE_FIGURES))
 	@passed=""; other=""; number=0; \
 	while IFS=$$'\t' read -r label target overrides reason; do \
 		number=$$((number + 1)); \

@@ -98,6 +98,12 @@ sim-xcheck: $(SIM_RTL) tb/pse_xcheck_tb.sv $(SIM_INCLUDE)
 sim-xcheck-eco: $(BUILD)/eco/rtl.done tb/pse_xcheck_tb.sv $(SIM_INCLUDE)
 	$(call xcheck,$(sort $(wildcard $(BUILD)/eco/rtl/*.sv)),$(SIM_BUILD)/xcheck-eco.log)
 
+# each change alone, as its single-change revision ships
+SIM_SINGLE_CHANGES := loss_flag tie_break
+$(foreach change,$(SIM_SINGLE_CHANGES),$(eval \
+sim-xcheck-$(change): $(BUILD)/eco_$(change)/rtl.done tb/pse_xcheck_tb.sv $(SIM_INCLUDE); \
+	$$(call xcheck,$$(or $$(sort $$(wildcard $(BUILD)/eco_$(change)/rtl/*.sv)),$$(error no RTL of $(change))),$(SIM_BUILD)/xcheck-$(change).log)))
+
 # the derivative's RTL takes its paths per connection from a define, which
 # the bench's instance of the top leaves at its default
 XCHECK_P8_RTL ?= $(BUILD)/p8/rtl
@@ -106,4 +112,5 @@ XCHECK_P8_LOG ?= $(SIM_BUILD)/xcheck-p8.log
 sim-xcheck-p8: $(BUILD)/p8/rtl.done tb/pse_xcheck_tb.sv $(SIM_INCLUDE)
 	$(call xcheck,$(sort $(wildcard $(XCHECK_P8_RTL)/*.sv)),$(XCHECK_P8_LOG),$(or $(P8_DEFINES),$(error no defines of the derivative)))
 
-.PHONY: sim sim-all sim-random-start sim-poppy sim-poppy-all sim-poppy-random-start sim-xcheck sim-xcheck-eco sim-xcheck-p8
+.PHONY: sim sim-all sim-random-start sim-poppy sim-poppy-all sim-poppy-random-start sim-xcheck sim-xcheck-eco sim-xcheck-p8 \
+	$(addprefix sim-xcheck-,$(SIM_SINGLE_CHANGES))
