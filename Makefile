@@ -248,11 +248,34 @@ signoff-chain-%:
 	done; \
 	exit $$status
 
+# one whole run, whose verdict goes to its status file; a top's run waits for
+# its slice's, whose report the top's levels check reads
+signoff-run-%:
+	@start=$$(date +%s); status=pass; \
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG)/$*.log 2>&1 || status=fail; \
+	echo $$status > $(SIGNOFF_LOG)/$*.status; \
+	echo "$*: $$(grep -h '^SIGNOFF ' $(SIGNOFF_LOG)/$*.log | tail -1), $$(( $$(date +%s) - start )) s"
+
 SIGNOFF_CHECKS := own-checks own-checks-faults clock-tree clock-tree-eco clock-tree-fault sim-xcheck sim-xcheck-eco eco-bench-matrix eco-variants \
 	grade-1150-outline grade-1150-outline-fault clock-tree-1150 flow-vs-signoff-1150 flow-vs-signoff-1150-fault \
 	p8-pin-order p8-pin-order-fault clock-tree-p8 sim-xcheck-p8 p8-at-16-equiv $(SPARE_SIGNOFF_CHECKS)
-SIGNOFF_CHAINS := signoff-chain-pse_slice+pse_top signoff-chain-pse_slice_eco+pse_top_eco signoff-chain-pse_slice_1150+pse_top_1150 \
-	signoff-chain-pse_slice_p8+pse_top_p8 $(SPARE_SIGNOFF_CHAINS)
+
+# the chains, longest first as release 1.3's clean run timed them; each
+# slice's run comes before its top's
+SIGNOFF_CHAINS := signoff-chain-pse_slice_1150+pse_top_1150 signoff-chain-pse_slice_metal+pse_top_metal \
+	signoff-chain-pse_slice_eco+pse_top_eco $(SINGLE_SIGNOFF_CHAINS) signoff-chain-pse_slice_spare+pse_top_spare \
+	signoff-chain-pse_slice+pse_top signoff-chain-pse_slice_p8+pse_top_p8
+$(if $(filter-out $(SIGNOFF_CHAINS),$(SPARE_SIGNOFF_CHAINS)),$(error a chain of release 1.3 or 1.4 is not in SIGNOFF_CHAINS))
+signoff_chain_levels = $(subst +, ,$(patsubst signoff-chain-%,%,$1))
+SIGNOFF_SLICE_RUNS := $(foreach chain,$(SIGNOFF_CHAINS),signoff-run-$(word 1,$(call signoff_chain_levels,$(chain))))
+SIGNOFF_TOP_RUNS := $(foreach chain,$(SIGNOFF_CHAINS),signoff-run-$(word 2,$(call signoff_chain_levels,$(chain))))
+$(foreach chain,$(SIGNOFF_CHAINS),$(eval signoff-run-$(word 2,$(call signoff_chain_levels,$(chain))): \
+	signoff-run-$(word 1,$(call signoff_chain_levels,$(chain)))))
+
+# runs side by side in as many slots as the cores hold runs of SIGNOFF_JOBS
+# threads, so that no core takes two
+SIGNOFF_CORES ?= $(shell nproc)
+SIGNOFF_SLOTS = $(shell slots=$$(( $(SIGNOFF_CORES) / $(SIGNOFF_JOBS) )); echo $$(( slots > 0 ? slots : 1 )))
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOG)
@@ -260,16 +283,23 @@ signoff:
 	$(MAKE) --no-print-directory slice-views top-views slice-eco top-eco $(ECO)/synth.v $(ECO)/rtl.done $(ECO)/tb.done \
 	    slice-1150-views top-1150-views $(GRADE_1150)/rtl.done slice-p8-views top-p8-views $(P8)/rtl.done $(P8)/tb.done \
 	    $(SPARE_LAYOUTS) > $(SIGNOFF_LOG)/layout.log 2>&1 || { tail -20 $(SIGNOFF_LOG)/layout.log; echo "FAIL layout"; exit 1; }; \
-	echo "layout of both revisions, the speed grade, the derivative and release 1.3's revisions: $$(( $$(date +%s) - start )) s"
+	echo "layout of both revisions, the speed grade, the derivative and the revisions of releases 1.3 and 1.4: $$(( $$(date +%s) - start )) s"
 	@failed=""; \
-	$(MAKE) --no-print-directory -j $(words $(SIGNOFF_CHAINS)) $(SIGNOFF_CHAINS) || failed="whole runs"; \
+	rm -f $(SIGNOFF_LOG)/*.status; \
+	start=$$(date +%s); \
+	echo "$(words $(SIGNOFF_SLICE_RUNS) $(SIGNOFF_TOP_RUNS)) whole runs in $(SIGNOFF_SLOTS) slots of $(SIGNOFF_JOBS) threads"; \
+	$(MAKE) --no-print-directory -j $(SIGNOFF_SLOTS) $(SIGNOFF_SLICE_RUNS) $(SIGNOFF_TOP_RUNS) || failed="whole runs"; \
+	for run in $(patsubst signoff-run-%,%,$(SIGNOFF_SLICE_RUNS) $(SIGNOFF_TOP_RUNS)); do \
+	    test "$$(cat $(SIGNOFF_LOG)/$$run.status 2>/dev/null)" = pass || failed="$$failed $$run"; \
+	done; \
+	echo "whole runs: $$(( $$(date +%s) - start )) s"; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    start=$$(date +%s); \
 	    $(MAKE) --no-print-directory $$check > $(SIGNOFF_LOG)/$$check.log 2>&1 || failed="$$failed $$check"; \
 	    echo "$$check: $$(tail -1 $(SIGNOFF_LOG)/$$check.log), $$(( $$(date +%s) - start )) s"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL signoff:$$failed"; exit 1; fi; \
-	echo "PASS signoff: $(words $(subst +, ,$(SIGNOFF_CHAINS))) whole runs and $(SIGNOFF_CHECKS)"
+	echo "PASS signoff: $(words $(SIGNOFF_SLICE_RUNS) $(SIGNOFF_TOP_RUNS)) whole runs and $(SIGNOFF_CHECKS)"
 
 # the release bars on the signed-off layouts: whole runs that compare their
 # figures with the record that make signoff wrote
@@ -279,7 +309,8 @@ RELEASE_CHAINS ?= $(SIGNOFF_CHAINS)
 
 release:
 	@mkdir -p $(RELEASE_LOG)
-	@$(MAKE) --no-print-directory -j $(words $(RELEASE_CHAINS)) SIGNOFF_FLAGS=--release SIGNOFF_LOG=$(RELEASE_LOG) $(RELEASE_CHAINS)
+	@slots=$(SIGNOFF_SLOTS); chains=$(words $(RELEASE_CHAINS)); \
+	$(MAKE) --no-print-directory -j $$(( chains < slots ? chains : slots )) SIGNOFF_FLAGS=--release SIGNOFF_LOG=$(RELEASE_LOG) $(RELEASE_CHAINS)
 	@echo "PASS release: $(words $(subst +, ,$(RELEASE_CHAINS))) whole runs at the release bars"
 
 .PHONY: ci ci-layout-slice ci-layout-top signoff release \

@@ -137,7 +137,7 @@ $3/final.odb: $(BUILD)/pse_slice_spare/final.odb $2/patch.txt flow/pse_slice/met
 	@cat $3/reports/metal.figures
 
 $3/final.def $3/final.v $3/layout_files.txt $3/views/pse_slice.lef $3/views/pse_slice_scan.txt \
-	$3/reports/metal.figures $3/reports/metal.flops: $3/final.odb ;
+	$3/reports/metal.figures $3/reports/metal.flops $3/reports/metal.registers: $3/final.odb ;
 
 slice-metal$4: $3/final.odb
 .PHONY: slice-metal$4
@@ -146,14 +146,21 @@ endef
 $(eval $(call metal_stage,both,$(METAL),$(SLICE_METAL),-layout))
 $(foreach variant,tie_break loss_flag,$(eval $(call metal_stage,$(variant),$(BUILD)/metal_$(variant),$(SLICE_METAL)_$(variant),-$(variant))))
 
-$(SLICE_METAL)/final.gds: $(SLICE_METAL)/final.odb flow/common/merge_gds.py
-	$(KLAYOUT) -zz -r flow/common/merge_gds.py -rd def_file=$(SLICE_METAL)/final.def \
-	-rd file_list=$(SLICE_METAL)/layout_files.txt -rd gds_file=$@ > $(SLICE_METAL)/logs/gds.log 2>&1
+# $(call metal_slice_views,LAYOUT FOLDER,TARGET)
+define metal_slice_views
+$1/final.gds: $1/final.odb flow/common/merge_gds.py
+	$(KLAYOUT) -zz -r flow/common/merge_gds.py -rd def_file=$1/final.def \
+	-rd file_list=$1/layout_files.txt -rd gds_file=$$@ > $1/logs/gds.log 2>&1
 
-$(SLICE_METAL)/views/pse_slice_%.lib: $(SLICE_METAL)/final.odb flow/pse_slice/view.tcl tools/layout.tcl
-	CORNER=$* BUILD_DIR=$(SLICE_METAL) $(pse_slice_spare_ENV) $(call layout,flow/pse_slice/view.tcl,$(SLICE_METAL)/logs/view_$*.log)
+$1/views/pse_slice_%.lib: $1/final.odb flow/pse_slice/view.tcl tools/layout.tcl
+	CORNER=$$* BUILD_DIR=$1 $(pse_slice_spare_ENV) $$(call layout,flow/pse_slice/view.tcl,$1/logs/view_$$*.log)
 
-slice-metal: $(SLICE_METAL)/final.gds $(foreach corner,$(CORNERS),$(SLICE_METAL)/views/pse_slice_$(corner).lib)
+$2: $1/final.gds $(foreach corner,$(CORNERS),$1/views/pse_slice_$(corner).lib)
+.PHONY: $2
+endef
+
+$(eval $(call metal_slice_views,$(SLICE_METAL),slice-metal))
+$(foreach variant,tie_break loss_flag,$(eval $(call metal_slice_views,$(SLICE_METAL)_$(variant),slice-metal-$(variant)-views)))
 
 # equivalence of the metal revision's netlists with the ECO revision's RTL
 pse_slice_metal_SHORT := slice-metal
@@ -165,25 +172,31 @@ $(eval $(call equivalence,pse_slice_metal))
 # the top keeps the spare top's routed database and takes the metal slice's
 # abstract and GDS
 TOP_METAL := $(BUILD)/pse_top_metal
-$(TOP_METAL)/layout_files.txt: $(BUILD)/pse_top_spare/final.odb $(SLICE_METAL)/final.gds $(SLICE_METAL)/views/pse_slice.lef
-	@mkdir -p $(TOP_METAL)/logs
-	sed -e 's#^lef .*/pse_slice\.lef$$#lef $(abspath $(SLICE_METAL))/views/pse_slice.lef#' \
-	    -e 's#^gds .*/final\.gds$$#gds $(abspath $(SLICE_METAL))/final.gds#' \
-	    $(BUILD)/pse_top_spare/layout_files.txt > $@
-	grep -q '^lef $(abspath $(SLICE_METAL))/views/pse_slice.lef$$' $@
-	grep -q '^gds $(abspath $(SLICE_METAL))/final.gds$$' $@
 
-$(TOP_METAL)/final.def: $(BUILD)/pse_top_spare/final.odb
-	@mkdir -p $(TOP_METAL)
-	cp $(BUILD)/pse_top_spare/final.def $@
+# $(call metal_top,TOP FOLDER,SLICE FOLDER,TARGET,SLICE TARGET)
+define metal_top
+$1/layout_files.txt: $(BUILD)/pse_top_spare/final.odb $2/final.gds $2/views/pse_slice.lef
+	@mkdir -p $1/logs
+	sed -e 's#^lef .*/pse_slice\.lef$$$$#lef $(abspath $2)/views/pse_slice.lef#' \
+	    -e 's#^gds .*/final\.gds$$$$#gds $(abspath $2)/final.gds#' \
+	    $(BUILD)/pse_top_spare/layout_files.txt > $$@
+	grep -q '^lef $(abspath $2)/views/pse_slice.lef$$$$' $$@
+	grep -q '^gds $(abspath $2)/final.gds$$$$' $$@
 
-$(TOP_METAL)/final.gds: $(TOP_METAL)/final.def $(TOP_METAL)/layout_files.txt flow/common/merge_gds.py
-	$(KLAYOUT) -zz -r flow/common/merge_gds.py -rd def_file=$(TOP_METAL)/final.def \
-	-rd file_list=$(TOP_METAL)/layout_files.txt -rd gds_file=$@ > $(TOP_METAL)/logs/gds.log 2>&1
+$1/final.def: $(BUILD)/pse_top_spare/final.odb
+	@mkdir -p $1
+	cp $(BUILD)/pse_top_spare/final.def $$@
 
-top-metal: $(TOP_METAL)/final.gds slice-metal
+$1/final.gds: $1/final.def $1/layout_files.txt flow/common/merge_gds.py
+	$(KLAYOUT) -zz -r flow/common/merge_gds.py -rd def_file=$1/final.def \
+	-rd file_list=$1/layout_files.txt -rd gds_file=$$@ > $1/logs/gds.log 2>&1
 
-.PHONY: slice-metal top-metal
+$3: $1/final.gds $4
+.PHONY: $3
+endef
+
+$(eval $(call metal_top,$(TOP_METAL),$(SLICE_METAL),top-metal,slice-metal))
+$(foreach variant,tie_break loss_flag,$(eval $(call metal_top,$(TOP_METAL)_$(variant),$(SLICE_METAL)_$(variant),top-metal-$(variant),slice-metal-$(variant)-views)))
 
 # each change alone as a metal-only change on the spare base, built and
 # proved equal to its RTL, with one line of figures; a variant fails on a
@@ -209,7 +222,7 @@ metal-variants:
 	    awk -v variant=$$variant ' \
 	        { figure[$$1] = $$2 } \
 	        END { \
-	            count = split("base_cells cells_added cells_removed cells_changed spares_used spare_flops_used spare_flops_unchained nets_rerouted setup_slow_ps hold_fast_ps router_violations", keys, " "); \
+	            count = split("base_cells cells_added cells_removed cells_changed spares_used spare_flops_used spare_flops_unchained registers_connected registers_unchained nets_rerouted setup_slow_ps hold_fast_ps router_violations", keys, " "); \
 	            for (i = 1; i <= count; i++) if (!(keys[i] in figure)) { print variant ": FAIL, no " keys[i] " in the stage figures"; exit 1 } \
 	            for (i = 1; i <= count; i++) if (figure[keys[i]] !~ /^[-+]?[0-9]+(\.[0-9]+)?$$/) { print variant ": FAIL, " keys[i] " is no number: " figure[keys[i]]; exit 1 } \
 	            misses = ""; \
@@ -217,10 +230,10 @@ metal-variants:
 	            if (figure["setup_slow_ps"] + 0 < 0) misses = misses " setup"; \
 	            if (figure["hold_fast_ps"] + 0 < 0) misses = misses " hold"; \
 	            if (figure["router_violations"] + 0 != 0) misses = misses " routing"; \
-	            if (figure["spare_flops_unchained"] + 0 != 0) misses = misses " chains"; \
-	            printf "%s: %s, cells of the spare base %d added, %d removed, %d moved or resized (of %d), spares used %d (%d flops), nets routed again %d, setup %+.1f ps (slow), hold %+.1f ps (fast), router violations %d, equivalent\n", \
+	            if (figure["spare_flops_unchained"] + figure["registers_unchained"] != 0) misses = misses " chains"; \
+	            printf "%s: %s, cells of the spare base %d added, %d removed, %d moved or resized (of %d), spares used %d (%d flops), registers connected %d, nets routed again %d, setup %+.1f ps (slow), hold %+.1f ps (fast), router violations %d, equivalent\n", \
 	                variant, (misses == "" ? "PASS" : "FAIL" misses), figure["cells_added"], figure["cells_removed"], figure["cells_changed"], \
-	                figure["base_cells"], figure["spares_used"], figure["spare_flops_used"], figure["nets_rerouted"], \
+	                figure["base_cells"], figure["spares_used"], figure["spare_flops_used"], figure["registers_connected"], figure["nets_rerouted"], \
 	                figure["setup_slow_ps"], figure["hold_fast_ps"], figure["router_violations"]; \
 	            exit (misses != "") \
 	        }' $$layout/reports/metal.figures || failed=1; \
@@ -231,11 +244,26 @@ eco-variants: metal-variants
 
 .PHONY: metal-variants
 
-# sign-off: the layouts, two chains of whole runs and the checks of release 1.3
-SPARE_LAYOUTS := slice-spare-views top-spare-views slice-metal top-metal
-SPARE_SIGNOFF_CHAINS := signoff-chain-pse_slice_spare+pse_top_spare signoff-chain-pse_slice_metal+pse_top_metal
+# release 1.4: each change alone as a revision of its own, with the RTL and
+# bench of that change, a whole run at both levels, its clock tree and the
+# base layers at both levels
+SINGLE_CHANGES := loss_flag tie_break
+SINGLE_LAYOUTS := $(foreach change,$(SINGLE_CHANGES),top-metal-$(change) $(BUILD)/eco_$(change)/rtl.done $(BUILD)/eco_$(change)/tb.done)
+SINGLE_SIGNOFF_CHAINS := $(foreach change,$(SINGLE_CHANGES),signoff-chain-pse_slice_metal_$(change)+pse_top_metal_$(change))
+SINGLE_SIGNOFF_CHECKS := $(foreach change,$(SINGLE_CHANGES),clock-tree-metal-$(change) base-layers-slice-$(change) base-layers-top-$(change))
+
+$(foreach change,$(SINGLE_CHANGES),$(eval \
+clock-tree-metal-$(change): $(SLICE_METAL)_$(change)/final.odb $(CLOCK_SPARE_TOP_LAYOUT); \
+	$$(call clock_tree,$(CLOCK_SPARE_TOP),$(SLICE_METAL)_$(change),$(BUILD)/checks/metal_$(change)/clock_tree,clock_tree_metal_$(change),$(CLOCK_PERIOD_PS))))
+
+.PHONY: $(foreach change,$(SINGLE_CHANGES),clock-tree-metal-$(change))
+
+# sign-off: the layouts, the chains of whole runs and the checks of releases
+# 1.3 and 1.4
+SPARE_LAYOUTS := slice-spare-views top-spare-views slice-metal top-metal $(SINGLE_LAYOUTS)
+SPARE_SIGNOFF_CHAINS := signoff-chain-pse_slice_spare+pse_top_spare signoff-chain-pse_slice_metal+pse_top_metal $(SINGLE_SIGNOFF_CHAINS)
 SPARE_SIGNOFF_CHECKS := clock-tree-spare clock-tree-metal metal-cone-equiv metal-cone-equiv-fault spare-pool-same \
-	base-layers-slice base-layers-top base-layers-fault
+	base-layers-slice base-layers-top base-layers-fault $(SINGLE_SIGNOFF_CHECKS)
 
 # the committed pool against the one that the metal-only patches give now
 spare-pool-same: $(METAL)/patch.txt $(foreach variant,tie_break loss_flag,$(BUILD)/metal_$(variant)/patch.txt)
@@ -271,17 +299,25 @@ BASE_LAYERS_FAULT := $(BUILD)/base_layers_fault
 # $(call base_layers,REFERENCE,REVISION,REPORT)
 base_layers = $(KLAYOUT) -zz -r checks/base_layers.py -rd ref=$1 -rd new=$2 -rd report=$3 -rd threads=2
 
-base-layers-slice: $(BUILD)/pse_slice_spare/final.gds $(SLICE_METAL)/final.gds checks/base_layers.py
-	@mkdir -p $(SLICE_METAL)/logs
-	$(call base_layers,$(BUILD)/pse_slice_spare/final.gds,$(SLICE_METAL)/final.gds,$(SLICE_METAL)/reports/base_layers.rpt) \
-	    > $(SLICE_METAL)/logs/base_layers.log 2>&1 || { tail -1 $(SLICE_METAL)/logs/base_layers.log; exit 1; }
-	@tail -1 $(SLICE_METAL)/reports/base_layers.rpt
+# $(call base_layer_rules,SLICE FOLDER,TOP FOLDER,TARGET SUFFIX)
+define base_layer_rules
+base-layers-slice$3: $(BUILD)/pse_slice_spare/final.gds $1/final.gds checks/base_layers.py
+	@mkdir -p $1/logs
+	$$(call base_layers,$(BUILD)/pse_slice_spare/final.gds,$1/final.gds,$1/reports/base_layers.rpt) \
+	    > $1/logs/base_layers.log 2>&1 || { tail -1 $1/logs/base_layers.log; exit 1; }
+	@tail -1 $1/reports/base_layers.rpt
 
-base-layers-top: $(BUILD)/pse_top_spare/final.gds $(TOP_METAL)/final.gds checks/base_layers.py
-	@mkdir -p $(TOP_METAL)/logs $(TOP_METAL)/reports
-	$(call base_layers,$(BUILD)/pse_top_spare/final.gds,$(TOP_METAL)/final.gds,$(TOP_METAL)/reports/base_layers.rpt) \
-	    > $(TOP_METAL)/logs/base_layers.log 2>&1 || { tail -1 $(TOP_METAL)/logs/base_layers.log; exit 1; }
-	@tail -1 $(TOP_METAL)/reports/base_layers.rpt
+base-layers-top$3: $(BUILD)/pse_top_spare/final.gds $2/final.gds checks/base_layers.py
+	@mkdir -p $2/logs $2/reports
+	$$(call base_layers,$(BUILD)/pse_top_spare/final.gds,$2/final.gds,$2/reports/base_layers.rpt) \
+	    > $2/logs/base_layers.log 2>&1 || { tail -1 $2/logs/base_layers.log; exit 1; }
+	@tail -1 $2/reports/base_layers.rpt
+
+.PHONY: base-layers-slice$3 base-layers-top$3
+endef
+
+$(eval $(call base_layer_rules,$(SLICE_METAL),$(TOP_METAL),))
+$(foreach variant,tie_break loss_flag,$(eval $(call base_layer_rules,$(SLICE_METAL)_$(variant),$(TOP_METAL)_$(variant),-$(variant))))
 
 # one cell of the metal slice moved by four sites must fail on the base
 # layers with an area, and not end in an error
@@ -300,4 +336,4 @@ base-layers-fault: $(SLICE_METAL)/final.gds $(SLICE_METAL)/final.def $(SLICE_MET
 	    echo "FAIL base layers on a moved cell, status $$status: $$verdict"; exit 1; fi; \
 	echo "PASS base layers failed on a moved cell: $$verdict"
 
-.PHONY: base-layers-slice base-layers-top base-layers-fault
+.PHONY: base-layers-fault
