@@ -1,7 +1,9 @@
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_SINGLE_CHANGES := loss_flag tie_break
 HANDOFF_NAMES := pse_slice pse_top pse_slice_eco pse_top_eco pse_slice_1150 pse_top_1150 pse_slice_p8 pse_top_p8 \
-	pse_slice_spare pse_top_spare pse_slice_metal pse_top_metal
+	pse_slice_spare pse_top_spare pse_slice_metal pse_top_metal \
+	$(foreach change,$(HANDOFF_SINGLE_CHANGES),pse_slice_metal_$(change) pse_top_metal_$(change))
 HANDOFF_MODES := func shift
 
 # the layouts, views and equivalence results that the folders take are made
@@ -75,6 +77,8 @@ pse_top_eco_HANDOFF_SIGNED = pse_top_eco.v=$(BUILD)/pse_top/final.v $(SLICE_ECO)
 	$(foreach corner,$(CORNERS),$(SLICE_ECO)/views/pse_slice_$(corner).lib)
 pse_top_eco_HANDOFF_NEEDS = $(TOP_ECO)/final.gds $(BUILD)/pse_top/final.odb \
 	$(foreach corner,$(CORNERS),$(SLICE_ECO)/views/pse_slice_$(corner).lib)
+pse_top_eco_HANDOFF_KEPT = pse_top $(BUILD)/pse_slice $(SLICE_ECO) $(ECO) ECO
+pse_top_eco_HANDOFF_KEPT_TOP = base top's
 
 # the speed grade of 1.15 GHz: the ECO revision's function from synthesis at
 # the grade's period, in layouts of its own with release 1.0's outlines and pins
@@ -235,6 +239,68 @@ pse_top_metal_HANDOFF_SAME_PINS = $(HANDOFF_WORK)/pse_top/pse_top_pins.txt
 pse_top_metal_HANDOFF_EXTRA = pse_top_metal_spare_flops.txt=$(BUILD)/pse_slice_metal/reports/metal.flops
 pse_top_metal_HANDOFF_NEEDS = $(BUILD)/pse_top_metal/final.gds $(BUILD)/pse_top_spare/final.odb \
 	$(foreach corner,$(CORNERS),$(BUILD)/pse_slice_metal/views/pse_slice_$(corner).lib)
+pse_top_metal_HANDOFF_KEPT = pse_top_spare $(BUILD)/pse_slice_spare $(BUILD)/pse_slice_metal $(ECO) metal
+pse_top_metal_HANDOFF_KEPT_TOP = spare top's
+
+# release 1.4: each change alone as a metal-only revision on the spare base,
+# as the metal revision is made, with the stage's lists of used spare flops
+# and connected registers
+HANDOFF_LIST_HEADER_flops := \# used spare flops: instance, scan chain of the slice, clock leaf, RTL register
+HANDOFF_LIST_HEADER_registers := \# registers that the change connects: instance, scan chain of the slice, clock leaf, RTL register
+
+# $(call handoff_single_change,CHANGE,TITLE)
+define handoff_single_change
+pse_slice_metal_$1_HANDOFF_TITLE = pse_slice, $2 alone as a metal-only change on the spare base
+pse_slice_metal_$1_HANDOFF_LEVEL = pse_slice
+pse_slice_metal_$1_HANDOFF_ENV = $$(pse_slice_spare_ENV)
+pse_slice_metal_$1_HANDOFF_LAYOUT = $(BUILD)/pse_slice_metal_$1
+pse_slice_metal_$1_HANDOFF_FINAL = $(BUILD)/pse_slice_metal_$1
+pse_slice_metal_$1_HANDOFF_LEF = $(BUILD)/pse_slice_metal_$1/views/pse_slice.lef
+pse_slice_metal_$1_HANDOFF_LIBS = $(foreach corner,$(CORNERS),$(BUILD)/pse_slice_metal_$1/views/pse_slice_$(corner).lib)
+pse_slice_metal_$1_HANDOFF_SPEFS = $(foreach corner,$(CORNERS),$(BUILD)/pse_slice_metal_$1/views/pse_slice_$(corner).spef)
+pse_slice_metal_$1_HANDOFF_SLICE_VIEWS =
+pse_slice_metal_$1_HANDOFF_PLACED = $(BUILD)/pse_slice_spare/floorplan.def
+pse_slice_metal_$1_HANDOFF_FLOW_CHAINS = $(BUILD)/pse_slice_metal_$1/views/pse_slice_scan.txt
+pse_slice_metal_$1_HANDOFF_EQUIV = $(BUILD)/pse_slice_metal_$1/equiv
+pse_slice_metal_$1_HANDOFF_EQUIV_TARGET = slice-metal-$1-equiv
+pse_slice_metal_$1_HANDOFF_SIGNOFF = $(BUILD)/signoff/pse_slice_metal_$1/report.json
+pse_slice_metal_$1_HANDOFF_SAME_PINS = $(HANDOFF_WORK)/pse_slice/pse_slice_pins.txt
+pse_slice_metal_$1_HANDOFF_NEEDS = $(BUILD)/pse_slice_metal_$1/final.gds $$(pse_slice_metal_$1_HANDOFF_LIBS)
+pse_slice_metal_$1_HANDOFF_EXTRA = $(foreach list,flops registers,pse_slice_metal_$1_$(list).txt=$(HANDOFF_WORK)/pse_slice_metal_$1/$(list).txt)
+
+pse_top_metal_$1_HANDOFF_TITLE = pse_top, $2 alone as a metal-only change on the spare base
+pse_top_metal_$1_HANDOFF_LEVEL = pse_top
+pse_top_metal_$1_HANDOFF_ENV = $$(pse_top_spare_ENV)
+pse_top_metal_$1_HANDOFF_LAYOUT = $(BUILD)/pse_top_spare
+pse_top_metal_$1_HANDOFF_FINAL = $(BUILD)/pse_top_metal_$1
+pse_top_metal_$1_HANDOFF_LEF = $(BUILD)/pse_top_spare/views/pse_top.lef
+pse_top_metal_$1_HANDOFF_LIBS = $(foreach corner,$(CORNERS),$(HANDOFF_WORK)/pse_top_metal_$1/pse_top_metal_$1_$(corner).lib)
+pse_top_metal_$1_HANDOFF_SPEFS = $$(pse_top_spare_HANDOFF_SPEFS)
+pse_top_metal_$1_HANDOFF_SLICE_VIEWS = $(BUILD)/pse_slice_metal_$1/views
+pse_top_metal_$1_HANDOFF_PLACED = $(BUILD)/pse_top_spare/pins.def
+pse_top_metal_$1_HANDOFF_FLOW_CHAINS =
+pse_top_metal_$1_HANDOFF_EQUIV = $(BUILD)/pse_top_spare/equiv
+pse_top_metal_$1_HANDOFF_EQUIV_TARGET = top-spare-equiv
+pse_top_metal_$1_HANDOFF_SIGNOFF = $(BUILD)/signoff/pse_top_metal_$1/report.json
+pse_top_metal_$1_HANDOFF_SIGNED = pse_top_metal_$1.v=$(BUILD)/pse_top_spare/final.v $(BUILD)/pse_slice_metal_$1/final.gds \
+	$(BUILD)/pse_slice_metal_$1/views/pse_slice.lef $(foreach corner,$(CORNERS),$(BUILD)/pse_slice_metal_$1/views/pse_slice_$(corner).lib)
+pse_top_metal_$1_HANDOFF_SAME_PINS = $(HANDOFF_WORK)/pse_top/pse_top_pins.txt
+pse_top_metal_$1_HANDOFF_EXTRA = $(foreach list,flops registers,pse_top_metal_$1_$(list).txt=$(HANDOFF_WORK)/pse_slice_metal_$1/$(list).txt)
+pse_top_metal_$1_HANDOFF_NEEDS = $(BUILD)/pse_top_metal_$1/final.gds $(BUILD)/pse_top_spare/final.odb \
+	$(foreach corner,$(CORNERS),$(BUILD)/pse_slice_metal_$1/views/pse_slice_$(corner).lib)
+pse_top_metal_$1_HANDOFF_KEPT = pse_top_spare $(BUILD)/pse_slice_spare $(BUILD)/pse_slice_metal_$1 $(BUILD)/eco_$1 metal
+pse_top_metal_$1_HANDOFF_KEPT_TOP = spare top's
+
+# the stage's lists with a line that names their columns, so that an empty
+# list is still a file that says what it holds
+$(foreach list,flops registers,$(HANDOFF_WORK)/pse_slice_metal_$1/$(list).txt): $(HANDOFF_WORK)/pse_slice_metal_$1/%.txt: \
+		$(call handoff_needs,$(BUILD)/pse_slice_metal_$1/final.odb)
+	@mkdir -p $$(@D)
+	{ echo "$$(HANDOFF_LIST_HEADER_$$*)"; cat $(BUILD)/pse_slice_metal_$1/reports/metal.$$*; } > $$@
+endef
+
+$(eval $(call handoff_single_change,loss_flag,loss-saturation flag))
+$(eval $(call handoff_single_change,tie_break,tie-break))
 
 # $(call handoff_layout,NAME,SCRIPT,ENVIRONMENT,LOG)
 # a session of release 1.0 never takes a period from the caller's
@@ -267,6 +333,7 @@ endef
 
 $(eval $(call handoff_top_views,pse_top_eco,pse_top,$(SLICE_ECO)))
 $(eval $(call handoff_top_views,pse_top_metal,pse_top_spare,$(BUILD)/pse_slice_metal))
+$(foreach change,$(HANDOFF_SINGLE_CHANGES),$(eval $(call handoff_top_views,pse_top_metal_$(change),pse_top_spare,$(BUILD)/pse_slice_metal_$(change))))
 
 handoff_absent = $(if $($1_HANDOFF_ABSENT),--absent $(foreach pattern,$($1_HANDOFF_ABSENT),'$(pattern)'))
 
@@ -318,7 +385,7 @@ $(HANDOFF_WORK)/$1/order.result: $(HANDOFF_WORK)/$1/$1_pins.txt $($1_HANDOFF_SAM
 handoff-work-$1: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$1/$1_$(mode).sdc) $(HANDOFF_WORK)/$1/clocks.result \
 	$(HANDOFF_WORK)/$1/$1_scan.txt $(HANDOFF_WORK)/$1/$1_pins.txt \
 	$(if $($1_HANDOFF_SAME_ORDER),$(HANDOFF_WORK)/$1/order.result) \
-	$(filter $(HANDOFF_WORK)/%,$($1_HANDOFF_SPEFS) $($1_HANDOFF_LIBS))
+	$(filter $(HANDOFF_WORK)/%,$($1_HANDOFF_SPEFS) $($1_HANDOFF_LIBS) $(foreach part,$($1_HANDOFF_EXTRA),$(lastword $(subst =, ,$(part)))))
 .PHONY: handoff-work-$1
 endef
 
@@ -351,11 +418,11 @@ endef
 # its ports; the same holds for the metal revision and the spare top.
 HANDOFF_TOP_OWN_RTL = $(notdir $(filter-out rtl/pse_slice.sv,$(pse_top_RTL)))
 
-# $(call handoff_kept_top_equivalence,NAME,BASE TOP,BASE SLICE,SLICE,REVISION,TOP)
+# $(call handoff_kept_top_equivalence,NAME,BASE TOP,BASE SLICE,SLICE,REVISION,TOP,PATCHED RTL FOLDER)
 handoff_kept_top_equivalence = \
 	@result=$(HANDOFF_WORK)/$1/equivalence.result; \
-	changed=$$(for file in $(HANDOFF_TOP_OWN_RTL); do cmp -s rtl/$$file $(ECO)/rtl/$$file || echo $$file; done); \
-	if [ -n "$$changed" ]; then echo "fail the ECO RTL in $(ECO)/rtl differs from the top's own RTL in:" $$changed > $$result; \
+	changed=$$(for file in $(HANDOFF_TOP_OWN_RTL); do cmp -s rtl/$$file $7/rtl/$$file || echo $$file; done); \
+	if [ -n "$$changed" ]; then echo "fail the patched RTL in $7/rtl differs from the top's own RTL in:" $$changed > $$result; \
 	elif ! cmp -s $3/views/pse_slice.lef $4/views/pse_slice.lef; then \
 	    echo "fail the $5 slice's abstract differs from the one that the top was built around" > $$result; \
 	else { read -r status text; echo "$$status the $6 result, whose netlist this revision keeps: $$text"; } \
@@ -370,9 +437,8 @@ define handoff_folder
 handoff-$1: HANDOFF_NAME = $1
 handoff-$1: $(call handoff_needs,$($1_HANDOFF_NEEDS)) flow/handoff/manifest.py $(HANDOFF_WORK)/pin_order.result
 	@$(MAKE) --no-print-directory -k handoff-work-$1 || echo "some parts of $1 could not be made"
-	$(if $(filter pse_top_eco pse_top_metal,$1),$$(call handoff_equivalence,$(if $(filter pse_top_eco,$1),pse_top,pse_top_spare)),$$(call handoff_equivalence,$1))
-	$(if $(filter pse_top_eco,$1),$$(call handoff_kept_top_equivalence,pse_top_eco,pse_top,$(BUILD)/pse_slice,$(SLICE_ECO),ECO,base top's))
-	$(if $(filter pse_top_metal,$1),$$(call handoff_kept_top_equivalence,pse_top_metal,pse_top_spare,$(BUILD)/pse_slice_spare,$(BUILD)/pse_slice_metal,metal,spare top's))
+	$(if $($1_HANDOFF_KEPT),$$(call handoff_equivalence,$(word 1,$($1_HANDOFF_KEPT))),$$(call handoff_equivalence,$1))
+	$(if $($1_HANDOFF_KEPT),$$(call handoff_kept_top_equivalence,$1,$(word 1,$($1_HANDOFF_KEPT)),$(word 2,$($1_HANDOFF_KEPT)),$(word 3,$($1_HANDOFF_KEPT)),$(word 5,$($1_HANDOFF_KEPT)),$($1_HANDOFF_KEPT_TOP),$(word 4,$($1_HANDOFF_KEPT))))
 	rm -rf $(HANDOFF)/$1
 	mkdir -p $(HANDOFF)/$1
 	@$$(call handoff_copy,$($1_HANDOFF_LAYOUT)/final.odb,$1.odb)
