@@ -167,7 +167,8 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_views,$(level))))
 # steps that compare with release 1.0's layouts come last. Every step runs,
 # and the summary line counts them.
 CI_OUT := $(BUILD)/ci
-CI_PREPARE := $(ECO)/rtl.done $(ECO)/tb.done $(GRADE_1150)/rtl.done $(P8)/rtl.done $(P8)/tb.done
+CI_PREPARE := $(ECO)/rtl.done $(ECO)/tb.done $(GRADE_1150)/rtl.done $(P8)/rtl.done $(P8)/tb.done \
+	$(foreach change,$(SINGLE_CHANGES),$(BUILD)/eco_$(change)/rtl.done $(BUILD)/eco_$(change)/tb.done)
 CI_LANES := release grade derivative spare
 CI_LANE_release := ci-function-slice ci-function-top sim-xcheck sim-xcheck-eco eco-bench-matrix \
 	slice-views top-views slice-early top-early slice-check top-check ci-layout-slice ci-layout-top \

@@ -250,7 +250,7 @@ eco-variants: metal-variants
 SINGLE_CHANGES := loss_flag tie_break
 SINGLE_LAYOUTS := $(foreach change,$(SINGLE_CHANGES),top-metal-$(change) $(BUILD)/eco_$(change)/rtl.done $(BUILD)/eco_$(change)/tb.done)
 SINGLE_SIGNOFF_CHAINS := $(foreach change,$(SINGLE_CHANGES),signoff-chain-pse_slice_metal_$(change)+pse_top_metal_$(change))
-SINGLE_SIGNOFF_CHECKS := $(foreach change,$(SINGLE_CHANGES),clock-tree-metal-$(change) base-layers-slice-$(change) base-layers-top-$(change))
+SINGLE_SIGNOFF_CHECKS := $(foreach change,$(SINGLE_CHANGES),sim-xcheck-$(change) clock-tree-metal-$(change) base-layers-slice-$(change) base-layers-top-$(change))
 
 $(foreach change,$(SINGLE_CHANGES),$(eval \
 clock-tree-metal-$(change): $(SLICE_METAL)_$(change)/final.odb $(CLOCK_SPARE_TOP_LAYOUT); \
@@ -275,7 +275,9 @@ spare-pool-same: $(METAL)/patch.txt $(foreach variant,tie_break loss_flag,$(BUIL
 
 # continuous integration: the spare base and the metal revision through
 # detailed routing, early checks, routing and slack, the frozen comparison,
-# equivalence at both levels and the base layers
+# equivalence at both levels and the base layers; each change alone through
+# its metal-only stage and top, its equivalence, four-state check and base
+# layers at both levels
 ci-layout-slice-spare: $(BUILD)/pse_slice_spare/final.odb
 	$(SIGNOFF) run signoff/pse_slice_spare.toml --only placement,macros,grid,routing,slack -j $(THREADS) --out $(CI_OUT)/pse_slice_spare_layout
 
@@ -284,7 +286,9 @@ ci-layout-slice-metal: $(SLICE_METAL)/final.gds
 
 CI_SPARE_STEPS := slice-spare-views slice-spare-early slice-spare-check slice-metal top-spare-views top-spare-early top-metal \
 	ci-layout-slice-spare ci-layout-slice-metal slice-spare-equiv slice-metal-equiv top-spare-equiv metal-cone-equiv \
-	base-layers-slice base-layers-top
+	base-layers-slice base-layers-top \
+	$(foreach change,$(SINGLE_CHANGES),top-metal-$(change) slice-metal-$(change)-equiv sim-xcheck-$(change) \
+	base-layers-slice-$(change) base-layers-top-$(change))
 
 .PHONY: spare-pool-same ci-layout-slice-spare ci-layout-slice-metal
 
