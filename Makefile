@@ -54,11 +54,10 @@ help:
 	@echo "  LEVEL-synth, LEVEL-STAGE    a stage and those before it (stages in flow/LEVEL/rules.mk)"
 	@echo "  LEVEL-views                 merged GDS and a timing view for each corner"
 	@echo "  LEVEL-early, LEVEL-check    sign-off's early checks and the floorplan and scan targets on the placed DEF"
-	@echo "  signoff                     every level of both revisions, the speed grade, the derivative, the spare base and"
-	@echo "                              the metal revision from a clean checkout,"
-	@echo "                              whole sign-off runs"
-	@echo "                              and the project's own checks (SIGNOFF_FLAGS, SIGNOFF_JOBS)"
-	@echo "  release                     the twelve whole runs again at the release bars, after signoff (RELEASE_CHAINS)"
+	@echo "  signoff                     every level of every revision, the speed grade and the derivative from a clean"
+	@echo "                              checkout, the sixteen whole sign-off runs in slots that the cores hold"
+	@echo "                              and the project's own checks (SIGNOFF_FLAGS, SIGNOFF_JOBS, SIGNOFF_CORES)"
+	@echo "  release                     the sixteen whole runs again at the release bars, after signoff (RELEASE_CHAINS)"
 	@echo "  handoff                     the hand-off folder of each revision, grade and derivative of each level"
 	@echo "  grade-1150-outline          the speed grade's outline and pins against release 1.0's"
 	@echo "  clock-tree-1150             the speed grade's clock insertion delay and skew"
@@ -69,8 +68,11 @@ help:
 	@echo "  p8-pin-order-fault          that check on a swapped pin, a moved pin and an absent port; passes only when it fails"
 	@echo "  p8-at-16-equiv              the derivative's RTL at 16 paths against the ECO revision's, at both levels"
 	@echo "  slice-metal, top-metal      the metal-only ECO revision on the spare base, with its views and GDS"
+	@echo "  slice-metal-CHANGE-views, top-metal-CHANGE"
+	@echo "                              each change alone (loss_flag, tie_break) as a metal-only revision, with views and GDS"
 	@echo "  metal-variants              each change alone as a metal-only change, built and proved (also in eco-variants)"
 	@echo "  base-layers-slice, -top     the base layers of the spare base and the metal revision compared by XOR"
+	@echo "                              (base-layers-slice-CHANGE, base-layers-top-CHANGE for each change alone)"
 	@echo "  spare-pool                  the directed spare pool and its table, from the metal-only patches"
 	@echo "  formal-mutants              the proofs that the top's three surviving mutants are never seen (FORMAL_TIMEOUT)"
 	@echo "  formal-mutants-fault        each proof method on a bad input; passes only when each ends in a counterexample"
@@ -209,13 +211,12 @@ ci-layout-slice: $(BUILD)/pse_slice/final.odb
 ci-layout-top: $(BUILD)/pse_top/final.odb slice-views
 	$(SIGNOFF) run signoff/pse_top.toml --only placement,macros,grid,routing,slack -j $(THREADS) --out $(CI_OUT)/pse_top_layout
 
-# sign-off of every level from a clean checkout: the layouts of both
-# revisions, the speed grade and the derivative first, then four chains of
-# whole runs side by side, each level's slice before its top, whose levels
-# check reads the slice's run; then the project's own checks on every
-# revision, the grade and the derivative, the ECO changes each alone, the
-# grade's outline, clock trees, the layout flow against sign-off on the grade
-# and the derivative's pin order
+# sign-off of every level from a clean checkout: the layouts of every
+# revision, the speed grade and the derivative first, then the whole runs,
+# each level's slice before its top, whose levels check reads the slice's
+# run; then the project's own checks on every revision, the grade and the
+# derivative, the ECO changes each alone, the grade's outline, clock trees,
+# the layout flow against sign-off and the derivative's pin order
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOG := $(BUILD)/signoff_summary
@@ -268,13 +269,14 @@ SIGNOFF_CHAINS := signoff-chain-pse_slice_1150+pse_top_1150 signoff-chain-pse_sl
 	signoff-chain-pse_slice+pse_top signoff-chain-pse_slice_p8+pse_top_p8
 $(if $(filter-out $(SIGNOFF_CHAINS),$(SPARE_SIGNOFF_CHAINS)),$(error a chain of release 1.3 or 1.4 is not in SIGNOFF_CHAINS))
 signoff_chain_levels = $(subst +, ,$(patsubst signoff-chain-%,%,$1))
-SIGNOFF_SLICE_RUNS := $(foreach chain,$(SIGNOFF_CHAINS),signoff-run-$(word 1,$(call signoff_chain_levels,$(chain))))
-SIGNOFF_TOP_RUNS := $(foreach chain,$(SIGNOFF_CHAINS),signoff-run-$(word 2,$(call signoff_chain_levels,$(chain))))
+SIGNOFF_RUNS := $(foreach chain,$(SIGNOFF_CHAINS),$(addprefix signoff-run-,$(call signoff_chain_levels,$(chain))))
 $(foreach chain,$(SIGNOFF_CHAINS),$(eval signoff-run-$(word 2,$(call signoff_chain_levels,$(chain))): \
 	signoff-run-$(word 1,$(call signoff_chain_levels,$(chain)))))
 
 # runs side by side in as many slots as the cores hold runs of SIGNOFF_JOBS
-# threads, so that no core takes two
+# threads, so that no core takes two; a free slot takes the first run in
+# chain order whose slice has passed, so that a top starts before the slices
+# of later chains
 SIGNOFF_CORES ?= $(shell nproc)
 SIGNOFF_SLOTS = $(shell slots=$$(( $(SIGNOFF_CORES) / $(SIGNOFF_JOBS) )); echo $$(( slots > 0 ? slots : 1 )))
 
@@ -288,9 +290,9 @@ signoff:
 	@failed=""; \
 	rm -f $(SIGNOFF_LOG)/*.status; \
 	start=$$(date +%s); \
-	echo "$(words $(SIGNOFF_SLICE_RUNS) $(SIGNOFF_TOP_RUNS)) whole runs in $(SIGNOFF_SLOTS) slots of $(SIGNOFF_JOBS) threads"; \
-	$(MAKE) --no-print-directory -j $(SIGNOFF_SLOTS) $(SIGNOFF_SLICE_RUNS) $(SIGNOFF_TOP_RUNS) || failed="whole runs"; \
-	for run in $(patsubst signoff-run-%,%,$(SIGNOFF_SLICE_RUNS) $(SIGNOFF_TOP_RUNS)); do \
+	echo "$(words $(SIGNOFF_RUNS)) whole runs in $(SIGNOFF_SLOTS) slots of $(SIGNOFF_JOBS) threads"; \
+	$(MAKE) --no-print-directory -j $(SIGNOFF_SLOTS) $(SIGNOFF_RUNS) || failed="whole runs"; \
+	for run in $(patsubst signoff-run-%,%,$(SIGNOFF_RUNS)); do \
 	    test "$$(cat $(SIGNOFF_LOG)/$$run.status 2>/dev/null)" = pass || failed="$$failed $$run"; \
 	done; \
 	echo "whole runs: $$(( $$(date +%s) - start )) s"; \
@@ -300,7 +302,7 @@ signoff:
 	    echo "$$check: $$(tail -1 $(SIGNOFF_LOG)/$$check.log), $$(( $$(date +%s) - start )) s"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL signoff:$$failed"; exit 1; fi; \
-	echo "PASS signoff: $(words $(SIGNOFF_SLICE_RUNS) $(SIGNOFF_TOP_RUNS)) whole runs and $(SIGNOFF_CHECKS)"
+	echo "PASS signoff: $(words $(SIGNOFF_RUNS)) whole runs and $(SIGNOFF_CHECKS)"
 
 # the release bars on the signed-off layouts: whole runs that compare their
 # figures with the record that make signoff wrote

@@ -248,7 +248,8 @@ eco-variants: metal-variants
 # bench of that change, a whole run at both levels, its clock tree and the
 # base layers at both levels
 SINGLE_CHANGES := loss_flag tie_break
-SINGLE_LAYOUTS := $(foreach change,$(SINGLE_CHANGES),top-metal-$(change) $(BUILD)/eco_$(change)/rtl.done $(BUILD)/eco_$(change)/tb.done)
+SINGLE_LAYOUTS := $(foreach change,$(SINGLE_CHANGES),top-metal-$(change) $(BUILD)/eco_$(change)/synth.v $(BUILD)/eco_$(change)/rtl.done \
+	$(BUILD)/eco_$(change)/tb.done)
 SINGLE_SIGNOFF_CHAINS := $(foreach change,$(SINGLE_CHANGES),signoff-chain-pse_slice_metal_$(change)+pse_top_metal_$(change))
 SINGLE_SIGNOFF_CHECKS := $(foreach change,$(SINGLE_CHANGES),sim-xcheck-$(change) clock-tree-metal-$(change) base-layers-slice-$(change) base-layers-top-$(change))
 
