@@ -50,6 +50,59 @@ Liberty views are made with the ECO slice, and its equivalence result is the
 base top's, which holds because the top's own RTL and the slice's abstract are
 the same in both revisions.
 
+Figures of release 1.0
+----------------------
+
+The four configurations gave the figures below in the clean ``make
+signoff`` of commit ``b56cfbd`` (runs, "Release 1.3 sign-off"), the same as
+in the release's own sign-off (runs, "Release 1.0 sign-off").  Their
+verdicts, slack, area, utilization, SLVT share, summed drop, power and cell
+counts are in the README, section Targets and results.  Setup is at SS and
+hold at FF, and the static drop is each level's own, against its share of the
+3%.
+
+==============================  ==================  =================  =================  =================  =================
+Figure                          Limit               ``pse_slice``      ``pse_top``        ``pse_slice_eco``  ``pse_top_eco``
+==============================  ==================  =================  =================  =================  =================
+Core clock period               952 ps              952 ps             952 ps             952 ps             952 ps
+Decisions per ns, workload      at least 2.1        2.1008             2.1008             2.1008             2.1008
+Acknowledgments per ns          at least 2.1        2.1008             2.1008             2.1008             2.1008
+Request-to-decision latency     at most 17 cycles   12 cycles          12 cycles          12 cycles          12 cycles
+Stage T / W slack at SS         own check           +101.4 / +72.2 ps  \-                 +32.2 / +22.8 ps   \-
+Channels between slices         at most 8 um        \-                 7.992 um           \-                 7.992 um
+Static drop, VDD                0.5% (slice),       0.27%              2.18%              0.27%              2.18%
+                                2.5% (top)
+Flat timing, setup / hold       at least 0          \-                 +24.8 / +8.2 ps    \-                 +1.8 / +8.2 ps
+ECO cells added or moved        at most 2%          \-                 \-                 1.55%              \-
+==============================  ==================  =================  =================  =================  =================
+
+Stage W's figure is the worst of its three path groups, into the write
+stage, into the bypass and into the decision queue (own check
+``stage-slack``).  Flat timing is the router's timer on both levels'
+netlists and parasitics (own check ``flat-timing``), and it reads the ECO
+slice's worst path 21 ps below sign-off (runs, "Layout flow against sign-off
+timing").  The clock tree reaches all 26,636 sinks of the base block 322 to
+395 ps after the ``clk`` port at SS, with 73 ps of skew (own check
+``clock-tree``, chapter Integration notes, section Clocks).
+
+The same run passed every own check on both revisions, each also seen to
+fail on a damaged input: scan shift with the ECO's 21 new registers on their
+chains, flat timing, stage slack, SLVT share, utilization, channels, summed
+drop, clock tree figures, the four-state check and the revision matrix.  The
+ECO changes made alone (``make eco-variants``) have no whole sign-off run of
+their own, and their ECO stage's timing, routing and equivalence stand for
+them.  The tie-break alone adds or moves 1.48% of the slice's cells and the
+flag 0.06%, each proved equal to the base RTL with its own patch (runs,
+"Slice ECO: each change alone and both together").
+
+The three mutants of the top that the testbench leaves are proved never to
+show at the slice's pins (``make formal-mutants``), by eleven proofs with
+k-induction and PDR on z3.  Each method was also seen to end in a
+counterexample on a bad input (``make formal-mutants-fault``), and no proof
+found an input that tells a mutant apart.  Sign-off's mutant figures still
+count the three as survivors, since those come from the testbench (chapter
+Verification plan, section Formal proofs of the survivors).
+
 Rebuilding
 ----------
 
@@ -109,6 +162,39 @@ core keeps 150.336 um x 100.440 um with the same macro row and fences, and
 the top places release 1.0's pins from a table taken from its routed top.  No
 RTL change was made for the grade.
 
+Figures of release 1.1
+----------------------
+
+The grade gave the figures below in the clean ``make signoff`` of commit
+``b56cfbd`` (runs, "Release 1.3 sign-off"), the same as in the release's own
+sign-off (runs, "Release 1.1 sign-off").  The limits are the grade's, which
+differ from release 1.0's in the period, the throughput and each level's
+share of the drop.
+
+==============================  ==================  ==================  ==================
+Figure                          Limit               ``pse_slice_1150``  ``pse_top_1150``
+==============================  ==================  ==================  ==================
+Core clock period               869 ps              869 ps              869 ps
+Decisions per ns, workload      at least 2.3        2.3015              2.3015
+Acknowledgments per ns          at least 2.3        2.3015              2.3015
+Request-to-decision latency     at most 17 cycles   12 cycles           12 cycles
+Stage T / W slack at SS         own check           +39.7 / +45.3 ps    \-
+Channels between slices         at most 8 um        \-                  7.992 um
+Static drop, VDD                0.4% (slice),       0.30%               2.39%
+                                2.6% (top)
+Flat timing, setup / hold       at least 0          \-                  +15.1 / +8.3 ps
+Outline and pins against 1.0                        equal               equal
+==============================  ==================  ==================  ==================
+
+Flat timing reads the grade slice's worst path 5 ps below sign-off (runs,
+"Layout flow against sign-off timing, speed grade 1.15 GHz").  The grade's
+clock tree reaches its 26,720 sinks 291 to 359 ps after the ``clk`` port at
+SS, with 68 ps of skew (own check ``clock-tree-1150``, chapter Integration
+notes, section Clocks of the grade).  Nine tenths of the slice's SLVT cells
+sit in its cost units, and two thirds of the top's serve the ingress and the
+congestion average, as the SLVT check counts them by unit (runs, "Own checks
+on the speed grade 1.15 GHz").
+
 Rebuilding release 1.1
 ----------------------
 
@@ -155,6 +241,38 @@ setting of the paths and the 64-bit congestion input of the slice, and its
 testbench is the ECO revision's with a patch of its own; make applies both to
 copies.  The derivative's RTL at 16 paths is proved equal to the ECO
 revision's.
+
+Figures of release 1.2
+----------------------
+
+The derivative gave the figures below in the clean ``make signoff`` of
+commit ``b56cfbd`` (runs, "Release 1.3 sign-off"), the same as in the
+release's own sign-off (runs, "Release 1.2 sign-off").  Its limits are
+release 1.0's, apart from its own die area.
+
+==============================  ==================  ==================  ==================
+Figure                          Limit               ``pse_slice_p8``    ``pse_top_p8``
+==============================  ==================  ==================  ==================
+Core clock period               952 ps              952 ps              952 ps
+Decisions per ns, workload      at least 2.1        2.1008              2.1008
+Acknowledgments per ns          at least 2.1        2.1008              2.1008
+Request-to-decision latency     at most 17 cycles   12 cycles           12 cycles
+Stage T / W slack at SS         own check           +97.6 / +81.3 ps    \-
+Channels between slices         at most 8 um        \-                  7.992 um
+Static drop, VDD                0.5% (slice),       0.27%               2.31%
+                                2.5% (top)
+Flat timing, setup / hold       at least 0          \-                  +39.3 / +9.7 ps
+Outline and pins against 1.0                        own, 1.0's order    own, 1.0's order
+==============================  ==================  ==================  ==================
+
+The derivative's 22,088 clock sinks see the clock 262 to 303 ps after the
+port, with 41 ps of skew (own check ``clock-tree-p8``, chapter Integration
+notes, section Derivative at 8 paths).  Its slice keeps 9 macros and has 27%
+fewer cells at synthesis than the ECO slice, not the 40% that the plan
+expected, because the issue logic, the update and the decision queue do not
+scale with the paths.  Its top has 4.5% fewer (runs, "Derivative at 8 paths:
+trial, outline and first layouts").  The SLVT check counts its cells by unit,
+as on the grade.
 
 Rebuilding release 1.2
 ----------------------
@@ -204,6 +322,76 @@ the register of the RTL that each holds, and both metal folders carry that
 list as ``pse_slice_metal_spare_flops.txt`` and
 ``pse_top_metal_spare_flops.txt`` (one line a flop of each slice), for scan
 and test.
+
+Figures of release 1.3
+----------------------
+
+Release 1.3's four configurations gave the figures below in its own clean
+``make signoff`` of commit ``b56cfbd`` (runs, "Release 1.3 sign-off").  Its
+limits are release 1.0's.
+
+==============================  ==================  ===================  ===================  ===================  ===================
+Figure                          Limit               ``pse_slice_spare``  ``pse_top_spare``    ``pse_slice_metal``  ``pse_top_metal``
+==============================  ==================  ===================  ===================  ===================  ===================
+Core clock period               952 ps              952 ps               952 ps               952 ps               952 ps
+Decisions per ns, workload      at least 2.1        2.1008               2.1008               2.1008               2.1008
+Acknowledgments per ns          at least 2.1        2.1008               2.1008               2.1008               2.1008
+Request-to-decision latency     at most 17 cycles   12 cycles            12 cycles            12 cycles            12 cycles
+Stage T / W slack at SS         own check           +83.6 / +77.6 ps     \-                   +83.6 / +77.4 ps     \-
+Channels between slices         at most 8 um        \-                   7.992 um             \-                   7.992 um
+Static drop, VDD                0.5% (slice),       0.28%                2.18%                0.28%                2.18%
+                                2.5% (top)
+Flat timing, setup / hold       at least 0          \-                   +30.5 / +8.8 ps      \-                   +27.4 / +8.8 ps
+ECO cells added or moved        at most 2%          \-                   \-                   0, 18 spares         \-
+Outline and pins against 1.0                        equal                equal                equal                equal
+==============================  ==================  ===================  ===================  ===================  ===================
+
+The spare base holds 477 spare cells in each slice (a directed pool of 26 by
+the update and status logic, and 32 reserve islands) and 280 in 20 islands
+at the top.  The tie-break's comparison logic is laid out inert, behind
+gates that hold the marks clear, and the spare base is proved equal to the
+frozen RTL at both levels.  The metal-only stage adds, moves, resizes and
+removes no cell and keeps the fill.  It connects 18 spares of each slice (17
+gates and the loss flag's scan flop) and routes 69 nets again (runs, "Spare
+base: the second attempt, with inert comparison logic").  The base layers of
+the two revisions differ by 0.000 um2 over 12 layers of the slice and 13 of
+the top (``make base-layers-slice base-layers-top``), and the metal slice's
+sign-off freezes base layers, ports, pins, pin order, outline and clock tree
+against the spare base.
+
+Each change alone is made metal-only too (``make metal-variants``), and has
+no whole sign-off run of its own.  The tie-break takes 1 spare and the flag
+17.  The block's clock reaches its 26,872 sinks 300 to 355 ps after the port
+at SS, with 55 ps of skew (own checks ``clock-tree-spare`` and
+``clock-tree-metal``, chapter Integration notes, section Spare base and metal
+revision).  Every own check passed on both revisions, among them the scan
+shift with the metal revision's used spare flop on its chains and the SLVT
+share by unit.
+
+``make release`` ran the four whole runs again at the release bars, with
+``RELEASE_CHAINS`` on their two chains, on the same build and a checkout of
+commit ``ea614d3``.  Every report states ``release: true`` and every figure
+equals the record.  ``make handoff`` then built the four folders on that
+build, every manifest result passing, with pins equal to release 1.0's at
+both levels (runs, "Release 1.3 sign-off", sections Release runs and
+Hand-off).
+
+A first attempt with a full pool for the tie-break made on all layers did
+not fit.  Its pool needed 139.0 um2 against the 107.1 um2 that the
+utilization tolerance leaves, and its trial missed stage T by 623 ps (runs,
+"Spare base: the first attempt, a full pool and a trial of the metal-only
+patch").
+
+``make ci`` runs in four lanes side by side (release 1.0, the grade, the
+derivative and release 1.3).  It covers bench, coverage and mutants at both
+levels of release 1.0 and the derivative, the four-state checks, the
+revision matrix, the layout of every level through routing, the early
+constraint checks, the floorplan and scan targets, routing and slack, the
+grade's outline, the derivative's pin order and RTL at 16 paths, the
+equivalence of the last netlists with the RTL, the metal-only patch's proof
+and the base-layer XOR of release 1.3.  It passed all 53 steps on a clean
+checkout of commit ``63f3162`` in 27 min 25 s, at four threads in each lane
+(runs, "Release 1.3 sign-off", section Continuous integration).
 
 Rebuilding release 1.3
 ----------------------
