@@ -62,6 +62,7 @@ help:
 	@echo "  grade-1150-outline          the speed grade's outline and pins against release 1.0's"
 	@echo "  clock-tree-1150             the speed grade's clock insertion delay and skew"
 	@echo "  flow-vs-signoff-1150        the layout flow's timing against sign-off's, end by end, on the speed grade"
+	@echo "                              (flow-vs-signoff-metal, -p8 on the metal revision and the derivative)"
 	@echo "  p8-bench                    the twelve bench runs at 8 paths (P8_BENCH=p8_first: the ECO RTL with the setting alone)"
 	@echo "  clock-tree-p8               the derivative's clock insertion delay and skew"
 	@echo "  p8-pin-order                the derivative's pins against release 1.0's sides and order, at both levels"
@@ -260,7 +261,8 @@ signoff-run-%:
 
 SIGNOFF_CHECKS := own-checks own-checks-faults clock-tree clock-tree-eco clock-tree-fault sim-xcheck sim-xcheck-eco eco-bench-matrix eco-variants \
 	grade-1150-outline grade-1150-outline-fault clock-tree-1150 flow-vs-signoff-1150 flow-vs-signoff-1150-fault \
-	p8-pin-order p8-pin-order-fault clock-tree-p8 sim-xcheck-p8 p8-at-16-equiv $(SPARE_SIGNOFF_CHECKS)
+	p8-pin-order p8-pin-order-fault clock-tree-p8 sim-xcheck-p8 p8-at-16-equiv flow-vs-signoff-metal flow-vs-signoff-p8 \
+	$(SPARE_SIGNOFF_CHECKS)
 
 # the chains, longest first as release 1.3's clean run timed them; each
 # slice's run comes before its top's
