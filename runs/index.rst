@@ -415,6 +415,15 @@ overflow against the real tracks, and violations are the detailed router's.
      - 0
      - four whole runs PASS with release true; four folders, every result passing
      - Release 1.3 sign-off
+   * - metal revision and derivative, layout flow against sign-off, end by end
+     - checks
+     - flow below sign-off by 13.1 ps (metal slice), 8.0 ps (metal top), 11.8 ps (p8 slice) and 12.4 ps (p8 top) at the worst end
+     - 0
+     - flow below sign-off by 5.7, 11.0, 5.8 and 9.4 ps at the worst end
+     - 
+     - 
+     - no end within the hold bounds read more than 0.22 ps above sign-off
+     - Layout flow against sign-off timing, metal revision and derivative
 
 Sign-off's recorded figures are in ``signoff.csv`` beside this page, written by
 ``signoff run --record``.
