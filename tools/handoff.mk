@@ -247,6 +247,8 @@ pse_top_metal_HANDOFF_KEPT_TOP = spare top's
 # and connected registers
 HANDOFF_LIST_HEADER_flops := \# used spare flops: instance, scan chain of the slice, clock leaf, RTL register
 HANDOFF_LIST_HEADER_registers := \# registers that the change connects: instance, scan chain of the slice, clock leaf, RTL register
+HANDOFF_LIST_NAME_flops := spare_flops
+HANDOFF_LIST_NAME_registers := connected_registers
 
 # $(call handoff_single_change,CHANGE,TITLE)
 define handoff_single_change
@@ -266,7 +268,7 @@ pse_slice_metal_$1_HANDOFF_EQUIV_TARGET = slice-metal-$1-equiv
 pse_slice_metal_$1_HANDOFF_SIGNOFF = $(BUILD)/signoff/pse_slice_metal_$1/report.json
 pse_slice_metal_$1_HANDOFF_SAME_PINS = $(HANDOFF_WORK)/pse_slice/pse_slice_pins.txt
 pse_slice_metal_$1_HANDOFF_NEEDS = $(BUILD)/pse_slice_metal_$1/final.gds $$(pse_slice_metal_$1_HANDOFF_LIBS)
-pse_slice_metal_$1_HANDOFF_EXTRA = $(foreach list,flops registers,pse_slice_metal_$1_$(list).txt=$(HANDOFF_WORK)/pse_slice_metal_$1/$(list).txt)
+pse_slice_metal_$1_HANDOFF_EXTRA = $(foreach list,flops registers,pse_slice_metal_$1_$(HANDOFF_LIST_NAME_$(list)).txt=$(HANDOFF_WORK)/pse_slice_metal_$1/$(list).txt)
 
 pse_top_metal_$1_HANDOFF_TITLE = pse_top, $2 alone as a metal-only change on the spare base
 pse_top_metal_$1_HANDOFF_LEVEL = pse_top
@@ -285,7 +287,7 @@ pse_top_metal_$1_HANDOFF_SIGNOFF = $(BUILD)/signoff/pse_top_metal_$1/report.json
 pse_top_metal_$1_HANDOFF_SIGNED = pse_top_metal_$1.v=$(BUILD)/pse_top_spare/final.v $(BUILD)/pse_slice_metal_$1/final.gds \
 	$(BUILD)/pse_slice_metal_$1/views/pse_slice.lef $(foreach corner,$(CORNERS),$(BUILD)/pse_slice_metal_$1/views/pse_slice_$(corner).lib)
 pse_top_metal_$1_HANDOFF_SAME_PINS = $(HANDOFF_WORK)/pse_top/pse_top_pins.txt
-pse_top_metal_$1_HANDOFF_EXTRA = $(foreach list,flops registers,pse_top_metal_$1_$(list).txt=$(HANDOFF_WORK)/pse_slice_metal_$1/$(list).txt)
+pse_top_metal_$1_HANDOFF_EXTRA = $(foreach list,flops registers,pse_top_metal_$1_$(HANDOFF_LIST_NAME_$(list)).txt=$(HANDOFF_WORK)/pse_slice_metal_$1/$(list).txt)
 pse_top_metal_$1_HANDOFF_NEEDS = $(BUILD)/pse_top_metal_$1/final.gds $(BUILD)/pse_top_spare/final.odb \
 	$(foreach corner,$(CORNERS),$(BUILD)/pse_slice_metal_$1/views/pse_slice_$(corner).lib)
 pse_top_metal_$1_HANDOFF_KEPT = pse_top_spare $(BUILD)/pse_slice_spare $(BUILD)/pse_slice_metal_$1 $(BUILD)/eco_$1 metal
