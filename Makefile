@@ -241,12 +241,17 @@ signoff-pse_top_1150: slice-1150-views top-1150-views $(GRADE_1150)/rtl.done $(E
 	$(SIGNOFF) run signoff/pse_top_1150.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # a chain of whole runs on built layouts; it goes on after a failed run, so
-# that every verdict is printed
+# that every verdict is printed. With SIGNOFF_OUT set, each run writes its
+# reports to a folder of its own there instead of build/signoff, so that
+# the reports of the sign-off run stay in place for the checks that read them.
+SIGNOFF_OUT ?=
+
 signoff-chain-%:
 	@status=0; \
 	for level in $(subst +, ,$*); do \
 	    start=$$(date +%s); \
-	    $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG)/$$level.log 2>&1 || status=1; \
+	    $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/$$level) \
+	        > $(SIGNOFF_LOG)/$$level.log 2>&1 || status=1; \
 	    echo "$$level: $$(grep -h '^SIGNOFF ' $(SIGNOFF_LOG)/$$level.log | tail -1), $$(( $$(date +%s) - start )) s"; \
 	done; \
 	exit $$status
@@ -311,11 +316,14 @@ signoff:
 RELEASE_LOG := $(BUILD)/release_summary
 
 RELEASE_CHAINS ?= $(SIGNOFF_CHAINS)
+# reports of the release runs; empty, they replace sign-off's under build/signoff
+RELEASE_OUT ?=
 
 release:
 	@mkdir -p $(RELEASE_LOG)
 	@slots=$(SIGNOFF_SLOTS); chains=$(words $(RELEASE_CHAINS)); \
-	$(MAKE) --no-print-directory -j $$(( chains < slots ? chains : slots )) SIGNOFF_FLAGS=--release SIGNOFF_LOG=$(RELEASE_LOG) $(RELEASE_CHAINS)
+	$(MAKE) --no-print-directory -j $$(( chains < slots ? chains : slots )) SIGNOFF_FLAGS=--release SIGNOFF_LOG=$(RELEASE_LOG) \
+	    SIGNOFF_OUT=$(RELEASE_OUT) $(RELEASE_CHAINS)
 	@echo "PASS release: $(words $(subst +, ,$(RELEASE_CHAINS))) whole runs at the release bars"
 
 .PHONY: ci ci-layout-slice ci-layout-top signoff release \
