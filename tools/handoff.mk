@@ -8,6 +8,9 @@ HANDOFF_MODES := func shift
 
 # the layouts, views and equivalence results that the folders take are made
 # first; empty HANDOFF_MAKE to take what is built, without a rebuild
+# sign-off's reports that the folders take, those of the release runs where
+# these wrote to a folder of their own (RELEASE_OUT)
+HANDOFF_REPORTS ?= $(BUILD)/signoff
 HANDOFF_MAKE ?= yes
 handoff_needs = $(if $(HANDOFF_MAKE),$1)
 
@@ -25,7 +28,7 @@ pse_slice_HANDOFF_PLACED = $(BUILD)/pse_slice/floorplan.def
 pse_slice_HANDOFF_FLOW_CHAINS = $(BUILD)/pse_slice/views/pse_slice_scan.txt
 pse_slice_HANDOFF_EQUIV = $(BUILD)/pse_slice/equiv
 pse_slice_HANDOFF_EQUIV_TARGET = slice-equiv
-pse_slice_HANDOFF_SIGNOFF = $(BUILD)/signoff/pse_slice/report.json
+pse_slice_HANDOFF_SIGNOFF = $(HANDOFF_REPORTS)/pse_slice/report.json
 pse_slice_HANDOFF_NEEDS = $(BUILD)/pse_slice/final.gds $(pse_slice_HANDOFF_LIBS)
 
 pse_top_HANDOFF_TITLE = pse_top, base revision
@@ -40,7 +43,7 @@ pse_top_HANDOFF_PLACED = $(BUILD)/pse_top/pins.def
 pse_top_HANDOFF_FLOW_CHAINS = $(BUILD)/pse_top/reports/scan_chains.txt
 pse_top_HANDOFF_EQUIV = $(BUILD)/pse_top/equiv
 pse_top_HANDOFF_EQUIV_TARGET = top-equiv
-pse_top_HANDOFF_SIGNOFF = $(BUILD)/signoff/pse_top/report.json
+pse_top_HANDOFF_SIGNOFF = $(HANDOFF_REPORTS)/pse_top/report.json
 pse_top_HANDOFF_SIGNED = $(BUILD)/pse_slice/final.gds $(BUILD)/pse_slice/views/pse_slice.lef \
 	$(foreach corner,$(CORNERS),$(BUILD)/pse_slice/views/pse_slice_$(corner).lib)
 pse_top_HANDOFF_NEEDS = $(BUILD)/pse_top/final.gds $(pse_top_HANDOFF_LIBS)
@@ -57,7 +60,7 @@ pse_slice_eco_HANDOFF_PLACED = $(BUILD)/pse_slice/floorplan.def
 pse_slice_eco_HANDOFF_FLOW_CHAINS = $(SLICE_ECO)/views/pse_slice_scan.txt
 pse_slice_eco_HANDOFF_EQUIV = $(ECO)/equiv
 pse_slice_eco_HANDOFF_EQUIV_TARGET = slice-eco-equiv
-pse_slice_eco_HANDOFF_SIGNOFF = $(BUILD)/signoff/pse_slice_eco/report.json
+pse_slice_eco_HANDOFF_SIGNOFF = $(HANDOFF_REPORTS)/pse_slice_eco/report.json
 pse_slice_eco_HANDOFF_NEEDS = $(SLICE_ECO)/final.gds $(pse_slice_eco_HANDOFF_LIBS)
 
 pse_top_eco_HANDOFF_TITLE = pse_top, ECO revision
@@ -72,7 +75,7 @@ pse_top_eco_HANDOFF_PLACED = $(BUILD)/pse_top/pins.def
 pse_top_eco_HANDOFF_FLOW_CHAINS =
 pse_top_eco_HANDOFF_EQUIV = $(BUILD)/pse_top/equiv
 pse_top_eco_HANDOFF_EQUIV_TARGET = top-equiv
-pse_top_eco_HANDOFF_SIGNOFF = $(BUILD)/signoff/pse_top_eco/report.json
+pse_top_eco_HANDOFF_SIGNOFF = $(HANDOFF_REPORTS)/pse_top_eco/report.json
 pse_top_eco_HANDOFF_SIGNED = pse_top_eco.v=$(BUILD)/pse_top/final.v $(SLICE_ECO)/final.gds $(SLICE_ECO)/views/pse_slice.lef \
 	$(foreach corner,$(CORNERS),$(SLICE_ECO)/views/pse_slice_$(corner).lib)
 pse_top_eco_HANDOFF_NEEDS = $(TOP_ECO)/final.gds $(BUILD)/pse_top/final.odb \
@@ -95,7 +98,7 @@ pse_slice_1150_HANDOFF_PLACED = $(BUILD)/pse_slice_1150/floorplan.def
 pse_slice_1150_HANDOFF_FLOW_CHAINS = $(BUILD)/pse_slice_1150/views/pse_slice_scan.txt
 pse_slice_1150_HANDOFF_EQUIV = $(BUILD)/pse_slice_1150/equiv
 pse_slice_1150_HANDOFF_EQUIV_TARGET = slice-1150-equiv
-pse_slice_1150_HANDOFF_SIGNOFF = $(BUILD)/signoff/pse_slice_1150/report.json
+pse_slice_1150_HANDOFF_SIGNOFF = $(HANDOFF_REPORTS)/pse_slice_1150/report.json
 pse_slice_1150_HANDOFF_SAME_PINS = $(HANDOFF_WORK)/pse_slice_eco/pse_slice_eco_pins.txt
 pse_slice_1150_HANDOFF_NEEDS = $(BUILD)/pse_slice_1150/final.gds $(pse_slice_1150_HANDOFF_LIBS)
 
@@ -112,7 +115,7 @@ pse_top_1150_HANDOFF_PLACED = $(BUILD)/pse_top_1150/pins.def
 pse_top_1150_HANDOFF_FLOW_CHAINS = $(BUILD)/pse_top_1150/reports/scan_chains.txt
 pse_top_1150_HANDOFF_EQUIV = $(BUILD)/pse_top_1150/equiv
 pse_top_1150_HANDOFF_EQUIV_TARGET = top-1150-equiv
-pse_top_1150_HANDOFF_SIGNOFF = $(BUILD)/signoff/pse_top_1150/report.json
+pse_top_1150_HANDOFF_SIGNOFF = $(HANDOFF_REPORTS)/pse_top_1150/report.json
 pse_top_1150_HANDOFF_SIGNED = $(BUILD)/pse_slice_1150/final.gds $(BUILD)/pse_slice_1150/views/pse_slice.lef \
 	$(foreach corner,$(CORNERS),$(BUILD)/pse_slice_1150/views/pse_slice_$(corner).lib)
 pse_top_1150_HANDOFF_SAME_PINS = $(HANDOFF_WORK)/pse_top_eco/pse_top_eco_pins.txt
@@ -135,7 +138,7 @@ pse_slice_p8_HANDOFF_PLACED = $(BUILD)/pse_slice_p8/floorplan.def
 pse_slice_p8_HANDOFF_FLOW_CHAINS = $(BUILD)/pse_slice_p8/views/pse_slice_scan.txt
 pse_slice_p8_HANDOFF_EQUIV = $(BUILD)/pse_slice_p8/equiv
 pse_slice_p8_HANDOFF_EQUIV_TARGET = slice-p8-equiv
-pse_slice_p8_HANDOFF_SIGNOFF = $(BUILD)/signoff/pse_slice_p8/report.json
+pse_slice_p8_HANDOFF_SIGNOFF = $(HANDOFF_REPORTS)/pse_slice_p8/report.json
 pse_slice_p8_HANDOFF_SAME_ORDER = $(HANDOFF_WORK)/pse_slice/pse_slice_pins.txt
 pse_slice_p8_HANDOFF_ABSENT = cong_level[64..127]
 pse_slice_p8_HANDOFF_NEEDS = $(BUILD)/pse_slice_p8/final.gds $(pse_slice_p8_HANDOFF_LIBS)
@@ -153,7 +156,7 @@ pse_top_p8_HANDOFF_PLACED = $(BUILD)/pse_top_p8/pins.def
 pse_top_p8_HANDOFF_FLOW_CHAINS = $(BUILD)/pse_top_p8/reports/scan_chains.txt
 pse_top_p8_HANDOFF_EQUIV = $(BUILD)/pse_top_p8/equiv
 pse_top_p8_HANDOFF_EQUIV_TARGET = top-p8-equiv
-pse_top_p8_HANDOFF_SIGNOFF = $(BUILD)/signoff/pse_top_p8/report.json
+pse_top_p8_HANDOFF_SIGNOFF = $(HANDOFF_REPORTS)/pse_top_p8/report.json
 pse_top_p8_HANDOFF_SIGNED = $(BUILD)/pse_slice_p8/final.gds $(BUILD)/pse_slice_p8/views/pse_slice.lef \
 	$(foreach corner,$(CORNERS),$(BUILD)/pse_slice_p8/views/pse_slice_$(corner).lib)
 pse_top_p8_HANDOFF_SAME_ORDER = $(HANDOFF_WORK)/pse_top/pse_top_pins.txt
@@ -176,7 +179,7 @@ pse_slice_spare_HANDOFF_PLACED = $(BUILD)/pse_slice_spare/floorplan.def
 pse_slice_spare_HANDOFF_FLOW_CHAINS = $(BUILD)/pse_slice_spare/views/pse_slice_scan.txt
 pse_slice_spare_HANDOFF_EQUIV = $(BUILD)/pse_slice_spare/equiv
 pse_slice_spare_HANDOFF_EQUIV_TARGET = slice-spare-equiv
-pse_slice_spare_HANDOFF_SIGNOFF = $(BUILD)/signoff/pse_slice_spare/report.json
+pse_slice_spare_HANDOFF_SIGNOFF = $(HANDOFF_REPORTS)/pse_slice_spare/report.json
 pse_slice_spare_HANDOFF_SAME_PINS = $(HANDOFF_WORK)/pse_slice/pse_slice_pins.txt
 pse_slice_spare_HANDOFF_NEEDS = $(BUILD)/pse_slice_spare/final.gds $(pse_slice_spare_HANDOFF_LIBS)
 
@@ -193,7 +196,7 @@ pse_top_spare_HANDOFF_PLACED = $(BUILD)/pse_top_spare/pins.def
 pse_top_spare_HANDOFF_FLOW_CHAINS = $(BUILD)/pse_top_spare/reports/scan_chains.txt
 pse_top_spare_HANDOFF_EQUIV = $(BUILD)/pse_top_spare/equiv
 pse_top_spare_HANDOFF_EQUIV_TARGET = top-spare-equiv
-pse_top_spare_HANDOFF_SIGNOFF = $(BUILD)/signoff/pse_top_spare/report.json
+pse_top_spare_HANDOFF_SIGNOFF = $(HANDOFF_REPORTS)/pse_top_spare/report.json
 pse_top_spare_HANDOFF_SIGNED = $(BUILD)/pse_slice_spare/final.gds $(BUILD)/pse_slice_spare/views/pse_slice.lef \
 	$(foreach corner,$(CORNERS),$(BUILD)/pse_slice_spare/views/pse_slice_$(corner).lib)
 pse_top_spare_HANDOFF_SAME_PINS = $(HANDOFF_WORK)/pse_top/pse_top_pins.txt
@@ -212,7 +215,7 @@ pse_slice_metal_HANDOFF_PLACED = $(BUILD)/pse_slice_spare/floorplan.def
 pse_slice_metal_HANDOFF_FLOW_CHAINS = $(BUILD)/pse_slice_metal/views/pse_slice_scan.txt
 pse_slice_metal_HANDOFF_EQUIV = $(BUILD)/pse_slice_metal/equiv
 pse_slice_metal_HANDOFF_EQUIV_TARGET = slice-metal-equiv
-pse_slice_metal_HANDOFF_SIGNOFF = $(BUILD)/signoff/pse_slice_metal/report.json
+pse_slice_metal_HANDOFF_SIGNOFF = $(HANDOFF_REPORTS)/pse_slice_metal/report.json
 pse_slice_metal_HANDOFF_SAME_PINS = $(HANDOFF_WORK)/pse_slice/pse_slice_pins.txt
 pse_slice_metal_HANDOFF_NEEDS = $(BUILD)/pse_slice_metal/final.gds $(pse_slice_metal_HANDOFF_LIBS)
 # the used spare flops with their chain, clock leaf and the RTL register that
@@ -232,7 +235,7 @@ pse_top_metal_HANDOFF_PLACED = $(BUILD)/pse_top_spare/pins.def
 pse_top_metal_HANDOFF_FLOW_CHAINS =
 pse_top_metal_HANDOFF_EQUIV = $(BUILD)/pse_top_spare/equiv
 pse_top_metal_HANDOFF_EQUIV_TARGET = top-spare-equiv
-pse_top_metal_HANDOFF_SIGNOFF = $(BUILD)/signoff/pse_top_metal/report.json
+pse_top_metal_HANDOFF_SIGNOFF = $(HANDOFF_REPORTS)/pse_top_metal/report.json
 pse_top_metal_HANDOFF_SIGNED = pse_top_metal.v=$(BUILD)/pse_top_spare/final.v $(BUILD)/pse_slice_metal/final.gds $(BUILD)/pse_slice_metal/views/pse_slice.lef \
 	$(foreach corner,$(CORNERS),$(BUILD)/pse_slice_metal/views/pse_slice_$(corner).lib)
 pse_top_metal_HANDOFF_SAME_PINS = $(HANDOFF_WORK)/pse_top/pse_top_pins.txt
@@ -265,7 +268,7 @@ pse_slice_metal_$1_HANDOFF_PLACED = $(BUILD)/pse_slice_spare/floorplan.def
 pse_slice_metal_$1_HANDOFF_FLOW_CHAINS = $(BUILD)/pse_slice_metal_$1/views/pse_slice_scan.txt
 pse_slice_metal_$1_HANDOFF_EQUIV = $(BUILD)/pse_slice_metal_$1/equiv
 pse_slice_metal_$1_HANDOFF_EQUIV_TARGET = slice-metal-$1-equiv
-pse_slice_metal_$1_HANDOFF_SIGNOFF = $(BUILD)/signoff/pse_slice_metal_$1/report.json
+pse_slice_metal_$1_HANDOFF_SIGNOFF = $(HANDOFF_REPORTS)/pse_slice_metal_$1/report.json
 pse_slice_metal_$1_HANDOFF_SAME_PINS = $(HANDOFF_WORK)/pse_slice/pse_slice_pins.txt
 pse_slice_metal_$1_HANDOFF_NEEDS = $(BUILD)/pse_slice_metal_$1/final.gds $$(pse_slice_metal_$1_HANDOFF_LIBS)
 pse_slice_metal_$1_HANDOFF_EXTRA = $(foreach list,flops registers,pse_slice_metal_$1_$(HANDOFF_LIST_NAME_$(list)).txt=$(HANDOFF_WORK)/pse_slice_metal_$1/$(list).txt)
@@ -283,7 +286,7 @@ pse_top_metal_$1_HANDOFF_PLACED = $(BUILD)/pse_top_spare/pins.def
 pse_top_metal_$1_HANDOFF_FLOW_CHAINS =
 pse_top_metal_$1_HANDOFF_EQUIV = $(BUILD)/pse_top_spare/equiv
 pse_top_metal_$1_HANDOFF_EQUIV_TARGET = top-spare-equiv
-pse_top_metal_$1_HANDOFF_SIGNOFF = $(BUILD)/signoff/pse_top_metal_$1/report.json
+pse_top_metal_$1_HANDOFF_SIGNOFF = $(HANDOFF_REPORTS)/pse_top_metal_$1/report.json
 pse_top_metal_$1_HANDOFF_SIGNED = pse_top_metal_$1.v=$(BUILD)/pse_top_spare/final.v $(BUILD)/pse_slice_metal_$1/final.gds \
 	$(BUILD)/pse_slice_metal_$1/views/pse_slice.lef $(foreach corner,$(CORNERS),$(BUILD)/pse_slice_metal_$1/views/pse_slice_$(corner).lib)
 pse_top_metal_$1_HANDOFF_SAME_PINS = $(HANDOFF_WORK)/pse_top/pse_top_pins.txt
