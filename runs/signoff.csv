@@ -67,6 +67,40 @@ pse_slice_metal,setup_slack_ns,0.040503
 pse_slice_metal,synth_cells,20750
 pse_slice_metal,timed_endpoints,26532
 pse_slice_metal,wire_length_um,384165
+pse_slice_metal_loss_flag,bench_acks_per_ns,2.1008
+pse_slice_metal_loss_flag,bench_decisions_per_ns,2.1008
+pse_slice_metal_loss_flag,bench_hazard_decisions_per_ns,1.7941
+pse_slice_metal_loss_flag,bench_idle_latency_cycles,12
+pse_slice_metal_loss_flag,bench_merge_decisions_per_ns,2.1008
+pse_slice_metal_loss_flag,cell_area_um2,4191.56
+pse_slice_metal_loss_flag,core_area_um2,15099.7
+pse_slice_metal_loss_flag,die_area_um2,15862.3
+pse_slice_metal_loss_flag,excepted_endpoints,0
+pse_slice_metal_loss_flag,exceptions,2
+pse_slice_metal_loss_flag,hold_slack_ns,0.011533
+pse_slice_metal_loss_flag,period_ns,0.952
+pse_slice_metal_loss_flag,power_mw,135.427
+pse_slice_metal_loss_flag,setup_slack_ns,0.041345
+pse_slice_metal_loss_flag,synth_cells,20315
+pse_slice_metal_loss_flag,timed_endpoints,26532
+pse_slice_metal_loss_flag,wire_length_um,384193
+pse_slice_metal_tie_break,bench_acks_per_ns,2.1008
+pse_slice_metal_tie_break,bench_decisions_per_ns,2.1008
+pse_slice_metal_tie_break,bench_hazard_decisions_per_ns,1.7941
+pse_slice_metal_tie_break,bench_idle_latency_cycles,12
+pse_slice_metal_tie_break,bench_merge_decisions_per_ns,2.1008
+pse_slice_metal_tie_break,cell_area_um2,4191.56
+pse_slice_metal_tie_break,core_area_um2,15099.7
+pse_slice_metal_tie_break,die_area_um2,15862.3
+pse_slice_metal_tie_break,excepted_endpoints,0
+pse_slice_metal_tie_break,exceptions,2
+pse_slice_metal_tie_break,hold_slack_ns,0.011557
+pse_slice_metal_tie_break,period_ns,0.952
+pse_slice_metal_tie_break,power_mw,135.427
+pse_slice_metal_tie_break,setup_slack_ns,0.04324
+pse_slice_metal_tie_break,synth_cells,20765
+pse_slice_metal_tie_break,timed_endpoints,26530
+pse_slice_metal_tie_break,wire_length_um,383880
 pse_slice_p8,bench_acks_per_ns,2.1008
 pse_slice_p8,bench_decisions_per_ns,2.1008
 pse_slice_p8,bench_hazard_decisions_per_ns,1.7794
@@ -169,6 +203,40 @@ pse_top_metal,setup_slack_ns,0.067209
 pse_top_metal,synth_cells,22251
 pse_top_metal,timed_endpoints,25624
 pse_top_metal,wire_length_um,339985
+pse_top_metal_loss_flag,bench_acks_per_ns,2.1008
+pse_top_metal_loss_flag,bench_decisions_per_ns,2.1008
+pse_top_metal_loss_flag,bench_hazard_decisions_per_ns,1.7941
+pse_top_metal_loss_flag,bench_idle_latency_cycles,12
+pse_top_metal_loss_flag,bench_merge_decisions_per_ns,2.1008
+pse_top_metal_loss_flag,cell_area_um2,4690.05
+pse_top_metal_loss_flag,core_area_um2,13427.6
+pse_top_metal_loss_flag,die_area_um2,89042
+pse_top_metal_loss_flag,excepted_endpoints,0
+pse_top_metal_loss_flag,exceptions,2
+pse_top_metal_loss_flag,hold_slack_ns,0.013721
+pse_top_metal_loss_flag,period_ns,0.952
+pse_top_metal_loss_flag,power_mw,606.916
+pse_top_metal_loss_flag,setup_slack_ns,0.067209
+pse_top_metal_loss_flag,synth_cells,22251
+pse_top_metal_loss_flag,timed_endpoints,25624
+pse_top_metal_loss_flag,wire_length_um,339985
+pse_top_metal_tie_break,bench_acks_per_ns,2.1008
+pse_top_metal_tie_break,bench_decisions_per_ns,2.1008
+pse_top_metal_tie_break,bench_hazard_decisions_per_ns,1.7941
+pse_top_metal_tie_break,bench_idle_latency_cycles,12
+pse_top_metal_tie_break,bench_merge_decisions_per_ns,2.1008
+pse_top_metal_tie_break,cell_area_um2,4690.05
+pse_top_metal_tie_break,core_area_um2,13427.6
+pse_top_metal_tie_break,die_area_um2,89042
+pse_top_metal_tie_break,excepted_endpoints,0
+pse_top_metal_tie_break,exceptions,2
+pse_top_metal_tie_break,hold_slack_ns,0.013721
+pse_top_metal_tie_break,period_ns,0.952
+pse_top_metal_tie_break,power_mw,606.916
+pse_top_metal_tie_break,setup_slack_ns,0.067209
+pse_top_metal_tie_break,synth_cells,22251
+pse_top_metal_tie_break,timed_endpoints,25624
+pse_top_metal_tie_break,wire_length_um,339985
 pse_top_p8,bench_acks_per_ns,2.1008
 pse_top_p8,bench_decisions_per_ns,2.1008
 pse_top_p8,bench_hazard_decisions_per_ns,1.7794
