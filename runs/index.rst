@@ -424,6 +424,42 @@ overflow against the real tracks, and violations are the detailed router's.
      - 
      - no end within the hold bounds read more than 0.22 ps above sign-off
      - Layout flow against sign-off timing, metal revision and derivative
+   * - slice, each change alone as a metal-only revision on the spare base
+     - final
+     - +28.4 ps (flag), +30.5 ps (tie-break)
+     - 0
+     - +5.9 ps
+     - 
+     - 0
+     - 17 and 1 spares used, none added or moved, 46 and 29 nets routed again
+     - Release 1.4 sign-off
+   * - single-change revisions, own checks as seventh and eighth revisions
+     - sign-off
+     - flat +28.4 / +30.5 ps, stage T +83.5 / +83.6, W +77.5 / +77.6 ps
+     - 0
+     - flat +8.8 ps
+     - 
+     - 
+     - scan 1 and 20 new registers from the stage's lists, SLVT 0.0% / 4.8%, summed drop 2.46% / 2.02%, XOR 0.000 um2
+     - Release 1.4 sign-off
+   * - release 1.4, clean make signoff, all sixteen configurations
+     - sign-off
+     - as release 1.3; flag slice +41.3, top +67.2; tie-break slice +43.2, top +67.2 ps
+     - 0
+     - as release 1.3; flag +11.5, +13.7; tie-break +11.6, +13.7 ps
+     - 0
+     - 0
+     - 27,736 / 35,084 cells in both revisions; 8,341 s for the whole runs in five slots of three threads
+     - Release 1.4 sign-off
+   * - release 1.4, make release and make handoff on the clean build
+     - sign-off
+     - as the clean run, at the release bars
+     - 0
+     - as the clean run
+     - 0
+     - 0
+     - four whole runs PASS with release true; four folders of 21 files, every result passing
+     - Release 1.4 sign-off
 
 Sign-off's recorded figures are in ``signoff.csv`` beside this page, written by
 ``signoff run --record``.
