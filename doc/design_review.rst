@@ -16,7 +16,10 @@ the review of the derivative at 8 paths, and their status from the
 derivative's bench runs, trial and whole runs (runs, "Release 1.2
 sign-off").  Rows S1 to S6 come from the review of the spare cells and the
 metal-only ECO revision, and their status from the two attempts' run records
-and the whole runs of release 1.3 (runs, "Release 1.3 sign-off").
+and the whole runs of release 1.3 (runs, "Release 1.3 sign-off").  Rows C1
+to C3 come from the review of the single-change revisions made metal-only,
+and their status from the own checks and whole runs of release 1.4 (runs,
+"Release 1.4 sign-off").
 
 .. list-table::
    :header-rows: 1
@@ -449,3 +452,38 @@ and the whole runs of release 1.3 (runs, "Release 1.3 sign-off").
        revision, own check ``scan-shift-slice`` of the spare base
      - passes: the spare flops are sinks and chain members in the spare
        base, and the flag's register keeps its chain and leaf
+   * - C1
+     - The tie-break alone uses no spare flop, so its list of used spare
+       flops is empty and the scan check stops on it; its 20 new registers
+       (16 newest marks, 4 leaf marks), which the spare base holds inert, are
+       in no list.
+     - medium
+     - The metal-only stage also lists the registers that it connects, with
+       chain, clock leaf and register of the RTL, and counts both kinds; the
+       scan check takes both lists and holds each to the stage's count.
+     - own check ``scan-shift-slice`` and ``scan-shift-top`` on both
+       single-change revisions and the metal revision, and their damaged
+       lists
+     - passes: the flag alone puts 1 spare flop on chain 4, the tie-break
+       alone 20 registers on chains 0 to 4, the metal revision 21; the flag's
+       emptied list, an unused spare flop listed on the tie-break and a
+       register on another chain each fail
+   * - C2
+     - No four-state check has run on the RTL of either single-change
+       revision.
+     - low
+     - The four-state check runs on each single-change RTL in
+       ``make signoff``.
+     - ``make sim-xcheck-loss_flag sim-xcheck-tie_break``
+     - passes on both
+   * - C3
+     - The rules for GDS, Liberty and SPEF views exist only for the metal
+       slice, and there is none for a single-change top, so a whole run of a
+       single-change revision stops on a missing file.
+     - low
+     - The metal revision's view, GDS and top rules serve all three metal
+       revisions, and the four layouts join ``make signoff`` and CI.
+     - the layout step of ``make signoff``, CI steps ``top-metal-loss_flag``
+       and ``top-metal-tie_break``
+     - passes: the views and tops of both revisions are built, and their
+       four whole runs pass

@@ -194,22 +194,27 @@ Revisions
 ---------
 
 The ECO changes are made on the routed database of the base slice.  Each
-change is made and proved on its own, so either may ship alone, and the ECO
-revision that ships holds both.  The LEF, pins, floorplan, bump plan and
+change is made and proved on its own, and the ECO revision holds both.  A
+revision with one change alone ships in the metal-only form of release 1.4,
+on the spare base of release 1.3 (section Single-change revisions); the
+all-layer single changes of release 1.0 are built and proved, and are not
+shipped.  The LEF, pins, floorplan, bump plan and
 constraints of every revision are those of the base, so a chip can take any
 revision in the same place.  The netlist, GDS, SPEF and Liberty differ in the
 slices only.  Firmware tells the revisions apart by bits 50:49 of the slice
 status, and the ECO changes add the loss-saturation flag in bit 48 and the
 tie-break (chapter Interface, section ECO revision).
 
-=========================  ==========  =====================================================
-Revision                   Bits 50:49  Content
-=========================  ==========  =====================================================
-Base                       00          the design as frozen
-Loss-flag change alone     01          the base with the loss-saturation flag
-Tie-break change alone     10          the base with the tie-break
-ECO (shipped)              11          the base with both changes
-=========================  ==========  =====================================================
+=========================  ==========  =====================================================  ==============================
+Revision                   Bits 50:49  Content                                                Shipped as
+=========================  ==========  =====================================================  ==============================
+Base                       00          the design as frozen                                   ``pse_top``, ``pse_top_spare``
+Loss-flag change alone     01          the base with the loss-saturation flag                 ``pse_top_metal_loss_flag``
+Tie-break change alone     10          the base with the tie-break                            ``pse_top_metal_tie_break``
+ECO                        11          the base with both changes                             ``pse_top_eco``,
+                                                                                              ``pse_top_metal``, the grade
+                                                                                              and the derivative
+=========================  ==========  =====================================================  ==============================
 
 Speed grade 1.15 GHz
 --------------------
@@ -469,3 +474,51 @@ stays within the 0.5% share of the slice.  Both sums stay within 3% of the
 supply on each rail, so release 1.3 keeps release 1.0's grid and bumps.  The
 power and the drop rest on the macros' typical-only views and on activity
 without cell delays, so they are estimates.
+
+Single-change revisions
+-----------------------
+
+Release 1.4 adds each late change alone as a revision of its own, made on
+release 1.3's spare base by metal and vias alone: ``pse_top_metal_loss_flag``
+with four ``pse_slice_metal_loss_flag`` (revision field ``01``) and
+``pse_top_metal_tie_break`` with four ``pse_slice_metal_tie_break`` (``10``).
+A single-change revision ships in this form, and the all-layer single changes
+of release 1.0 are built and proved but not shipped (section Revisions).
+Both keep every mask below M1 of the spare base, so the spare base, the two
+single-change revisions and the ECO revision of release 1.3 differ in metal
+and via layers only, and each drops into release 1.0's place.  Die, pins,
+slice places, channels, bumps, clocks, resets, port budgets and port drive
+are release 1.3's, and the clock figures of the section Spare base and
+metal revision hold for both.  The figures below come from the whole runs
+and own checks of release 1.4 (runs, "Release 1.4 sign-off").
+
+=========================================  ============================  ============================
+Figure                                     Flag alone (``01``)           Tie-break alone (``10``)
+=========================================  ============================  ============================
+Spares used in each slice                  17 (16 gates and 1 scan       1 gate
+                                           flop)
+Registers connected in each slice          none                          20 mark registers
+Cells added, moved, resized or removed     0                             0
+Nets routed again in each slice            46                            29
+Base layers against the spare base         0.000 um2 (slice and top)     0.000 um2 (slice and top)
+=========================================  ============================  ============================
+
+Both revisions take the power, drop and clock figures of release 1.3's
+revisions within 0.01 mW and 0.1 ps, since the change touches a few dozen
+nets in each slice: 135.4 mW a slice and 606.9 mW for the block on the
+workload at TT, 0.28% / 0.38% static drop in a slice and 2.18% / 1.64% at the
+top on VDD / VSS, and a mean clock arrival at the slice's registers of
+180 ps at SS.  Setup and hold at the slice's pins follow the port budgets of
+the section Ports and drive, and the sign-off slack at SS and FF is
++41.3 / +11.5 ps (flag alone) and +43.2 / +11.6 ps (tie-break alone) in the
+slice, and +67.2 / +13.7 ps at the top of either.
+
+The flag's new register is the spare flop ``spare_flag_1_2`` of each slice,
+on chain 4 of its slice (chains 4, 12, 20 and 28 of the top) and on its own
+clock leaf, as in release 1.3's ECO revision.  The tie-break's new registers
+are the 20 mark registers, already on chains 0 to 4 of each slice and on
+their own leaves in the spare base.  The scan chain order names each by its
+instance, and the hand-off folders carry the stage's lists of used spare
+flops (``*_spare_flops.txt``) and connected registers
+(``*_connected_registers.txt``) with chain, clock leaf and register of the
+RTL, for scan and test.

@@ -755,6 +755,14 @@ either change or of both needs of each type, and a quarter more.
 
 .. include:: spare_pool.inc
 
+.. figure:: images/pse_slice_spare_pool.png
+   :width: 600
+   :alt: spare slice with the directed pool and the reserve islands marked
+
+   The routed spare slice: the directed pool in magenta (ringed), the
+   reserve islands in yellow, spare cells drawn 0.7 um larger on each side
+   so that they show at this scale (``make doc/images/pse_slice_spare_pool.png``).
+
 A general reserve of fixed islands covers the rest of the standard-cell area
 on a regular grid.  Each island holds two INVx1, two BUFx2 (one of them the
 hold buffer, since the platform bars the HB cells), two NAND2x1, two NOR2x1,
@@ -803,3 +811,31 @@ pin order, outline and clock tree against the spare slice with no exception,
 and that of the metal top holds its ports, netlist and clock tree against the
 spare top's netlist.  A script of the project compares the layers below M1 of
 the two revisions' GDS by XOR at both levels.
+
+Single-change revisions
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 ships each change alone as a revision of its own on the spare
+base, made by the same metal-only stage with that change's patch alone: the
+loss-saturation flag alone (``pse_slice_metal_loss_flag``,
+``pse_top_metal_loss_flag``, revision field ``01``) and the tie-break alone
+(``pse_slice_metal_tie_break``, ``pse_top_metal_tie_break``, revision field
+``10``).  Each keeps every mask below M1 of the spare base, so the spare
+base, the two single-change revisions and the ECO revision of release 1.3
+differ in metal and via layers only.  A single-change revision ships in this
+form, since it needs no base-layer mask of its own.  The all-layer single
+changes of release 1.0's ECO stage (``make eco-variants``) are built and
+proved, and are not shipped.
+
+The flag alone takes one spare scan flop for the flag register and gates of
+the directed pool for its update and status logic, and that flop keeps the
+chain and clock leaf that it has in the spare base.  The tie-break alone gives
+the 20 mark registers that the spare base holds clear back their loads and
+sets its revision bit with one spare gate, so it uses no spare flop.  Its new
+registers are those mark registers, which are sinks of the tree and members
+of the chains in the spare base.  The stage lists the spare flops that it
+uses and the registers that it connects, each with its chain, clock leaf and
+register of the RTL, and counts both.  Each top keeps the spare top's
+database and takes its slice's abstract and GDS, as the metal revision's top
+does.  Each revision is proved equal to its own patched RTL at both levels,
+and its bench is the locked testbench with that revision's own bench patch.

@@ -573,3 +573,43 @@ and the layout, and these are checked as follows.
 Not checked: no simulation runs on the metal revision's netlist apart from
 sign-off's gate-level runs of the testbench, and the spare cells that stay
 unused are checked only as tied, fixed cells, not for function.
+
+Single-change revisions
+-----------------------
+
+Release 1.4's two revisions have RTL of their own, the frozen RTL with one
+change's patch, and their whole runs run the locked testbench with that
+revision's bench patch, which passes only on its own revision (the revision
+matrix, ``make eco-bench-matrix``).  The four-state check runs on each
+single-change RTL (``make sim-xcheck-loss_flag sim-xcheck-tie_break``).  The
+netlists and layouts are checked as those of release 1.3's metal revision.
+
+- Equivalence.  Each slice is proved equal to its own patched RTL with the
+  equivalence checker (``make slice-metal-loss_flag-equiv
+  slice-metal-tie_break-equiv``) and by sign-off's ``rtl`` and ``equiv``
+  checks.  The tops keep the spare top's netlist, whose proof against the
+  frozen RTL stands for them, since neither patch touches a file of the top's
+  own.
+- Base layers.  ``make base-layers-slice-loss_flag base-layers-top-loss_flag``
+  and the same for ``tie_break`` compare each revision with the spare base by
+  XOR and pass only at zero differing area.  Sign-off's ``frozen`` check
+  holds each slice's base layers, ports, pins, pin order, outline and clock
+  tree against the spare base with no exception.
+- Scan.  The metal-only stage writes two lists: the spare flops that it uses
+  and the registers that it connects (the tie-break's 16 newest marks and 4
+  leaf marks), each with its chain, clock leaf and register of the RTL.  The
+  scan check takes both, requires that each holds as many entries as the
+  stage's own count (``spare_flops_used`` and ``registers_connected``), and
+  shifts through every chain with each listed register on the chain and leaf
+  that its list gives.  An empty list of spare flops thus passes only where
+  the stage used none.  It runs on both single-change revisions and on
+  release 1.3's metal revision, which connects the same 20 registers.  It
+  was seen to fail on the flag's revision with its list emptied, on the
+  tie-break's revision with an unused spare flop listed and with a connected
+  register put on another chain, and on the metal revision with either list
+  emptied.
+- The other own checks run on both as further revisions
+  (``REVISION=metal_loss_flag`` and ``metal_tie_break``): flat timing, stage
+  slack, SLVT share, utilization, channels, summed drop and clock tree
+  figures.  Their damaged inputs are those of the metal revision, whose
+  checks are the same.
