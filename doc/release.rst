@@ -359,8 +359,9 @@ the top (``make base-layers-slice base-layers-top``), and the metal slice's
 sign-off freezes base layers, ports, pins, pin order, outline and clock tree
 against the spare base.
 
-Each change alone is made metal-only too (``make metal-variants``), and has
-no whole sign-off run of its own.  The tie-break takes 1 spare and the flag
+Each change alone is made metal-only too (``make metal-variants``), and in
+release 1.3 has no whole sign-off run of its own; release 1.4 ships and signs
+off each one.  The tie-break takes 1 spare and the flag
 17.  The block's clock reaches its 26,872 sinks 300 to 355 ps after the port
 at SS, with 55 ps of skew (own checks ``clock-tree-spare`` and
 ``clock-tree-metal``, chapter Integration notes, section Spare base and metal
@@ -401,9 +402,116 @@ other levels and runs their four whole runs beside the other eight, in six
 chains of a slice and its top, then the own checks on every revision, the
 metal-only variants of each change, the base-layer XOR at both levels and its
 damaged input, the proofs of the spare cones and the check of the committed
-spare pool.  ``make release`` runs all twelve whole runs again at the release
-bars (``RELEASE_CHAINS`` names fewer), and ``make handoff`` builds all twelve
-folders.  Release 1.3 alone is built with ``make slice-metal top-metal``, its
+spare pool.  ``make release`` runs every whole run again at the release
+bars (``RELEASE_CHAINS`` names fewer), and ``make handoff`` builds every
+folder.  Release 1.3 alone is built with ``make slice-metal top-metal``, its
 pool with ``make spare-pool``, and its whole runs with ``make
 signoff-chain-pse_slice_spare+pse_top_spare
 signoff-chain-pse_slice_metal+pse_top_metal``.
+
+Release 1.4
+===========
+
+Release 1.4 adds each late change alone as a revision of its own, made on
+release 1.3's spare base by metal and vias alone, to the twelve folders of
+releases 1.0 to 1.3, which stay as they are and keep building from the same
+checkout.  The two changes wait on different approvals, so the revision that
+a chip takes can hold either change alone.  Both revisions keep every mask
+below M1 of the spare base, so the spare base, the two single-change
+revisions and release 1.3's ECO revision differ in metal and via layers only
+and drop into release 1.0's place (chapter Specification, section
+Single-change revisions, and chapter Integration notes, section
+Single-change revisions).  A single-change revision ships in this form; the
+all-layer single changes of release 1.0 are built and proved, and are not
+shipped.  The figures of the release and the commit they come from are in
+runs ("Release 1.4 sign-off").
+
+===============================  ==============================  ===================================================
+Folder                           Revision                        Content
+===============================  ==============================  ===================================================
+``pse_slice_metal_loss_flag``    flag alone (``01``), slice      the hardened slice with the loss-saturation flag
+                                                                 alone, on the spare slice's base layers
+``pse_top_metal_loss_flag``      flag alone (``01``), block      the spare top's database with four such slices
+``pse_slice_metal_tie_break``    tie-break alone (``10``),       the hardened slice with the tie-break alone, on
+                                 slice                           the spare slice's base layers
+``pse_top_metal_tie_break``      tie-break alone (``10``),       the spare top's database with four such slices
+                                 block
+===============================  ==============================  ===================================================
+
+Each folder holds the same views as release 1.3's metal folders, named after
+the folder, at 952 ps, with release 1.0's outlines and pins.  Each top keeps
+the spare top's database, netlist, DEF and parasitics, and its equivalence
+result is the spare top's.  Every folder carries the metal-only stage's two
+lists, each under a line that names its columns: the used spare flops
+(``*_spare_flops.txt``) and the registers that the change connects
+(``*_connected_registers.txt``), each with its scan chain of the slice, its
+clock leaf and its register of the RTL.  The flag alone uses the spare flop
+``spare_flag_1_2`` of each slice for ``u_status.loss_saturated`` and connects
+no register.  The tie-break alone uses no spare flop and connects the 20
+mark registers (``g_cost[*].g_column.u_cost.newest_mark`` and
+``u_tree.leaf_mark[*]``) that the spare base holds clear; its spare-flop
+list holds the header line alone.
+
+Figures of release 1.4
+----------------------
+
+Release 1.4's four configurations gave the figures below in the clean
+``make signoff`` of commit ``b745236``, which signed off all sixteen
+configurations (runs, "Release 1.4 sign-off").  Its limits are release
+1.0's, with no exception in the frozen tables.
+
+==============================  ==================  =====================  =====================  =====================  =====================
+Figure                          Limit               Slice, flag alone      Top, flag alone        Slice, tie-break       Top, tie-break
+                                                                                                  alone                  alone
+==============================  ==================  =====================  =====================  =====================  =====================
+Decisions per ns, workload      at least 2.1        2.1008                 2.1008                 2.1008                 2.1008
+Request-to-decision latency     at most 17 cycles   12 cycles              12 cycles              12 cycles              12 cycles
+Stage T / W slack at SS         own check           +83.5 / +77.5 ps       \-                     +83.6 / +77.6 ps       \-
+Static drop, VDD / VSS          0.5% (slice),       0.28% / 0.38%          2.18% / 1.64%          0.28% / 0.38%          2.18% / 1.64%
+                                2.5% (top)
+Flat timing, setup / hold       at least 0          \-                     +28.4 / +8.8 ps        \-                     +30.5 / +8.8 ps
+Cells added or moved            at most 2%          0, 17 spares used      \-                     0, 1 spare used        \-
+New registers on chains                             1 spare flop           \-                     20 connected           \-
+Base layers against the spare   0 um2               0.000 um2              0.000 um2              0.000 um2              0.000 um2
+base (XOR)
+Outline and pins against 1.0                        equal                  equal                  equal                  equal
+==============================  ==================  =====================  =====================  =====================  =====================
+
+The metal-only stage adds, moves, resizes and removes no cell and keeps the
+fill.  The flag alone takes 16 spare gates and the spare
+flop, and routes 46 nets again; the tie-break alone gives the mark
+registers their loads back, takes one gate for its revision bit and routes
+29 nets again.  Each slice's sign-off freezes base layers, ports, pins, pin
+order, outline and clock tree against the spare base, and each top its
+ports, netlist and clock tree against the spare top.  The clock figures
+equal the metal revision's within 0.1 ps.  Every own check passed on both
+revisions, among them the scan shift with the stage's two lists held to its
+counts, and the four-state check on each single-change RTL.
+
+``make release`` ran the four whole runs again at the release bars, with
+``RELEASE_CHAINS`` on their two chains and ``RELEASE_OUT`` set, on the same
+build.  Every report states ``release: true`` and every figure equals the
+record.  ``make handoff`` then built the four folders from those reports,
+21 files each, every manifest result passing, with pins equal to release
+1.0's at both levels (runs, "Release 1.4 sign-off", sections Release runs
+and Hand-off).
+
+``make ci`` adds each single change's metal-only stage, views and top, its
+equivalence, four-state check and base-layer XOR at both levels to the
+release 1.3 lane.  It passed all 63 steps on the clean checkout of commit
+``b745236`` in 32 min 53 s, with the machine shared for its whole time
+(runs, "Release 1.4 sign-off", section Continuous integration).
+
+Rebuilding release 1.4
+----------------------
+
+``make signoff`` lays out both single-change revisions with the other levels
+and runs the sixteen whole runs in slots of ``SIGNOFF_JOBS`` threads that the
+machine's cores hold, each slice before its top and the longest chains
+first, then the own checks on all eight revisions, each single change's
+four-state check, clock tree and base-layer XOR at both levels.  Release 1.4
+alone is built with ``make top-metal-loss_flag top-metal-tie_break``, and its
+whole runs with ``make signoff-chain-pse_slice_metal_loss_flag+pse_top_metal_loss_flag
+signoff-chain-pse_slice_metal_tie_break+pse_top_metal_tie_break``.
+``make release`` with ``RELEASE_OUT`` keeps sign-off's reports in place and
+``make handoff`` with ``HANDOFF_REPORTS`` then takes the release runs'.
