@@ -499,8 +499,9 @@ and Hand-off).
 ``make ci`` adds each single change's metal-only stage, views and top, its
 equivalence, four-state check and base-layer XOR at both levels to the
 release 1.3 lane.  It passed all 63 steps on the clean checkout of commit
-``b745236`` in 32 min 53 s, with the machine shared for its whole time
-(runs, "Release 1.4 sign-off", section Continuous integration).
+``b745236`` in 32 min 53 s, with the machine shared for its whole time, and
+in 24 min 39 s alone on a clean checkout of commit ``2fb2060`` (runs,
+"Release 1.4 sign-off", section Continuous integration).
 
 Rebuilding release 1.4
 ----------------------

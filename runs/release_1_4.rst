@@ -210,7 +210,10 @@ under way.  The release 1.3 lane now also builds each single change's
 metal-only stage, views and top, proves its slice equal to its RTL, runs its
 four-state check and compares its base layers with the spare base at both
 levels; these ten steps took 392 s of the lane's 1,847 s, and the release
-1.0 lane (1,951 s) stayed the longest.
+1.0 lane (1,951 s) stayed the longest.  Run again alone on a clean checkout
+of commit ``2fb2060`` (which adds to ``b745236`` the release and hand-off
+options above, records and documents), the same 63 steps passed in
+24 min 39 s.
 
 Release runs
 ------------
