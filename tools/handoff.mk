@@ -8,11 +8,12 @@ HANDOFF_MODES := func shift
 
 # the layouts, views and equivalence results that the folders take are made
 # first; empty HANDOFF_MAKE to take what is built, without a rebuild
+HANDOFF_MAKE ?= yes
+handoff_needs = $(if $(HANDOFF_MAKE),$1)
+
 # sign-off's reports that the folders take, those of the release runs where
 # these wrote to a folder of their own (RELEASE_OUT)
 HANDOFF_REPORTS ?= $(BUILD)/signoff
-HANDOFF_MAKE ?= yes
-handoff_needs = $(if $(HANDOFF_MAKE),$1)
 
 # where the parts of each revision lie; the top's ECO revision keeps the base
 # top's database, netlist and wires, and takes the ECO slice's views
