@@ -827,9 +827,9 @@ form, since it needs no base-layer mask of its own.  The all-layer single
 changes of release 1.0's ECO stage (``make eco-variants``) are built and
 proved, and are not shipped.
 
-The flag alone takes one spare scan flop for the flag register and gates of
-the directed pool for its update and status logic, and that flop keeps the
-chain and clock leaf that it has in the spare base.  The tie-break alone gives
+The flag alone takes one spare scan flop for the flag register and 16 spare
+gates for its update and status logic, and that flop keeps the chain and
+clock leaf that it has in the spare base.  The tie-break alone gives
 the 20 mark registers that the spare base holds clear back their loads and
 sets its revision bit with one spare gate, so it uses no spare flop.  Its new
 registers are those mark registers, which are sinks of the tree and members
