@@ -515,7 +515,7 @@ slice, and +67.2 / +13.7 ps at the top of either.
 
 The flag's new register is the spare flop ``spare_flag_1_2`` of each slice,
 on chain 4 of its slice (chains 4, 12, 20 and 28 of the top) and on its own
-clock leaf, as in release 1.3's ECO revision.  The tie-break's new registers
+clock leaf, as in release 1.3's metal revision.  The tie-break's new registers
 are the 20 mark registers, already on chains 0 to 4 of each slice and on
 their own leaves in the spare base.  The scan chain order names each by its
 instance, and the hand-off folders carry the stage's lists of used spare
