@@ -839,3 +839,93 @@ register of the RTL, and counts both.  Each top keeps the spare top's
 database and takes its slice's abstract and GDS, as the metal revision's top
 does.  Each revision is proved equal to its own patched RTL at both levels,
 and its bench is the locked testbench with that revision's own bench patch.
+
+Register clock gating
+---------------------
+
+Release 1.5 adds a clock-gated revision of the ECO revision (both changes,
+revision field ``11``): ``pse_slice_gated`` and ``pse_top_gated``.  Its RTL is
+the ECO revision's with one more patch, ``gated/rtl.patch``, and it keeps the
+ECO revision's ports, function, bench, clocks, limits, outline, pins, pin
+order and scan chains, so that it drops into release 1.0's place on the chip
+and draws less power at the same speed.  In releases 1.0 to 1.4 the only
+clock gate is the AXI clock divider's, and every flop is clocked in every
+cycle.
+
+Power before gating
+~~~~~~~~~~~~~~~~~~~
+
+The figure of merit is the logic power, since the macros' views are
+typical-only and draw about nine tenths of each level's power.  It is a
+slice's power less its macros', and the top's power less its four slices'
+and its own macros'.  The ECO revision's sign-off on the locked workload at
+TT (release 1.4's clean run of commit b745236) splits it as follows.
+
+.. table:: Logic power of the ECO revision on the workload, TT
+
+   ===============  ==========  ==========
+   Part             Slice       Top
+   ===============  ==========  ==========
+   Clock network    3.817 mW    3.449 mW
+   Sequential       7.228 mW    6.840 mW
+   Combinational    0.611 mW    0.572 mW
+   Logic power      11.656 mW   10.861 mW
+   ===============  ==========  ==========
+
+The flops take 62% of it, and almost all of their power is the clock pin's:
+a flop that the workload never loads draws 1.24 uW, and the busiest group
+averages 1.9 uW.  The clock network's share is mostly the leaf buffers
+(2.81 mW of the slice's 3.82 mW), whose load is the flops' clock pins.  A
+flop behind a closed gate draws neither, so the saving follows the number of
+gated flops and the share of cycles in which their gate stays closed.
+
+The sustained workload gives every slice one operation a cycle, half of them
+decisions and half acknowledgments.  That sets each group's expected share of
+loading cycles: a decision-only stage loads in half the cycles, an entry of
+an eight-deep buffer that takes one push every other cycle loads in one
+sixteenth, and configuration registers never load.  The expected saving of a
+group is its flops' clock-pin power times its idle share, plus the same share
+of the leaf buffers that drive it, less about 3 uW for each gate (the
+divider's gate, eight times larger, draws 6.9 uW).
+
+.. table:: Expected saving by group (``checks/gating_power.py budget`` on the run above)
+
+   ==================================  =========  ======  ======  ==========
+   Group                               Kind       Flops   Loads   Saved
+   ==================================  =========  ======  ======  ==========
+   Slice: stage C results              narrowed      864   0.500  0.537 mW
+   Slice: tree leaves                  narrowed      232   0.500  0.144 mW
+   Slice: update entry, rate, exponent held          158   1.000  0
+   Slice: write and bypass registers   held          835   1.000  0
+   Slice: status counters and flag     held           49   0.327  0.041 mW
+   Slice: request buffer entries       held          376   0.063  0.438 mW
+   Slice: acknowledgment buffer        held          464   0.063  0.541 mW
+   Slice: decision queue entries       held          276   0.583  0.143 mW
+   Slice: configuration registers      held          204   0.000  0.252 mW
+   Top: request staging entries        held          752   0.125  0.813 mW
+   Top: acknowledgment staging         held          976   0.125  1.055 mW
+   Top: merge buffer entries           held         1472   0.063  1.704 mW
+   Top: bridge and register file       held          191   0.000  0.194 mW
+   Top: event counters                 held           64   1.000  0
+   ==================================  =========  ======  ======  ==========
+
+.. table:: Expected logic power saving
+
+   =======================================  ==========  ==========
+   Item                                     Slice       Top
+   =======================================  ==========  ==========
+   Flops in groups                          3,458       3,455
+   Flops' clock pins                        2.096 mW    3.766 mW
+   Leaf buffers of the gated sinks          0.869 mW    1.573 mW
+   Gates (about 60 and 80, at 3 uW)         -0.180 mW   -0.240 mW
+   Expected saving                          2.785 mW    5.099 mW
+   Share of the logic power                 23.9%       46.9%
+   =======================================  ==========  ==========
+
+The target is a logic power at least 15% below the ECO revision's at each
+level.  The slice reaches it on the flops alone (16.4%), with little margin,
+because its update stage and write registers load on every operation and the
+workload holds one in every cycle.  The top's buffers are idle most of the
+time, so it saves about three times the target.  The leaf-buffer figure
+assumes that each gate's branch takes over the leaf buffers of its flops,
+which the layout must confirm.
