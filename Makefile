@@ -42,6 +42,10 @@ include $(wildcard derivative/*.mk)
 # from the base revision's netlist
 include $(wildcard spare/*.mk)
 
+# the clock-gated revision: levels of its own, built from synthesis on the ECO
+# revision with register clock gates
+include $(wildcard gated/*.mk)
+
 # formal proofs that the top's surviving mutants are never seen at its ports
 include $(wildcard formal/*.mk)
 
@@ -50,14 +54,14 @@ FORCE:
 
 help:
 	@echo "targets, for each level (slice, top, the speed grade's slice-1150, top-1150, the derivative's slice-p8, top-p8,"
-	@echo "  the spare base's slice-spare, top-spare):"
+	@echo "  the spare base's slice-spare, top-spare, the gated revision's slice-gated, top-gated):"
 	@echo "  LEVEL-synth, LEVEL-STAGE    a stage and those before it (stages in flow/LEVEL/rules.mk)"
 	@echo "  LEVEL-views                 merged GDS and a timing view for each corner"
 	@echo "  LEVEL-early, LEVEL-check    sign-off's early checks and the floorplan and scan targets on the placed DEF"
 	@echo "  signoff                     every level of every revision, the speed grade and the derivative from a clean"
-	@echo "                              checkout, the sixteen whole sign-off runs in slots that the cores hold"
+	@echo "                              checkout, the eighteen whole sign-off runs in slots that the cores hold"
 	@echo "                              and the project's own checks (SIGNOFF_FLAGS, SIGNOFF_JOBS, SIGNOFF_CORES)"
-	@echo "  release                     the sixteen whole runs again at the release bars, after signoff (RELEASE_CHAINS)"
+	@echo "  release                     the eighteen whole runs again at the release bars, after signoff (RELEASE_CHAINS)"
 	@echo "  handoff                     the hand-off folder of each revision, grade and derivative of each level"
 	@echo "  grade-1150-outline          the speed grade's outline and pins against release 1.0's"
 	@echo "  clock-tree-1150             the speed grade's clock insertion delay and skew"
@@ -75,6 +79,11 @@ help:
 	@echo "  base-layers-slice, -top     the base layers of the spare base and the metal revision compared by XOR"
 	@echo "                              (base-layers-slice-CHANGE, base-layers-top-CHANGE for each change alone)"
 	@echo "  spare-pool                  the directed spare pool and its table, from the metal-only patches"
+	@echo "  gated-outline               the gated revision's outline, pins and pin order against release 1.0's (and -fault)"
+	@echo "  clock-tree-gated            the gated revision's clock tree, gated branches apart, and the clock slew limit (and -fault)"
+	@echo "  xcheck-netlist-REVISION     the routed netlists of the top and its slices from unknown states (base, eco, gated, fault)"
+	@echo "  gating-proofs               each held-gated unit proved equal to its ungated form (and -fault)"
+	@echo "  gating-power                logic power of the gated revision against the ECO revision's, from their sign-off runs"
 	@echo "  formal-mutants              the proofs that the top's three surviving mutants are never seen (FORMAL_TIMEOUT)"
 	@echo "  formal-mutants-fault        each proof method on a bad input; passes only when each ends in a counterexample"
 	@echo "  ci                          the test command"
@@ -170,16 +179,17 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_views,$(level))))
 # steps that compare with release 1.0's layouts come last. Every step runs,
 # and the summary line counts them.
 CI_OUT := $(BUILD)/ci
-CI_PREPARE := $(ECO)/rtl.done $(ECO)/tb.done $(GRADE_1150)/rtl.done $(P8)/rtl.done $(P8)/tb.done \
+CI_PREPARE := $(ECO)/rtl.done $(ECO)/tb.done $(GRADE_1150)/rtl.done $(P8)/rtl.done $(P8)/tb.done $(GATED)/rtl.done \
 	$(foreach change,$(SINGLE_CHANGES),$(BUILD)/eco_$(change)/rtl.done $(BUILD)/eco_$(change)/tb.done)
-CI_LANES := release grade derivative spare
+CI_LANES := release grade derivative spare gated
 CI_LANE_release := ci-function-slice ci-function-top sim-xcheck sim-xcheck-eco eco-bench-matrix \
 	slice-views top-views slice-early top-early slice-check top-check ci-layout-slice ci-layout-top \
-	slice-equiv top-equiv
+	slice-equiv top-equiv xcheck-netlist-base
 CI_LANE_grade := slice-1150-views top-1150-views slice-1150-early top-1150-early slice-1150-equiv top-1150-equiv
 CI_LANE_derivative := $(P8_CI_STEPS)
 CI_LANE_spare := $(CI_SPARE_STEPS)
-CI_LANE_last := grade-1150-outline $(P8_CI_LAST_STEPS)
+CI_LANE_gated := $(GATED_CI_STEPS)
+CI_LANE_last := grade-1150-outline $(P8_CI_LAST_STEPS) $(GATED_CI_LAST_STEPS)
 
 ci:
 	@mkdir -p $(CI_OUT)/steps
@@ -267,12 +277,12 @@ signoff-run-%:
 SIGNOFF_CHECKS := own-checks own-checks-faults clock-tree clock-tree-eco clock-tree-fault sim-xcheck sim-xcheck-eco eco-bench-matrix eco-variants \
 	grade-1150-outline grade-1150-outline-fault clock-tree-1150 flow-vs-signoff-1150 flow-vs-signoff-1150-fault \
 	p8-pin-order p8-pin-order-fault clock-tree-p8 sim-xcheck-p8 p8-at-16-equiv flow-vs-signoff-metal flow-vs-signoff-p8 \
-	$(SPARE_SIGNOFF_CHECKS)
+	$(SPARE_SIGNOFF_CHECKS) $(GATED_SIGNOFF_CHECKS)
 
 # the chains, longest first as release 1.3's clean run timed them; each
 # slice's run comes before its top's
 SIGNOFF_CHAINS := signoff-chain-pse_slice_1150+pse_top_1150 signoff-chain-pse_slice_metal+pse_top_metal \
-	signoff-chain-pse_slice_eco+pse_top_eco $(SINGLE_SIGNOFF_CHAINS) signoff-chain-pse_slice_spare+pse_top_spare \
+	signoff-chain-pse_slice_eco+pse_top_eco signoff-chain-pse_slice_gated+pse_top_gated $(SINGLE_SIGNOFF_CHAINS) signoff-chain-pse_slice_spare+pse_top_spare \
 	signoff-chain-pse_slice+pse_top signoff-chain-pse_slice_p8+pse_top_p8
 $(if $(filter-out $(SIGNOFF_CHAINS),$(SPARE_SIGNOFF_CHAINS)),$(error a chain of release 1.3 or 1.4 is not in SIGNOFF_CHAINS))
 signoff_chain_levels = $(subst +, ,$(patsubst signoff-chain-%,%,$1))
@@ -292,8 +302,8 @@ signoff:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory slice-views top-views slice-eco top-eco $(ECO)/synth.v $(ECO)/rtl.done $(ECO)/tb.done \
 	    slice-1150-views top-1150-views $(GRADE_1150)/rtl.done slice-p8-views top-p8-views $(P8)/rtl.done $(P8)/tb.done \
-	    $(SPARE_LAYOUTS) > $(SIGNOFF_LOG)/layout.log 2>&1 || { tail -20 $(SIGNOFF_LOG)/layout.log; echo "FAIL layout"; exit 1; }; \
-	echo "layout of both revisions, the speed grade, the derivative and the revisions of releases 1.3 and 1.4: $$(( $$(date +%s) - start )) s"
+	    $(SPARE_LAYOUTS) $(GATED_LAYOUTS) > $(SIGNOFF_LOG)/layout.log 2>&1 || { tail -20 $(SIGNOFF_LOG)/layout.log; echo "FAIL layout"; exit 1; }; \
+	echo "layout of both revisions, the speed grade, the derivative and the revisions of releases 1.3 to 1.5: $$(( $$(date +%s) - start )) s"
 	@failed=""; \
 	rm -f $(SIGNOFF_LOG)/*.status; \
 	start=$$(date +%s); \

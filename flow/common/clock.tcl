@@ -30,7 +30,7 @@ proc attach_macro_clocks {detached {levels_up 1}} {
         if {[[$term getMTerm] getName] ne "CLK" || [[$term getInst] getMaster] eq "NULL"} continue
         if {[[[$term getInst] getMaster] findMTerm SI] eq "NULL"} continue
         set driver [leaf_driver [$term getNet]]
-        if {$driver eq ""} continue
+        if {$driver eq "" || [behind_gate $driver]} continue
         lappend leaves [list {*}[term_location $term] $driver]
     }
     if {![llength $leaves]} { error "no flop on a buffered clock leaf" }
@@ -75,6 +75,23 @@ proc output_pin {inst} {
     foreach term [$inst getITerms] {
         if {[$term isOutputSignal]} { return [[$term getMTerm] getName] }
     }
+}
+
+# a buffer of a branch that a clock gate drives, further up the tree; a macro
+# clock taken from it would stop whenever the gate closes
+proc behind_gate {inst} {
+    while {$inst ne ""} {
+        set net [[$inst findITerm [input_pin $inst]] getNet]
+        if {$net eq "NULL"} { return 0 }
+        set upper ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} { set upper [$term getInst] }
+        }
+        if {$upper eq ""} { return 0 }
+        if {[string match ICG* [[$upper getMaster] getName]]} { return 1 }
+        set inst $upper
+    }
+    return 0
 }
 
 # the buffer or inverter of the tree that drives a leaf net; none behind a clock gate

@@ -219,3 +219,9 @@ if {[info exists ::env(PSE_DERIVATIVE)]} { source flow/pse_slice/derivative_$::e
 
 # spare cells of the spare base
 if {[info exists ::env(PSE_SPARE)]} { source flow/pse_slice/spare.tcl }
+
+# register clock gates of the gated revision
+if {[info exists ::env(PSE_GATED)]} {
+    source flow/common/gates.tcl
+    source flow/pse_slice/gated.tcl
+}

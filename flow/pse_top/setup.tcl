@@ -121,3 +121,9 @@ if {[info exists ::env(PSE_DERIVATIVE)]} { source flow/pse_top/derivative_$::env
 
 # spare cells of the spare base
 if {[info exists ::env(PSE_SPARE)]} { source flow/pse_top/spare.tcl }
+
+# register clock gates of the gated revision
+if {[info exists ::env(PSE_GATED)]} {
+    source flow/common/gates.tcl
+    source flow/pse_top/gated.tcl
+}
