@@ -12,9 +12,9 @@ CELL_LEFS ?= $(FLOW_HOME)/platforms/asap7/lef
 # keeps the spare top's database and takes the metal slice's views
 REVISION ?= base
 SINGLE_REVISIONS := metal_loss_flag metal_tie_break
-OWN_REVISIONS ?= base eco grade p8 spare metal $(SINGLE_REVISIONS)
-$(if $(filter $(REVISION),base eco grade p8 spare metal $(SINGLE_REVISIONS)),,\
-	$(error REVISION is base, eco, grade, p8, spare, metal or one of $(SINGLE_REVISIONS), not $(REVISION)))
+OWN_REVISIONS ?= base eco grade p8 spare metal $(SINGLE_REVISIONS) gated
+$(if $(filter $(REVISION),base eco grade p8 spare metal $(SINGLE_REVISIONS) gated),,\
+	$(error REVISION is base, eco, grade, p8, spare, metal, gated or one of $(SINGLE_REVISIONS), not $(REVISION)))
 
 base_SUFFIX :=
 base_OUT := $(CHECKS)
@@ -73,6 +73,21 @@ spare_PERIOD_PS := 952
 spare_PERIOD_ENV := env -u PSE_PERIOD_PS
 spare_FLOW_ENV := PSE_SPARE=1
 spare_VT_UNITS := $(grade_VT_UNITS)
+
+# the clock-gated revision has both levels of its own, at release 1.0's
+# period; its loop keeps at least the ECO revision's stage slack, which the
+# stage check reads from that revision's run
+gated_SUFFIX := _gated
+gated_OUT := $(CHECKS)/gated
+gated_TOP := pse_top_gated
+gated_TOP_SLICE := pse_slice_gated
+gated_TOP_LAYOUT := $(BUILD)/pse_top_gated/final.odb
+gated_NEW_FLOPS :=
+gated_STAGE_LEAST_PS := 0
+gated_PERIOD_PS := 952
+gated_PERIOD_ENV := env -u PSE_PERIOD_PS
+gated_FLOW_ENV := PSE_GATED=1
+gated_VT_UNITS := $(grade_VT_UNITS)
 
 # The metal revision's new registers are spare flops and mark registers that
 # were already on chains, and the frozen table names none of them, so they
@@ -258,7 +273,9 @@ own-checks:
 # must be newer than that check's inputs.
 FAULTS := $(CHECKS)/faults
 FAULT_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) CHECK_SLICE_LAYOUT= CHECK_TOP_LAYOUT= CHECK_OUT=$(FAULTS)
-FAULT_REVISIONS ?= $(OWN_REVISIONS)
+# the gated revision runs the same scripts as the derivative, whose damaged
+# copies show each of them failing, so it has no damaged copies of its own
+FAULT_REVISIONS ?= $(filter-out gated,$(OWN_REVISIONS))
 
 own-checks-faults:
 	@mkdir -p $(FAULTS)
