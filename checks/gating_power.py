@@ -140,6 +140,92 @@ def budget(arguments):
     return 0
 
 
+ACTIVITY = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
+GATE_INDEX = re.compile(r"\[\d+\]")
+
+
+def read_activity(path):
+    rates = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip():
+            continue
+        match = ACTIVITY.match(line)
+        if not match:
+            raise ValueError(f"{path}:{number}: unparsed line")
+        rates[match.group(1).replace("\\", "")] = float(match.group(2))
+    return rates
+
+
+def power_check(report, path):
+    check = report.get("checks", {}).get("power", {})
+    if check.get("status") != "pass":
+        raise ValueError(f"{path}: the power check ended as {check.get('status')}")
+    texts = " ".join(item.get("text", "") for item in check.get("items", []))
+    if "test=workload" not in texts or "corner TT" not in texts:
+        raise ValueError(f"{path}: the power is not the workload's at TT")
+
+
+# register clock gates of a netlist with the flops on each one's output
+def netlist_gates(netlist):
+    gates = {}
+    sinks = {}
+    for cell, name, pins in INSTANCE.findall(Path(netlist).read_text()):
+        connections = dict(PIN.findall(pins))
+        name = name.replace("\\", "")
+        if cell.startswith("ICG") and "u_gate_" in name:
+            gates[name] = connections.get("GCLK")
+        elif FLOP.match(cell) and "CLK" in connections:
+            sinks.setdefault(connections["CLK"], []).append(name)
+    return {name: len(sinks.get(net, [])) for name, net in gates.items()}
+
+
+def compare(arguments):
+    reports = {}
+    for revision, path in (("eco", arguments.eco_report), ("gated", arguments.gated_report)):
+        report = json.loads(Path(path).read_text())
+        power_check(report, path)
+        reports[revision] = logic_parts(report)
+    gates = netlist_gates(arguments.gated_netlist)
+    if not gates:
+        raise ValueError(f"{arguments.gated_netlist} holds no register clock gate")
+    rates = read_activity(arguments.activity)
+    clock = rates.get(arguments.clock)
+    if not clock:
+        raise ValueError(f"{arguments.activity} gives no activity of {arguments.clock}")
+
+    groups = {}
+    for name, flops in gates.items():
+        if not flops:
+            raise ValueError(f"clock gate {name} drives no flop")
+        rate = None
+        for key in (f"{name}.GCLK", f"{name}/GCLK"):
+            if key in rates:
+                rate = rates[key]
+        if rate is None:
+            raise ValueError(f"{arguments.activity} gives no activity of {name}/GCLK")
+        group = GATE_INDEX.sub("[*]", name.rsplit(".u_icg", 1)[0])
+        entry = groups.setdefault(group, [0, 0, 0.0])
+        entry[0] += 1
+        entry[1] += flops
+        entry[2] += flops * rate / clock
+
+    eco, eco_parts = reports["eco"]
+    gated, gated_parts = reports["gated"]
+    saving = 100.0 * (eco - gated) / eco
+    print(f"{'part':14s} {'ECO mW':>8s} {'gated mW':>9s}")
+    for part in ("clock", "sequential", "combinational"):
+        print(f"{part:14s} {eco_parts[part]:8.3f} {gated_parts[part]:9.3f}")
+    print(f"{'logic':14s} {eco:8.3f} {gated:9.3f}")
+    print(f"{len(gates)} gates, {sum(entry[1] for entry in groups.values())} gated flops")
+    print(f"{'group':60s} {'gates':>5s} {'flops':>6s} {'enabled':>8s}")
+    for group, (count, flops, weighted) in sorted(groups.items()):
+        print(f"{group:60s} {count:5d} {flops:6d} {weighted / flops:8.3f}")
+    verdict = "PASS" if saving >= arguments.target_pct else "FAIL"
+    print(f"{verdict} gating power {arguments.level}: logic power {saving:.1f}% below the ECO revision's "
+          f"(target {arguments.target_pct:.0f}%)")
+    return 0 if verdict == "PASS" else 1
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -151,9 +237,17 @@ def main():
     plan.add_argument("--idle-pattern", required=True)
     plan.add_argument("--gates", type=int, required=True)
     plan.add_argument("--gate-uw", type=float, required=True)
+    result = commands.add_parser("compare")
+    result.add_argument("--level", choices=sorted(GROUPS), required=True)
+    result.add_argument("--eco-report", required=True)
+    result.add_argument("--gated-report", required=True)
+    result.add_argument("--gated-netlist", required=True)
+    result.add_argument("--activity", required=True)
+    result.add_argument("--clock", default="clk")
+    result.add_argument("--target-pct", type=float, default=15.0)
     arguments = parser.parse_args()
     try:
-        return budget(arguments)
+        return budget(arguments) if arguments.command == "budget" else compare(arguments)
     except (OSError, ValueError) as error:
         print(f"FAIL gating power: {error}")
         return 1

@@ -929,3 +929,88 @@ workload holds one in every cycle.  The top's buffers are idle most of the
 time, so it saves about three times the target.  The leaf-buffer figure
 assumes that each gate's branch takes over the leaf buffers of its flops,
 which the layout must confirm.
+
+Gated groups
+~~~~~~~~~~~~
+
+Every gate is an instance of ``pse_clock_gate`` (an ``ICGx1_ASAP7_75t_L``,
+whose latch is open while the clock is low) with its test enable on
+``scan_en``, so that shift clocks every flop.  Synthesis infers no gate of its
+own.  Each unit instance has gates of its own, so that each gate can be
+placed among the registers that it drives, and no group has fewer than 8
+flops.  A group is one of two kinds.
+
+* A held group's enable is exactly the condition under which the ungated RTL
+  gives the register a new value, with every branch that loads it.  The
+  register then holds the same value in every cycle as in the ECO revision.
+* A narrowed group is loaded in every cycle by the ECO revision but read only
+  in some.  Its enable is the reading stage's condition, taken from that
+  stage's valid and type registers, so that its contents differ from the ECO
+  revision's only in cycles in which nothing reads them.
+
+Every reset is synchronous, so a register behind a closed gate could not be
+reset.  Every enable is therefore also asserted while the unit's local reset
+is asserted, and in the update unit during the table clear that follows it.
+The gate's latch powers up unknown and is cleared by the first reset cycle.
+
+.. table:: Gated groups of the slice (48 gates, 3,079 of 5,331 flops)
+
+   =====================  ========================================  ==============  =========  ============================================================
+   Unit                   Registers                                 Flops x gates   Kind       Enable (besides the local reset)
+   =====================  ========================================  ==============  =========  ============================================================
+   ``pse_cost``           ``cost``, ``eligible``, ``sum``,          54 x 16         narrowed   ``c_request``: stage C holds a decision, so that stage T
+                          ``label``, ``newest_mark``                                           reads the results
+   ``pse_tree``           leaf registers of leaf *g*                58 x 4          narrowed   ``t_request``: stage T holds a decision, so that stage W
+                                                                                               reads the leaves
+   ``pse_update``         ``t_entry``, ``t_exponent``, ``t_count``  119 x 1         narrowed   ``c_ack || c_read || clearing``: an acknowledgment or a
+                          and the stage T operation fields                                     configuration read in stage C, the only operations whose
+                                                                                               stage W reads them
+   ``pse_update``         ``w_entry``, ``w_rate``                   89 x 1          narrowed   ``t_ack || t_read || clearing``, likewise one stage on
+   ``pse_update``         write register ``p1_*`` (but the index)   273 x 1         held       ``w_valid || p1_valid || !table_ready``
+   ``pse_update``         second write register ``p2_*``            273 x 1         held       ``p1_valid || p2_valid || p2_rate_enable || !table_ready``
+   ``pse_update``         ``cfg_rdata``                             64 x 1          held       ``w_read || cfg_rvalid || clearing``
+   ``pse_slice_cfg``      ``decision_count``, ``blocked_count``,    49 x 1          held       ``decision || blocked || marks_saturated || flag_clear``
+                          ``loss_saturated``
+   ``pse_slice_buffer``   request entry *i*                         47 x 8          held       ``word_valid && write_pointer[2:0] == i``
+   ``pse_slice_buffer``   acknowledgment entry *i*                  58 x 8          held       the same in the acknowledgment buffer
+   ``pse_slice_decision`` decision queue entry *i*                  46 x 6          held       a push to entry *i*, or a shift (entries 0 to 4)
+   =====================  ========================================  ==============  =========  ============================================================
+
+``table_ready`` is low from the core reset to one cycle after the table
+clear, so the write registers load through the whole clear.  The stage T and
+stage W entry registers are loaded in every cycle by the ECO revision, so they
+are narrowed groups, although the unit's outputs stay equal to the ECO
+revision's in every cycle.
+
+.. table:: Gated groups of the top (69 gates, 3,384 of 5,244 flops)
+
+   =====================  ========================================  ==============  =========  ============================================================
+   Unit                   Registers                                 Flops x gates   Kind       Enable (besides the local reset)
+   =====================  ========================================  ==============  =========  ============================================================
+   ``pse_queue``          request staging entry *e*                 47 x 16         held       a write from lane 0 or lane 1 to entry *e*
+   ``pse_queue``          acknowledgment staging entry *e*          61 x 16         held       the same in the acknowledgment queues
+   ``pse_merge``          decision buffer entry *e* of slice *s*    46 x 32         held       ``in_valid[s] && tail == e``
+   ``pse_bridge``         ``target``, ``half``, ``cfg_write``,      56 x 1          held       ``hold || launch``: every launch, reads included
+                          ``cfg_addr``, ``mask_bytes``, ``data``
+   ``pse_bridge``         ``read_data``                             32 x 1          held       ``hold || cfg_rvalid[target]``: the slice's answer
+   ``pse_regs``           ``decision_count``                        32 x 1          held       a clear on the core phase, or a decision sent
+   ``pse_regs``           ``ack_count``                             32 x 1          held       a clear on the core phase, or an acknowledgment accepted
+   ``pse_regs``           ``drop_count``                            32 x 1          held       a clear on the core phase, or an acknowledgment dropped
+   =====================  ========================================  ==============  =========  ============================================================
+
+Some registers stay ungated for a reason.  The bypass registers are loop
+registers whose exact load condition runs through the index comparisons, and
+a condition from registers alone would be true in every workload cycle.  The
+slice's configuration request registers load on ``cfg_valid``, a port, with
+only the port's input budget left for the gating check.  The top's AXI-side
+registers run on the divided clock, behind the divider's gate.  The accept
+time of ``pse_rtt`` loads in every cycle, and no enable from a port is its
+exact load condition.  The read-data register of ``pse_queue`` and the top's
+``in_word`` load about once in every two workload cycles and are not in the
+plan's groups.
+
+The enables of the loop registers (stage C results, tree leaves and write
+registers) come from registers through a few gates, so that the gating check
+has a full cycle less the gate's early clock.  The bridge's read-data enable
+comes from the slice's ``cfg_rvalid`` output register across the spine, and
+is the longest enable path of the top.
