@@ -21,6 +21,7 @@ pse_slice_gated_STAGES := $(pse_slice_STAGES)
 $(foreach stage,$(pse_slice_gated_STAGES),$(eval pse_slice_gated_$(stage)_INPUTS := flow/pse_slice/gated.tcl flow/common/gates.tcl))
 pse_slice_gated_EQUIV_RTL := $(pse_slice_gated_RTL)
 pse_slice_gated_EQUIV_LIBS := $(pse_slice_EQUIV_LIBS)
+pse_slice_gated_EQUIV_GATES := yes
 
 $(pse_slice_gated_RTL): $(GATED)/rtl.done ;
 $(BUILD)/pse_slice_gated/views/pse_slice.lef $(BUILD)/pse_slice_gated/views/pse_slice_scan.txt: $(BUILD)/pse_slice_gated/final.odb ;

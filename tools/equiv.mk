@@ -22,11 +22,13 @@ equiv_netlist_in = $(if $($1_EQUIV_NETLIST),cp $($1_EQUIV_NETLIST) $2,$(call equ
 equiv_strip_scan_out = perl -0pe 's/,\s*scan_out\s*\)\s*;/);/; s/^(\s*)output\s+(\[\d+:\d+\]\s+)scan_out;/$$1wire $$2scan_out;/m' $1 > $2
 
 # $(call equivalence,LEVEL)
+# a level whose RTL instantiates clock gate cells sets LEVEL_EQUIV_GATES, so
+# that the reference reads the sequential library that holds them
 define equivalence
 $($1_SHORT)-equiv: $(or $($1_EQUIV_NETLIST),$(BUILD)/$1/final.odb)
 	rm -rf $(BUILD)/$1/equiv
 	mkdir -p $(BUILD)/$1/equiv/in
-	$(SYNTHESIS) ref --top $(call level_design,$1) $(foreach lib,$($1_EQUIV_LIBS),--lib $(lib)) $(if $($1_EQUIV_BOXES),--lib $(wildcard $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib)) $($1_EQUIV_BOXES) $(if $($1_EQUIV_NETLIST),,--remove-port scan_out) \
+	$(SYNTHESIS) ref --top $(call level_design,$1) $(foreach lib,$($1_EQUIV_LIBS),--lib $(lib)) $(if $($1_EQUIV_BOXES)$($1_EQUIV_GATES),--lib $(wildcard $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib)) $($1_EQUIV_BOXES) $(if $($1_EQUIV_NETLIST),,--remove-port scan_out) \
 	$(foreach define,$($1_EQUIV_DEFINES),-D $(define)) --findings $(BUILD)/$1/equiv/ref.findings -o $(BUILD)/$1/equiv/in/ref.v $$($1_EQUIV_RTL) > $(BUILD)/$1/equiv/ref.log 2>&1
 	$$(call equiv_netlist_in,$1,$(BUILD)/$1/equiv/in/net.v)
 	$(if $($1_EQUIV_BOXES),perl -0pi -e 's/\.scan_in\((?:[^()]|\([^()]*\))*\)/.scan_in(8\x27b0)/g' $(BUILD)/$1/equiv/in/ref.v $(BUILD)/$1/equiv/in/net.v)

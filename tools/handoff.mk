@@ -3,7 +3,8 @@ HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_SINGLE_CHANGES := loss_flag tie_break
 HANDOFF_NAMES := pse_slice pse_top pse_slice_eco pse_top_eco pse_slice_1150 pse_top_1150 pse_slice_p8 pse_top_p8 \
 	pse_slice_spare pse_top_spare pse_slice_metal pse_top_metal \
-	$(foreach change,$(HANDOFF_SINGLE_CHANGES),pse_slice_metal_$(change) pse_top_metal_$(change))
+	$(foreach change,$(HANDOFF_SINGLE_CHANGES),pse_slice_metal_$(change) pse_top_metal_$(change)) \
+	pse_slice_gated pse_top_gated
 HANDOFF_MODES := func shift
 
 # the layouts, views and equivalence results that the folders take are made
@@ -308,6 +309,88 @@ endef
 $(eval $(call handoff_single_change,loss_flag,loss-saturation flag))
 $(eval $(call handoff_single_change,tie_break,tie-break))
 
+# release 1.5: the ECO revision with register clock gates, from synthesis in
+# layouts of its own with release 1.0's outlines and pins, and the list of
+# its gates
+pse_slice_gated_HANDOFF_TITLE = pse_slice, clock-gated ECO revision
+pse_slice_gated_HANDOFF_LEVEL = pse_slice
+pse_slice_gated_HANDOFF_ENV = $(pse_slice_gated_ENV)
+pse_slice_gated_HANDOFF_LAYOUT = $(BUILD)/pse_slice_gated
+pse_slice_gated_HANDOFF_FINAL = $(BUILD)/pse_slice_gated
+pse_slice_gated_HANDOFF_LEF = $(BUILD)/pse_slice_gated/views/pse_slice.lef
+pse_slice_gated_HANDOFF_LIBS = $(foreach corner,$(CORNERS),$(BUILD)/pse_slice_gated/views/pse_slice_$(corner).lib)
+pse_slice_gated_HANDOFF_SPEFS = $(foreach corner,$(CORNERS),$(BUILD)/pse_slice_gated/views/pse_slice_$(corner).spef)
+pse_slice_gated_HANDOFF_SLICE_VIEWS =
+pse_slice_gated_HANDOFF_PLACED = $(BUILD)/pse_slice_gated/floorplan.def
+pse_slice_gated_HANDOFF_FLOW_CHAINS = $(BUILD)/pse_slice_gated/views/pse_slice_scan.txt
+pse_slice_gated_HANDOFF_EQUIV = $(BUILD)/pse_slice_gated/equiv
+pse_slice_gated_HANDOFF_EQUIV_TARGET = slice-gated-equiv
+pse_slice_gated_HANDOFF_SIGNOFF = $(HANDOFF_REPORTS)/pse_slice_gated/report.json
+pse_slice_gated_HANDOFF_SAME_PINS = $(HANDOFF_WORK)/pse_slice/pse_slice_pins.txt
+pse_slice_gated_HANDOFF_EXTRA = pse_slice_gated_clock_gates.txt=$(HANDOFF_WORK)/pse_slice_gated/clock_gates.txt
+pse_slice_gated_HANDOFF_NEEDS = $(BUILD)/pse_slice_gated/final.gds $(pse_slice_gated_HANDOFF_LIBS)
+
+pse_top_gated_HANDOFF_TITLE = pse_top, clock-gated ECO revision
+pse_top_gated_HANDOFF_LEVEL = pse_top
+pse_top_gated_HANDOFF_ENV = $(pse_top_gated_ENV)
+pse_top_gated_HANDOFF_LAYOUT = $(BUILD)/pse_top_gated
+pse_top_gated_HANDOFF_FINAL = $(BUILD)/pse_top_gated
+pse_top_gated_HANDOFF_LEF = $(BUILD)/pse_top_gated/views/pse_top.lef
+pse_top_gated_HANDOFF_LIBS = $(foreach corner,$(CORNERS),$(BUILD)/pse_top_gated/views/pse_top_$(corner).lib)
+pse_top_gated_HANDOFF_SPEFS = $(foreach corner,$(CORNERS),$(HANDOFF_WORK)/pse_top_gated/pse_top_gated_$(corner).spef)
+pse_top_gated_HANDOFF_SLICE_VIEWS = $(BUILD)/pse_slice_gated/views
+pse_top_gated_HANDOFF_PLACED = $(BUILD)/pse_top_gated/pins.def
+pse_top_gated_HANDOFF_FLOW_CHAINS = $(BUILD)/pse_top_gated/reports/scan_chains.txt
+pse_top_gated_HANDOFF_EQUIV = $(BUILD)/pse_top_gated/equiv
+pse_top_gated_HANDOFF_EQUIV_TARGET = top-gated-equiv
+pse_top_gated_HANDOFF_SIGNOFF = $(HANDOFF_REPORTS)/pse_top_gated/report.json
+pse_top_gated_HANDOFF_SIGNED = $(BUILD)/pse_slice_gated/final.gds $(BUILD)/pse_slice_gated/views/pse_slice.lef \
+	$(foreach corner,$(CORNERS),$(BUILD)/pse_slice_gated/views/pse_slice_$(corner).lib)
+pse_top_gated_HANDOFF_SAME_PINS = $(HANDOFF_WORK)/pse_top/pse_top_pins.txt
+pse_top_gated_HANDOFF_EXTRA = pse_top_gated_clock_gates.txt=$(HANDOFF_WORK)/pse_top_gated/clock_gates.txt
+pse_top_gated_HANDOFF_NEEDS = $(BUILD)/pse_top_gated/final.gds $(pse_top_gated_HANDOFF_LIBS)
+
+# each level's register clock gates with their RTL enables and the flops
+# that they drive in the routed netlist; the netlist has no rule of its own,
+# so a newer one remakes the list even where HANDOFF_MAKE is empty
+# $(call handoff_clock_gates,NAME)
+define handoff_clock_gates
+$(HANDOFF_WORK)/$1/clock_gates.txt: $(call handoff_needs,$(BUILD)/$1/final.odb $(BUILD)/gated/rtl.done) \
+		$(BUILD)/$1/final.v flow/handoff/clock_gates.py
+	@mkdir -p $$(@D)
+	$(PYTHON) flow/handoff/clock_gates.py --top $($1_HANDOFF_LEVEL) --rtl $$($1_RTL) \
+	$$(if $$($1_BLACKBOXES),--black-box $$($1_BLACKBOXES)) --netlist $(BUILD)/$1/final.v --out $$@
+endef
+
+$(foreach name,pse_slice_gated pse_top_gated,$(eval $(call handoff_clock_gates,$(name))))
+
+# the list must fail on a copy of the gated slice's netlist in which one gate
+# is renamed, and for that gate alone: the new name has no enable in the RTL,
+# and the RTL instance of the old one has no cell
+HANDOFF_GATES_FAULT := $(HANDOFF_WORK)/clock_gates_fault
+HANDOFF_GATES_KEPT := u_issue.u_request.g_entry[3].u_gate_entry
+HANDOFF_GATES_RENAMED := u_issue.u_request.g_entry[3].u_gate_spare
+
+handoff-gates-fault: $(call handoff_needs,$(BUILD)/pse_slice_gated/final.odb $(BUILD)/gated/rtl.done) \
+		$(BUILD)/pse_slice_gated/final.v flow/handoff/clock_gates.py
+	@mkdir -p $(HANDOFF_GATES_FAULT)
+	perl -pe 's/^(\s*\S+\s+)\\\Q$(HANDOFF_GATES_KEPT)\E\.u_icg /$$1\\$(HANDOFF_GATES_RENAMED).u_icg /' \
+	$(BUILD)/pse_slice_gated/final.v > $(HANDOFF_GATES_FAULT)/renamed.v
+	@changed=$$({ diff $(BUILD)/pse_slice_gated/final.v $(HANDOFF_GATES_FAULT)/renamed.v || true; } | grep -c '^>' || true); \
+	if [ "$$changed" -ne 1 ]; then echo "FAIL $$changed lines renamed, where one gate $(HANDOFF_GATES_KEPT) was meant"; exit 1; fi
+	@if $(PYTHON) flow/handoff/clock_gates.py --top pse_slice --rtl $(pse_slice_gated_RTL) \
+	    --netlist $(HANDOFF_GATES_FAULT)/renamed.v --out $(HANDOFF_GATES_FAULT)/clock_gates.txt \
+	    > $(HANDOFF_GATES_FAULT)/run.log 2>&1; then \
+	    echo "FAIL the list passed a netlist with a renamed gate"; exit 1; fi; \
+	cat $(HANDOFF_GATES_FAULT)/run.log; \
+	grep -qF '$(HANDOFF_GATES_RENAMED).u_icg: gate of the netlist with no pse_clock_gate instance' $(HANDOFF_GATES_FAULT)/run.log \
+	&& grep -qF '$(HANDOFF_GATES_KEPT): pse_clock_gate instance of the RTL (pse_slice_buffer) with no cell' $(HANDOFF_GATES_FAULT)/run.log \
+	&& grep -q ': 2 faults$$' $(HANDOFF_GATES_FAULT)/run.log \
+	|| { echo "FAIL the list failed on the renamed gate, but not for it alone"; exit 1; }; \
+	echo "PASS the list failed on the renamed gate $(HANDOFF_GATES_RENAMED) and on nothing else"
+
+.PHONY: handoff-gates-fault
+
 # $(call handoff_layout,NAME,SCRIPT,ENVIRONMENT,LOG)
 # a session of release 1.0 never takes a period from the caller's
 # environment, and one of the grade gets the grade's
@@ -324,7 +407,7 @@ $(HANDOFF_WORK)/$1/$1_%.spef: $(call handoff_needs,$($1_HANDOFF_LAYOUT)/final.od
 	$$(call handoff_layout,$1,write_views.tcl,CORNER=$$* EXTRACT=1 SPEF_FILE=$$@,$$(@D)/views_$$*.log)
 endef
 
-$(foreach name,pse_top pse_top_1150 pse_top_p8 pse_top_spare,$(eval $(call handoff_wires,$(name))))
+$(foreach name,pse_top pse_top_1150 pse_top_p8 pse_top_spare pse_top_gated,$(eval $(call handoff_wires,$(name))))
 
 # timing views of a top with the slice of another revision, on the same wires
 # $(call handoff_top_views,NAME,BASE,SLICE LAYOUT)
