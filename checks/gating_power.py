@@ -144,15 +144,21 @@ ACTIVITY = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
 GATE_INDEX = re.compile(r"\[\d+\]")
 
 
+# the activity file sets one entry for each pin, then applies them all in
+# one loop at its end
 def read_activity(path):
     rates = {}
-    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
-        if not line.strip():
-            continue
+    lines = Path(path).read_text().splitlines()
+    end = next((number for number, line in enumerate(lines) if line.startswith("foreach ")), None)
+    if end is None:
+        raise ValueError(f"{path} does not end with the loop that applies the activity")
+    for number, line in enumerate(lines[:end], 1):
         match = ACTIVITY.match(line)
         if not match:
             raise ValueError(f"{path}:{number}: unparsed line")
         rates[match.group(1).replace("\\", "")] = float(match.group(2))
+    if any(ACTIVITY.match(line) for line in lines[end:]):
+        raise ValueError(f"{path} sets activity after its loop")
     return rates
 
 
@@ -165,18 +171,31 @@ def power_check(report, path):
         raise ValueError(f"{path}: the power is not the workload's at TT")
 
 
-# register clock gates of a netlist with the flops on each one's output
+# register clock gates of a netlist with the flops on each one's branch,
+# through the buffers that the tree builder put below it
 def netlist_gates(netlist):
     gates = {}
-    sinks = {}
+    flops = {}
+    buffers = {}
     for cell, name, pins in INSTANCE.findall(Path(netlist).read_text()):
         connections = dict(PIN.findall(pins))
         name = name.replace("\\", "")
         if cell.startswith("ICG") and "u_gate_" in name:
             gates[name] = connections.get("GCLK")
         elif FLOP.match(cell) and "CLK" in connections:
-            sinks.setdefault(connections["CLK"], []).append(name)
-    return {name: len(sinks.get(net, [])) for name, net in gates.items()}
+            flops.setdefault(connections["CLK"], []).append(name)
+        elif cell.startswith(("BUF", "INV")) and "A" in connections and "Y" in connections:
+            buffers.setdefault(connections["A"], []).append(connections["Y"])
+    counts = {}
+    for name, net in gates.items():
+        count = 0
+        nets = [net]
+        while nets:
+            net = nets.pop()
+            count += len(flops.get(net, []))
+            nets.extend(buffers.get(net, []))
+        counts[name] = count
+    return counts
 
 
 def compare(arguments):
