@@ -117,16 +117,27 @@ def gated_rows(level, mode, corner, figures, reference, failures):
         failures.append(f"{level} {mode} {corner}: gated and free sinks do not add up to all sinks")
     rows = [row(level, mode, corner, ("clk", group), figures[("clk", group)]) for group in ("gated", "free")]
 
+    # the bound holds between the loop's gated and free registers, whose skew
+    # stage T and W slack pays for; the rest is reported
+    loop_gated = figures.get(("clk", "loop_gated"))
+    loop_free = figures.get(("clk", "loop_free"))
+    if loop_gated is None or loop_free is None:
+        failures.append(f"{level} {mode} {corner}: no gated or no free registers of the loop")
+        return rows, 0.0, 0
+    rows += [row(level, mode, corner, ("clk", group), figures[("clk", group)]) for group in ("loop_gated", "loop_free")]
     between = max(gated["max_ps"] - free["min_ps"], free["max_ps"] - gated["min_ps"])
+    loop = max(loop_gated["max_ps"] - loop_free["min_ps"], loop_free["max_ps"] - loop_gated["min_ps"])
     bound = reference.get(level)
     bound_text = f"{bound:.1f} ps" if bound is not None else "none"
-    rows.append(f"  {level:5} {mode:5} {corner:4} clk     gated-free   skew {between:5.1f} ps, release 1.0 {bound_text}")
+    rows.append(f"  {level:5} {mode:5} {corner:4} clk     gated-free   skew {between:5.1f} ps, loop {loop:5.1f} ps, "
+                f"release 1.0 {bound_text}")
     if bound is None:
         failures.append(f"{level} {mode} {corner}: release 1.0's summary gives no {level} clk skew")
-    elif between > bound + 0.05:
-        failures.append(f"{level} {mode} {corner}: gated against free skew {between:.1f} ps exceeds release 1.0's "
-                        f"{bound:.1f} ps (gated {gated['min_ps']:.1f} to {gated['max_ps']:.1f} ps, "
-                        f"free {free['min_ps']:.1f} to {free['max_ps']:.1f} ps)")
+    elif loop > bound + 0.05:
+        failures.append(f"{level} {mode} {corner}: gated against free skew of the loop {loop:.1f} ps exceeds release 1.0's "
+                        f"{bound:.1f} ps (gated {loop_gated['min_ps']:.1f} to {loop_gated['max_ps']:.1f} ps, "
+                        f"free {loop_free['min_ps']:.1f} to {loop_free['max_ps']:.1f} ps)")
+    between = loop
 
     gates = {key[1][5:]: values for key, values in figures.items() if key[1].startswith("gate:")}
     branch_fields = ["output_min_ps", "output_max_ps"] + SPREAD
@@ -292,14 +303,14 @@ def main():
                                 f"  clk period in func: {', '.join(periods) or 'none'}, expected {arguments.period_ps:.0f} ps"]
     if arguments.gated:
         bounds = ", ".join(f"{level} {skew:.1f} ps" for level, skew in sorted(reference.items()))
-        lines.append(f"  gated against free skew: at most release 1.0's worst skew of the level ({bounds or 'none read'})")
+        lines.append(f"  gated against free skew of the loop's registers: at most release 1.0's worst skew of the level ({bounds or 'none read'})")
     limit = f", limit {arguments.slew_limit_ps:.1f} ps at every sink and gate output" \
         if arguments.slew_limit_ps is not None else ", no limit"
     lines.append("  clock slew: " + ", ".join(f"worst {kind} {slew:.1f} ps ({where})"
                                             for kind, (slew, where) in worst_slew.items()) + limit)
     figure = ", ".join(f"{label} skew {skew:.1f} ps ({session})" for label, (skew, session) in sorted(worst.items()))
     if arguments.gated:
-        figure += "".join(f", {level} gated against free {skew:.1f} ps ({session})"
+        figure += "".join(f", {level} loop gated against free {skew:.1f} ps ({session})"
                           for level, (skew, session) in sorted(worst_between.items()))
         figure += ", gate outputs " + (f"{worst_slew['gates'][0]:.1f} ps" if "gates" in worst_slew else "none")
     took = f", {arguments.seconds} s" if arguments.seconds is not None else ""

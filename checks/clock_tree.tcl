@@ -229,15 +229,19 @@ dict for {name sink} $sinks {
     if {![dict exists $reached $name]} { fail "sink $name is not reached from the clk port" }
 }
 
-# gated and free sinks, and each register gate's branch
+# gated and free sinks, those of the three-cycle loop apart (stage C
+# results, tree leaves, write and bypass registers), and each register
+# gate's branch
+set loop_pattern {(^|/)(g_cost\[\d+\]\.g_column\.u_cost\.(cost|eligible|sum|label|newest_mark)|u_tree\.leaf_|u_update\.(p1_|p2_|bypass_|rate_bypass_))}
 if {[dict size $branches]} {
-    set groups [dict create gated {} free {}]
+    set groups [dict create gated {} free {} loop_gated {} loop_free {}]
     set branch_sinks {}
     dict for {name sink} $sinks {
         set pin [lindex $sink 0]
         set entry [list [arrival $pin min] [arrival $pin max] $name]
         set branch [dict get $reached $name]
         dict lappend groups [branch_kind $branch] $entry
+        if {[regexp $loop_pattern $name]} { dict lappend groups loop_[branch_kind $branch] $entry }
         if {$branch ne ""} { dict lappend branch_sinks $branch $entry }
     }
     dict for {group entries} $groups {

@@ -22,11 +22,14 @@ proc gate_sinks {gate} {
 # each gate goes to the centre of the registers that it drives and is held
 # there, so that its branch is short and the tree builder finds it among its
 # sinks; the legalizer puts it on the nearest free site first
-proc place_clock_gates {pattern} {
+proc place_clock_gates {pattern cell} {
     set gates [clock_gates $pattern]
     if {![llength $gates]} { error "no clock gate matches $pattern" }
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} { error "no cell $cell" }
     set sinks_total 0
     foreach gate $gates {
+        $gate swapMaster $master
         set sinks [gate_sinks $gate]
         if {![llength $sinks]} { error "clock gate [$gate getName] drives no register" }
         set x 0
@@ -44,5 +47,5 @@ proc place_clock_gates {pattern} {
     }
     detailed_placement
     foreach gate $gates { $gate setPlacementStatus LOCKED }
-    puts "gates: [llength $gates] clock gates held at the centres of their $sinks_total registers"
+    puts "gates: [llength $gates] clock gates ($cell) held at the centres of their $sinks_total registers"
 }

@@ -3,5 +3,9 @@
 # release 1.0's core, so that the revision keeps its outline, macro places and pins
 set core_size {150.336 100.440}
 
-# register clock gates, which the placement holds at their registers' centres
+# register clock gates, which the placement holds at their registers' centres;
+# each drives the two or three leaf buffers of its branch, and the smallest
+# gate left a 100 ps slew on a branch whose buffers the tree builder spread
+# 17 um apart, so every gate takes the next size
 set clock_gate_pattern *u_gate_*
+set clock_gate_cell ICGx2_ASAP7_75t_L

@@ -76,7 +76,7 @@ puts "place: $count tree registers fenced"
 # first placement, which orders the scan chains
 global_placement -timing_driven -density $place_density
 if {[info exists spare_pool]} { place_slice_spares }
-if {[info exists clock_gate_pattern]} { place_clock_gates $clock_gate_pattern }
+if {[info exists clock_gate_pattern]} { place_clock_gates $clock_gate_pattern $clock_gate_cell }
 stitch_scan_chains $scan_chains $scan_band
 
 # the scan enable and other wide nets get buffer trees

@@ -7,7 +7,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # first placement, which orders the scan chains
 global_placement -timing_driven -density $place_density
 if {[info exists spare_island]} { place_top_spares }
-if {[info exists clock_gate_pattern]} { place_clock_gates $clock_gate_pattern }
+if {[info exists clock_gate_pattern]} { place_clock_gates $clock_gate_pattern $clock_gate_cell }
 source flow/pse_top/scan.tcl
 
 # port buffers, then buffer trees for the scan enable and other wide nets
