@@ -22,7 +22,8 @@ proc term_location {term} {
 
 # each macro clock pin gets a copy of a buffer on the way to its nearest flops,
 # driven from the same net: the leaf buffer, or one further up the tree, since
-# a macro pin loads its copy more than a leaf's flops load the leaf
+# a macro pin loads its copy more than a leaf's flops load the leaf; a level
+# may name one cell for every copy instead (macro_clock_cell)
 proc attach_macro_clocks {detached {levels_up 1}} {
     set block [ord::get_db_block]
     set leaves {}
@@ -52,7 +53,9 @@ proc attach_macro_clocks {detached {levels_up 1}} {
             if {$upper eq ""} break
             set driver $upper
         }
-        set copy [odb::dbInst_create $block [$driver getMaster] "clock_macro_buffer_$count"]
+        set master [$driver getMaster]
+        if {[info exists ::macro_clock_cell]} { set master [[ord::get_db] findMaster $::macro_clock_cell] }
+        set copy [odb::dbInst_create $block $master "clock_macro_buffer_$count"]
         [$copy findITerm [input_pin $driver]] connect [[$driver findITerm [input_pin $driver]] getNet]
         set net [odb::dbNet_create $block "clock_macro_$count"]
         $net setSigType CLOCK

@@ -64,19 +64,35 @@ proc flop_center {inst} {
 
 # chains follow a serpentine of horizontal bands, so that each chain is one
 # compact stretch of the die, and are cut to lengths that differ by one at most
+# the clock gate whose branch clocks a flop, or nothing on the free tree;
+# before the tree is built a gate drives its flops directly
+proc clock_branch {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal] && [string match ICG* [[[$term getInst] getMaster] getName]]} {
+            return [[$term getInst] getName]
+        }
+    }
+    return ""
+}
+
 proc stitch_scan_chains {chains band} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set band [expr {int($band * $dbu)}]
 
+    # with register clock gates, the flops of each gate's branch follow one
+    # another, so that a scan neighbour shares the branch and its skew
     set placed {}
     foreach flop [scan_flops] {
         lassign [flop_center $flop] x y
         set row [expr {$y / $band}]
         set key [expr {$row % 2 ? -$x : $x}]
-        lappend placed [list $row $key $flop]
+        set branch [expr {[info exists ::scan_by_branch] ? [clock_branch $flop] : ""}]
+        lappend placed [list $row $key $flop $branch]
     }
-    set order [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $placed]] { lindex $item 2 }]
+    set order [lmap item [lsort -index 3 [lsort -integer -index 0 [lsort -integer -index 1 $placed]]] { lindex $item 2 }]
     set total [llength $order]
     if {$total < $chains} { error "only $total scan flops for $chains chains" }
 

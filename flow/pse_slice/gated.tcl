@@ -9,3 +9,11 @@ set core_size {150.336 100.440}
 # 17 um apart, so every gate takes the next size
 set clock_gate_pattern *u_gate_*
 set clock_gate_cell ICGx2_ASAP7_75t_L
+
+# scan chains take each gate's flops one after another
+set scan_by_branch 1
+
+# with a quarter of the flops behind gates, the free leaf nearest a column
+# macro can be a BUFx4 that drives a few read registers, and its copy left
+# 131 ps of slew on the macro's read clock; every copy takes a BUFx8
+set macro_clock_cell BUFx8_ASAP7_75t_L
