@@ -9,6 +9,9 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--top", default="pse_slice")
     parser.add_argument("--except", dest="excluded", action="append", default=[])
+    parser.add_argument("--masked", action="store_true",
+                        help="compare a register that is left out in part under a mask, as a packed array may have more "
+                             "than one dimension")
     arguments = parser.parse_args()
 
     module = json.load(open(arguments.netlist))["modules"][arguments.top]
@@ -45,6 +48,9 @@ def main():
         width, bits = registers[name]
         if len(bits) == width:
             lines.append(f"assert (gold.{name} == gate.{name});")
+        elif arguments.masked:
+            mask = sum(1 << index for index in bits)
+            lines.append(f"assert (((gold.{name} ^ gate.{name}) & {width}'h{mask:x}) == '0);")
         else:
             lines.extend(f"assert (gold.{name}[{index}] == gate.{name}[{index}]);" for index in sorted(bits))
 

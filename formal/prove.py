@@ -18,6 +18,7 @@ def main():
     parser.add_argument("--define", action="append", default=[])
     parser.add_argument("--parameter", action="append", default=[])
     parser.add_argument("--include", action="append", default=[])
+    parser.add_argument("--slang-option", action="append", default=[], help="passed to read_slang, for example -Wno-index-oob")
     parser.add_argument("--script", action="append", default=[], help="yosys script run before prep")
     parser.add_argument("--zero-start", action="store_true", help="every register and memory word starts at zero")
     parser.add_argument("--multiclock", action="store_true")
@@ -40,6 +41,7 @@ def main():
     slang += [f"-D{define}" for define in arguments.define]
     slang += [f"-G{parameter}" for parameter in arguments.parameter]
     slang += [f"-I{absolute(folder)}" for folder in arguments.include]
+    slang += arguments.slang_option
     slang += [absolute(name) for name in arguments.sv]
 
     script = [f"read_verilog -formal {absolute(name)}" for name in arguments.verilog]

@@ -1,6 +1,8 @@
 module formal_slice_miter #(
   // compare the clear's write address
-  parameter bit CLEAR_ADDRESS = 1'b1
+  parameter bit CLEAR_ADDRESS = 1'b1,
+  // compare dec_data only while dec_valid is high
+  parameter bit DATA_WHEN_VALID = 1'b0
 ) (
   input logic         clk,
   input logic         rst_n,
@@ -105,7 +107,9 @@ module formal_slice_miter #(
     assert (gold_req_credit == gate_req_credit);
     assert (gold_ack_credit == gate_ack_credit);
     assert (gold_dec_valid == gate_dec_valid);
-    assert (gold_dec_data == gate_dec_data);
+    if (!DATA_WHEN_VALID || gold_dec_valid) begin
+      assert (gold_dec_data == gate_dec_data);
+    end
     assert (gold_cfg_ready == gate_cfg_ready);
     assert (gold_cfg_rvalid == gate_cfg_rvalid);
     assert (gold_cfg_rdata == gate_cfg_rdata);

@@ -1,0 +1,7 @@
+proc
+flatten
+opt_clean
+memory_collect
+formalff -declockgate
+opt_clean
+select -assert-none t:$dlatch
