@@ -979,8 +979,8 @@ The gate's latch powers up unknown and is cleared by the first reset cycle.
 ``table_ready`` is low from the core reset to one cycle after the table
 clear, so the write registers load through the whole clear.  The stage T and
 stage W entry registers are loaded in every cycle by the ECO revision, so they
-are narrowed groups, although the unit's outputs stay equal to the ECO
-revision's in every cycle.
+are narrowed groups, and the update unit has no unit proof.  Its port
+behaviour rests on the bench and on the proofs of the surviving mutants.
 
 .. table:: Gated groups of the top (69 gates, 3,384 of 5,244 flops)
 

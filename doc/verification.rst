@@ -248,6 +248,20 @@ on the RTL of the shipped ECO revision (``make sim-xcheck-eco``), in
 ``make signoff`` and in CI.  It was seen to fail on a copy of the RTL whose
 ``s_axi_awready`` register had no reset.
 
+The same bench also runs on the routed netlists: the top's netlist with its
+four slice netlists, the kit's cell models (renamed to the LVT and SLVT
+flavours) and the project's model of the clock gate, whose latch starts
+unknown like every flop.  Without timing, a flop behind a clock gate would
+take its clock edge a few evaluation steps after the flop that feeds it and
+capture the next cycle's data, so each flop and latch of the copied models
+changes its output 1 ps after its clock edge.  The check runs on the base and
+ECO revisions (``make xcheck-netlist-base xcheck-netlist-eco``) and on the
+gated revision (``make xcheck-netlist-gated``), and the first two are in CI.
+It was seen to fail on a gated netlist synthesized from RTL whose write
+register enable leaves out the reset and the table clear
+(``make xcheck-netlist-fault``): the table keeps unknown words, and the
+decision status turns unknown.
+
 Revision matrix
 ---------------
 
@@ -613,3 +627,59 @@ netlists and layouts are checked as those of release 1.3's metal revision.
   slack, SLVT share, utilization, channels, summed drop and clock tree
   figures.  Their damaged inputs are those of the metal revision, whose
   checks are the same.
+
+Clock-gated revision
+--------------------
+
+Release 1.5's RTL is the ECO revision's with register clock gates
+(``gated/rtl.patch``), and its whole runs run the locked testbench with the
+ECO revision's bench patch, unchanged.  All twelve runs pass on it with the
+ECO revision's figures, so the gates change nothing at the ports on the cases
+that the bench drives.
+
+- Unit proofs.  Each unit whose gates are all held is proved equal to its
+  ungated form, the ECO revision's module, at every output and every register
+  in every cycle (``make gating-proofs``, SBY with k-induction on z3).  Both
+  copies start from one arbitrary state and get free inputs in every cycle,
+  resets included, with ``scan_en`` low, and the gate is the project's latch
+  model with the clock running.  ``pse_slice_buffer``, ``pse_slice_decision``,
+  ``pse_slice_cfg``, ``pse_queue``, ``pse_merge``, ``pse_bridge`` and
+  ``pse_regs`` are proved.  Each proof fails on a copy whose enable leaves out
+  one load branch (``make gating-proofs-fault``, patches in
+  ``tests/cases/gating``): the buffer's write, the decision queue's shift,
+  the flag's set, the second lane's staging write, the merge buffer's write,
+  the bridge's read launch and the counter clear.  ``pse_cost``,
+  ``pse_tree`` and ``pse_update`` hold narrowed groups and have no unit
+  proof.
+- Mutants are drawn on the gated RTL.  The draw passes at both levels, and
+  its survivors are proved never seen at the slice's pins or at
+  ``pse_queue``'s outputs (``make formal-mutants-gated``, formal/README.rst):
+  the three of release 1.0's draw, every gate enable or enable term stuck at
+  1, the reset terms of the cost and staging gates stuck at 0 and the
+  staging write condition stuck at 1.  One survivor of the top's draw is
+  seen at the ports and is listed: ``config_mask[48]`` inverted in the
+  slice's ``flag_clear``.  The locked bench clears the loss flag by a write
+  only in slices 2 and 3, and the mutant sits in slice 1.
+- Four-state checks.  The RTL check passes on the gated RTL, and the netlist
+  check on its routed netlists.
+- Equivalence.  Each level's netlist is proved equal to the gated RTL with
+  the equivalence checker (``make slice-gated-equiv top-gated-equiv``) and by
+  sign-off's ``rtl`` and ``equiv`` checks.
+- Clock tree.  ``make clock-tree-gated`` reports gated and free sinks apart,
+  each gate's branch and the slew at every pin of the tree, holds the skew
+  between the loop's gated and free registers to release 1.0's skew of the
+  level, and holds the slew at every sink and gate output to 80 ps, about a
+  tenth above the 72.8 ps that release 1.0's tree reaches at a column
+  macro's read clock.  It was seen to fail with the limit 1 ps below the worst
+  gate output that it measured.
+- Outline and pins.  ``make gated-outline`` compares both levels' die and
+  pins with release 1.0's, and fails on a pin moved by one track.
+- The own checks run on it as a further revision (``REVISION=gated``): scan
+  shift through every chain with ``scan_en`` high, which opens every gate,
+  flat timing, stage slack, SLVT share, utilization, channels, summed drop.
+  Their damaged inputs are the derivative's, whose checks are the same.
+- Power.  ``make gating-power`` reads both revisions' sign-off figures and
+  reports each level's logic power with its parts, the gates, the gated flops
+  and each group's share of enabled cycles, counted from the activity of the
+  workload run on the gate outputs.  It passes when the logic power is at
+  least 15% below the ECO revision's.

@@ -50,6 +50,23 @@ pse_slice_eco,setup_slack_ns,0.022752
 pse_slice_eco,synth_cells,20750
 pse_slice_eco,timed_endpoints,26466
 pse_slice_eco,wire_length_um,389856
+pse_slice_gated,bench_acks_per_ns,2.1008
+pse_slice_gated,bench_decisions_per_ns,2.1008
+pse_slice_gated,bench_hazard_decisions_per_ns,1.7941
+pse_slice_gated,bench_idle_latency_cycles,12
+pse_slice_gated,bench_merge_decisions_per_ns,2.1008
+pse_slice_gated,cell_area_um2,4307.06
+pse_slice_gated,core_area_um2,15099.7
+pse_slice_gated,die_area_um2,15862.3
+pse_slice_gated,excepted_endpoints,0
+pse_slice_gated,exceptions,2
+pse_slice_gated,hold_slack_ns,0.011128
+pse_slice_gated,period_ns,0.952
+pse_slice_gated,power_mw,130.38
+pse_slice_gated,setup_slack_ns,0.032686
+pse_slice_gated,synth_cells,20726
+pse_slice_gated,timed_endpoints,26562
+pse_slice_gated,wire_length_um,414734
 pse_slice_metal,bench_acks_per_ns,2.1008
 pse_slice_metal,bench_decisions_per_ns,2.1008
 pse_slice_metal,bench_hazard_decisions_per_ns,1.7941
