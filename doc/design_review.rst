@@ -19,7 +19,9 @@ metal-only ECO revision, and their status from the two attempts' run records
 and the whole runs of release 1.3 (runs, "Release 1.3 sign-off").  Rows C1
 to C3 come from the review of the single-change revisions made metal-only,
 and their status from the own checks and whole runs of release 1.4 (runs,
-"Release 1.4 sign-off").
+"Release 1.4 sign-off").  Rows K1 to K5 come from the review of register
+clock gating, and their status from the bench runs, unit proofs and whole
+runs of release 1.5 (runs, "Release 1.5 sign-off").
 
 .. list-table::
    :header-rows: 1
@@ -487,3 +489,59 @@ and their status from the own checks and whole runs of release 1.4 (runs,
        and ``top-metal-tie_break``
      - passes: the views and tops of both revisions are built, and their
        four whole runs pass
+   * - K1
+     - ``pse_bridge`` gated on an AXI write alone leaves its target, address
+       and data closed on a read launch: after a write to slice 0, a read of
+       slice 1 carries out the old write and waits for slice 0's answer, and
+       every later table access stalls.
+     - high
+     - The launch registers are a held group enabled on every launch, reads
+       included (``hold || launch``), and the read data on the slice's
+       answer (``hold || cfg_rvalid[target]``).
+     - bench runs ``axi`` and ``rules`` (table reads after writes), unit
+       proof of ``pse_bridge`` and its fault without read launches
+     - passes: the proof holds and fails on the damaged enable; with the
+       enable on writes alone every bench run fails
+   * - K2
+     - The update unit's stage T and W entry registers also carry every
+       configuration read, so gated on acknowledgments alone a read of column
+       0 after writing 0x157 to it returns the last acknowledged entry.
+     - high
+     - Their enable takes acknowledgments and configuration reads in the
+       stage before, and the table clear.  The ECO revision loads them in
+       every cycle, so they are narrowed groups.
+     - bench run ``axi`` (``read_entry`` after writes), the gated draw's
+       mutant proofs in the slice
+     - passes; the update unit has no unit proof, since narrowed groups hold
+       other values in idle cycles
+   * - K3
+     - The decision queue moves every entry down on a send, so a gate opened
+       on a push to its entry misses the shift: the next credit sends a
+       decision again and the one behind it is lost.
+     - high
+     - Each entry's enable is a push to it or a shift.
+     - bench run ``backpressure``, unit proof of ``pse_slice_decision`` and
+       its fault without the shift
+     - passes: the proof holds and fails on the damaged enable, where the
+       backpressure run also fails
+   * - K4
+     - The write register misses the table clear after each core reset, so
+       entries 1 to 127 keep their old contents and a path enabled before the
+       reset still wins a decision.
+     - high
+     - Every enable is asserted during its unit's local reset, and the write
+       registers' also while ``table_ready`` is low, which spans the clear.
+     - bench runs ``reset_core`` and ``reset_both``, the gate-level
+       four-state check and its fault without the reset and the clear
+     - passes: the check fails on the damaged netlist, whose decision status
+       turns unknown
+   * - K5
+     - The status register's gate, opened on configuration accesses and
+       decisions, is closed in the cycle in which an acknowledgment with all
+       eight marks sets the loss flag, so the flag never sets.
+     - high
+     - The status enable holds every branch that loads it, the flag's set and
+       clear included.
+     - bench run ``rules`` (the flag after eight marked acknowledgments),
+       unit proof of ``pse_slice_cfg`` and its fault without the flag's set
+     - passes: the proof holds and fails on the damaged enable

@@ -522,3 +522,80 @@ instance, and the hand-off folders carry the stage's lists of used spare
 flops (``*_spare_flops.txt``) and connected registers
 (``*_connected_registers.txt``) with chain, clock leaf and register of the
 RTL, for scan and test.
+
+Clock-gated revision
+--------------------
+
+Release 1.5 adds ``pse_top_gated`` with four ``pse_slice_gated``, the ECO
+revision's function (revision field ``11``) with register clock gates.  It
+keeps release 1.0's dies, pins, pin order, slice places, channels, bumps,
+resets, port budgets and port drive, and drops into release 1.0's place on
+the chip.  What the chip sees differently is the clock, the scan order and
+the power.  The figures below come from the gated revision's whole runs and
+own checks (runs, "Release 1.5 sign-off").
+
+Clocks
+~~~~~~
+
+The slice's clock now reaches 48 gates, each of which drives a branch of 46
+to 273 flops, and the top's reaches 69, besides the AXI divider's gate.  The
+tree builder balances the gated branches against the free tree, and the
+slice's abstract carries the resulting insertion delay, so the top's tree
+reaches the slices' ``clk`` pins earlier than in release 1.0.
+
+===========================================  ======================  ======================
+Figure, SS (release 1.0's in parentheses)    Slice                   Top, flat
+===========================================  ======================  ======================
+Slice ``clk`` pins after the port                                    128.4 to 146.4 ps
+                                                                     (164.3 to 168.6 ps)
+Registers, min / max                         188.6 / 228.8 ps        313.0 / 382.6 ps
+Macro clock pins, min / max                  205.1 / 241.6 ps        329.5 / 401.9 ps
+All sinks, skew                              52.9 ps (49.9 ps)       88.9 ps (72.7 ps)
+Loop registers, gated against free           33.4 ps                 50.5 ps
+Worst slew at a gate output or sink          57.2 ps, limit 80 ps    57.2 ps, limit 80 ps
+===========================================  ======================  ======================
+
+The slice figures count from the slice's ``clk`` pin, and the top's from the
+``clk`` port through the slices.  The slices' clock pins are 14 ps apart at
+the top (release 1.0: 4 ps), and the macro clocks arrive later than the
+registers' in both levels, so the whole-level skew is above release 1.0's
+while the loop's registers stay within it.  ``axi_clk`` keeps its divider
+gate and release 1.0's figures.  Function and shift mode give the same
+figures.
+
+Scan
+~~~~
+
+Every gate's test enable is ``scan_en``, so shift opens every gate and clocks
+every flop.  The chains keep release 1.0's count and structure: 8 chains of 666
+or 667 flops in each slice, and 36 of 738 at the top, chain 8s+k running
+first through chain k of slice s (own check ``scan-shift`` on the gated
+revision).  The order differs from release 1.0's, since each
+chain takes the flops of one gate one after another, and the hand-off
+folders carry the order of each level.  A capture cycle with ``scan_en`` low
+clocks a gated flop only where its gate's enable is high, as in function.
+
+Power
+~~~~~
+
+The gates cut the logic power, a level's power less its macros' (the top's
+also less its slices'), on the locked workload at TT.  The figures are
+sign-off's, with activity from a run without cell delays and the macros'
+typical-only views, so they are estimates.
+
+==========================================  ==================  ==================
+Figure                                      Slice               Top
+==========================================  ==================  ==================
+Logic power, ECO revision                   11.66 mW            10.86 mW
+Logic power, gated revision                 6.59 mW             5.07 mW
+Clock / sequential / combinational          2.60 / 3.40 /       2.00 / 2.50 /
+                                            0.58 mW             0.56 mW
+Total on the workload                       130.38 mW           580.83 mW
+==========================================  ==================  ==================
+
+The workload run spends most of its cycles setting up the table over AXI4-Lite,
+so each group's gate is open in a small share of the run's cycles (chapter
+Specification, section Gated groups).  In sustained traffic a slice's stage C
+and tree gates open in half the cycles, and its update registers in every
+cycle, so the saving at full load is smaller than on the workload run.
+

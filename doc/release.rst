@@ -516,3 +516,74 @@ whole runs with ``make signoff-chain-pse_slice_metal_loss_flag+pse_top_metal_los
 signoff-chain-pse_slice_metal_tie_break+pse_top_metal_tie_break``.
 ``make release`` with ``RELEASE_OUT`` keeps sign-off's reports in place and
 ``make handoff`` with ``HANDOFF_REPORTS`` then takes the release runs'.
+
+Release 1.5
+===========
+
+Release 1.5 adds a clock-gated revision of the ECO revision (revision field
+``11``) to the sixteen folders of releases 1.0 to 1.4, which stay as they
+are and keep building from the same checkout.  It is built from synthesis on
+the ECO revision's RTL with register clock gates (``gated/rtl.patch``), in
+release 1.0's outlines, pins, pin order, grid and stage scripts, and drops
+into release 1.0's place on the chip with less power at the same speed
+(chapter Specification, section Register clock gating, and chapter
+Integration notes, section Clock-gated revision).  The figures of the
+release and the commit they come from are in runs ("Release 1.5 sign-off").
+
+=====================  ======================  ===================================================
+Folder                 Revision                Content
+=====================  ======================  ===================================================
+``pse_slice_gated``    gated (``11``), slice   the hardened slice with 48 register clock gates
+``pse_top_gated``      gated (``11``), block   the top with 69 register clock gates and four
+                                               gated slices
+=====================  ======================  ===================================================
+
+Each folder holds the same views as release 1.0's, named after the folder,
+at 952 ps, and the list of the level's register clock gates
+(``*_clock_gates.txt``): each gate's instance, the enable of its RTL, the
+net on its enable pin, its group and the flops on its branch.  The top's
+list leaves out the AXI clock divider's gate.
+
+Figures of release 1.5
+----------------------
+
+Release 1.5's two configurations gave the figures below in their whole
+runs on a development build of the layouts of commit ``eb9e1e2`` (runs,
+"Release 1.5 sign-off").  Its limits are release 1.0's, and no clean
+``make signoff`` of all eighteen configurations has been run for it.
+
+==============================  ==================  =====================  =====================
+Figure                          Limit               Slice                  Top
+==============================  ==================  =====================  =====================
+Verdict                         PASS                SIGNOFF PASS           SIGNOFF PASS
+Setup / hold slack              at least 0          +32.7 / +11.1 ps       +61.8 / +12.9 ps
+Flat timing, setup / hold       at least 0          \-                     +21.1 / +5.3 ps
+Stage T / W slack at SS         ECO revision's      +86.0 / +121.5 ps      \-
+                                (+32.2 / +76.3 ps)
+Utilization                     58% within 2        60.4% (open)           \-
+SLVT share of cells             at most 32%         0.0%                   5.2%
+Static drop, VDD / VSS          0.5% (slice),       0.27% / 0.27%          2.10% / 1.59%
+                                2.5% (top)
+Power on the workload, TT       estimate            130.4 mW               580.8 mW
+Logic power (ECO revision)      15% below           6.59 mW (11.66 mW)     5.07 mW (10.86 mW)
+Register clock gates                                48 on 3,079 flops      69 on 3,384 flops
+Outline, pins, pin order                            release 1.0's          release 1.0's
+==============================  ==================  =====================  =====================
+
+The gates cut the logic power by 43.5% in the slice and 53.3% at the top on
+the workload run, most of it in the flops' clock pins and the leaf buffers
+behind the gates.  The workload run spends most of its cycles on table
+setup, so the saving in sustained traffic is smaller, nearer the budget of
+the chapter Specification (23.9% and 46.9%).  The slice's utilization
+stands 0.4 points over its bound and is listed in ``signoff/pending``.
+
+Rebuilding release 1.5
+----------------------
+
+``make signoff`` lays out the gated revision with the other levels and runs
+its two whole runs as a chain of their own, then its checks: outline, clock
+tree, the four-state check on the routed netlists, the unit and mutant
+proofs, the gate list's fault case and the power comparison.  Release 1.5
+alone is built with ``make top-gated-views``, and its whole runs with
+``make signoff-chain-pse_slice_gated+pse_top_gated``.
+

@@ -132,4 +132,4 @@ gating-power:
 GATED_LAYOUTS := slice-gated-views top-gated-views $(GATED)/rtl.done
 GATED_SIGNOFF_CHECKS := gated-outline gated-outline-fault clock-tree-gated clock-tree-gated-fault \
 	xcheck-netlist-base xcheck-netlist-eco xcheck-netlist-gated xcheck-netlist-fault \
-	gating-proofs gating-proofs-fault gating-power
+	gating-proofs gating-proofs-fault formal-mutants-gated formal-mutants-gated-fault handoff-gates-fault gating-power

@@ -460,6 +460,33 @@ overflow against the real tracks, and violations are the detailed router's.
      - 0
      - four whole runs PASS with release true; four folders of 21 files, every result passing
      - Release 1.4 sign-off
+   * - gated slice, first full layout (48 gates)
+     - final
+     - +8.3 ps (flow)
+     - 0
+     - +6.0 ps (flow)
+     - 0
+     - 0
+     - 61.3% of the core; a column macro behind a gate until the macro clocks were mended; gate output slew 99.7 ps with ICGx1
+     - First gated layout
+   * - gated slice, chains by clock branch, BUFx8 macro clock copies
+     - final
+     - +21.1 ps (flow)
+     - 0
+     - +6.1 ps (flow)
+     - 0
+     - 0
+     - 60.4% of the core, 2,046 hold buffers after the tree against 3,834; loop skew 33.4 ps
+     - First gated layout
+   * - release 1.5, whole runs of both gated levels
+     - sign-off
+     - +32.7 ps (slice), +61.8 ps (top)
+     - 0
+     - +11.1 ps, +12.9 ps
+     - 0
+     - 0
+     - 29,266 / 38,296 cells; logic power 43.5% and 53.3% below the ECO revision's
+     - Release 1.5 sign-off
 
 Sign-off's recorded figures are in ``signoff.csv`` beside this page, written by
 ``signoff run --record``.

@@ -203,6 +203,23 @@ pse_top_eco,setup_slack_ns,0.053412
 pse_top_eco,synth_cells,22251
 pse_top_eco,timed_endpoints,25584
 pse_top_eco,wire_length_um,338158
+pse_top_gated,bench_acks_per_ns,2.1008
+pse_top_gated,bench_decisions_per_ns,2.1008
+pse_top_gated,bench_hazard_decisions_per_ns,1.7941
+pse_top_gated,bench_idle_latency_cycles,12
+pse_top_gated,bench_merge_decisions_per_ns,2.1008
+pse_top_gated,cell_area_um2,4964.56
+pse_top_gated,core_area_um2,13427.6
+pse_top_gated,die_area_um2,89042
+pse_top_gated,excepted_endpoints,0
+pse_top_gated,exceptions,2
+pse_top_gated,hold_slack_ns,0.012943
+pse_top_gated,period_ns,0.952
+pse_top_gated,power_mw,580.827
+pse_top_gated,setup_slack_ns,0.061838
+pse_top_gated,synth_cells,22673
+pse_top_gated,timed_endpoints,25722
+pse_top_gated,wire_length_um,338310
 pse_top_metal,bench_acks_per_ns,2.1008
 pse_top_metal,bench_decisions_per_ns,2.1008
 pse_top_metal,bench_hazard_decisions_per_ns,1.7941
