@@ -895,7 +895,7 @@ divider's gate, eight times larger, draws 6.9 uW).
    ==================================  =========  ======  ======  ==========
    Slice: stage C results              narrowed      864   0.500  0.537 mW
    Slice: tree leaves                  narrowed      232   0.500  0.144 mW
-   Slice: update entry, rate, exponent held          158   1.000  0
+   Slice: update entries and rates     held          158   1.000  0
    Slice: write and bypass registers   held          835   1.000  0
    Slice: status counters and flag     held           49   0.327  0.041 mW
    Slice: request buffer entries       held          376   0.063  0.438 mW
@@ -955,26 +955,26 @@ The gate's latch powers up unknown and is cleared by the first reset cycle.
 
 .. table:: Gated groups of the slice (48 gates, 3,079 of 5,331 flops)
 
-   =====================  ========================================  ==============  =========  ============================================================
-   Unit                   Registers                                 Flops x gates   Kind       Enable (besides the local reset)
-   =====================  ========================================  ==============  =========  ============================================================
-   ``pse_cost``           ``cost``, ``eligible``, ``sum``,          54 x 16         narrowed   ``c_request``: stage C holds a decision, so that stage T
-                          ``label``, ``newest_mark``                                           reads the results
-   ``pse_tree``           leaf registers of leaf *g*                58 x 4          narrowed   ``t_request``: stage T holds a decision, so that stage W
-                                                                                               reads the leaves
-   ``pse_update``         ``t_entry``, ``t_exponent``, ``t_count``  119 x 1         narrowed   ``c_ack || c_read || clearing``: an acknowledgment or a
-                          and the stage T operation fields                                     configuration read in stage C, the only operations whose
-                                                                                               stage W reads them
-   ``pse_update``         ``w_entry``, ``w_rate``                   89 x 1          narrowed   ``t_ack || t_read || clearing``, likewise one stage on
-   ``pse_update``         write register ``p1_*`` (but the index)   273 x 1         held       ``w_valid || p1_valid || !table_ready``
-   ``pse_update``         second write register ``p2_*``            273 x 1         held       ``p1_valid || p2_valid || p2_rate_enable || !table_ready``
-   ``pse_update``         ``cfg_rdata``                             64 x 1          held       ``w_read || cfg_rvalid || clearing``
-   ``pse_slice_cfg``      ``decision_count``, ``blocked_count``,    49 x 1          held       ``decision || blocked || marks_saturated || flag_clear``
-                          ``loss_saturated``
-   ``pse_slice_buffer``   request entry *i*                         47 x 8          held       ``word_valid && write_pointer[2:0] == i``
-   ``pse_slice_buffer``   acknowledgment entry *i*                  58 x 8          held       the same in the acknowledgment buffer
-   ``pse_slice_decision`` decision queue entry *i*                  46 x 6          held       a push to entry *i*, or a shift (entries 0 to 4)
-   =====================  ========================================  ==============  =========  ============================================================
+   ======================  ========================================  ==============  =========  ============================================================
+   Unit                    Registers                                 Flops x gates   Kind       Enable (besides the local reset)
+   ======================  ========================================  ==============  =========  ============================================================
+   ``pse_cost``            ``cost``, ``eligible``, ``sum``,          54 x 16         narrowed   ``c_request``: stage C holds a decision, so that stage T
+                           ``label``, ``newest_mark``                                           reads the results
+   ``pse_tree``            leaf registers of leaf *g*                58 x 4          narrowed   ``t_request``: stage T holds a decision, so that stage W
+                                                                                                reads the leaves
+   ``pse_update``          ``t_entry``, ``t_exponent``, ``t_count``  119 x 1         narrowed   ``c_ack || c_read || clearing``: an acknowledgment or a
+                           and the stage T operation fields                                     configuration read in stage C, the only operations whose
+                                                                                                stage W reads them
+   ``pse_update``          ``w_entry``, ``w_rate``                   89 x 1          narrowed   ``t_ack || t_read || clearing``, likewise one stage on
+   ``pse_update``          write register ``p1_*`` (but the index)   273 x 1         held       ``w_valid || p1_valid || !table_ready``
+   ``pse_update``          second write register ``p2_*``            273 x 1         held       ``p1_valid || p2_valid || p2_rate_enable || !table_ready``
+   ``pse_update``          ``cfg_rdata``                             64 x 1          held       ``w_read || cfg_rvalid || clearing``
+   ``pse_slice_cfg``       ``decision_count``, ``blocked_count``,    49 x 1          held       ``decision || blocked || marks_saturated || flag_clear``
+                           ``loss_saturated``
+   ``pse_slice_buffer``    request entry *i*                         47 x 8          held       ``word_valid && write_pointer[2:0] == i``
+   ``pse_slice_buffer``    acknowledgment entry *i*                  58 x 8          held       the same in the acknowledgment buffer
+   ``pse_slice_decision``  decision queue entry *i*                  46 x 6          held       a push to entry *i*, or a shift (entries 0 to 4)
+   ======================  ========================================  ==============  =========  ============================================================
 
 ``table_ready`` is low from the core reset to one cycle after the table
 clear, so the write registers load through the whole clear.  The stage T and
@@ -984,19 +984,19 @@ behaviour rests on the bench and on the proofs of the surviving mutants.
 
 .. table:: Gated groups of the top (69 gates, 3,384 of 5,244 flops)
 
-   =====================  ========================================  ==============  =========  ============================================================
-   Unit                   Registers                                 Flops x gates   Kind       Enable (besides the local reset)
-   =====================  ========================================  ==============  =========  ============================================================
-   ``pse_queue``          request staging entry *e*                 47 x 16         held       a write from lane 0 or lane 1 to entry *e*
-   ``pse_queue``          acknowledgment staging entry *e*          61 x 16         held       the same in the acknowledgment queues
-   ``pse_merge``          decision buffer entry *e* of slice *s*    46 x 32         held       ``in_valid[s] && tail == e``
-   ``pse_bridge``         ``target``, ``half``, ``cfg_write``,      56 x 1          held       ``hold || launch``: every launch, reads included
-                          ``cfg_addr``, ``mask_bytes``, ``data``
-   ``pse_bridge``         ``read_data``                             32 x 1          held       ``hold || cfg_rvalid[target]``: the slice's answer
-   ``pse_regs``           ``decision_count``                        32 x 1          held       a clear on the core phase, or a decision sent
-   ``pse_regs``           ``ack_count``                             32 x 1          held       a clear on the core phase, or an acknowledgment accepted
-   ``pse_regs``           ``drop_count``                            32 x 1          held       a clear on the core phase, or an acknowledgment dropped
-   =====================  ========================================  ==============  =========  ============================================================
+   ======================  ========================================  ==============  =========  ============================================================
+   Unit                    Registers                                 Flops x gates   Kind       Enable (besides the local reset)
+   ======================  ========================================  ==============  =========  ============================================================
+   ``pse_queue``           request staging entry *e*                 47 x 16         held       a write from lane 0 or lane 1 to entry *e*
+   ``pse_queue``           acknowledgment staging entry *e*          61 x 16         held       the same in the acknowledgment queues
+   ``pse_merge``           decision buffer entry *e* of slice *s*    46 x 32         held       ``in_valid[s] && tail == e``
+   ``pse_bridge``          ``target``, ``half``, ``cfg_write``,      56 x 1          held       ``hold || launch``: every launch, reads included
+                           ``cfg_addr``, ``mask_bytes``, ``data``
+   ``pse_bridge``          ``read_data``                             32 x 1          held       ``hold || cfg_rvalid[target]``: the slice's answer
+   ``pse_regs``            ``decision_count``                        32 x 1          held       a clear on the core phase, or a decision sent
+   ``pse_regs``            ``ack_count``                             32 x 1          held       a clear on the core phase, or an acknowledgment accepted
+   ``pse_regs``            ``drop_count``                            32 x 1          held       a clear on the core phase, or an acknowledgment dropped
+   ======================  ========================================  ==============  =========  ============================================================
 
 Some registers stay ungated for a reason.  The bypass registers are loop
 registers whose exact load condition runs through the index comparisons, and

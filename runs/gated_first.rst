@@ -71,12 +71,12 @@ Figure                                     Slice               Top
 =========================================  ==================  ==================
 All sinks, skew                            52.9 ps (49.9)      88.9 ps (72.7)
 Registers of the loop, gated against free  33.4 ps             50.5 ps
-Gate outputs, worst slew                   57.2 ps (both levels, limit 80 ps)
+Gate outputs, worst slew                   57.2 ps             57.2 ps
 Slice clock pins after the port                                128.4 to 146.4 ps
                                                                (164.3 to 168.6)
 =========================================  ==================  ==================
 
-Release 1.0's figures are in parentheses.  The slices' clock pins are 14 ps
+Release 1.0's figures are in parentheses, and the slew limit is 80 ps.  The slices' clock pins are 14 ps
 apart at the top, where release 1.0 had 4 ps.  The worst gating checks have
 +155.6 ps in the slice (``u_update.u_decision`` entry 1, from its count
 register) and +120.0 ps at the top (a merge buffer entry, from its count
