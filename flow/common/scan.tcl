@@ -62,8 +62,6 @@ proc flop_center {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# chains follow a serpentine of horizontal bands, so that each chain is one
-# compact stretch of the die, and are cut to lengths that differ by one at most
 # the clock gate whose branch clocks a flop, or nothing on the free tree;
 # before the tree is built a gate drives its flops directly
 proc clock_branch {flop} {
@@ -77,6 +75,8 @@ proc clock_branch {flop} {
     return ""
 }
 
+# chains follow a serpentine of horizontal bands, so that each chain is one
+# compact stretch of the die, and are cut to lengths that differ by one at most
 proc stitch_scan_chains {chains band} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
