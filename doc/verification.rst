@@ -682,4 +682,5 @@ that the bench drives.
   reports each level's logic power with its parts, the gates, the gated flops
   and each group's share of enabled cycles, counted from the activity of the
   workload run on the gate outputs.  It passes when the logic power is at
-  least 15% below the ECO revision's.
+  least 15% below the ECO revision's, and was seen to fail on the slice with
+  a target of 50% (``make gating-power-fault``).

@@ -126,10 +126,24 @@ gating-power:
 	        --activity $(GATING_POWER_REPORTS)/pse_$${level}_gated/activity/activity.tcl || status=1; \
 	done; exit $$status
 
-.PHONY: gating-power
+# the slice's comparison against a target of 50%, above what it saves; it
+# must fail on the target and on nothing else
+gating-power-fault:
+	@mkdir -p $(GATED)/faults
+	@$(PYTHON) checks/gating_power.py compare --level slice --target-pct 50 \
+	    --eco-report $(GATING_POWER_REPORTS)/pse_slice_eco/report.json \
+	    --gated-report $(GATING_POWER_REPORTS)/pse_slice_gated/report.json \
+	    --gated-netlist $(BUILD)/pse_slice_gated/final.v \
+	    --activity $(GATING_POWER_REPORTS)/pse_slice_gated/activity/activity.tcl > $(GATED)/faults/gating_power.log 2>&1 \
+	    && { echo "FAIL gating power passed a target of 50%"; exit 1; } || true
+	@grep -q "^FAIL gating power slice: logic power .* (target 50%)" $(GATED)/faults/gating_power.log \
+	    || { tail -3 $(GATED)/faults/gating_power.log; echo "FAIL gating power failed for another reason"; exit 1; }
+	@echo "PASS gating power failed on a target of 50%"
+
+.PHONY: gating-power gating-power-fault
 
 # sign-off of the gated revision: its layouts, and the checks of its own
 GATED_LAYOUTS := slice-gated-views top-gated-views $(GATED)/rtl.done
 GATED_SIGNOFF_CHECKS := gated-outline gated-outline-fault clock-tree-gated clock-tree-gated-fault \
 	xcheck-netlist-base xcheck-netlist-eco xcheck-netlist-gated xcheck-netlist-fault \
-	gating-proofs gating-proofs-fault formal-mutants-gated formal-mutants-gated-fault handoff-gates-fault gating-power
+	gating-proofs gating-proofs-fault formal-mutants-gated formal-mutants-gated-fault handoff-gates-fault gating-power gating-power-fault
