@@ -132,8 +132,8 @@ Continuous integration
 ----------------------
 
 ``.ci/run`` on a clean clone of commit ``eb9e1e2`` passed all 79 steps in
-36 min 15 s, with the machine shared with the gated whole runs for its whole
-time.  The gated lane adds the function checks, layouts, early checks,
+36 min 15 s, and on one of commit ``04f9b7d`` in 35 min 29 s, each with the
+machine shared with the gated whole runs for its whole time.  The gated lane adds the function checks, layouts, early checks,
 floorplan and scan targets, layout checks, equivalence and the gate-level
 four-state check with its fault of the gated revision, and the outline
 comparison comes last.
