@@ -133,7 +133,9 @@ Continuous integration
 
 ``.ci/run`` on a clean clone of commit ``eb9e1e2`` passed all 79 steps in
 36 min 15 s, and on one of commit ``04f9b7d`` in 35 min 29 s, each with the
-machine shared with the gated whole runs for its whole time.  The gated lane adds the function checks, layouts, early checks,
+machine shared with the gated whole runs for its whole time.  Alone on a
+clean clone of commit ``2641552``, the last commit that changes a script, it
+passed all 79 steps in 31 min 28 s.  The gated lane adds the function checks, layouts, early checks,
 floorplan and scan targets, layout checks, equivalence and the gate-level
 four-state check with its fault of the gated revision, and the outline
 comparison comes last.
