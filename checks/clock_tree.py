@@ -109,7 +109,7 @@ def reference_skew(path, failures):
 
 
 def gated_rows(level, mode, corner, figures, reference, failures):
-    """gated and free groups, their skew against each other, and the gates' branches"""
+    """gated and free groups, the loop's skew of gated against free, and the gates' branches"""
     gated = figures[("clk", "gated")]
     free = figures[("clk", "free")]
     everything = figures.get(("clk", "all"), {})
@@ -137,17 +137,16 @@ def gated_rows(level, mode, corner, figures, reference, failures):
         failures.append(f"{level} {mode} {corner}: gated against free skew of the loop {loop:.1f} ps exceeds release 1.0's "
                         f"{bound:.1f} ps (gated {loop_gated['min_ps']:.1f} to {loop_gated['max_ps']:.1f} ps, "
                         f"free {loop_free['min_ps']:.1f} to {loop_free['max_ps']:.1f} ps)")
-    between = loop
 
     gates = {key[1][5:]: values for key, values in figures.items() if key[1].startswith("gate:")}
     branch_fields = ["output_min_ps", "output_max_ps"] + SPREAD
     for gate, values in gates.items():
         if any(field not in values for field in branch_fields):
             failures.append(f"{level} {mode} {corner} gate {gate}: figures missing")
-            return rows, between, len(gates)
+            return rows, loop, len(gates)
     if not gates:
         failures.append(f"{level} {mode} {corner}: no register gate branches")
-        return rows, between, 0
+        return rows, loop, 0
     if sum(values["sinks"] for values in gates.values()) != gated["sinks"]:
         failures.append(f"{level} {mode} {corner}: the gates' branches do not add up to the gated sinks")
     widest = max(gates, key=lambda gate: gates[gate]["skew_ps"])
@@ -155,7 +154,7 @@ def gated_rows(level, mode, corner, figures, reference, failures):
                 f"  output min {min(values['output_min_ps'] for values in gates.values()):6.1f}"
                 f"  max {max(values['output_max_ps'] for values in gates.values()):6.1f} ps,"
                 f" widest branch {gates[widest]['skew_ps']:.1f} ps ({widest})")
-    return rows, between, len(gates)
+    return rows, loop, len(gates)
 
 
 def slew_rows(level, mode, corner, figures, kinds, limit, failures):
@@ -268,11 +267,11 @@ def main():
         if len(failures) > before:
             continue
         if arguments.gated:
-            found, between, gates = gated_rows(level, mode, corner, figures, reference, failures)
+            found, loop, gates = gated_rows(level, mode, corner, figures, reference, failures)
             tree_rows += found
             gate_counts.setdefault(level, set()).add(gates)
-            if level not in worst_between or between > worst_between[level][0]:
-                worst_between[level] = (between, f"{mode} {corner}")
+            if level not in worst_between or loop > worst_between[level][0]:
+                worst_between[level] = (loop, f"{mode} {corner}")
         tree_rows += slew_rows(level, mode, corner, figures, kinds, arguments.slew_limit_ps, failures)
         for kind in kinds:
             values = figures[("clk", "slew_" + kind)]
