@@ -183,7 +183,8 @@ def read_lengths(path):
     return lengths
 
 
-def write_cells(kit, out):
+# the primitives and cell modules of the kit's models, each by its name
+def kit_cells(kit):
     primitives = {}
     modules = {}
     for name in CELL_FILES:
@@ -192,6 +193,11 @@ def write_cells(kit, out):
             primitives.setdefault(match.group(1), match.group(0))
         for match in re.finditer(r"^module\s+(\w+).*?^endmodule", text, re.S | re.M):
             modules.setdefault(match.group(1), match.group(0))
+    return primitives, modules
+
+
+def write_cells(kit, out):
+    primitives, modules = kit_cells(kit)
     with open(out, "w") as cells:
         cells.write("`timescale 1ns/1ps\n")
         for body in primitives.values():

@@ -5,7 +5,7 @@ import re
 import sys
 from pathlib import Path
 
-from scan_shift import CELL_FILES, FLAVORS
+from scan_shift import FLAVORS, kit_cells
 
 # control outputs that the four-state bench judges, in its own order
 OUTPUTS = ["req0_ready", "req1_ready", "ack0_ready", "ack1_ready", "dec0_valid", "dec1_valid",
@@ -88,14 +88,7 @@ def check_kept_top(arguments):
 # the tree has arrived.
 def write_cells(kit, models, out):
     own = {name for model in models for name in modules(model)}
-    primitives = {}
-    bodies = {}
-    for name in CELL_FILES:
-        text = (Path(kit) / name).read_text()
-        for match in re.finditer(r"^primitive\s+(\w+).*?^endprimitive", text, re.S | re.M):
-            primitives.setdefault(match.group(1), match.group(0))
-        for match in re.finditer(r"^module\s+(\w+).*?^endmodule", text, re.S | re.M):
-            bodies.setdefault(match.group(1), match.group(0))
+    primitives, bodies = kit_cells(kit)
     for name, body in bodies.items():
         if SEQUENTIAL.match(name):
             body, count = re.subn(r"^(\s*)buf \((QN?), (\w+)\);", rf"\1buf #{CLOCK_TO_OUTPUT_NS} (\2, \3);", body, flags=re.M)
