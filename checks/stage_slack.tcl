@@ -11,6 +11,23 @@ set stages {
 set least_ps $::env(LEAST_PS)
 set spef $::env(SPEF)
 
+# A revision that must keep another's stage slack reads that revision's own
+# log of this check, and each stage must keep at least its figure there.
+set reference {}
+set reference_log ""
+if {[info exists ::env(REFERENCE_LOG)]} { set reference_log $::env(REFERENCE_LOG) }
+if {$reference_log ne ""} {
+    if {![file exists $reference_log]} { error "no reference stage slack in $reference_log" }
+    set file [open $reference_log]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^stage_(\S+)_ps (-?[0-9.]+) } $line -> stage slack]} { dict set reference $stage $slack }
+    }
+    close $file
+    foreach stage [dict keys $stages] {
+        if {![dict exists $reference $stage]} { error "$reference_log gives no slack for stage $stage" }
+    }
+}
+
 # slow corner, as sign-off times setup
 foreach file [cell_libs slow] { read_liberty $file }
 foreach macro $macros { read_liberty [macro_lib $macro slow] }
@@ -57,6 +74,9 @@ foreach {stage patterns} $stages {
     lassign $worst slack pin
     puts [format "stage_%s_ps %.1f %d %s" $stage $slack $ends $pin]
     if {$slack < $least_ps} { lappend failures [format "stage %s keeps %.1f ps, under %s ps" $stage $slack $least_ps] }
+    if {[dict exists $reference $stage] && $slack < [dict get $reference $stage]} {
+        lappend failures [format "stage %s keeps %.1f ps, under the reference's %s ps" $stage $slack [dict get $reference $stage]]
+    }
 }
 
 if {[llength $failures]} {
