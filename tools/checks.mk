@@ -75,8 +75,9 @@ spare_FLOW_ENV := PSE_SPARE=1
 spare_VT_UNITS := $(grade_VT_UNITS)
 
 # the clock-gated revision has both levels of its own, at release 1.0's
-# period; its loop keeps at least the ECO revision's stage slack, which the
-# stage check reads from that revision's run
+# period; each stage of its loop keeps at least the ECO revision's slack,
+# which the stage check reads from that revision's log of the same check
+# (own-checks runs the ECO revision first)
 gated_SUFFIX := _gated
 gated_OUT := $(CHECKS)/gated
 gated_TOP := pse_top_gated
@@ -84,6 +85,7 @@ gated_TOP_SLICE := pse_slice_gated
 gated_TOP_LAYOUT := $(BUILD)/pse_top_gated/final.odb
 gated_NEW_FLOPS :=
 gated_STAGE_LEAST_PS := 0
+gated_STAGE_REFERENCE := $(eco_OUT)/stage_slack/pse_slice_eco.log
 gated_PERIOD_PS := 952
 gated_PERIOD_ENV := env -u PSE_PERIOD_PS
 gated_FLOW_ENV := PSE_GATED=1
@@ -162,6 +164,7 @@ CHECK_CONNECTED_LIST ?= $($(REVISION)_CONNECTED_LIST)
 CHECK_STAGE_FIGURES ?= $($(REVISION)_STAGE_FIGURES)
 CHECK_OUT ?= $($(REVISION)_OUT)
 CHECK_STAGE_SPEF ?= $(BUILD)/signoff/$(SLICE_NAME)/parasitics/SS.spef
+CHECK_STAGE_REFERENCE ?= $($(REVISION)_STAGE_REFERENCE)
 
 # slice chains that the top's chain record counts, those of the slice that
 # the top was built around
@@ -225,7 +228,7 @@ flat-timing: $(CHECK_SLICE_LAYOUT) $(CHECK_TOP_LAYOUT) $(CHECK_SLICE_TIMING_VIEW
 stage-slack: $(CHECK_SLICE_LAYOUT)
 	@mkdir -p $(CHECK_OUT)/stage_slack
 	@$(CHECK_PERIOD) PERIOD_PS=$(CHECK_PERIOD_PS) DEF=$(CHECK_SLICE_DEF) SPEF=$(CHECK_STAGE_SPEF) SDC=$(CHECK_SDC_DIR)/pse_slice_func.sdc \
-	LEAST_PS=$($(REVISION)_STAGE_LEAST_PS) OUT=$(CHECK_OUT)/stage_slack \
+	LEAST_PS=$($(REVISION)_STAGE_LEAST_PS) REFERENCE_LOG=$(CHECK_STAGE_REFERENCE) OUT=$(CHECK_OUT)/stage_slack \
 	$(OPENROAD) -exit -no_splash checks/stage_slack.tcl > $(CHECK_OUT)/stage_slack/$(SLICE_NAME).log 2>&1 \
 	|| { tail -3 $(CHECK_OUT)/stage_slack/$(SLICE_NAME).log; exit 1; }
 	@grep -e '^clk period' -e '^stage_' $(CHECK_OUT)/stage_slack/$(SLICE_NAME).log; tail -1 $(CHECK_OUT)/stage_slack/$(SLICE_NAME).log
