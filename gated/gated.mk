@@ -142,8 +142,24 @@ gating-power-fault:
 
 .PHONY: gating-power gating-power-fault
 
+# the gated revision's stage check against a reference that asks every stage
+# for a nanosecond more than the ECO revision's log gives; it must fail on
+# the reference and on nothing else
+stage-slack-gated-fault:
+	@mkdir -p $(GATED)/faults/stage_slack
+	@test -f $(eco_OUT)/stage_slack/pse_slice_eco.log || { echo "FAIL no stage check log of the ECO revision"; exit 1; }
+	@awk '/^stage_/ { $$2 = $$2 + 1000 } { print }' $(eco_OUT)/stage_slack/pse_slice_eco.log > $(GATED)/faults/stage_slack/reference.log
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) stage-slack REVISION=gated CHECK_SLICE_LAYOUT= CHECK_OUT=$(GATED)/faults \
+	    CHECK_STAGE_REFERENCE=$(GATED)/faults/stage_slack/reference.log > $(GATED)/faults/stage_slack.log 2>&1 \
+	    && { echo "FAIL stage check passed a reference above the gated revision's slack"; exit 1; } || true
+	@grep -q "^FAIL: stage T keeps .* under the reference's" $(GATED)/faults/stage_slack/pse_slice_gated.log \
+	    || { tail -3 $(GATED)/faults/stage_slack.log; echo "FAIL stage check failed for another reason"; exit 1; }
+	@echo "PASS stage check failed on a reference a nanosecond above the ECO revision's"
+
+.PHONY: stage-slack-gated-fault
+
 # sign-off of the gated revision: its layouts, and the checks of its own
 GATED_LAYOUTS := slice-gated-views top-gated-views $(GATED)/rtl.done
 GATED_SIGNOFF_CHECKS := gated-outline gated-outline-fault clock-tree-gated clock-tree-gated-fault \
 	xcheck-netlist-base xcheck-netlist-eco xcheck-netlist-gated xcheck-netlist-fault \
-	gating-proofs gating-proofs-fault formal-mutants-gated formal-mutants-gated-fault handoff-gates-fault gating-power gating-power-fault
+	gating-proofs gating-proofs-fault formal-mutants-gated formal-mutants-gated-fault handoff-gates-fault gating-power gating-power-fault stage-slack-gated-fault
