@@ -114,6 +114,16 @@ proc repair_setup {margin} {
     }
 }
 
+# the same, changing the cells of failing paths alone, a few at a time
+proc repair_failing_setup {margin} {
+    repair_setup_few_cells $margin -skip_vt_swap
+    if {[worst_slack -max] < 0} {
+        unset_dont_use $::fast_cells
+        repair_setup_few_cells $margin
+        set_dont_use $::fast_cells
+    }
+}
+
 # the files from which the layout is streamed out, for the GDS merge
 proc write_layout_files {name} {
     set out [open $name w]

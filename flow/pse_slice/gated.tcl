@@ -17,3 +17,17 @@ set scan_by_branch 1
 # macro can be a BUFx4 that drives a few read registers, and its copy left
 # 131 ps of slew on the macro's read clock; every copy takes a BUFx8
 set macro_clock_cell BUFx8_ASAP7_75t_L
+
+# The netlist holds both ECO changes, so stage T keeps no reserve for them.
+# Stage W keeps release 1.0's 60 ps: a trial layout without it left the
+# ends of stage W 70.5 ps of slack on sign-off's parasitics, under the ECO
+# revision's 76.3 ps, which the stage check holds each stage of the loop to.
+set stage_reserves {T 0 W 60}
+
+# On global routes the first estimate misses by up to 89 ps at the cost
+# units' eligible flags, whose wires go round crowded gcells, and the repair
+# then sized every cell of the slice together: 4,799 cells resized and 1,082
+# buffers added took the utilization from 59.5% to 60.4%, and the faster
+# paths asked for 293 more hold buffers. On global routes the repair changes
+# the cells of failing paths alone.
+set groute_failing_only 1

@@ -16,7 +16,11 @@ global_route -congestion_report_file $build/reports/groute.congestion.rpt
 estimate_parasitics -global_routing
 repair_design
 stage_reserve 1
-repair_setup $setup_margin
+if {[info exists groute_failing_only] && $groute_failing_only} {
+    repair_failing_setup $setup_margin
+} else {
+    repair_setup $setup_margin
+}
 stage_reserve 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

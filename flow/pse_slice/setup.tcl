@@ -102,13 +102,21 @@ set stage_ends {
 # The reserve is dropped again before any figure is taken.
 set tie_break_reserve 60
 set setup_uncertainty 30
+# A revision may give each stage a reserve of its own in stage_reserves.
 proc stage_reserve {on} {
     set pins {}
     foreach stage {T W} {
-        foreach pattern [dict get $::stage_ends $stage] { lappend pins {*}[get_pins -quiet $pattern/CLK] }
+        set stage_pins {}
+        foreach pattern [dict get $::stage_ends $stage] { lappend stage_pins {*}[get_pins -quiet $pattern/CLK] }
+        if {$on && [info exists ::stage_reserves]} {
+            set_clock_uncertainty -setup [expr {$::setup_uncertainty + [dict get $::stage_reserves $stage]}] $stage_pins
+        }
+        lappend pins {*}$stage_pins
     }
     if {$on} {
-        set_clock_uncertainty -setup [expr {$::setup_uncertainty + $::tie_break_reserve}] $pins
+        if {![info exists ::stage_reserves]} {
+            set_clock_uncertainty -setup [expr {$::setup_uncertainty + $::tie_break_reserve}] $pins
+        }
     } else {
         unset_clock_uncertainty -setup $pins
     }
