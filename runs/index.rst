@@ -487,6 +487,24 @@ overflow against the real tracks, and violations are the detailed router's.
      - 0
      - 29,266 / 38,296 cells; logic power 43.5% and 53.3% below the ECO revision's
      - Release 1.5 sign-off
+   * - gated slice, trials of the stage reserve and of the repair on global routes (eight layouts)
+     - detailed route
+     - +1.6 to +34.8 ps (flow)
+     - 0
+     - at least +5.3 ps (flow)
+     - not read
+     - not read
+     - 59.60% to 60.94% of the core; the repair of every cell before detailed routing added 53 to 288 um2, that of failing paths 53 to 87 um2
+     - Gated slice utilization
+   * - gated slice, failing paths alone on global routes, reserve on stage W alone (d5fa8c1)
+     - final
+     - +6.8 ps (flow)
+     - 0
+     - +6.0 ps (flow)
+     - 0
+     - 0
+     - 59.79% of the core, 28,268 cells; stage T / W 47.6 / 89.2 ps on sign-off's parasitics
+     - Gated slice utilization
 
 Sign-off's recorded figures are in ``signoff.csv`` beside this page, written by
 ``signoff run --record``.
