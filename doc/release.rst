@@ -527,8 +527,14 @@ the ECO revision's RTL with register clock gates (``gated/rtl.patch``), in
 release 1.0's outlines, pins, pin order, grid and stage scripts, and drops
 into release 1.0's place on the chip with less power at the same speed
 (chapter Specification, section Register clock gating, and chapter
-Integration notes, section Clock-gated revision).  The figures of the
-release and the commit they come from are in runs ("Release 1.5 sign-off").
+Integration notes, section Clock-gated revision).  The gated slice's own
+settings (``flow/pse_slice/gated.tcl``) hold each gate at its registers'
+centre, order the scan chains by clock branch, take larger gates and macro
+clock copies, repair only the cells of failing paths on global routes, and
+keep the tie-break reserve on stage W alone, since the netlist holds both
+changes (runs, "First gated layout" and "Gated slice utilization").  The
+figures of the release and the commit they come from are in runs ("Release
+1.5 sign-off").
 
 =====================  ======================  ===================================================
 Folder                 Revision                Content
