@@ -4,6 +4,6 @@
 # the free sites of the cell rows in dark grey. Spare cells are drawn grown by
 # 0.7 um so that an island shows at this width. The log counts each kind, and
 # the picture fails when either kind is missing.
-doc/images/pse_slice_spare_pool.png: $(BUILD)/pse_slice_spare/final.def flow/common/spare_picture.py
+doc/images/pse_slice_spare_pool.png: $(BUILD)/pse_slice_spare/final.def flow/common/spare_picture.py flow/common/layout_picture.py
 	$(KLAYOUT) -zz -r flow/common/spare_picture.py -rd def_file=$< -rd file_list=$(<D)/layout_files.txt \
 	-rd image=$@ -rd width=1200
