@@ -112,6 +112,13 @@ gated-outline-fault: $(BUILD)/pse_top/final.odb $(BUILD)/pse_top_gated/final.odb
 
 .PHONY: gated-outline-fault
 
+# the gated slice's routed layout with the flops of each kind of gate in a
+# colour of their own and the gates as white markers; the log counts gates
+# and flops, and the picture fails on a gate without flops
+doc/images/pse_slice_gated_gates.png: $(BUILD)/pse_slice_gated/final.def flow/common/gates_picture.py flow/common/layout_picture.py
+	$(KLAYOUT) -zz -r flow/common/gates_picture.py -rd def_file=$< -rd file_list=$(<D)/layout_files.txt \
+	-rd image=$@ -rd width=1200
+
 # logic power of each level against the ECO revision's, with the gates, the
 # gated flops and each group's enabled share of the workload's cycles, from
 # the whole runs of both revisions
