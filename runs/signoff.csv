@@ -55,18 +55,18 @@ pse_slice_gated,bench_decisions_per_ns,2.1008
 pse_slice_gated,bench_hazard_decisions_per_ns,1.7941
 pse_slice_gated,bench_idle_latency_cycles,12
 pse_slice_gated,bench_merge_decisions_per_ns,2.1008
-pse_slice_gated,cell_area_um2,4307.06
+pse_slice_gated,cell_area_um2,4208.36
 pse_slice_gated,core_area_um2,15099.7
 pse_slice_gated,die_area_um2,15862.3
 pse_slice_gated,excepted_endpoints,0
 pse_slice_gated,exceptions,2
-pse_slice_gated,hold_slack_ns,0.011128
+pse_slice_gated,hold_slack_ns,0.010015
 pse_slice_gated,period_ns,0.952
-pse_slice_gated,power_mw,130.38
-pse_slice_gated,setup_slack_ns,0.032686
+pse_slice_gated,power_mw,130.3
+pse_slice_gated,setup_slack_ns,0.01877
 pse_slice_gated,synth_cells,20726
 pse_slice_gated,timed_endpoints,26562
-pse_slice_gated,wire_length_um,414734
+pse_slice_gated,wire_length_um,395122
 pse_slice_metal,bench_acks_per_ns,2.1008
 pse_slice_metal,bench_decisions_per_ns,2.1008
 pse_slice_metal,bench_hazard_decisions_per_ns,1.7941
@@ -208,18 +208,18 @@ pse_top_gated,bench_decisions_per_ns,2.1008
 pse_top_gated,bench_hazard_decisions_per_ns,1.7941
 pse_top_gated,bench_idle_latency_cycles,12
 pse_top_gated,bench_merge_decisions_per_ns,2.1008
-pse_top_gated,cell_area_um2,4964.56
+pse_top_gated,cell_area_um2,4919.88
 pse_top_gated,core_area_um2,13427.6
 pse_top_gated,die_area_um2,89042
 pse_top_gated,excepted_endpoints,0
 pse_top_gated,exceptions,2
-pse_top_gated,hold_slack_ns,0.012943
+pse_top_gated,hold_slack_ns,0.013299
 pse_top_gated,period_ns,0.952
-pse_top_gated,power_mw,580.827
-pse_top_gated,setup_slack_ns,0.061838
+pse_top_gated,power_mw,580.456
+pse_top_gated,setup_slack_ns,0.05328
 pse_top_gated,synth_cells,22673
 pse_top_gated,timed_endpoints,25722
-pse_top_gated,wire_length_um,338310
+pse_top_gated,wire_length_um,338846
 pse_top_metal,bench_acks_per_ns,2.1008
 pse_top_metal,bench_decisions_per_ns,2.1008
 pse_top_metal,bench_hazard_decisions_per_ns,1.7941
