@@ -3,6 +3,7 @@ from a DEF and the LEF files of its layout: cells, macros and rows as boxes
 in a picture, with a legend and a caption below the die."""
 import os
 import re
+import sys
 
 import pya
 
@@ -182,3 +183,23 @@ def save_picture(layout, numbers, colors, frames, dithered, widths, frame, image
     if not os.path.isfile(image) or os.path.getsize(image) == 0:
         raise PictureError("%s was not written" % image)
     return height
+
+
+def run(label, draw, namespace):
+    """Runs a picture's draw(settings) on the script's -rd settings, prints an
+    error with the label, and ends klayout with 0, 1 for a fault of the input,
+    or 2 for any other error."""
+    settings = {name: namespace[name] for name in ("def_file", "file_list", "image", "width") if name in namespace}
+    try:
+        for name in ("def_file", "file_list", "image"):
+            if name not in settings:
+                raise PictureError("missing setting %s" % name)
+        draw(settings)
+        status = 0
+    except PictureError as error:
+        print("%s: ERROR, %s" % (label, error))
+        status = 1
+    except Exception as error:
+        print("%s: ERROR, %s: %s" % (label, type(error).__name__, error))
+        status = 2
+    sys.exit(status)

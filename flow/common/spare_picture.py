@@ -3,7 +3,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from layout_picture import PictureError, cell_box, legend, new_picture, read_def, read_lef_list, rows_region, save_picture  # noqa: E402
+from layout_picture import PictureError, cell_box, legend, new_picture, read_def, read_lef_list, rows_region, run, save_picture  # noqa: E402
 
 import pya  # noqa: E402
 
@@ -110,17 +110,4 @@ def draw(settings):
     print("spare picture: wrote %s, %d x %d pixels" % (settings["image"], width, height))
 
 
-settings = {name: globals()[name] for name in ("def_file", "file_list", "image", "width") if name in globals()}
-try:
-    for name in ("def_file", "file_list", "image"):
-        if name not in settings:
-            raise PictureError("missing setting %s" % name)
-    draw(settings)
-    status = 0
-except PictureError as error:
-    print("spare picture: ERROR, %s" % error)
-    status = 1
-except Exception as error:
-    print("spare picture: ERROR, %s: %s" % (type(error).__name__, error))
-    status = 2
-sys.exit(status)
+run("spare picture", draw, globals())
