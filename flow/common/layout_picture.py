@@ -1,4 +1,4 @@
-"""Readers and drawing helpers of the layout pictures that klayout draws
+"""Readers and drawing routines of the layout pictures that klayout draws
 from a DEF and the LEF files of its layout: cells, macros and rows as boxes
 in a picture, with a legend and a caption below the die."""
 import os
