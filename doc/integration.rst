@@ -546,21 +546,23 @@ reaches the slices' ``clk`` pins earlier than in release 1.0.
 ===========================================  ======================  ======================
 Figure, SS (release 1.0's in parentheses)    Slice                   Top, flat
 ===========================================  ======================  ======================
-Slice ``clk`` pins after the port                                    128.4 to 146.4 ps
+Slice ``clk`` pins after the port                                    138.4 to 154.4 ps
                                                                      (164.3 to 168.6 ps)
-Registers, min / max                         188.6 / 228.8 ps        313.0 / 382.6 ps
-Macro clock pins, min / max                  205.1 / 241.6 ps        329.5 / 401.9 ps
-All sinks, skew                              52.9 ps (49.9 ps)       88.9 ps (72.7 ps)
-Loop registers, gated against free           33.4 ps                 50.5 ps
-Worst slew at a gate output or sink          57.2 ps, limit 80 ps    57.2 ps, limit 80 ps
+Registers, min / max                         171.9 / 208.1 ps        306.5 / 372.5 ps
+Macro clock pins, min / max                  191.7 / 228.4 ps        326.3 / 378.3 ps
+All sinks, skew                              56.5 ps (49.9 ps)       71.8 ps (72.7 ps)
+Loop registers, gated against free           33.8 ps                 49.1 ps
+Worst slew at a gate output or sink          70.2 ps, limit 80 ps    70.2 ps, limit 80 ps
 ===========================================  ======================  ======================
 
 The slice figures count from the slice's ``clk`` pin, and the top's from the
-``clk`` port through the slices.  The slices' clock pins are 14 ps apart at
+``clk`` port through the slices.  The slices' clock pins are 16 ps apart at
 the top (release 1.0: 4 ps), and the macro clocks arrive later than the
-registers' in both levels, so the whole-level skew is above release 1.0's
-while the loop's registers stay within it.  ``axi_clk`` keeps its divider
-gate and release 1.0's figures.  Function and shift mode give the same
+registers' in both levels, so the slice's whole-level skew is above release
+1.0's while the loop's registers stay within it; at the top the whole-level
+skew is within release 1.0's.  The worst slew is at a column macro's read
+clock, and the worst at a gate output is 54.3 ps.  ``axi_clk`` keeps its
+divider gate and release 1.0's figures.  Function and shift mode give the same
 figures.
 
 Scan
@@ -587,10 +589,10 @@ typical-only views, so they are estimates.
 Figure                                      Slice               Top
 ==========================================  ==================  ==================
 Logic power, ECO revision                   11.66 mW            10.86 mW
-Logic power, gated revision                 6.59 mW             5.07 mW
-Clock / sequential / combinational          2.60 / 3.40 /       2.00 / 2.50 /
-                                            0.58 mW             0.56 mW
-Total on the workload                       130.38 mW           580.83 mW
+Logic power, gated revision                 6.51 mW             5.02 mW
+Clock / sequential / combinational          2.55 / 3.40 /       1.96 / 2.51 /
+                                            0.56 mW             0.55 mW
+Total on the workload                       130.30 mW           580.46 mW
 ==========================================  ==================  ==================
 
 The workload run spends most of its cycles setting up the table over AXI4-Lite,

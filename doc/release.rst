@@ -553,35 +553,34 @@ list leaves out the AXI clock divider's gate.
 Figures of release 1.5
 ----------------------
 
-Release 1.5's two configurations gave the figures below in their whole
-runs on a development build of the layouts of commit ``eb9e1e2`` (runs,
-"Release 1.5 sign-off").  Its limits are release 1.0's, and no clean
-``make signoff`` of all eighteen configurations has been run for it.
+Release 1.5's two configurations gave the figures below in the clean
+``make signoff`` of all eighteen configurations on commit ``d5fa8c1`` and its
+own checks (runs, "Release 1.5 sign-off").  Its limits are release 1.0's.
 
 ==============================  ==================  =====================  =====================
 Figure                          Limit               Slice                  Top
 ==============================  ==================  =====================  =====================
 Verdict                         PASS                SIGNOFF PASS           SIGNOFF PASS
-Setup / hold slack              at least 0          +32.7 / +11.1 ps       +61.8 / +12.9 ps
-Flat timing, setup / hold       at least 0          \-                     +21.1 / +5.3 ps
-Stage T / W slack at SS         ECO revision's      +86.0 / +121.5 ps      \-
+Setup / hold slack              at least 0          +18.8 / +10.0 ps       +53.3 / +13.3 ps
+Flat timing, setup / hold       at least 0          \-                     +11.5 / +8.1 ps
+Stage T / W slack at SS         ECO revision's      +53.0 / +99.2 ps       \-
                                 (+32.2 / +76.3 ps)
-Utilization                     58% within 2        60.4% (open)           \-
-SLVT share of cells             at most 32%         0.0%                   5.2%
-Static drop, VDD / VSS          0.5% (slice),       0.27% / 0.27%          2.10% / 1.59%
+Utilization                     58% within 2        59.8%                  \-
+SLVT share of cells             at most 32%         0.0%                   4.4%
+Static drop, VDD / VSS          0.5% (slice),       0.27% / 0.27%          2.10% / 1.60%
                                 2.5% (top)
-Power on the workload, TT       estimate            130.4 mW               580.8 mW
-Logic power (ECO revision)      15% below           6.59 mW (11.66 mW)     5.07 mW (10.86 mW)
+Power on the workload, TT       estimate            130.3 mW               580.5 mW
+Logic power (ECO revision)      15% below           6.51 mW (11.66 mW)     5.02 mW (10.86 mW)
 Register clock gates                                48 on 3,079 flops      69 on 3,384 flops
 Outline, pins, pin order                            release 1.0's          release 1.0's
 ==============================  ==================  =====================  =====================
 
-The gates cut the logic power by 43.5% in the slice and 53.3% at the top on
+The gates cut the logic power by 44.2% in the slice and 53.8% at the top on
 the workload run, most of it in the flops' clock pins and the leaf buffers
 behind the gates.  The workload run spends most of its cycles on table
 setup, so the saving in sustained traffic is smaller, nearer the budget of
-the chapter Specification (23.9% and 46.9%).  The slice's utilization
-stands 0.4 points over its bound and is listed in ``signoff/pending``.
+the chapter Specification (23.9% and 46.9%).  The slice's utilization keeps
+0.2 points inside its bound (runs, "Gated slice utilization").
 
 Rebuilding release 1.5
 ----------------------

@@ -91,3 +91,18 @@ own log.  The trial of that row was built again from the committed scripts
 and gave the same figures to the last digit: 28,268 cells, 59.79% of the
 core, flow setup +6.8 ps and hold +6.0 ps.  The margin to the bound is 0.21
 points.  The clean sign-off's figures are in runs, "Release 1.5 sign-off".
+
+Layout of the change
+--------------------
+
+The routed gated slice of ``d5fa8c1``, drawn by ``make
+doc/images/pse_slice_gated_gates.png`` (``flow/common/gates_picture.py``):
+each kind of gate's flops in a colour of their own, the 48 gates as white
+markers, the column macros along the foot.  The stage C results stand in the
+column fences over the macros, the tree leaves in the tree's fence, and the
+request and acknowledgment buffers and the write registers along the pin
+edge.
+
+.. image:: ../doc/images/pse_slice_gated_gates.png
+   :width: 600
+   :alt: routed gated slice, the flops of each kind of clock gate coloured

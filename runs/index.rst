@@ -505,6 +505,24 @@ overflow against the real tracks, and violations are the detailed router's.
      - 0
      - 59.79% of the core, 28,268 cells; stage T / W 47.6 / 89.2 ps on sign-off's parasitics
      - Gated slice utilization
+   * - release 1.5, clean make signoff of d5fa8c1, all eighteen configurations
+     - sign-off
+     - gated slice +18.8 ps, top +53.3 ps; the others as release 1.4
+     - 0
+     - +10.0 ps, +13.3 ps; the others as release 1.4
+     - 0
+     - 0
+     - 28,268 / 37,717 cells, 59.8% of the slice's core; logic power 44.2% and 53.8% below the ECO revision's; 9,250 s for the whole runs in five slots of three threads
+     - Release 1.5 sign-off
+   * - release 1.5, make release and make handoff of the gated chain
+     - sign-off
+     - as the clean run, at the release bars
+     - 0
+     - as the clean run
+     - 0
+     - 0
+     - both release runs PASS with release true (1,325 s and 2,639 s); made again after a second checkout merged the slice's GDS anew (711, 678 and 1,027 s), then two folders of 20 files, every result passing
+     - Release 1.5 sign-off
 
 Sign-off's recorded figures are in ``signoff.csv`` beside this page, written by
 ``signoff run --record``.
