@@ -99,9 +99,9 @@ The routed gated slice of ``d5fa8c1``, drawn by ``make
 doc/images/pse_slice_gated_gates.png`` (``flow/common/gates_picture.py``):
 each kind of gate's flops in a colour of their own, the 48 gates as white
 markers, the column macros along the foot.  The stage C results stand in the
-column fences over the macros, the tree leaves in the tree's fence, and the
-request and acknowledgment buffers and the write registers along the pin
-edge.
+column fences over the macros and the tree leaves in the tree's fence; the
+request and acknowledgment buffers and the decision queue stand along the
+pin edge, and the write registers mostly between the tree and the pin edge.
 
 .. image:: ../doc/images/pse_slice_gated_gates.png
    :width: 600
