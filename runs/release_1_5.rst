@@ -206,7 +206,9 @@ Continuous integration
 all 79 steps in 33 min 35 s.  On a clean clone of ``2f7ba7e``, the last
 commit that changes a script (the gated slice's picture), it passed all 79
 steps in 33 min 22 s, with the machine shared with the clean run's checks
-and the release runs.
+and the release runs.  Alone on a clean clone of ``faafc6f``, whose later
+commits change records and pictures only, it passed all 79 steps in 28 min
+19 s.
 
 Development build (commit ``eb9e1e2``)
 --------------------------------------
