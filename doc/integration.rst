@@ -562,8 +562,8 @@ registers' in both levels, so the slice's whole-level skew is above release
 1.0's while the loop's registers stay within it; at the top the whole-level
 skew is within release 1.0's.  The worst slew is at a column macro's read
 clock, and the worst at a gate output is 54.3 ps.  ``axi_clk`` keeps its
-divider gate and release 1.0's figures.  Function and shift mode give the same
-figures.
+divider gate and release 1.0's figures.  Function and shift mode give the
+same figures.
 
 Scan
 ~~~~

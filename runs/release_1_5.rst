@@ -170,8 +170,8 @@ It ran with ``HANDOFF_MAKE`` at its default, which makes the layouts'
 products first, where release 1.4's hand-off had emptied it for the same
 reason that follows.  The GDS merge and the timing views are redone by file
 dates, and in a fresh checkout the merge script is newer than the build's
-GDS, so make merged the slice's GDS again.  The new file carries a new time stamp in its header, and
-the manifest refused it: ``pse_slice_gated.gds differs from the
+GDS, so make merged the slice's GDS again.  The new file carries a new time
+stamp in its header, and the manifest refused it: ``pse_slice_gated.gds differs from the
 build/pse_slice_gated/final.gds that sign-off judged``.  The timing views
 came out byte for byte the same.  The top's GDS was merged again before any
 further run, the slice's release run was made again on the merged GDS
