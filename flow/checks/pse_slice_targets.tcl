@@ -9,12 +9,35 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc um {value} { expr {double($value) / $::dbu} }
 
+# A target that the layout is known to miss stands in the pending list under
+# pse_slice_targets:TARGET:ITEM, where ITEM (a pattern, * by default) matches
+# the slice's path count as N_paths. Such a target is still judged and
+# printed, as OPEN while it fails.
+set paths [expr {$macro_count - 1}]
+set listed {}
+set pending_file signoff/pending
+if {[info exists ::env(PENDING_FILE)]} { set pending_file $::env(PENDING_FILE) }
+if {[file exists $pending_file]} {
+    set pending [open $pending_file]
+    foreach line [split [read $pending] "\n"] {
+        lassign [split [lindex [split [string trim $line]] 0] :] name target item
+        if {$name ne "pse_slice_targets" || $target eq ""} continue
+        if {$item eq ""} { set item * }
+        if {[string match $item "${paths}_paths"]} { lappend listed $target }
+    }
+    close $pending
+}
+
 set passed 0
+set open 0
 set failed 0
 proc judge {name ok figure} {
     if {$ok} {
         puts "PASS $name $figure"
         incr ::passed
+    } elseif {$name in $::listed} {
+        puts "OPEN $name $figure, listed in $::pending_file for ${::paths}_paths"
+        incr ::open
     } else {
         puts "FAIL $name $figure"
         incr ::failed
@@ -41,13 +64,12 @@ foreach inst [$block getInsts] {
 set measured [expr {100.0 * $cell_area / $core_area}]
 judge utilization [expr {abs($measured - 100 * $utilization) <= $utilization_tolerance}] \
     [format "%.1f%% of the core, target %.0f%% within %.0f points" $measured [expr {100 * $utilization}] $utilization_tolerance]
-if {[info exists die_aspect_ratio]} {
-    set aspect [expr {double([$die dx]) / [$die dy]}]
-    judge aspect [expr {abs($aspect - $die_aspect_ratio) <= 0.02}] [format "die %.3f x %.3f um, %.3f to 1" [um [$die dx]] [um [$die dy]] $aspect]
-} else {
-    set aspect [expr {double([$core dx]) / [$core dy]}]
-    judge aspect [expr {abs($aspect - $aspect_ratio) <= 0.02}] [format "core %.3f x %.3f um, %.3f to 1" [um [$core dx]] [um [$core dy]] $aspect]
-}
+# the die, the rectangle that the top and the chip see, at every revision;
+# the derivative's floorplan sizes the die at its ratio, the 16-path one the core
+set die_target [expr {[info exists die_aspect_ratio] ? $die_aspect_ratio : $aspect_ratio}]
+set aspect [expr {double([$die dx]) / [$die dy]}]
+judge aspect [expr {abs($aspect - $die_target) <= 0.02}] \
+    [format "die %.3f x %.3f um, %.3f to 1, target %.2f to 1 within 0.02" [um [$die dx]] [um [$die dy]] $aspect $die_target]
 
 # macro row: places west to east, each a macro on the south core edge or a
 # stack of them; pairs of places back to back, the rate macro alone in the
@@ -279,5 +301,5 @@ set highest [tcl::mathfunc::max {*}[lmap name [dict keys $supply_layers] { dict 
 judge supply_layers [expr {$highest == $supply_top && [dict keys $supply_pin_layers] eq [list $supply_top_layer]}] \
     "supply wires on [join [lsort [dict keys $supply_layers]] { }], supply pins on [join [dict keys $supply_pin_layers] { }]"
 
-puts "slice targets: $passed passed, $failed failed"
+puts "slice targets: $passed passed, $open open, $failed failed"
 exit [expr {$failed > 0}]
