@@ -139,6 +139,16 @@ def far_row(definition):
     return definition[:row.start()] + extra + definition[row.start():]
 
 
+# the die 10% wider than it is, its core and rows as they are
+def wide_die(definition):
+    def widen(match):
+        return f"{match.group(1)}{int(match.group(2)) * 11 // 10}{match.group(3)}"
+    changed, count = re.subn(r"^(DIEAREA \( \d+ \d+ \) \( )(\d+)( \d+ \))", widen, definition, flags=re.M)
+    if count != 1:
+        raise ValueError("found no die area to widen")
+    return changed
+
+
 # the east slices move 2 um further east, which widens both channels
 def wide_channel(definition):
     def shift(match):
@@ -241,6 +251,7 @@ def base_cases(arguments, out):
     (out / "slice_chain_skip.v").write_text(chain_skip(arguments.slice_netlist))
     (out / "slice_slvt.v").write_text(more_slvt(slice_netlist))
     (out / "slice_far_row.def").write_text(far_row(Path(arguments.slice_def).read_text()))
+    (out / "empty_pending").write_text("")
     (out / "top_wide_channel.def").write_text(wide_channel(Path(arguments.top_def).read_text()))
 
     constraints = short_top_period(arguments.sdc_dir, out / "constraints")
@@ -257,6 +268,8 @@ def base_cases(arguments, out):
          f"CHECK_SLICE_NETLIST={out}/slice_slvt.v", "FAIL vt_share pse_slice: "),
         ("utilization, a slice row far north of the die", "utilization", f"CHECK_SLICE_DEF={out}/slice_far_row.def",
          "FAIL utilization pse_slice: "),
+        ("aspect, the slice judged with an empty pending list", "aspect", f"CHECK_PENDING={out}/empty_pending",
+         "FAIL aspect pse_slice: die "),
         ("channels, east slices 2 um further east", "channels", f"CHECK_TOP_DEF={out}/top_wide_channel.def",
          "FAIL channels pse_top: 9.992 um"),
         ("ir_sum, VDD 0.5% in the slice and 2.6% at the top", "ir-sum",
@@ -290,6 +303,7 @@ def p8_cases(arguments, out):
     (out / "p8_slice_chain_skip.v").write_text(chain_skip(arguments.p8_slice_netlist))
     (out / "p8_slice_slvt.v").write_text(more_slvt(slice_netlist))
     (out / "p8_slice_far_row.def").write_text(far_row(Path(arguments.p8_slice_def).read_text()))
+    (out / "p8_slice_wide_die.def").write_text(wide_die(Path(arguments.p8_slice_def).read_text()))
     (out / "p8_top_wide_channel.def").write_text(wide_channel(Path(arguments.p8_top_def).read_text()))
 
     # the clock tree reads final.v and final.spef from one folder
@@ -327,6 +341,8 @@ def p8_cases(arguments, out):
          f"REVISION=p8 CHECK_SLICE_NETLIST={out}/p8_slice_slvt.v", "FAIL vt_share pse_slice_p8: "),
         ("utilization p8, a slice row far north of the die", "utilization",
          f"REVISION=p8 CHECK_SLICE_DEF={out}/p8_slice_far_row.def", "FAIL utilization pse_slice_p8: "),
+        ("aspect p8, the slice's die 10% wider", "aspect",
+         f"REVISION=p8 CHECK_SLICE_DEF={out}/p8_slice_wide_die.def", "FAIL aspect pse_slice_p8: die "),
         ("channels p8, east slices 2 um further east", "channels",
          f"REVISION=p8 CHECK_TOP_DEF={out}/p8_top_wide_channel.def", "FAIL channels pse_top_p8: 9.992 um"),
         ("ir_sum p8, VDD 0.5% in the slice and 2.6% at the top", "ir-sum",

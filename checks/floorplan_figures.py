@@ -15,6 +15,15 @@ def utilization(log):
     return lines[0]
 
 
+# the slice targets script judges the die's aspect against the slice's ratio;
+# it marks the target OPEN where the pending list holds it for the slice
+def aspect(log):
+    lines = re.findall(r"^(PASS|OPEN|FAIL) aspect (.*)$", log, re.M)
+    if len(lines) != 1:
+        return "FAIL", "no aspect figure in the floorplan check's log"
+    return lines[0]
+
+
 # the top floorplan script measures each channel between the slices, and
 # keeps every standard cell in the spine, so that the channels stay plain
 def channels(log):
@@ -35,7 +44,7 @@ def channels(log):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("target", choices=["utilization", "channels"])
+    parser.add_argument("target", choices=["utilization", "aspect", "channels"])
     parser.add_argument("--name", required=True)
     parser.add_argument("--log", required=True)
     arguments = parser.parse_args()
@@ -44,10 +53,10 @@ def main():
     if not path.exists():
         print(f"FAIL {arguments.target} {arguments.name}: no log {path}")
         return 1
-    judge = utilization if arguments.target == "utilization" else channels
+    judge = {"utilization": utilization, "aspect": aspect, "channels": channels}[arguments.target]
     verdict, figure = judge(path.read_text(errors="replace"))
     print(f"{verdict} {arguments.target} {arguments.name}: {figure}")
-    return 0 if verdict == "PASS" else 1
+    return 0 if verdict in ("PASS", "OPEN") else 1
 
 
 if __name__ == "__main__":
