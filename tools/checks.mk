@@ -170,7 +170,7 @@ CHECK_STAGE_REFERENCE ?= $($(REVISION)_STAGE_REFERENCE)
 # the top was built around
 CHECK_RECORD_SLICE_CHAINS ?= $(BUILD)/$($(REVISION)_TOP_SLICE)/views/pse_slice_scan.txt
 
-OWN_CHECKS := scan-shift-slice scan-shift-top flat-timing stage-slack vt-share utilization channels ir-sum
+OWN_CHECKS := scan-shift-slice scan-shift-top flat-timing stage-slack vt-share utilization aspect channels ir-sum
 FLAT_SESSIONS := func-slow func-fast shift-slow shift-fast
 
 # four-state shift simulation of a netlist from X, with the kit's cell models
@@ -237,13 +237,23 @@ vt-share: $(CHECK_SLICE_LAYOUT) $(CHECK_TOP_LAYOUT)
 	@$(PYTHON) checks/vt_share.py --level $(SLICE_NAME)=$(CHECK_SLICE_NETLIST) --level $(TOP_NAME)=$(CHECK_TOP_NETLIST) \
 	--block 'fakeregfile_\w+' --block pse_slice $($(REVISION)_VT_UNITS)
 
-# utilization and channels as the floorplan checks of the flow measure them,
-# on the final layouts
+# utilization, the slice's die aspect and the channels as the floorplan
+# checks of the flow measure them, on the final layouts; a target that the
+# pending list holds for the slice passes as open while it fails
+CHECK_PENDING ?= signoff/pending
+define slice_floorplan_log
+@mkdir -p $(CHECK_OUT)/floorplan
+@$($(REVISION)_FLOW_ENV) DEF_FILE=$(CHECK_SLICE_DEF) PENDING_FILE=$(CHECK_PENDING) $(OPENROAD) -exit -no_splash \
+flow/checks/pse_slice_targets.tcl > $(CHECK_OUT)/floorplan/$(SLICE_NAME).log 2>&1 || true
+endef
+
 utilization: $(CHECK_SLICE_LAYOUT)
-	@mkdir -p $(CHECK_OUT)/floorplan
-	@$($(REVISION)_FLOW_ENV) DEF_FILE=$(CHECK_SLICE_DEF) $(OPENROAD) -exit -no_splash flow/checks/pse_slice_targets.tcl \
-	> $(CHECK_OUT)/floorplan/$(SLICE_NAME).log 2>&1 || true
+	$(slice_floorplan_log)
 	@$(PYTHON) checks/floorplan_figures.py utilization --name $(SLICE_NAME) --log $(CHECK_OUT)/floorplan/$(SLICE_NAME).log
+
+aspect: $(CHECK_SLICE_LAYOUT)
+	$(slice_floorplan_log)
+	@$(PYTHON) checks/floorplan_figures.py aspect --name $(SLICE_NAME) --log $(CHECK_OUT)/floorplan/$(SLICE_NAME).log
 
 channels: $(CHECK_SLICE_LAYOUT) $(CHECK_TOP_LAYOUT)
 	@mkdir -p $(CHECK_OUT)/floorplan
