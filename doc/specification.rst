@@ -334,12 +334,16 @@ Floorplan
 Slice
 ~~~~~
 
-The slice is a rectangle with an aspect of 1.5 to 1, with all pins on the long
-edge that faces the spine.  Its size follows from the cell area at 59%
+The slice is a rectangle with all pins on the long edge that faces the
+spine.  Its core is 1.5 to 1, and with the margins round the core its die,
+the rectangle that the top and the chip see, falls short of the 1.5 to 1
+that the requirements set (table below).  The floorplan check's ``aspect``
+target fails on it at every 16-path revision, and the miss stands in
+``signoff/pending``.  The core's size follows from the cell area at 59%
 utilization, macros included, which leaves about two points for the clock
-tree and hold repair that come after placement.  The first plan took 65,000 cells, but the RTL
-at ``PATHS`` = 16 synthesizes to about 20,200 cells, and the outline is set
-from the measured area instead.
+tree and hold repair that come after placement.  The first plan took
+65,000 cells, but the RTL at ``PATHS`` = 16 synthesizes to about 20,200
+cells, and the outline is set from the measured area instead.
 
 =====================  ====================================  ======================
 Figure                 Derivation                            Value
@@ -349,6 +353,8 @@ Cell area, synthesis   20,200 cells                          3,482 um2
 Cell growth            synthesis to final layout, measured   1.20
 Core area              (4,775 + 1.20 x 3,482) / 0.59         about 15,100 um2
 Core outline           1.5 h x h                             150.3 um x 100.4 um
+Die                    core with margins of 0.54 and 2.16    151.4 um x 104.8 um,
+                                                             1.445 to 1
 =====================  ====================================  ======================
 
 A single row of 17 macros with its pin channels needs about 178 um of width,

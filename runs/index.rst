@@ -523,6 +523,15 @@ overflow against the real tracks, and violations are the detailed router's.
      - 0
      - both release runs PASS with release true (1,325 s and 2,639 s); made again after a second checkout merged the slice's GDS anew (711, 678 and 1,027 s), then two folders of 20 files, every result passing
      - Release 1.5 sign-off
+   * - slice die aspect, floorplan check on the die at every revision
+     - final
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - die 151.416 x 104.760 um, 1.445 to 1, on every 16-path slice (open); derivative 1.498 to 1
+     - Slice die aspect
 
 Sign-off's recorded figures are in ``signoff.csv`` beside this page, written by
 ``signoff run --record``.

@@ -1,0 +1,72 @@
+Slice die aspect
+================
+
+The requirements and the Specification, section Floorplan, set each slice
+to a 1.5 to 1 rectangle, and the rectangle that the top and the chip see is
+the slice's die.  The floorplan of the 16-path slice sizes its core at
+1.5 to 1 (150.336 x 100.440 um) and adds margins of 0.54 um at the sides and
+2.16 um at the top and bottom, so its die is 151.416 x 104.760 um, 1.445 to
+1.  The floorplan check judged the die only where the derivative's setting
+``die_aspect_ratio`` exists, and the core everywhere else, so the miss
+passed the check, CI and ``make signoff``.
+
+Check
+-----
+
+The check's ``aspect`` target now measures the die at every revision, and
+the own check ``aspect`` of ``make own-checks`` reads it on each revision's
+final slice.  Before the miss was listed, ``make slice-check`` on the base
+slice's placed layout gave:
+
+.. code-block:: text
+
+   FAIL aspect die 151.416 x 104.760 um, 1.445 to 1, target 1.50 to 1 within 0.02
+   slice targets: 19 passed, 0 open, 1 failed
+
+With the row ``pse_slice_targets:aspect:16_paths`` in ``signoff/pending``,
+``make aspect`` on the final slices of all nine revisions at commit
+``1543d71`` gave:
+
+===============================  ======================  ==========  =======
+Slice                            Die                     Aspect      Verdict
+===============================  ======================  ==========  =======
+``pse_slice``                    151.416 x 104.760 um    1.445 to 1  OPEN
+``pse_slice_eco``                151.416 x 104.760 um    1.445 to 1  OPEN
+``pse_slice_1150``               151.416 x 104.760 um    1.445 to 1  OPEN
+``pse_slice_spare``              151.416 x 104.760 um    1.445 to 1  OPEN
+``pse_slice_metal``              151.416 x 104.760 um    1.445 to 1  OPEN
+``pse_slice_metal_loss_flag``    151.416 x 104.760 um    1.445 to 1  OPEN
+``pse_slice_metal_tie_break``    151.416 x 104.760 um    1.445 to 1  OPEN
+``pse_slice_gated``              151.416 x 104.760 um    1.445 to 1  OPEN
+``pse_slice_p8``                 123.768 x 82.620 um     1.498 to 1  PASS
+===============================  ======================  ==========  =======
+
+Two damaged inputs fail it: the base slice judged with an empty pending list
+(``FAIL aspect pse_slice: die 151.416 x 104.760 um, 1.445 to 1``) and the
+derivative's die made 10% wider, which the 16-path row does not cover
+(``FAIL aspect pse_slice_p8: die 136.144 x 82.620 um, 1.648 to 1``).  A
+missing layout fails with no figure.
+
+A 1.5 to 1 die
+--------------
+
+No layout was made.  On the grid of the floorplan (core width in steps of
+1.728 um, height in pairs of rows, 0.54 um), the 1.5 to 1 die within 0.02
+that keeps the largest core under the slice's die area goal of 15,863 um2
+is 154.872 x 102.060 um (1.517 to 1, 15,806 um2) with a core of 153.792 x
+97.740 um, 15,031.6 um2 against 15,099.7 um2 now.
+
+=============================  ======================  =========================
+Figure                         Now                     1.5 to 1 die, same cells
+=============================  ======================  =========================
+Slice core                     15,099.7 um2            15,031.6 um2
+Gated slice utilization        59.79%                  about 60.06%, bound 60%
+Base slice utilization         59.29%                  about 59.56%
+Top die, same spine and edges  322.056 x 276.480 um    328.968 x 271.080 um
+Top die area, goal 89,043 um2  89,042 um2              89,177 um2
+=============================  ======================  =========================
+
+So a 1.5 to 1 slice needs a smaller cell area in the gated slice or a
+narrower top spine or channel as well as every 16-path level laid out
+again with its ECO and metal-only changes made again.  The slice keeps its
+layout, and the aspect stays open.
