@@ -100,8 +100,8 @@ In scan shift (``scan_en`` = 1) the gate is open and ``axi_clk`` equals
 Data words
 ----------
 
-Bits that the tables mark reserved are ignored on input and are zero on
-output.
+Bits that the word tables below mark reserved are ignored on input and are
+zero on output.
 
 .. list-table:: Request, ``req*_data[63:0]``
    :header-rows: 1
@@ -273,6 +273,11 @@ from ``CONTROL``:
 * if ``m`` is set: ``A = A + ((255 - A) >> k)``;
 * otherwise: ``A = A - (A >> k)``.
 
+A ``CONTROL`` write applies to every acknowledgment accepted after its write
+response and to none accepted before its address handshake.  The AXI reset
+sets ``k`` to 4 within four cycles of the first ``axi_clk`` edge that
+samples it low.
+
 Two acknowledgments accepted in one cycle are applied lane 0 first.  The
 slices see a copy ``G`` of ``A`` that is refreshed once every 64 cycles: the
 copy taken at edge ``n`` with ``n mod 64 = 63`` holds every acknowledgment
@@ -302,13 +307,13 @@ Ordering
    * - A configuration write against traffic on the same entry
      - The order is free.  The write changes only the bits that its strobes select; every other bit keeps the value that traffic gives it.
    * - AXI reads and writes to one address
-     - The slave serves one access at a time in the order accepted; a read returns the last write.  A write that arrives together with a read is served first.
+     - The slave serves one access at a time, in the order of their first handshake, and a read returns the last write.  A write whose first handshake (address or data) falls in the same ``axi_clk`` cycle as a read's address handshake is served first.
    * - Decisions of several slices on the two lanes
-     - In every cycle each lane that is ready takes a waiting decision; lane 0 is filled first.  Decisions of one slice, and so of one connection, leave in the order they were decided, one per cycle at most: a slice whose decision waits in a lane that is not ready sends nothing more until that decision has left.  An empty lane that is not ready is filled only when neither lane is ready.  Which lane carries a decision, and the order between decisions of different slices, is free.
+     - Each lane that is ready in a cycle takes a waiting decision, which it shows from the next cycle, and lane 0 is filled first.  The merge takes the waiting slices in a turn that moves on every cycle, so with a lane ready in every cycle each waiting slice is served within four cycles.  Decisions of one slice, and so of one connection, leave in the order they were decided, one per cycle at most: a slice whose decision waits in a lane that is not ready sends nothing more until that decision has left.  An empty lane that is not ready is filled only when neither lane is ready.  Which lane carries a decision, and the order between decisions of different slices within that bound, is free.
    * - Full queues and no slice credit
      - ``req*_ready`` or ``ack*_ready`` falls; nothing is lost or repeated.
    * - A decision lane held not ready
-     - The other lane carries the decisions of all slices; the merge buffers and then the request queues fill, and ``req*_ready`` falls.  Acknowledgments go on.
+     - A slice whose decision waits in the held lane sends nothing more, and the other lane carries the decisions of the other slices.  When the held slice's request queue is full, ``req*_ready`` falls, and the other slices stop once their queued requests are decided.  An empty lane held not ready is not filled while the other lane is ready, and the other lane then carries the decisions of all slices.  Acknowledgments go on, also with both lanes held.
    * - No eligible path
      - Decision with status 10; see Decision.
    * - Saturation
@@ -323,10 +328,20 @@ Each slice applies one request or acknowledgment per cycle.  When in every
 cycle the two requests and the two acknowledgments go to four different
 slices, and no connection returns to a slice within three cycles, the block
 accepts two requests and two acknowledgments in every cycle and returns two
-decisions in every cycle (2.10 per ns each).  Without contention a decision
-appears at most 17 cycles after its request is accepted: in the cycle after
-edge ``n + 17`` at the latest, for a request accepted in the cycle after
-edge ``n``.
+decisions in every cycle (2.10 per ns each).  A table access takes one
+cycle of its slice, so these rates hold without table accesses.  Without
+contention, which includes traffic that meets the condition above, a
+decision appears at most 17 cycles after its request is accepted, in the
+cycle after edge ``n + 17`` at the latest for a request accepted in the
+cycle after edge ``n``.
+
+An acknowledgment takes effect on the tables 11 cycles after it is accepted
+on an idle slice, and at most 457 cycles after, while no table access
+reaches its slice.  The longest wait is behind the 75 acknowledgments that
+the queue, the lanes and the slice's input buffer can hold, when they are of
+one connection whose requests take every other turn, so that they are
+applied one every six cycles.  Each table access to the slice in that time
+can add up to three cycles.
 
 Register map
 ------------
@@ -373,7 +388,7 @@ accesses, and traffic can change the entry between them.  Column codes 17 to
      - revision: bit 49 the loss-flag change, bit 50 the tie-break change;
        00 in the base revision
    * - 55:51
-     - reserved
+     - reserved, read 0
    * - 63:56
      - ``PATHS``
 
@@ -421,8 +436,10 @@ Writes to the slice status change nothing and respond ``OKAY``.
 A write to a counter clears it whatever the byte strobes.  ``CONTROL`` bits
 2:0 change only when ``s_axi_wstrb[0]`` is set.  Writes to ``ID`` and
 ``TIME`` respond ``OKAY`` and change nothing.  Other offsets and address bits
-18:8 set give ``SLVERR``.  ``CONTROL`` is reset
-by ``s_axi_aresetn``; the counters and ``TIME`` are reset by ``rst_n``.
+18:8 set give ``SLVERR``, and a read then returns zero.  ``CONTROL`` is reset
+by ``s_axi_aresetn``, the counters and ``TIME`` by ``rst_n``.  A read of a
+counter or of the slice status includes every event at the ports up to
+8 cycles before its address handshake and none after its response.
 
 Resets
 ------
@@ -432,14 +449,18 @@ Both resets are synchronous and active low.
 ``rst_n`` must stay low for at least 16 ``clk`` cycles.  It clears every
 core register, the queues, the merge buffers, the counters, the congestion
 levels and the time counter, and then the slices clear their tables, which
-takes about 130 cycles.  Requests, acknowledgments and decisions in flight are
-lost: no decision comes for them.  A transfer at the first edge that samples
+takes 136 cycles: ``req*_ready`` and ``ack*_ready`` rise in the cycle after
+edge ``n`` = 136, with the edges numbered as in section Time counter and
+RTT.  Requests, acknowledgments and decisions in flight are lost, and no
+decision comes for them.  A transfer at the first edge that samples
 ``rst_n`` low is lost like every other in flight.  From the cycle after that
 edge until the slices have cleared their tables, ``req*_ready``,
 ``ack*_ready`` and ``dec*_valid`` are low.  The AXI slave keeps working if ``s_axi_aresetn`` is
-high: global registers can be accessed, and a table access that is waiting
-for a slice when ``rst_n`` falls, or that arrives before the tables are
-cleared, completes with ``SLVERR`` and changes nothing.
+high, and global registers can be accessed.  A table access that is waiting
+for a slice when ``rst_n`` falls completes with ``SLVERR`` and changes
+nothing.  So does a table access whose address handshake comes more than
+12 cycles before ``req*_ready`` rises, and one in the last 12 cycles before
+may complete either way.
 
 ``s_axi_aresetn`` must stay low for at least 16 ``axi_clk`` cycles.  It
 resets the AXI slave and ``CONTROL``.  An access in progress is abandoned and

@@ -36,7 +36,9 @@ acknowledgments of every cycle go to four different slices, the block sustains
 two decisions and two acknowledgments per cycle, which is 2.1008 per ns each
 at the 952 ps period.  Against the target of 2.1 per ns this leaves almost no
 headroom, because the block may lose at most one issue slot in about 2,500 in
-steady state.
+steady state.  A table access takes one issue slot of its slice, so the rates
+hold without table accesses (chapter Interface, section Throughput and
+latency).
 
 Levels and units
 ----------------
@@ -466,8 +468,9 @@ the project counts it at each level.
 Port budgets
 ------------
 
-The budgets are measured from the clock edge at the port.  Every port is driven
-by ``BUFx4_ASAP7_75t_L`` and loaded with 10 fF in both modes.
+The budgets are measured from the mean arrival of the block's clock at its
+registers (chapter Integration notes, section Ports and drive).  Every port
+is driven by ``BUFx4_ASAP7_75t_L`` and loaded with 10 fF in both modes.
 
 ==================================  ===========  ================  ===========  =====
 Ports                               Clock        Input and output  Left inside  Edge
@@ -485,10 +488,8 @@ outputs are the figures of the neighbouring blocks.  Each figure is used for
 both directions of its interface, so the ready outputs of the request and
 acknowledgment lanes get 430 ps and the ready inputs of the decision lanes get
 380 ps.  The lane registers therefore sit at the pins.  At the outputs the
-clock insertion delay, the clock-to-output of the register and the wire to the
-pin share the time left inside, so the insertion delay of the top tree at SS
-must stay below about 400 ps (estimate).  The routed top measures 322 to
-395 ps at SS (own check ``clock-tree``).
+clock-to-output of the register and the wire to the pin share the time left
+inside, and the insertion delay of the top tree does not enter these budgets.
 
 Every slice port is registered beside its pin on both sides of the boundary.
 The slice constraints give each slice data port an input or output delay of
