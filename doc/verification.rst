@@ -332,6 +332,8 @@ when one misses.
 Check                               Target
 ==================================  ====================================================
 Slice utilization                   58%
+Slice die aspect                    1.5 to 1 within 0.02, open on every 16-path
+                                    slice and listed in ``signoff/pending``
 Channel width between slices        at most 8 um
 SLVT share at each level            at most 32% of the cells
 Summed static drop of both levels   at most 3% on each rail
@@ -353,8 +355,10 @@ Every check runs on both revisions and on the speed grade, and ``make own-checks
 fail.
 
 A further script in CI holds the placed design and the settings of the flow
-to the floorplan and scan targets (utilization, keep-outs, pin sides, macro
-orientation, chains and routing layers).  Every result is recorded in runs/
+to the floorplan and scan targets (utilization, die aspect, keep-outs, pin
+sides, macro orientation, chains and routing layers).  A target listed in
+``signoff/pending`` for the slice's path count is printed as open while it
+fails.  Every result is recorded in runs/
 with the run that produced it.
 
 Speed grade 1.15 GHz
