@@ -532,6 +532,15 @@ overflow against the real tracks, and violations are the detailed router's.
      - 
      - die 151.416 x 104.760 um, 1.445 to 1, on every 16-path slice (open); derivative 1.498 to 1
      - Slice die aspect
+   * - make signoff of bee2660 with the aspect check, stopped in the gated mutant proofs
+     - sign-off
+     - all eighteen as the clean run of d5fa8c1
+     - 0
+     - as that run
+     - 0
+     - 0
+     - all eighteen SIGNOFF PASS with the record held (10,756 s); own checks PASS with aspect open on eight slices; own-checks-faults PASS
+     - Slice die aspect
 
 Sign-off's recorded figures are in ``signoff.csv`` beside this page, written by
 ``signoff run --record``.

@@ -70,3 +70,33 @@ So a 1.5 to 1 slice needs a smaller cell area in the gated slice or a
 narrower top spine or channel as well as every 16-path level laid out
 again with its ECO and metal-only changes made again.  The slice keeps its
 layout, and the aspect stays open.
+
+Sign-off with the check
+-----------------------
+
+``make signoff THREADS=4 SIGNOFF_JOBS=3`` on a clean checkout of commit
+``bee2660`` with an empty ``build/``, without ``--record``, so that every
+whole run held its figures to ``runs/signoff.csv``:
+
+* layouts 2,074 s, then all eighteen whole runs ``SIGNOFF PASS`` in
+  10,756 s, the record check passing at each.  Every recorded figure came
+  out equal to the clean run of ``d5fa8c1`` except the routed wire length
+  of ``pse_slice_metal`` (3.8417e5 against 3.8416e5 um) and ``pse_top_p8``
+  (3.0241e5 against 3.0242e5 um), well within the record's 2%.
+* ``own-checks``: PASS, nine checks on each of the nine revisions, with
+  ``aspect`` OPEN on the eight 16-path slices and PASS on the derivative.
+* ``own-checks-faults``: PASS, both aspect cases among them.
+* The checks after them passed up to the gated draw's mutant proofs: the
+  clock trees of every revision and their damaged inputs, the four-state
+  checks, the revision matrix, the all-layer single changes, the grade's
+  outline, flow against sign-off on the grade, the metal revision and the
+  derivative, the derivative's pin order and its equivalence at 16 paths,
+  the spare and metal checks with base layers, and the gated outline, clock
+  tree, netlist four-state checks and unit proofs.
+* The run was stopped after 1 h 20 min of checks, during
+  ``formal-mutants-gated`` (three survivors proved, the fourth under way),
+  so that check and ``formal-mutants-gated-fault``, ``handoff-gates-fault``,
+  ``gating-power``, ``gating-power-fault`` and
+  ``stage-slack-gated-fault`` did not run in it.  None of them reads the
+  floorplan check, and the clean run of ``d5fa8c1`` passed them on the same
+  layouts.
