@@ -94,9 +94,9 @@ whole run held its figures to ``runs/signoff.csv``:
   the spare and metal checks with base layers, and the gated outline, clock
   tree, netlist four-state checks and unit proofs.
 * The run was stopped after 1 h 20 min of checks, during
-  ``formal-mutants-gated`` (three survivors proved, the fourth under way),
+  ``formal-mutants-gated`` (two survivors proved, the third under way),
   so that check and ``formal-mutants-gated-fault``, ``handoff-gates-fault``,
   ``gating-power``, ``gating-power-fault`` and
   ``stage-slack-gated-fault`` did not run in it.  None of them reads the
-  floorplan check, and the clean run of ``d5fa8c1`` passed them on the same
-  layouts.
+  floorplan check, and the clean run of ``d5fa8c1`` passed them on layouts
+  from the same inputs.
