@@ -458,9 +458,10 @@ edge until the slices have cleared their tables, ``req*_ready``,
 ``ack*_ready`` and ``dec*_valid`` are low.  The AXI slave keeps working if ``s_axi_aresetn`` is
 high, and global registers can be accessed.  A table access that is waiting
 for a slice when ``rst_n`` falls completes with ``SLVERR`` and changes
-nothing.  So does a table access whose address handshake comes more than
-12 cycles before ``req*_ready`` rises, and one in the last 12 cycles before
-may complete either way.
+nothing.  So does a table access whose last handshake (the address
+handshake of a read, the later of the address and data handshakes of a
+write) comes more than 12 cycles before ``req*_ready`` rises, and one in the
+last 12 cycles before may complete either way.
 
 ``s_axi_aresetn`` must stay low for at least 16 ``axi_clk`` cycles.  It
 resets the AXI slave and ``CONTROL``.  An access in progress is abandoned and
