@@ -357,9 +357,10 @@ fail.
 A further script in CI holds the placed design and the settings of the flow
 to the floorplan and scan targets (utilization, die aspect, keep-outs, pin
 sides, macro orientation, chains and routing layers).  A target listed in
-``signoff/pending`` for the slice's path count is printed as open while it
-fails.  Every result is recorded in runs/
-with the run that produced it.
+``signoff/pending`` for the slice's path count, under the project's own key
+``pse_slice_targets.TARGET.N_paths`` (the aspect as
+``pse_slice_targets.aspect.16_paths``), is printed as open while it fails.
+Every result is recorded in runs/ with the run that produced it.
 
 Speed grade 1.15 GHz
 --------------------
@@ -393,7 +394,8 @@ in the bench's clock generator and not in the design.  The grade's design
 files therefore run the bench at a time precision of 100 fs.  Any other
 period that is an odd number of picoseconds needs the same setting.  The
 bench itself is locked and stays unchanged, and the fault stands as a project
-row in the pending list of the sign-off configurations.
+row in the pending list of the sign-off configurations, under the key
+``pse_tb.clock_generator``.
 
 Derivative at 8 paths
 ---------------------

@@ -10,9 +10,9 @@ set dbu [$block getDbUnitsPerMicron]
 proc um {value} { expr {double($value) / $::dbu} }
 
 # A target that the layout is known to miss stands in the pending list under
-# pse_slice_targets:TARGET:ITEM, where ITEM (a pattern, * by default) matches
-# the slice's path count as N_paths. Such a target is still judged and
-# printed, as OPEN while it fails.
+# the project's own key pse_slice_targets.TARGET.ITEM, without a colon, where
+# ITEM (a pattern, * by default) matches the slice's path count as N_paths.
+# Such a target is still judged and printed, as OPEN while it fails.
 set paths [expr {$macro_count - 1}]
 set listed {}
 set pending_file signoff/pending
@@ -20,7 +20,7 @@ if {[info exists ::env(PENDING_FILE)]} { set pending_file $::env(PENDING_FILE) }
 if {[file exists $pending_file]} {
     set pending [open $pending_file]
     foreach line [split [read $pending] "\n"] {
-        lassign [split [lindex [split [string trim $line]] 0] :] name target item
+        lassign [split [lindex [split [string trim $line]] 0] .] name target item
         if {$name ne "pse_slice_targets" || $target eq ""} continue
         if {$item eq ""} { set item * }
         if {[string match $item "${paths}_paths"]} { lappend listed $target }
