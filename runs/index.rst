@@ -541,6 +541,15 @@ overflow against the real tracks, and violations are the detailed router's.
      - 0
      - all eighteen SIGNOFF PASS with the record held (10,756 s); own checks PASS with aspect open on eight slices; own-checks-faults PASS
      - Slice die aspect
+   * - pending row of the aspect under the project's own key, ea79ed0
+     - final
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - aspect open on the eight 16-path slices and PASS on the derivative as before; both damaged inputs and the old key fail; CI 79 of 79
+     - Slice die aspect
 
 Sign-off's recorded figures are in ``signoff.csv`` beside this page, written by
 ``signoff run --record``.

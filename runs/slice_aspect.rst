@@ -100,3 +100,28 @@ whole run held its figures to ``runs/signoff.csv``:
   ``stage-slack-gated-fault`` did not run in it.  None of them reads the
   floorplan check, and the clean run of ``d5fa8c1`` passed them on layouts
   from the same inputs.
+
+Key of the pending row
+----------------------
+
+The sign-off command takes keys of the form NAME:CHECK and NAME:CHECK:ITEM
+as its own, so at commit ``ea79ed0`` the row moved to the project's own key
+``pse_slice_targets.aspect.16_paths``, with its figure and reason as they
+were, and the floorplan check reads keys of the form
+``pse_slice_targets.TARGET.ITEM`` only.  No layout was made again.  At that
+commit:
+
+* ``make aspect`` on the final slices of the clean run of ``bee2660`` above:
+  OPEN on the eight 16-path slices (151.416 x 104.760 um, 1.445 to 1), PASS
+  on ``pse_slice_p8`` (123.768 x 82.620 um, 1.498 to 1), as in the table
+  above.
+* Both damaged inputs still fail with their figures: the base slice with an
+  empty pending list (``FAIL aspect pse_slice: die 151.416 x 104.760 um,
+  1.445 to 1``) and the derivative's die 10% wider (``FAIL aspect
+  pse_slice_p8: die 136.144 x 82.620 um, 1.648 to 1``).  The base slice judged with the
+  pending list of the row's old key also fails (1.445 to 1), so the old
+  form is no longer read.
+* CI (``.ci/run`` with an empty HOME on a clean clone): 79 of 79 steps
+  passed in 29 min 15 s.  ``slice-check``, ``slice-spare-check`` and
+  ``slice-gated-check`` print the aspect as OPEN, ``slice-p8-check`` as
+  PASS.
