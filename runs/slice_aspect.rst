@@ -118,9 +118,9 @@ commit:
 * Both damaged inputs still fail with their figures: the base slice with an
   empty pending list (``FAIL aspect pse_slice: die 151.416 x 104.760 um,
   1.445 to 1``) and the derivative's die 10% wider (``FAIL aspect
-  pse_slice_p8: die 136.144 x 82.620 um, 1.648 to 1``).  The base slice judged with the
-  pending list of the row's old key also fails (1.445 to 1), so the old
-  form is no longer read.
+  pse_slice_p8: die 136.144 x 82.620 um, 1.648 to 1``).  The base slice
+  judged with the pending list of the row's old key also fails (1.445 to
+  1), so the old form is no longer read.
 * CI (``.ci/run`` with an empty HOME on a clean clone): 79 of 79 steps
   passed in 29 min 15 s.  ``slice-check``, ``slice-spare-check`` and
   ``slice-gated-check`` print the aspect as OPEN, ``slice-p8-check`` as
