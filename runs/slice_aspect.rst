@@ -125,3 +125,11 @@ commit:
   passed in 29 min 15 s.  ``slice-check``, ``slice-spare-check`` and
   ``slice-gated-check`` print the aspect as OPEN, ``slice-p8-check`` as
   PASS.
+
+On a replaced machine, with an empty build, ``.ci/run`` with an empty HOME
+on a clean clone of ``250961c`` (the row and the check as at ``ea79ed0``)
+passed 79 of 79 steps in 30 min 4 s.  On that clone's layouts ``make aspect``
+printed OPEN on ``pse_slice``, ``pse_slice_spare`` and ``pse_slice_gated``
+(151.416 x 104.760 um, 1.445 to 1) and PASS on ``pse_slice_p8`` (123.768 x
+82.620 um, 1.498 to 1), and the base slice with an empty pending list failed
+(1.445 to 1).
