@@ -550,6 +550,24 @@ overflow against the real tracks, and violations are the detailed router's.
      - 
      - aspect open on the eight 16-path slices and PASS on the derivative as before; both damaged inputs and the old key fail; CI 79 of 79
      - Slice die aspect
+   * - core reset against table writes, directed simulation of the RTL, 062bd3a
+     - RTL
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - 1,846 writes: SLVERR with the later handshake at edge 130 or before, OKAY at 131 or after
+     - Interface rules: directed simulations
+   * - acknowledgment bound, directed simulation of the RTL, 8293ee7
+     - RTL
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - 457 cycles at most, 549 to 550 with back-to-back table reads
+     - Interface rules: directed simulations
 
 Sign-off's recorded figures are in ``signoff.csv`` beside this page, written by
 ``signoff run --record``.
